@@ -1,0 +1,230 @@
+Cymbal-VRE engine
+=================
+
+The engine lights and renders 256 x 256 x 256 8-bit echo volumes for a 4D obstetric
+ultrasound processor. A propagation unit turns the echo volume into a 128 x 128 x 128
+shadow volume (deep shadows), and four ray cores march orthographic rays through both
+volumes and composite them front to back into a 512 x 512 RGBA8 image. It is built in
+ASAP7 at 1.067 GHz as one block, ``vre_top``, with four placements of one hardened
+partition, ``vre_raycore`` (``u_core0`` to ``u_core3``).
+
+The ports, registers and everything seen at them are in :doc:`interface`, the pixel
+and texel arithmetic in :doc:`arithmetic`, and the checks in :doc:`verification`.
+
+Data flow
+---------
+
+Software writes the view and the job's settings into the control registers and starts
+a frame. The brick dispatcher walks the super-tiles of the image. For each it walks the
+16 x 16 x 16 echo bricks (at a stride of 14 voxels) and their 8 x 8 x 8 shadow bricks
+that the super-tile's rays cross, front to back, and reads them from memory. Each R
+beat is broadcast, as received, to the cores whose rays cross the brick, and each core
+writes the row that it carries into its brick banks. A core marches its 256 rays of the
+super-tile through the two bricks that it holds, one sample a cycle, and sends its
+pixels once the super-tile is closed. The pixel merge packs them onto the pixel stream.
+
+A refresh runs beside the frame. The propagation unit reads the echo volume row by row,
+downsamples it, maps it to opacity, and carries the light slice by slice through a pair
+of slice memories, writing the shadow volume back to memory.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Function
+   * - Memory manager
+     - top
+     - AXI4 read and write engines, one ID per client, stop and drain
+   * - Brick dispatcher
+     - top
+     - Brick walk, core masks, credits, row reads, beat sideband, broadcast pipeline
+   * - Propagation unit
+     - top
+     - ``LANES`` texels a cycle: downsample, opacity ramp, 3 x 3 blur, attenuation
+   * - Slice pair
+     - top
+     - Four 256 x 256 single-port memories holding the previous and current slice
+   * - Pixel merge
+     - top
+     - Core order, four pixels a beat, ``tlast`` and ``tuser``
+   * - Control registers
+     - top
+     - AXI4-Lite registers, interrupt, command and status transfer to ``clk``
+   * - Brick fill
+     - core
+     - Writes row beats into the free slot's banks, frame and tile headers
+   * - Ray scheduler
+     - core
+     - Chooses rays with samples in a loaded brick, owns the ray-state memory
+   * - Ray stepper
+     - core
+     - Advances a ray's position and finds the brick exit
+   * - Echo and shadow samplers
+     - core
+     - Trilinear interpolation from 8 and 4 banks
+   * - Classification and shading
+     - core
+     - Opacity and colour ramps, ambient plus diffuse times shadow
+   * - Compositor
+     - core
+     - Front to back with early ray termination
+   * - Pixel output
+     - core
+     - Reads finished rays and sends pixels
+
+Throughput
+----------
+
+A volume at 512 x 512 pixels and 512 samples a ray is 134,217,728 samples. At 31
+volumes a second and 1.067 GHz that is 3.90 samples a cycle, so the four cores,
+each able to take one sample a cycle, must be busy 97.5% of the time. The
+specification's figure is measured by the top testbench's workload run as
+``PERF_SAMPLES / PERF_CYCLES``.
+
+Rays are given to cores by pixel parity inside each 32 x 32 super-tile (core ``q`` takes
+the pixels with ``u mod 2 = q & 1`` and ``v mod 2 = q >> 1``). The four cores' rays are
+then never more than a pixel apart, so their path lengths in every super-tile are
+nearly equal, and almost every brick goes to all four cores. With quarters of the
+super-tile instead, the core nearest the image centre would carry up to 6% more samples
+in diagonal views and hold the others back.
+
+A core holds the brick it is marching and one more, so the memory must deliver a brick
+while a core works through the previous one. A brick costs about 370 R beats on
+average (256 to 512 echo beats, since a row that crosses a 32-byte boundary takes two,
+and about 78 shadow beats), against roughly 1,300 samples of each core in a brick of a
+fully covered super-tile.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Organisation
+   * - Echo banks
+     - ``fakeregfile_128x64``
+     - 8 a core
+     - Bank by voxel parity ``(x, y, z)``, word ``{slot, z >> 1, y >> 1}``, byte lane
+       ``x >> 1``. The eight corners of a trilinear sample always lie in eight
+       different banks.
+   * - Shadow banks
+     - ``fakeregfile_64x64``
+     - 4 a core
+     - Bank by ``(y, z)`` parity, word ``{slot, z >> 1, y >> 1}`` in the lower 32 words,
+       a word is one 8-texel row. A row holds both x corners of a sample.
+   * - Ray state
+     - ``fakeram_256x128``
+     - 1 a core
+     - One word a ray: next step, last step, transmittance, colour.
+   * - Slice pair
+     - ``fakeram7_256x256``
+     - 4 at the top
+     - Two pairs of even and odd rows, 32 texels a word.
+
+That is 13 macros a core and 56 in all. The upper 32 words of each shadow bank are not
+used, because one shadow brick needs 16 words a bank and a core holds two bricks. The
+stride of 14 voxels makes a shadow brick row exactly eight texels (one word), which lets
+four single-read banks give the shadow sampler its eight corners in one cycle.
+
+Sizes
+-----
+
+The partition is planned at 24,000 cells and the top's own logic at 15,000, so the block
+holds about 111,000 cells as placed. The propagation unit's ``LANES`` (2 to 4) is set
+at the first synthesis to bring the top nearest its planned size. The measured counts
+are in ``runs/``.
+
+Clocks and resets
+-----------------
+
+``clk`` (0.937 ns) and ``clk_lite`` (1.874 ns) enter at the south-west corner from the
+memory PHY's clock generator, which divides ``clk`` by two with rising edges aligned.
+Both are timed as synchronous clocks, so commands and status pass between them as
+ordinary single-cycle paths of ``clk``: a command is a toggle in the lite domain that
+``clk`` turns into one pulse, and an event of ``clk`` is held until the lite domain has
+seen it. There is no clock crossing and no synchronizer.
+
+The top's clock tree runs one trunk from the south-west corner to the hub at the centre
+of the partition array, where all four partitions' clock pins meet, so the four see the
+same latency. The top's own registers and macros are tapped from the trunk at matching
+latency, and the ``clk_lite`` tree is balanced to ``clk`` at the control registers.
+Inside a partition the tree starts at its corner pin. The limits are 595 ps of
+insertion delay for ``clk``, 714 ps for ``clk_lite`` and 100 ps of skew, measured flat
+at every partition's port registers and the top's registers and macros.
+
+Port budgets are counted from the mean clock arrival at the port registers, because the
+NoC router and the display compositor are clocked from the same generator and see the
+same tree delay in their own clocks. The registers of one port are held within 30 ps of
+that mean.
+
+Both resets are synchronous and active low, and each is distributed by a register
+pipeline, so each has a minimum length (:doc:`interface`). No flip-flop has an
+asynchronous reset, because ASAP7 has no scan flip-flop with one.
+
+Test
+----
+
+Scan chains are inserted after synthesis by swapping each flip-flop for the kit's scan
+flip-flop and stitching the chains by location. Chains are kept apart by clock domain:
+two in each core, two for the top's ``clk`` registers and one for its ``clk_lite``
+registers, eleven at the top ports. ``scan_en`` selects shift, in which both clock ports
+run at 100 MHz. The flow's constraints leave ``scan_en`` free, so that shift paths get
+hold repair, and the sign-off constraints hold it by case analysis in each mode.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Plan
+   * - Die
+     - About 400 x 250 um (1.6:1), fixed from the first synthesis.
+   * - Partitions
+     - About 144 x 114 um at 54% utilization, a 2 x 2 array on the east side with
+       12 um channels. ``u_core0`` south-west (R180), ``u_core1`` south-east (MX),
+       ``u_core2`` north-west (MY), ``u_core3`` north-east (R0), so that each
+       partition's own south-west corner lies at the centre of the array.
+   * - West strip
+     - About 85 um wide: memory manager at the south-west corner, slice pair and
+       propagation unit above it, dispatcher at the west mouth of the horizontal
+       channel, control registers under the north edge.
+   * - Hub
+     - The centre of the array: the last broadcast stage, the partitions' ``bk_*``,
+       ``px_*`` and ``clk`` pins, the pixel merge just east of it.
+   * - Pins
+     - ``m_axi_*``, ``clk`` and ``clk_lite`` on the south and west edges at the
+       south-west corner, ``s_axil_*`` and ``irq`` on the north edge above the west strip,
+       ``m_axis_*`` on the east edge at the horizontal channel. Partition pins at their
+       south-west corner.
+
+A partition holds 4,588 um2 of macros (eight 8.36 x 33.6 um, four 8.36 x 28.0 um and
+one 16.72 x 84.0 um). At 54% utilization of 16,416 um2 that leaves about 4,280 um2 for
+standard cells. The array is 2 x 144 + 12 = 300 um wide and 2 x 114 + 12 = 240 um
+tall, which with the west strip and a 5 um margin gives the die.
+
+The brick bus (256 data bits and 37 sideband bits) runs from the dispatcher east along
+the horizontal channel to the hub, and the pixel stream from the hub east along the
+same channel to the east edge. A 12 um channel offers about 770 tracks on M2, M4 and
+M6, which the channel keeps for these wires, with repeaters only where timing needs
+them.
+
+All macro pins are on one edge on M4. Macros stand in columns with that edge facing the
+logic that uses them, mirrored where needed and never rotated.
+
+Partitions route M1 to M6, signals and supplies, with supply pins on M6. The top routes
+signals on M1 to M7 and owns M7 to M9 for power, with an M8 and M9 mesh fed from bumps
+that are given to sign-off as power sources.
+
+Power
+-----
+
+Static IR drop is limited to 3% per rail, shared as 1% in the partition and 2% at the
+top, since the drops of the two levels add. The macros are counted at 6 mW
+(256 x 256), 3 mW (256 x 128), 2 mW (128 x 64) and 1.2 mW (64 x 64), which are
+estimates, because the kit's macro views are abstract and typical only.
