@@ -120,7 +120,9 @@ those cores.
 
 A core's footprint in a slab is the range of ``P_b + RATIO_B d`` (and the same on
 ``c``) over the core's 256 rays and over the distances ``d`` from the entry face to the
-slab's two faces along ``a``. The brick's cell box on ``b`` is ``[14 n_b, 14 n_b + 14]``.
+slab's two faces along ``a`` (Q12.12, ``(RATIO_B d) >> 16``). A slab whose near face lies
+further from the entry face than ``(((steps - 1) |STEP_a|) >> 4) + MARGIN`` holds no
+sample and is skipped. The brick's cell box on ``b`` is ``[14 n_b, 14 n_b + 14]``.
 The footprint holds every sample that a core can take in the brick, so no ray is left
 without a brick. A brick may reach a core that has no sample in it; the core then frees
 it at once.
