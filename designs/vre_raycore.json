@@ -1,0 +1,81 @@
+{
+  "top": "vre_raycore",
+  "files": [
+    "rtl/core/vre_core_pkg.sv",
+    "rtl/mem/vre_rf_128x64.sv",
+    "rtl/mem/vre_rf_64x64.sv",
+    "rtl/mem/vre_ram_256x128.sv",
+    "rtl/core/vre_core_fifo.sv",
+    "rtl/core/vre_core_fill.sv",
+    "rtl/core/vre_core_slots.sv",
+    "rtl/core/vre_core_raymap.sv",
+    "rtl/core/vre_core_port.sv",
+    "rtl/core/vre_core_entry.sv",
+    "rtl/core/vre_core_sweep.sv",
+    "rtl/core/vre_core_stepper.sv",
+    "rtl/core/vre_core_locate.sv",
+    "rtl/core/vre_core_lerp.sv",
+    "rtl/core/vre_core_trilinear.sv",
+    "rtl/core/vre_core_echo_sampler.sv",
+    "rtl/core/vre_core_shadow_sampler.sv",
+    "rtl/core/vre_core_shade.sv",
+    "rtl/core/vre_core_composite.sv",
+    "rtl/core/vre_core_pixel.sv",
+    "rtl/core/vre_raycore.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.937,
+      "target_ns": 0.937
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "vre_raycore_tb",
+    "files": [
+      "tb/core_brick_driver.sv",
+      "tb/core_status_monitor.sv",
+      "tb/core_pixel_checker.sv",
+      "tb/vre_raycore_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=small"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/vre_model.py",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/raycore/config.mk",
+    "sdc": [
+      "constraints/vre_raycore.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "samples_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Design of a Digital Crossbar/Crosspoint Switch for TMS320C40 Digital Signal Processors, chapter V"
+    ]
+  }
+}

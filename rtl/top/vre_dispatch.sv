@@ -1,0 +1,422 @@
+module vre_dispatch (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          start_frame,
+  input  logic          stop,
+
+  input  logic [27:0]   echo_base,
+  input  logic [27:0]   shadow_base,
+  input  logic [4:0]    tiles_across,
+  input  logic [4:0]    tiles_down,
+  input  logic [1:0]    axis,
+  input  logic [71:0]   origin,
+  input  logic [71:0]   pixel_u,
+  input  logic [71:0]   pixel_v,
+  input  logic [2:0]    step_negative,
+  input  logic [17:0]   ratio_b,
+  input  logic [17:0]   ratio_c,
+  input  logic [15:0]   margin,
+
+  input  logic [3:0]    credit_return,
+  input  logic [3:0]    tile_return,
+  input  logic          annotate_idle,
+  input  logic [3:0]    descriptor_count,
+
+  output logic          ar_valid,
+  output logic [39:0]   ar_addr,
+  output logic          ar_two,
+  input  logic          ar_take,
+
+  output logic          descriptor_push,
+  output logic [14:0]   descriptor_brick,
+  output logic [3:0]    descriptor_mask,
+
+  output logic          local_send,
+  output logic [1:0]    local_kind,
+  output logic          local_row,
+  output logic [71:0]   next_origin
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    HEADER0,
+    HEADER1,
+    SLAB_START,
+    SLAB_WAIT,
+    WALK,
+    ISSUE,
+    DRAIN
+  } state_t;
+
+  state_t      state;
+
+  logic [71:0] tile_origin;
+  logic [71:0] row_origin;
+  logic [71:0] across_origin;
+  logic [71:0] down_origin;
+  logic [4:0]  tile_x;
+  logic [4:0]  tile_y;
+  logic        last_across;
+  logic        last_down;
+
+  logic [4:0]  slab;
+  logic [4:0]  brick_a;
+  logic [4:0]  brick_b;
+  logic [4:0]  brick_c;
+  logic [4:0]  first_b;
+  logic [4:0]  final_b;
+  logic [4:0]  first_c;
+  logic [4:0]  final_c;
+  logic        negative_a;
+  logic        negative_b;
+  logic        negative_c;
+  logic        slab_start;
+  logic        slab_ready;
+  logic [19:0] low_b;
+  logic [19:0] high_b;
+  logic [19:0] low_c;
+  logic [19:0] high_c;
+  logic [4:0]  union_low_b;
+  logic [4:0]  union_high_b;
+  logic [4:0]  union_low_c;
+  logic [4:0]  union_high_c;
+  logic [3:0]  mask;
+  logic [1:0]  credit [4];
+  logic [3:0]  credit_ready;
+  logic [3:0]  tile_credit;
+  logic        brick_start;
+  logic        advance;
+  logic        tile_end;
+  logic [4:0]  brick_x;
+  logic [4:0]  brick_y;
+  logic [4:0]  brick_z;
+
+  logic        generating;
+  logic        shadow_phase;
+  logic [3:0]  local_z;
+  logic [3:0]  local_y;
+  logic [7:0]  row_z;
+  logic [7:0]  row_y;
+  logic [7:0]  echo_y0;
+  logic [7:0]  echo_x0;
+  logic [6:0]  shadow_z0;
+  logic [6:0]  shadow_y0;
+  logic [6:0]  shadow_x0;
+  logic [3:0]  echo_last_z;
+  logic [3:0]  echo_last_y;
+  logic [2:0]  shadow_last_z;
+  logic [2:0]  shadow_last_y;
+  logic        echo_two;
+  logic        shadow_two;
+  logic        row_load;
+  logic        last_row_y;
+  logic        last_row_z;
+  logic [27:0] row_base;
+  logic [11:0] row_offset;
+  logic [11:0] row_low;
+
+  // super-tile origins
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 3; i++) begin
+      across_origin[24*i +: 24] <= tile_origin[24*i +: 24] + (pixel_u[24*i +: 24] << 5);
+      down_origin[24*i +: 24]   <= row_origin[24*i +: 24] + (pixel_v[24*i +: 24] << 5);
+    end
+  end
+
+  assign last_across = (tile_x + 1'b1) == tiles_across;
+  assign last_down   = (tile_y + 1'b1) == tiles_down;
+
+  // slab and walk directions
+  always_comb begin
+    case (axis)
+      2'd1: begin
+        negative_a = step_negative[1];
+        negative_b = step_negative[2];
+        negative_c = step_negative[0];
+      end
+      2'd2: begin
+        negative_a = step_negative[2];
+        negative_b = step_negative[0];
+        negative_c = step_negative[1];
+      end
+      default: begin
+        negative_a = step_negative[0];
+        negative_b = step_negative[1];
+        negative_c = step_negative[2];
+      end
+    endcase
+  end
+
+  assign brick_a = negative_a ? 5'd18 - slab : slab;
+  assign first_b = negative_b ? union_high_b : union_low_b;
+  assign final_b = negative_b ? union_low_b : union_high_b;
+  assign first_c = negative_c ? union_high_c : union_low_c;
+  assign final_c = negative_c ? union_low_c : union_high_c;
+
+  vre_footprint u_footprint (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .axis            (axis),
+    .pixel_u         (pixel_u),
+    .pixel_v         (pixel_v),
+    .ratio_b         (ratio_b),
+    .ratio_c         (ratio_c),
+    .margin          (margin),
+    .step_a_negative (negative_a),
+    .tile_origin     (tile_origin),
+    .slab_start      (slab_start),
+    .slab_first      (slab == 5'd0),
+    .slab_final      (slab == 5'd18),
+    .slab_ready      (slab_ready),
+    .low_b           (low_b),
+    .high_b          (high_b),
+    .low_c           (low_c),
+    .high_c          (high_c),
+    .union_low_b     (union_low_b),
+    .union_high_b    (union_high_b),
+    .union_low_c     (union_low_c),
+    .union_high_c    (union_high_c)
+  );
+
+  assign slab_start = (state == SLAB_START);
+
+  // core mask and credits
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      mask[q] = (brick_b >= low_b[5*q +: 5]) & (brick_b <= high_b[5*q +: 5]) &
+                (brick_c >= low_c[5*q +: 5]) & (brick_c <= high_c[5*q +: 5]);
+      credit_ready[q] = ~mask[q] | (credit[q] != 2'd0);
+    end
+  end
+
+  assign brick_start = (state == WALK) & (mask != 4'h0) & (&credit_ready) &
+                       (descriptor_count < 4'd8) & ~stop;
+  assign advance     = ((state == WALK) & (mask == 4'h0)) |
+                       ((state == ISSUE) & ~generating & ~ar_valid);
+  assign tile_end    = (state == DRAIN) & annotate_idle & (&tile_credit) & ~stop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int q = 0; q < 4; q++) begin
+        credit[q] <= 2'd2;
+      end
+      tile_credit <= 4'hf;
+    end else begin
+      for (int q = 0; q < 4; q++) begin
+        credit[q] <= credit[q] + {1'b0, credit_return[q]} - {1'b0, brick_start & mask[q]};
+      end
+      tile_credit <= (tile_credit & ~{4{tile_end}}) | tile_return;
+    end
+  end
+
+  // brick index by axis
+  always_comb begin
+    case (axis)
+      2'd1: begin
+        brick_y = brick_a;
+        brick_z = brick_b;
+        brick_x = brick_c;
+      end
+      2'd2: begin
+        brick_z = brick_a;
+        brick_x = brick_b;
+        brick_y = brick_c;
+      end
+      default: begin
+        brick_x = brick_a;
+        brick_y = brick_b;
+        brick_z = brick_c;
+      end
+    endcase
+  end
+
+  assign descriptor_push  = brick_start;
+  assign descriptor_brick = {brick_z, brick_y, brick_x};
+  assign descriptor_mask  = mask;
+
+  // walk sequence
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state      <= IDLE;
+      local_send <= 1'b0;
+      local_kind <= 2'd0;
+      local_row  <= 1'b0;
+    end else begin
+      local_send <= 1'b0;
+      if (stop) begin
+        state <= IDLE;
+      end else begin
+        case (state)
+          IDLE: begin
+            if (start_frame) begin
+              state <= HEADER0;
+            end
+          end
+          HEADER0: begin
+            local_send <= 1'b1;
+            local_kind <= 2'd2;
+            local_row  <= 1'b0;
+            state      <= HEADER1;
+          end
+          HEADER1: begin
+            local_send <= 1'b1;
+            local_kind <= 2'd2;
+            local_row  <= 1'b1;
+            state      <= SLAB_START;
+          end
+          SLAB_START: begin
+            state <= SLAB_WAIT;
+          end
+          SLAB_WAIT: begin
+            if (slab_ready) begin
+              state <= WALK;
+            end
+          end
+          WALK, ISSUE: begin
+            if (brick_start) begin
+              state <= ISSUE;
+            end else if (advance) begin
+              if (brick_c != final_c) begin
+                state <= WALK;
+              end else if (brick_b != final_b) begin
+                state <= WALK;
+              end else if (slab != 5'd18) begin
+                state <= SLAB_START;
+              end else begin
+                state <= DRAIN;
+              end
+            end
+          end
+          DRAIN: begin
+            if (tile_end) begin
+              local_send <= 1'b1;
+              local_kind <= 2'd3;
+              local_row  <= 1'b0;
+              state      <= (last_across && last_down) ? IDLE : SLAB_START;
+            end
+          end
+          default: state <= IDLE;
+        endcase
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE && start_frame) begin
+      tile_origin <= origin;
+      row_origin  <= origin;
+      tile_x      <= 5'd0;
+      tile_y      <= 5'd0;
+      slab        <= 5'd0;
+    end
+    if (tile_end) begin
+      next_origin <= last_across ? down_origin : across_origin;
+      slab        <= 5'd0;
+      if (last_across) begin
+        tile_x      <= 5'd0;
+        tile_y      <= tile_y + 1'b1;
+        tile_origin <= down_origin;
+        row_origin  <= down_origin;
+      end else begin
+        tile_x      <= tile_x + 1'b1;
+        tile_origin <= across_origin;
+      end
+    end
+    if (slab_ready && state == SLAB_WAIT) begin
+      brick_b <= first_b;
+      brick_c <= first_c;
+    end
+    if (advance && !brick_start && (state == WALK || state == ISSUE)) begin
+      if (brick_c != final_c) begin
+        brick_c <= negative_c ? brick_c - 1'b1 : brick_c + 1'b1;
+      end else begin
+        brick_c <= first_c;
+        if (brick_b != final_b) begin
+          brick_b <= negative_b ? brick_b - 1'b1 : brick_b + 1'b1;
+        end else begin
+          slab <= slab + 1'b1;
+        end
+      end
+    end
+  end
+
+  // row generator, echo rows then shadow rows, z outer and y inner
+  assign last_row_y = shadow_phase ? (local_y[2:0] == shadow_last_y) : (local_y == echo_last_y);
+  assign last_row_z = shadow_phase ? (local_z[2:0] == shadow_last_z) : (local_z == echo_last_z);
+  assign row_load   = generating & (~ar_valid | ar_take) & ~stop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      generating <= 1'b0;
+    end else if (stop) begin
+      generating <= 1'b0;
+    end else if (brick_start) begin
+      generating <= 1'b1;
+    end else if (row_load && shadow_phase && last_row_y && last_row_z) begin
+      generating <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (brick_start) begin
+      echo_x0       <= ({3'b000, brick_x} << 4) - ({3'b000, brick_x} << 1);
+      echo_y0       <= ({3'b000, brick_y} << 4) - ({3'b000, brick_y} << 1);
+      shadow_x0     <= ({2'b00, brick_x} << 3) - {2'b00, brick_x};
+      shadow_y0     <= ({2'b00, brick_y} << 3) - {2'b00, brick_y};
+      shadow_z0     <= ({2'b00, brick_z} << 3) - {2'b00, brick_z};
+      row_y         <= ({3'b000, brick_y} << 4) - ({3'b000, brick_y} << 1);
+      row_z         <= ({3'b000, brick_z} << 4) - ({3'b000, brick_z} << 1);
+      echo_last_y   <= (brick_y == 5'd18) ? 4'd3 : 4'd15;
+      echo_last_z   <= (brick_z == 5'd18) ? 4'd3 : 4'd15;
+      shadow_last_y <= (brick_y == 5'd18) ? 3'd1 : 3'd7;
+      shadow_last_z <= (brick_z == 5'd18) ? 3'd1 : 3'd7;
+      local_y       <= 4'd0;
+      local_z       <= 4'd0;
+      shadow_phase  <= 1'b0;
+    end else if (row_load) begin
+      if (!last_row_y) begin
+        local_y <= local_y + 1'b1;
+        row_y   <= row_y + 1'b1;
+      end else begin
+        local_y <= 4'd0;
+        row_y   <= shadow_phase ? {1'b0, shadow_y0} : echo_y0;
+        if (!last_row_z) begin
+          local_z <= local_z + 1'b1;
+          row_z   <= row_z + 1'b1;
+        end else begin
+          local_z      <= 4'd0;
+          shadow_phase <= 1'b1;
+          row_y        <= {1'b0, shadow_y0};
+          row_z        <= {1'b0, shadow_z0};
+        end
+      end
+    end
+  end
+
+  // a row crosses a 32-byte boundary when its start offset plus its length passes 32
+  assign echo_two   = (echo_x0[4:0] > 5'd16) & (echo_x0 != 8'd252);
+  assign shadow_two = (shadow_x0[4:0] > 5'd24) & (shadow_x0 != 7'd126);
+  assign row_base   = shadow_phase ? shadow_base : echo_base;
+  assign row_offset = shadow_phase ? {3'b000, row_z[6:0], row_y[6:5]} : {row_z, row_y[7:4]};
+  assign row_low    = shadow_phase ? {row_y[4:0], shadow_x0[6:5], 5'd0} : {row_y[3:0], echo_x0[7:5], 5'd0};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ar_valid <= 1'b0;
+    end else if (stop) begin
+      ar_valid <= 1'b0;
+    end else if (row_load) begin
+      ar_valid <= 1'b1;
+    end else if (ar_take) begin
+      ar_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_load) begin
+      ar_addr <= {row_base + {16'h0000, row_offset}, row_low};
+      ar_two  <= shadow_phase ? shadow_two : echo_two;
+    end
+  end
+
+endmodule

@@ -1,0 +1,38 @@
+module vre_perf (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         start_frame,
+  input  logic [3:0]   sample,
+  output logic [31:0]  samples,
+  output logic [31:0]  cycles
+);
+
+  logic        counting;
+  logic [31:0] elapsed;
+  logic [31:0] elapsed_next;
+  logic [2:0]  sample_count;
+  logic        any_sample;
+
+  assign any_sample   = |sample;
+  assign sample_count = {2'b00, sample[0]} + {2'b00, sample[1]} + {2'b00, sample[2]} + {2'b00, sample[3]};
+  assign elapsed_next = elapsed + 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start_frame) begin
+      counting <= 1'b0;
+      elapsed  <= '0;
+      samples  <= '0;
+      cycles   <= '0;
+    end else begin
+      if (counting || any_sample) begin
+        counting <= 1'b1;
+        elapsed  <= elapsed_next;
+      end
+      if (any_sample) begin
+        samples <= samples + {29'h0, sample_count};
+        cycles  <= elapsed_next;
+      end
+    end
+  end
+
+endmodule

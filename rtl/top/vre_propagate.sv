@@ -1,0 +1,598 @@
+module vre_propagate #(
+  parameter int LANES = 4
+) (
+  input  logic           clk,
+  input  logic           rst_n,
+  input  logic           start_refresh,
+  input  logic           stop,
+
+  input  logic [27:0]    echo_base,
+  input  logic [27:0]    shadow_base,
+  input  logic           axis_y,
+  input  logic [6:0]     first_slice,
+  input  logic [6:0]     last_slice,
+  input  logic [15:0]    ramp,
+  input  logic [23:0]    blur,
+
+  output logic           ar_valid,
+  output logic [39:0]    ar_addr,
+  input  logic           ar_take,
+  input  logic           r_valid,
+  input  logic [255:0]   r_data,
+  output logic           aw_valid,
+  output logic [39:0]    aw_addr,
+  input  logic           aw_take,
+  output logic           w_valid,
+  output logic [255:0]   w_data,
+  output logic           w_last,
+  input  logic           w_ready,
+  output logic           write_open,
+  input  logic           writes_pending,
+  output logic           refresh_done,
+
+  output logic [3:0]     ram_ce,
+  output logic [3:0]     ram_we,
+  output logic [31:0]    ram_addr,
+  output logic [255:0]   ram_write_data,
+  input  logic [1023:0]  ram_read_data
+);
+
+  localparam int GROUPS_WORD  = 32 / LANES;
+  localparam int GROUPS_ENTRY = 16 / LANES;
+  localparam int GROUP_BITS   = $clog2(128 / LANES);
+  localparam int INWORD_BITS  = $clog2(GROUPS_WORD);
+  localparam int ENTRY_BITS   = $clog2(GROUPS_ENTRY);
+  localparam int MEAN_DEPTH   = 4;
+  localparam int VIEW_BITS    = 8 * (LANES + 2);
+
+  // job
+  logic                    active;
+  logic                    slice_up;
+
+  // echo reads
+  logic                    fetch_active;
+  logic [6:0]              fetch_slice;
+  logic [7:0]              fetch_left;
+  logic [6:0]              fetch_row;
+  logic [2:0]              fetch_chunk;
+  logic [1:0]              fetch_block;
+  logic [2:0]              reserved;
+  logic                    fetch_load;
+  logic [7:0]              echo_y;
+  logic [7:0]              echo_z;
+
+  // block means
+  logic                    mean_push;
+  logic [127:0]            mean_data;
+  logic [127:0]            mean_head;
+  logic [2:0]              mean_count;
+  logic                    mean_pop;
+
+  // group sequence
+  logic                    working;
+  logic [6:0]              slice;
+  logic [7:0]              slice_left;
+  logic                    slice_first;
+  logic                    pair;
+  logic [6:0]              row;
+  logic [GROUP_BITS-1:0]   group;
+  logic                    running;
+  logic                    prelude;
+  logic                    row_pending;
+  logic [1:0]              rows_open;
+  logic [INWORD_BITS-1:0]  in_word;
+  logic [1:0]              word;
+  logic [1:0]              word_next;
+  logic [ENTRY_BITS-1:0]   in_entry;
+  logic [6:0]              row_above;
+  logic [6:0]              row_below;
+  logic                    read_above;
+  logic                    read_rest;
+  logic                    group_last;
+  logic                    row_last;
+  logic                    row_allowed;
+  logic                    chain_row;
+  logic                    open_row;
+  logic                    resume;
+  logic                    start_row;
+  logic [6:0]              open_above;
+  logic                    pipe_empty;
+
+  // window loads
+  logic                    above_start;
+  logic                    above_next;
+  logic                    rest_start;
+  logic                    rest_next;
+  logic                    load_final;
+  logic                    above_odd;
+  logic                    middle_odd;
+  logic                    below_odd;
+  logic [255:0]            previous_even;
+  logic [255:0]            previous_odd;
+  logic                    first_held;
+  logic [255:0]            above_word;
+  logic [255:0]            middle_word;
+  logic [255:0]            below_word;
+  logic [VIEW_BITS-1:0]    above_view;
+  logic [VIEW_BITS-1:0]    middle_view;
+  logic [VIEW_BITS-1:0]    below_view;
+  logic [VIEW_BITS-1:0]    above_held;
+  logic [8*LANES-1:0]      mean_held;
+
+  // lane pipeline tags, index 0 is the window stage
+  logic [4:0]              tag_valid;
+  logic [INWORD_BITS-1:0]  tag_group [5];
+  logic [1:0]              tag_word  [5];
+  logic [6:0]              tag_row   [5];
+  logic [4:0]              tag_pair;
+  logic [8*LANES-1:0]      texels;
+  logic [255:0]            assembly;
+  logic                    store_valid;
+  logic [1:0]              store_word;
+  logic [6:0]              store_row;
+  logic                    store_pair;
+
+  // write-back
+  logic [1:0]              drain_state;
+  logic [1:0]              rows_ready;
+  logic [6:0]              drain_row;
+  logic [6:0]              drain_slice;
+  logic                    drain_pair;
+  logic [1:0]              drain_word;
+  logic                    drain_wait;
+  logic                    drain_final;
+  logic                    drain_read;
+  logic [1:0]              drain_macro;
+  logic [3:0]              in_previous;
+  logic [3:0]              read_one;
+  logic [3:0]              read_two;
+  logic [3:0]              write_one;
+  logic [3:0]              macro_busy;
+
+  localparam logic [1:0] DRAIN_IDLE = 2'd0;
+  localparam logic [1:0] DRAIN_ADDR = 2'd1;
+  localparam logic [1:0] DRAIN_DATA = 2'd2;
+
+  // job start
+  always_ff @(posedge clk) begin
+    if (start_refresh) begin
+      slice_up <= last_slice >= first_slice;
+    end
+  end
+
+  // echo row reads, one beat each, with a mean entry reserved before each block of four
+  assign echo_y     = axis_y ? {fetch_slice, fetch_block[0]} : {fetch_row, fetch_block[0]};
+  assign echo_z     = axis_y ? {fetch_row, fetch_block[1]} : {fetch_slice, fetch_block[1]};
+  assign fetch_load = fetch_active & ~stop & (~ar_valid | ar_take) &
+                      ((fetch_block != 2'd0) | ({1'b0, reserved} + {1'b0, mean_count} < 4'(MEAN_DEPTH)));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_active <= 1'b0;
+      reserved     <= 3'd0;
+      ar_valid     <= 1'b0;
+    end else begin
+      reserved <= reserved + {2'b00, fetch_load & (fetch_block == 2'd0)} - {2'b00, mean_push};
+      if (stop) begin
+        ar_valid <= 1'b0;
+      end else if (fetch_load) begin
+        ar_valid <= 1'b1;
+      end else if (ar_take) begin
+        ar_valid <= 1'b0;
+      end
+      if (start_refresh) begin
+        fetch_active <= 1'b1;
+      end else if (stop || (fetch_load && fetch_block == 2'd3 && fetch_chunk == 3'd7 &&
+                            fetch_row == 7'd127 && fetch_left == 8'd1)) begin
+        fetch_active <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_refresh) begin
+      fetch_slice <= first_slice;
+      fetch_left  <= (last_slice >= first_slice) ? {1'b0, last_slice - first_slice} + 8'd1 :
+                                                   {1'b0, first_slice - last_slice} + 8'd1;
+      fetch_row   <= 7'd0;
+      fetch_chunk <= 3'd0;
+      fetch_block <= 2'd0;
+    end else if (fetch_load) begin
+      fetch_block <= fetch_block + 1'b1;
+      if (fetch_block == 2'd3) begin
+        fetch_chunk <= fetch_chunk + 1'b1;
+        if (fetch_chunk == 3'd7) begin
+          fetch_row <= fetch_row + 1'b1;
+          if (fetch_row == 7'd127) begin
+            fetch_slice <= slice_up ? fetch_slice + 1'b1 : fetch_slice - 1'b1;
+            fetch_left  <= fetch_left - 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_load) begin
+      ar_addr <= {echo_base + {16'h0000, echo_z, echo_y[7:4]}, echo_y[3:0], fetch_chunk, 5'd0};
+    end
+  end
+
+  vre_prop_reduce u_reduce (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .start      (start_refresh),
+    .beat_valid (r_valid),
+    .beat_data  (r_data),
+    .push       (mean_push),
+    .push_data  (mean_data)
+  );
+
+  vre_fifo #(.WIDTH(128), .DEPTH(MEAN_DEPTH)) u_means (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (mean_push),
+    .push_data (mean_data),
+    .pop       (mean_pop),
+    .head      (mean_head),
+    .count     (mean_count)
+  );
+
+  // group sequence: a word runs without a gap once started, so that every slice pair read lands in its window
+  assign in_word    = group[INWORD_BITS-1:0];
+  assign word       = group[GROUP_BITS-1 -: 2];
+  assign word_next  = (word == 2'd3) ? 2'd3 : word + 1'b1;
+  assign in_entry   = group[ENTRY_BITS-1:0];
+  assign row_above  = (row == 7'd0) ? 7'd0 : row - 1'b1;
+  assign row_below  = (row == 7'd127) ? 7'd127 : row + 1'b1;
+  assign read_above = running & (in_word == INWORD_BITS'(GROUPS_WORD - 3));
+  assign read_rest  = running & (in_word == INWORD_BITS'(GROUPS_WORD - 2));
+  assign group_last = running & (in_word == INWORD_BITS'(GROUPS_WORD - 1));
+  assign row_last   = group_last & (word == 2'd3);
+  assign mean_pop   = running & (in_entry == ENTRY_BITS'(GROUPS_ENTRY - 1));
+  assign pipe_empty = ~|tag_valid & ~store_valid;
+
+  assign row_allowed = working & ~stop & (rows_open < 2'd2);
+  assign chain_row   = row_last & (row != 7'd127) & row_allowed & (mean_count >= 3'd3);
+  assign open_row    = ~running & ~prelude & row_pending & row_allowed & (mean_count >= 3'd2) &
+                       ((row != 7'd0) | pipe_empty);
+  assign start_row   = chain_row | open_row;
+  assign resume      = ~running & ~prelude & ~row_pending & working & ~stop & (mean_count >= 3'd2);
+  assign open_above  = chain_row ? row : row_above;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      working     <= 1'b0;
+      running     <= 1'b0;
+      prelude     <= 1'b0;
+      row_pending <= 1'b0;
+    end else if (start_refresh) begin
+      working     <= 1'b1;
+      running     <= 1'b0;
+      prelude     <= 1'b0;
+      row_pending <= 1'b1;
+    end else if (stop) begin
+      working     <= 1'b0;
+      running     <= 1'b0;
+      prelude     <= 1'b0;
+      row_pending <= 1'b0;
+    end else begin
+      prelude <= start_row;
+      if (prelude || resume) begin
+        running <= 1'b1;
+      end else if (group_last) begin
+        running <= ~row_last & (mean_count >= 3'd3);
+      end
+      if (row_last) begin
+        row_pending <= ~chain_row & ~((row == 7'd127) & (slice_left == 8'd1));
+        if (row == 7'd127 && slice_left == 8'd1) begin
+          working <= 1'b0;
+        end
+      end else if (open_row) begin
+        row_pending <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_refresh) begin
+      slice       <= first_slice;
+      slice_left  <= (last_slice >= first_slice) ? {1'b0, last_slice - first_slice} + 8'd1 :
+                                                   {1'b0, first_slice - last_slice} + 8'd1;
+      slice_first <= 1'b1;
+      pair        <= 1'b0;
+      row         <= 7'd0;
+      group       <= '0;
+    end else begin
+      if (running) begin
+        group <= group + 1'b1;
+      end
+      if (row_last) begin
+        row <= row + 1'b1;
+        if (row == 7'd127) begin
+          slice       <= slice_up ? slice + 1'b1 : slice - 1'b1;
+          slice_left  <= slice_left - 1'b1;
+          slice_first <= 1'b0;
+          pair        <= ~pair;
+        end
+      end
+    end
+  end
+
+  // rows started and not yet written back
+  always_ff @(posedge clk) begin
+    if (!rst_n || start_refresh) begin
+      rows_open <= 2'd0;
+    end else begin
+      rows_open <= rows_open + {1'b0, start_row} - {1'b0, drain_final};
+    end
+  end
+
+  // window loads one cycle after each read
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      above_start <= 1'b0;
+      above_next  <= 1'b0;
+      rest_start  <= 1'b0;
+      rest_next   <= 1'b0;
+    end else begin
+      above_start <= start_row;
+      above_next  <= read_above;
+      rest_start  <= prelude;
+      rest_next   <= read_rest;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_row) begin
+      above_odd <= open_above[0];
+    end else if (read_above) begin
+      above_odd <= row_above[0];
+    end
+    if (prelude || read_rest) begin
+      middle_odd <= row[0];
+      below_odd  <= row_below[0];
+      load_final   <= read_rest & (word == 2'd3);
+    end
+  end
+
+  assign previous_even = pair ? ram_read_data[255:0] : ram_read_data[767:512];
+  assign previous_odd  = pair ? ram_read_data[511:256] : ram_read_data[1023:768];
+  assign above_word    = above_odd ? previous_odd : previous_even;
+  assign middle_word   = middle_odd ? previous_odd : previous_even;
+  assign below_word    = below_odd ? previous_odd : previous_even;
+
+  // the row above runs one group ahead, so that its read never meets the two reads of the other rows
+  vre_prop_window #(.LANES(LANES)) u_window_above (
+    .clk        (clk),
+    .shift      (running),
+    .load_start (above_start),
+    .load_next  (above_next),
+    .load_final (above_next & (word == 2'd3)),
+    .word       (above_word),
+    .view       (above_view)
+  );
+
+  vre_prop_window #(.LANES(LANES)) u_window_middle (
+    .clk        (clk),
+    .shift      (tag_valid[0]),
+    .load_start (rest_start),
+    .load_next  (rest_next),
+    .load_final (load_final),
+    .word       (middle_word),
+    .view       (middle_view)
+  );
+
+  vre_prop_window #(.LANES(LANES)) u_window_below (
+    .clk        (clk),
+    .shift      (tag_valid[0]),
+    .load_start (rest_start),
+    .load_next  (rest_next),
+    .load_final (load_final),
+    .word       (below_word),
+    .view       (below_view)
+  );
+
+  always_ff @(posedge clk) begin
+    // the previous slice of the first slice is fully lit
+    if (running) begin
+      above_held <= above_view | {VIEW_BITS{slice_first}};
+      first_held <= slice_first;
+      mean_held  <= mean_head[8*LANES*in_entry +: 8*LANES];
+    end
+  end
+
+  // lanes
+  for (genvar i = 0; i < LANES; i++) begin : g_lane
+    vre_prop_lane u_lane (
+      .clk           (clk),
+      .above         (above_held[8*i +: 24]),
+      .middle        (middle_view[8*i +: 24] | {24{first_held}}),
+      .below         (below_view[8*i +: 24] | {24{first_held}}),
+      .mean          (mean_held[8*i +: 8]),
+      .ramp_low      (ramp[7:0]),
+      .ramp_slope    (ramp[15:8]),
+      .weight_centre (blur[7:0]),
+      .weight_edge   (blur[15:8]),
+      .weight_corner (blur[23:16]),
+      .texel         (texels[8*i +: 8])
+    );
+  end
+
+  // tags follow the lanes, the texels leave the lanes four cycles after the window stage
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_valid <= '0;
+    end else begin
+      tag_valid <= {tag_valid[3:0], running & ~stop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_group[0] <= in_word;
+    tag_word[0]  <= word;
+    tag_row[0]   <= row;
+    tag_pair     <= {tag_pair[3:0], pair};
+    for (int s = 1; s < 5; s++) begin
+      tag_group[s] <= tag_group[s-1];
+      tag_word[s]  <= tag_word[s-1];
+      tag_row[s]   <= tag_row[s-1];
+    end
+  end
+
+  // word assembly and slice pair write
+  always_ff @(posedge clk) begin
+    if (tag_valid[4]) begin
+      assembly[8*LANES*tag_group[4] +: 8*LANES] <= texels;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store_valid <= 1'b0;
+    end else begin
+      store_valid <= tag_valid[4] & (tag_group[4] == INWORD_BITS'(GROUPS_WORD - 1));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    store_word <= tag_word[4];
+    store_row  <= tag_row[4];
+    store_pair <= tag_pair[4];
+  end
+
+  // macro ports
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      in_previous[m] = (m[1] == ~pair) & ~slice_first;
+      read_one[m]    = in_previous[m] & ((start_row & (m[0] == open_above[0])) |
+                                         (read_above & (m[0] == row_above[0])));
+      read_two[m]    = in_previous[m] & (prelude | read_rest) & ((m[0] == row[0]) | (m[0] == row_below[0]));
+      write_one[m]   = store_valid & (m[1] == store_pair) & (m[0] == store_row[0]);
+      macro_busy[m]  = read_one[m] | read_two[m] | write_one[m];
+    end
+  end
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      ram_ce[m] = macro_busy[m] | (drain_read & (2'(m) == drain_macro));
+      ram_we[m] = write_one[m];
+      if (write_one[m]) begin
+        ram_addr[8*m +: 8] = {store_row[6:1], store_word};
+      end else if (read_one[m] && start_row) begin
+        ram_addr[8*m +: 8] = {open_above[6:1], 2'd0};
+      end else if (read_one[m]) begin
+        ram_addr[8*m +: 8] = {row_above[6:1], word_next};
+      end else if (read_two[m]) begin
+        ram_addr[8*m +: 8] = (m[0] == row[0]) ? {row[6:1], prelude ? 2'd0 : word_next} :
+                                               {row_below[6:1], prelude ? 2'd0 : word_next};
+      end else begin
+        ram_addr[8*m +: 8] = {drain_row[6:1], drain_word};
+      end
+    end
+  end
+
+  assign ram_write_data = assembly;
+
+  // write-back of finished rows, one four-beat burst each
+  assign drain_macro = {drain_pair, drain_row[0]};
+  assign drain_read  = (drain_state == DRAIN_DATA) & ~drain_wait & ~w_valid & ~macro_busy[drain_macro];
+  assign write_open  = (drain_state == DRAIN_DATA) | aw_valid;
+  assign drain_final = drain_wait & (drain_word == 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_state <= DRAIN_IDLE;
+      rows_ready  <= 2'd0;
+      aw_valid    <= 1'b0;
+      drain_wait  <= 1'b0;
+      w_valid     <= 1'b0;
+    end else begin
+      rows_ready <= rows_ready + {1'b0, store_valid & (store_word == 2'd3)} - {1'b0, aw_take};
+      drain_wait <= drain_read;
+      if (drain_wait) begin
+        w_valid <= 1'b1;
+      end else if (w_ready) begin
+        w_valid <= 1'b0;
+      end
+      case (drain_state)
+        DRAIN_IDLE: begin
+          if (rows_ready != 2'd0 && !stop && !start_refresh) begin
+            aw_valid    <= 1'b1;
+            drain_state <= DRAIN_ADDR;
+          end
+        end
+        DRAIN_ADDR: begin
+          if (stop) begin
+            aw_valid    <= 1'b0;
+            drain_state <= DRAIN_IDLE;
+          end else if (aw_take) begin
+            aw_valid    <= 1'b0;
+            drain_state <= DRAIN_DATA;
+          end
+        end
+        default: begin
+          if (drain_final) begin
+            drain_state <= DRAIN_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_refresh) begin
+      drain_row   <= 7'd0;
+      drain_slice <= first_slice;
+      drain_pair  <= 1'b0;
+      drain_word  <= 2'd0;
+    end else begin
+      if (drain_read) begin
+        drain_word <= drain_word + 1'b1;
+      end
+      if (drain_final) begin
+        drain_row <= drain_row + 1'b1;
+        if (drain_row == 7'd127) begin
+          drain_slice <= slice_up ? drain_slice + 1'b1 : drain_slice - 1'b1;
+          drain_pair  <= ~drain_pair;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain_wait) begin
+      w_data <= ram_read_data[256*drain_macro +: 256];
+      w_last <= drain_word == 2'd0;
+    end
+  end
+
+  always_comb begin
+    if (axis_y) begin
+      aw_addr = {shadow_base + {19'h00000, drain_row, drain_slice[6:5]}, drain_slice[4:0], 7'd0};
+    end else begin
+      aw_addr = {shadow_base + {19'h00000, drain_slice, drain_row[6:5]}, drain_row[4:0], 7'd0};
+    end
+  end
+
+  // completion after the last write response
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active       <= 1'b0;
+      refresh_done <= 1'b0;
+    end else begin
+      refresh_done <= 1'b0;
+      if (start_refresh) begin
+        active <= 1'b1;
+      end else if (stop) begin
+        active <= 1'b0;
+      end else if (active && !working && !running && !prelude && pipe_empty && rows_open == 2'd0 &&
+                   rows_ready == 2'd0 && drain_state == DRAIN_IDLE && !w_valid && !aw_valid &&
+                   !writes_pending) begin
+        active       <= 1'b0;
+        refresh_done <= 1'b1;
+      end
+    end
+  end
+
+endmodule
