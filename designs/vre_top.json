@@ -81,7 +81,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=small"
+      "+test=workload +seed=1",
+      "+test=diag111 +seed=2",
+      "+test=roll45 +seed=3",
+      "+test=rowmiss +seed=4",
+      "+test=edge +seed=5",
+      "+test=refresh +seed=6",
+      "+test=render_refresh +seed=7",
+      "+test=errors +seed=8",
+      "+test=resets +seed=9",
+      "+test=stop +seed=10",
+      "+test=lite +seed=11",
+      "+test=stop +seed=13"
     ],
     "timescale": "1ns/1ps"
   },

@@ -348,7 +348,9 @@ Brick bus, ``bk_*`` (partition input)
 -------------------------------------
 
 The dispatcher sends one beat per cycle at most, to all four cores at once. There is
-no per-beat back-pressure. Each core takes the beats whose ``bk_mask`` bit
+no per-beat back-pressure. ``bk_valid`` must be low while ``rst_n`` is low and in the
+first two cycles after it rises, because the core's own reset pipeline holds the fill
+in reset until then. A beat in the third cycle is taken. Each core takes the beats whose ``bk_mask`` bit
 ``core_id`` is set.
 
 .. list-table::

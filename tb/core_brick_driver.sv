@@ -344,6 +344,7 @@ module core_brick_driver (
   int          credit;
   int          tile_credit;
   int          start_wait;
+  localparam int QuietAfterReset = 2;
   int          gap_left;
   int          resets_seen;
   bit          in_reset;
@@ -508,10 +509,10 @@ module core_brick_driver (
     if (!rst_n) begin
       restart();
 
-      // a restart after the mid-frame reset presents its first beat in the first cycle
+      // a restart after the mid-frame reset presents its first beat in the first cycle that the bus may carry one
       if (!in_reset) begin
         stale_header = test_name == "reset" && resets_seen == 0;
-        start_wait = resets_seen > 0 ? 0 : int'(draw() % 3);
+        start_wait = resets_seen > 0 ? QuietAfterReset : QuietAfterReset + int'(draw() % 3);
         $display("frame header presented %0d cycles after rst_n rises", start_wait);
       end
       if (start_wait == 0)

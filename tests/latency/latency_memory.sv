@@ -89,7 +89,7 @@ module latency_memory (
     return 8'(255 - (((5 * x) ^ (3 * y) ^ z) & 127));
   endfunction
 
-  function automatic bit within(input logic [39:0] address, input logic [39:0] base, input int size);
+  function automatic bit in_buffer(input logic [39:0] address, input logic [39:0] base, input int size);
     return address >= base && address < base + 40'(size);
   endfunction
 
@@ -102,14 +102,14 @@ module latency_memory (
   function automatic logic [255:0] read_block(input logic [39:0] address);
     logic [255:0] block;
     int offset;
-    if (within(address, echo_base, EchoBytes)) begin
+    if (in_buffer(address, echo_base, EchoBytes)) begin
       offset = int'(address - echo_base);
       for (int k = 0; k < 32; k++)
         block[8*k +: 8] = echo_voxel((offset & 255) + k, (offset >> 8) & 255, offset >> 16);
-    end else if (within(address, shadow_wr_base, ShadowBytes) && shadow_written.exists(address)) begin
+    end else if (in_buffer(address, shadow_wr_base, ShadowBytes) && shadow_written.exists(address)) begin
       block = shadow_written[address];
     end else begin
-      if (within(address, shadow_rd_base, ShadowBytes))
+      if (in_buffer(address, shadow_rd_base, ShadowBytes))
         offset = int'(address - shadow_rd_base);
       else
         offset = int'(address - shadow_wr_base);
@@ -125,10 +125,10 @@ module latency_memory (
     if (address[11:0] + 13'(32 * (int'(length) + 1)) > 13'h1000)
       return 1'b0;
     if (write)
-      return within(address, shadow_wr_base, ShadowBytes) && within(last, shadow_wr_base, ShadowBytes);
-    return (within(address, echo_base, EchoBytes) && within(last, echo_base, EchoBytes))
-        || (within(address, shadow_rd_base, ShadowBytes) && within(last, shadow_rd_base, ShadowBytes))
-        || (within(address, shadow_wr_base, ShadowBytes) && within(last, shadow_wr_base, ShadowBytes));
+      return in_buffer(address, shadow_wr_base, ShadowBytes) && in_buffer(last, shadow_wr_base, ShadowBytes);
+    return (in_buffer(address, echo_base, EchoBytes) && in_buffer(last, echo_base, EchoBytes))
+        || (in_buffer(address, shadow_rd_base, ShadowBytes) && in_buffer(last, shadow_rd_base, ShadowBytes))
+        || (in_buffer(address, shadow_wr_base, ShadowBytes) && in_buffer(last, shadow_wr_base, ShadowBytes));
   endfunction
 
   initial begin
@@ -223,7 +223,7 @@ module latency_memory (
       end
       arready <= int'(draw() % 100) >= 30;
       awready <= int'(draw() % 100) >= 30;
-      wready <= int'(draw() % 100) >= 20;
+      wready <= int'(draw() % 100) >= 20 && write_address.size() > 0;
 
       // read data, two ids interleaved beat by beat
       if (rvalid && rready) begin

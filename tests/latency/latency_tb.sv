@@ -193,11 +193,11 @@ module latency_tb;
   int           cycle;
   real          period_ns;
 
-  task automatic report(input string message);
+  function automatic void report(input string message);
     if (errors < 20)
       $display("ERROR: cycle %0d: %s", cycle, message);
     errors++;
-  endtask
+  endfunction
 
   // clocks with coincident rising edges
   initial begin
@@ -267,6 +267,19 @@ module latency_tb;
     if (!shadow && span > 16)
       span = 16;
     return span;
+  endfunction
+
+  // bricks whose span along one axis holds a coordinate
+  function automatic int first_brick(input int coordinate, input bit shadow);
+    int n;
+    n = shadow ? (coordinate - 7 + 6) / 7 : (coordinate - 15 + 13) / 14;
+    return n < 0 ? 0 : n;
+  endfunction
+
+  function automatic int last_brick(input int coordinate, input bit shadow);
+    int n;
+    n = shadow ? coordinate / 7 : coordinate / 14;
+    return n > 18 ? 18 : n;
   endfunction
 
   // latency of one beat into one core under one brick reading, or -1 when its bytes are not all there
@@ -342,21 +355,15 @@ module latency_tb;
 
     best = -1;
     column = -1;
-    for (int nz = 0; nz < 19; nz++) begin
-      if (z < brick_origin(nz, shadow) || z - brick_origin(nz, shadow) >= brick_span(nz, shadow))
-        continue;
-      for (int ny = 0; ny < 19; ny++) begin
-        if (y < brick_origin(ny, shadow) || y - brick_origin(ny, shadow) >= brick_span(ny, shadow))
-          continue;
-        for (int nx = 0; nx < 19; nx++) begin
+    for (int nz = first_brick(z, shadow); nz <= last_brick(z, shadow); nz++)
+      for (int ny = first_brick(y, shadow); ny <= last_brick(y, shadow); ny++)
+        for (int nx = first_brick(xb, shadow); nx <= last_brick(xb + 31, shadow); nx++) begin
           latency = candidate_latency(beat, shadow, xb, y, z, nx, ny, nz);
           if (latency >= 0 && (best < 0 || latency < best)) begin
             best = latency;
             column = nx;
           end
         end
-      end
-    end
     return best;
   endfunction
 
@@ -389,6 +396,22 @@ module latency_tb;
     if (latency > worst_any)
       worst_any = latency;
   endtask
+
+  // read channel statistics
+  int           read_beats [0:1];
+  int           id_switches;
+  int           previous_id;
+  int           idle_cycles;
+
+  always @(posedge clk)
+    if (rst_n && m_axi_rvalid && m_axi_rready) begin
+      read_beats[m_axi_rid[0]]++;
+      if (previous_id >= 0 && previous_id != int'(m_axi_rid))
+        id_switches++;
+      previous_id = int'(m_axi_rid);
+    end else if (rst_n && !m_axi_rvalid && previous_id >= 0) begin
+      idle_cycles++;
+    end
 
   always @(posedge clk) begin
     beat_t beat;
@@ -537,6 +560,8 @@ module latency_tb;
     end
 
   task automatic conclude();
+    $display("read beats: %0d of id 0, %0d of id 1, %0d changes of id, %0d cycles without rvalid",
+             read_beats[0], read_beats[1], id_switches, idle_cycles);
     $display("brick beats checked: %0d, %0d of them in u_core3", beats_checked, beats_core3);
     $display("worst brick beat latency: %0d edges into u_core3, %0d into any core (bound %0d)", worst_core3, worst_any, beat_bound);
     foreach (column_beats[n])
@@ -595,6 +620,11 @@ module latency_tb;
     errors = 0;
     cycle = 0;
     beats_checked = 0;
+    read_beats[0] = 0;
+    read_beats[1] = 0;
+    id_switches = 0;
+    previous_id = -1;
+    idle_cycles = 0;
     beats_core3 = 0;
     worst_core3 = 0;
     worst_any = 0;

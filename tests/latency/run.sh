@@ -5,11 +5,15 @@ cd "$(dirname "$0")/../.."
 build="${BUILD:-build/latency}"
 mkdir -p "$build"
 
-# the rtl file lists, then any memory wrapper that they leave out
-sources=$(cat rtl/core/files.f rtl/top/files.f | sed 's/#.*//' | grep -v '^\s*$' | awk '!seen[$0]++')
-for wrapper in rtl/mem/*.sv; do
-  echo "$sources" | grep -qx "$wrapper" || sources="$sources"$'\n'"$wrapper"
-done
+# a netlist run passes its own file list in SOURCES
+if [ -n "${SOURCES:-}" ]; then
+  sources=$(cat "$SOURCES")
+else
+  sources=$(cat rtl/core/files.f rtl/top/files.f | sed 's/#.*//' | grep -v '^\s*$' | awk '!seen[$0]++')
+  for wrapper in rtl/mem/*.sv; do
+    echo "$sources" | grep -qx "$wrapper" || sources="$sources"$'\n'"$wrapper"
+  done
+fi
 
 verilator --binary --timing -j 4 --top-module latency_tb -Wno-fatal -Wno-lint -Wno-style \
   -Mdir "$build" -o latency_tb \
