@@ -9,6 +9,8 @@ module vre_dispatch (
   input  logic [4:0]    tiles_across,
   input  logic [4:0]    tiles_down,
   input  logic [1:0]    axis,
+  input  logic [9:0]    steps,
+  input  logic [53:0]   step,
   input  logic [71:0]   origin,
   input  logic [71:0]   pixel_u,
   input  logic [71:0]   pixel_v,
@@ -72,6 +74,16 @@ module vre_dispatch (
   logic        negative_c;
   logic        slab_start;
   logic        slab_ready;
+  logic [17:0]        step_a;
+  logic [17:0]        step_a_size;
+  logic signed [23:0] origin_a;
+  logic signed [25:0] near_first;
+  logic signed [25:0] slab_near;
+  logic [9:0]         reach_count;
+  logic [26:0]        reach_addend;
+  logic [26:0]        reach_product;
+  logic signed [25:0] reach_limit;
+  logic               next_beyond;
   logic [19:0] low_b;
   logic [19:0] high_b;
   logic [19:0] low_c;
@@ -133,18 +145,47 @@ module vre_dispatch (
         negative_a = step_negative[1];
         negative_b = step_negative[2];
         negative_c = step_negative[0];
+        step_a     = step[35:18];
+        origin_a   = origin[47:24];
       end
       2'd2: begin
         negative_a = step_negative[2];
         negative_b = step_negative[0];
         negative_c = step_negative[1];
+        step_a     = step[53:36];
+        origin_a   = origin[71:48];
       end
       default: begin
         negative_a = step_negative[0];
         negative_b = step_negative[1];
         negative_c = step_negative[2];
+        step_a     = step[17:0];
+        origin_a   = origin[23:0];
       end
     endcase
+  end
+
+  // slab cut, reach of the last sample along a by shift and add
+  assign step_a_size = step_a[17] ? 18'(-step_a) : step_a;
+  assign near_first  = negative_a ? 26'(origin_a) - 26'sd1089536 : -26'(origin_a);
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE && start_frame) begin
+      reach_count   <= steps - 1'b1;
+      reach_addend  <= 27'(step_a_size);
+      reach_product <= '0;
+    end else if (reach_count != 10'd0) begin
+      reach_count  <= reach_count >> 1;
+      reach_addend <= reach_addend << 1;
+      if (reach_count[0]) begin
+        reach_product <= reach_product + reach_addend;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    reach_limit <= 26'(reach_product[26:4]) + 26'(margin);
+    next_beyond <= slab_near + 26'sd57344 > reach_limit;
   end
 
   assign brick_a = negative_a ? 5'd18 - slab : slab;
@@ -280,7 +321,7 @@ module vre_dispatch (
                 state <= WALK;
               end else if (brick_b != final_b) begin
                 state <= WALK;
-              end else if (slab != 5'd18) begin
+              end else if (slab != 5'd18 && !next_beyond) begin
                 state <= SLAB_START;
               end else begin
                 state <= DRAIN;
@@ -308,10 +349,12 @@ module vre_dispatch (
       tile_x      <= 5'd0;
       tile_y      <= 5'd0;
       slab        <= 5'd0;
+      slab_near   <= near_first;
     end
     if (tile_end) begin
       next_origin <= last_across ? down_origin : across_origin;
       slab        <= 5'd0;
+      slab_near   <= near_first;
       if (last_across) begin
         tile_x      <= 5'd0;
         tile_y      <= tile_y + 1'b1;
@@ -334,7 +377,8 @@ module vre_dispatch (
         if (brick_b != final_b) begin
           brick_b <= negative_b ? brick_b - 1'b1 : brick_b + 1'b1;
         end else begin
-          slab <= slab + 1'b1;
+          slab      <= slab + 1'b1;
+          slab_near <= slab_near + 26'sd57344;
         end
       end
     end

@@ -65,9 +65,12 @@ module vre_footprint (
   logic signed [14:0] reach_high_c;
 
   logic               busy;
-  logic [4:0]         count;
+  logic [6:0]         count;
+  logic [5:0]         position;
   logic [3:0]         index;
+  logic [1:0]         phase;
   logic               issue;
+  logic signed [21:0] term;
   logic signed [21:0] term_origin;
   logic signed [21:0] term_core;
   logic signed [21:0] term_spread;
@@ -193,8 +196,11 @@ module vre_footprint (
     end
   end
 
-  assign issue = busy & (count >= 5'd2) & (count <= 5'd17);
-  assign index = 4'(count - 5'd2);
+  // each face sums four terms through one accumulating adder, so a slab takes 70 cycles
+  assign issue    = busy & (count >= 7'd2) & (count <= 7'd65);
+  assign position = 6'(count - 7'd2);
+  assign index    = position[5:2];
+  assign phase    = position[1:0];
 
   // index is {core, axis, side}
   always_comb begin
@@ -219,20 +225,31 @@ module vre_footprint (
     endcase
   end
 
+  always_comb begin
+    case (phase)
+      2'd0:    term = term_origin;
+      2'd1:    term = term_core;
+      2'd2:    term = term_spread;
+      default: term = term_reach;
+    endcase
+  end
+
   // sum, clamp to the volume, divide by 14
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sum_valid  <= 1'b0;
       cell_valid <= 1'b0;
     end else begin
-      sum_valid  <= issue;
+      sum_valid  <= issue & (phase == 2'd3);
       cell_valid <= sum_valid;
     end
   end
 
   always_ff @(posedge clk) begin
+    if (issue) begin
+      sum <= ((phase == 2'd0) ? 22'sd0 : sum) + term;
+    end
     sum_index  <= index;
-    sum        <= term_origin + term_core + term_spread + term_reach;
     cell_index <= sum_index;
     if (sum < 0) begin
       face_cell <= 8'd0;
@@ -251,7 +268,7 @@ module vre_footprint (
     end
   end
 
-  assign union_step = busy & (count == 5'd21);
+  assign union_step = busy & (count == 7'd69);
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin

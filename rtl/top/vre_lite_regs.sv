@@ -1,5 +1,5 @@
 module vre_lite_regs #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic         clk_lite,
   input  logic         rst_lite_n,

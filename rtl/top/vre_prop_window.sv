@@ -1,5 +1,5 @@
 module vre_prop_window #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic                     clk,
   input  logic                     shift,
@@ -14,7 +14,7 @@ module vre_prop_window #(
 
   logic [7:0] texel [SIZE];
 
-  // a row start puts texel 0 left of itself, the re-read of the last word puts texel 127 right of itself
+  // a row start puts texel 0 left of itself, and the last group of a row repeats texel 127 right of itself
   always_ff @(posedge clk) begin
     if (load_start) begin
       texel[0] <= word[7:0];
@@ -25,7 +25,7 @@ module vre_prop_window #(
       for (int j = 0; j < SIZE; j++) begin
         if (load_next && j > LANES && j <= LANES + 32) begin
           if (load_final && j == LANES + 1) begin
-            texel[j] <= word[255:248];
+            texel[j] <= texel[2*LANES];
           end else begin
             texel[j] <= word[8*(j-LANES-1) +: 8];
           end

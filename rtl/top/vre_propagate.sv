@@ -1,5 +1,5 @@
 module vre_propagate #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic           clk,
   input  logic           rst_n,
@@ -42,7 +42,7 @@ module vre_propagate #(
   localparam int GROUP_BITS   = $clog2(128 / LANES);
   localparam int INWORD_BITS  = $clog2(GROUPS_WORD);
   localparam int ENTRY_BITS   = $clog2(GROUPS_ENTRY);
-  localparam int MEAN_DEPTH   = 4;
+  localparam int MEAN_DEPTH   = 8;
   localparam int VIEW_BITS    = 8 * (LANES + 2);
 
   // job
@@ -56,7 +56,7 @@ module vre_propagate #(
   logic [6:0]              fetch_row;
   logic [2:0]              fetch_chunk;
   logic [1:0]              fetch_block;
-  logic [2:0]              reserved;
+  logic [3:0]              reserved;
   logic                    fetch_load;
   logic [7:0]              echo_y;
   logic [7:0]              echo_z;
@@ -65,7 +65,7 @@ module vre_propagate #(
   logic                    mean_push;
   logic [127:0]            mean_data;
   logic [127:0]            mean_head;
-  logic [2:0]              mean_count;
+  logic [3:0]              mean_count;
   logic                    mean_pop;
 
   // group sequence
@@ -89,6 +89,7 @@ module vre_propagate #(
   logic                    read_above;
   logic                    read_rest;
   logic                    group_last;
+  logic                    last_word;
   logic                    row_last;
   logic                    row_allowed;
   logic                    chain_row;
@@ -96,6 +97,9 @@ module vre_propagate #(
   logic                    resume;
   logic                    start_row;
   logic [6:0]              open_above;
+  logic                    prelude_chained;
+  logic [6:0]              lead_row;
+  logic [6:0]              lead_below;
   logic                    pipe_empty;
 
   // window loads
@@ -107,6 +111,8 @@ module vre_propagate #(
   logic                    above_odd;
   logic                    middle_odd;
   logic                    below_odd;
+  logic                    source_pair;
+  logic                    reading;
   logic [255:0]            previous_even;
   logic [255:0]            previous_odd;
   logic                    first_held;
@@ -120,11 +126,11 @@ module vre_propagate #(
   logic [8*LANES-1:0]      mean_held;
 
   // lane pipeline tags, index 0 is the window stage
-  logic [4:0]              tag_valid;
-  logic [INWORD_BITS-1:0]  tag_group [5];
-  logic [1:0]              tag_word  [5];
-  logic [6:0]              tag_row   [5];
-  logic [4:0]              tag_pair;
+  logic [5:0]              tag_valid;
+  logic [INWORD_BITS-1:0]  tag_group [6];
+  logic [1:0]              tag_word  [6];
+  logic [6:0]              tag_row   [6];
+  logic [5:0]              tag_pair;
   logic [8*LANES-1:0]      texels;
   logic [255:0]            assembly;
   logic                    store_valid;
@@ -144,8 +150,11 @@ module vre_propagate #(
   logic                    drain_read;
   logic [1:0]              drain_macro;
   logic [3:0]              in_previous;
-  logic [3:0]              read_one;
-  logic [3:0]              read_two;
+  logic [3:0]              read_start;
+  logic [3:0]              read_lead;
+  logic [3:0]              read_upper;
+  logic [3:0]              read_middle;
+  logic [3:0]              read_lower;
   logic [3:0]              write_one;
   logic [3:0]              macro_busy;
 
@@ -164,15 +173,15 @@ module vre_propagate #(
   assign echo_y     = axis_y ? {fetch_slice, fetch_block[0]} : {fetch_row, fetch_block[0]};
   assign echo_z     = axis_y ? {fetch_row, fetch_block[1]} : {fetch_slice, fetch_block[1]};
   assign fetch_load = fetch_active & ~stop & (~ar_valid | ar_take) &
-                      ((fetch_block != 2'd0) | ({1'b0, reserved} + {1'b0, mean_count} < 4'(MEAN_DEPTH)));
+                      ((fetch_block != 2'd0) | ({1'b0, reserved} + {1'b0, mean_count} < 5'(MEAN_DEPTH)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_active <= 1'b0;
-      reserved     <= 3'd0;
+      reserved     <= 4'd0;
       ar_valid     <= 1'b0;
     end else begin
-      reserved <= reserved + {2'b00, fetch_load & (fetch_block == 2'd0)} - {2'b00, mean_push};
+      reserved <= reserved + {3'b000, fetch_load & (fetch_block == 2'd0)} - {3'b000, mean_push};
       if (stop) begin
         ar_valid <= 1'b0;
       end else if (fetch_load) begin
@@ -248,43 +257,51 @@ module vre_propagate #(
   assign read_above = running & (in_word == INWORD_BITS'(GROUPS_WORD - 3));
   assign read_rest  = running & (in_word == INWORD_BITS'(GROUPS_WORD - 2));
   assign group_last = running & (in_word == INWORD_BITS'(GROUPS_WORD - 1));
-  assign row_last   = group_last & (word == 2'd3);
+  assign last_word  = word == 2'd3;
+  assign row_last   = group_last & last_word;
   assign mean_pop   = running & (in_entry == ENTRY_BITS'(GROUPS_ENTRY - 1));
   assign pipe_empty = ~|tag_valid & ~store_valid;
 
   assign row_allowed = working & ~stop & (rows_open < 2'd2);
-  assign chain_row   = row_last & (row != 7'd127) & row_allowed & (mean_count >= 3'd3);
-  assign open_row    = ~running & ~prelude & row_pending & row_allowed & (mean_count >= 3'd2) &
+  // the next row starts in the last two groups of a row, so that rows follow without a gap
+  assign chain_row   = read_rest & last_word & (row != 7'd127) & row_allowed & (mean_count >= 4'd3);
+  assign open_row    = ~running & ~prelude & row_pending & row_allowed & (mean_count >= 4'd2) &
                        ((row != 7'd0) | pipe_empty);
   assign start_row   = chain_row | open_row;
-  assign resume      = ~running & ~prelude & ~row_pending & working & ~stop & (mean_count >= 3'd2);
+  assign resume      = ~running & ~prelude & ~row_pending & working & ~stop & (mean_count >= 4'd2);
   assign open_above  = chain_row ? row : row_above;
+  assign lead_row    = prelude_chained ? row + 1'b1 : row;
+  assign lead_below  = (lead_row == 7'd127) ? 7'd127 : lead_row + 1'b1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      working     <= 1'b0;
-      running     <= 1'b0;
-      prelude     <= 1'b0;
-      row_pending <= 1'b0;
+      working         <= 1'b0;
+      running         <= 1'b0;
+      prelude         <= 1'b0;
+      prelude_chained <= 1'b0;
+      row_pending     <= 1'b0;
     end else if (start_refresh) begin
-      working     <= 1'b1;
-      running     <= 1'b0;
-      prelude     <= 1'b0;
-      row_pending <= 1'b1;
+      working         <= 1'b1;
+      running         <= 1'b0;
+      prelude         <= 1'b0;
+      prelude_chained <= 1'b0;
+      row_pending     <= 1'b1;
     end else if (stop) begin
-      working     <= 1'b0;
-      running     <= 1'b0;
-      prelude     <= 1'b0;
-      row_pending <= 1'b0;
+      working         <= 1'b0;
+      running         <= 1'b0;
+      prelude         <= 1'b0;
+      prelude_chained <= 1'b0;
+      row_pending     <= 1'b0;
     end else begin
-      prelude <= start_row;
+      prelude         <= start_row;
+      prelude_chained <= chain_row;
       if (prelude || resume) begin
         running <= 1'b1;
       end else if (group_last) begin
-        running <= ~row_last & (mean_count >= 3'd3);
+        running <= ~row_last & (mean_count >= 4'd3);
       end
       if (row_last) begin
-        row_pending <= ~chain_row & ~((row == 7'd127) & (slice_left == 8'd1));
+        row_pending <= ~prelude_chained & ~((row == 7'd127) & (slice_left == 8'd1));
         if (row == 7'd127 && slice_left == 8'd1) begin
           working <= 1'b0;
         end
@@ -349,15 +366,21 @@ module vre_propagate #(
     end else if (read_above) begin
       above_odd <= row_above[0];
     end
-    if (prelude || read_rest) begin
+    if (prelude) begin
+      middle_odd <= lead_row[0];
+      below_odd  <= lead_below[0];
+      load_final <= 1'b0;
+    end else if (read_rest) begin
       middle_odd <= row[0];
       below_odd  <= row_below[0];
-      load_final   <= read_rest & (word == 2'd3);
+      load_final <= last_word;
     end
   end
 
-  assign previous_even = pair ? ram_read_data[255:0] : ram_read_data[767:512];
-  assign previous_odd  = pair ? ram_read_data[511:256] : ram_read_data[1023:768];
+  // the write-back shares the pair select, because it reads only in cycles without a previous-slice read
+  assign source_pair   = drain_wait ? drain_pair : ~pair;
+  assign previous_even = source_pair ? ram_read_data[767:512] : ram_read_data[255:0];
+  assign previous_odd  = source_pair ? ram_read_data[1023:768] : ram_read_data[511:256];
   assign above_word    = above_odd ? previous_odd : previous_even;
   assign middle_word   = middle_odd ? previous_odd : previous_even;
   assign below_word    = below_odd ? previous_odd : previous_even;
@@ -419,12 +442,12 @@ module vre_propagate #(
     );
   end
 
-  // tags follow the lanes, the texels leave the lanes four cycles after the window stage
+  // tags follow the lanes, the texels leave the lanes five cycles after the window stage
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tag_valid <= '0;
     end else begin
-      tag_valid <= {tag_valid[3:0], running & ~stop};
+      tag_valid <= {tag_valid[4:0], running & ~stop};
     end
   end
 
@@ -432,8 +455,8 @@ module vre_propagate #(
     tag_group[0] <= in_word;
     tag_word[0]  <= word;
     tag_row[0]   <= row;
-    tag_pair     <= {tag_pair[3:0], pair};
-    for (int s = 1; s < 5; s++) begin
+    tag_pair     <= {tag_pair[4:0], pair};
+    for (int s = 1; s < 6; s++) begin
       tag_group[s] <= tag_group[s-1];
       tag_word[s]  <= tag_word[s-1];
       tag_row[s]   <= tag_row[s-1];
@@ -442,8 +465,8 @@ module vre_propagate #(
 
   // word assembly and slice pair write
   always_ff @(posedge clk) begin
-    if (tag_valid[4]) begin
-      assembly[8*LANES*tag_group[4] +: 8*LANES] <= texels;
+    if (tag_valid[5]) begin
+      assembly[8*LANES*tag_group[5] +: 8*LANES] <= texels;
     end
   end
 
@@ -451,27 +474,34 @@ module vre_propagate #(
     if (!rst_n) begin
       store_valid <= 1'b0;
     end else begin
-      store_valid <= tag_valid[4] & (tag_group[4] == INWORD_BITS'(GROUPS_WORD - 1));
+      store_valid <= tag_valid[5] & (tag_group[5] == INWORD_BITS'(GROUPS_WORD - 1));
     end
   end
 
   always_ff @(posedge clk) begin
-    store_word <= tag_word[4];
-    store_row  <= tag_row[4];
-    store_pair <= tag_pair[4];
+    store_word <= tag_word[5];
+    store_row  <= tag_row[5];
+    store_pair <= tag_pair[5];
   end
 
   // macro ports
+  // in the last word the row is re-read with the row above, so that the row below is re-read alone and the
+  // next row's first read of the row above fits beside it
   always_comb begin
     for (int m = 0; m < 4; m++) begin
       in_previous[m] = (m[1] == ~pair) & ~slice_first;
-      read_one[m]    = in_previous[m] & ((start_row & (m[0] == open_above[0])) |
-                                         (read_above & (m[0] == row_above[0])));
-      read_two[m]    = in_previous[m] & (prelude | read_rest) & ((m[0] == row[0]) | (m[0] == row_below[0]));
+      read_start[m]  = in_previous[m] & start_row & (m[0] == open_above[0]);
+      read_lead[m]   = in_previous[m] & prelude & ((m[0] == lead_row[0]) | (m[0] == lead_below[0]));
+      read_upper[m]  = in_previous[m] & read_above & (m[0] == row_above[0]);
+      read_middle[m] = in_previous[m] & (last_word ? read_above : read_rest) & (m[0] == row[0]);
+      read_lower[m]  = in_previous[m] & read_rest & (m[0] == row_below[0]);
       write_one[m]   = store_valid & (m[1] == store_pair) & (m[0] == store_row[0]);
-      macro_busy[m]  = read_one[m] | read_two[m] | write_one[m];
+      macro_busy[m]  = read_start[m] | read_lead[m] | read_upper[m] | read_middle[m] | read_lower[m] |
+                       write_one[m];
     end
   end
+
+  assign reading = |(read_start | read_lead | read_upper | read_middle | read_lower);
 
   always_comb begin
     for (int m = 0; m < 4; m++) begin
@@ -479,13 +509,16 @@ module vre_propagate #(
       ram_we[m] = write_one[m];
       if (write_one[m]) begin
         ram_addr[8*m +: 8] = {store_row[6:1], store_word};
-      end else if (read_one[m] && start_row) begin
+      end else if (read_start[m]) begin
         ram_addr[8*m +: 8] = {open_above[6:1], 2'd0};
-      end else if (read_one[m]) begin
+      end else if (read_lead[m]) begin
+        ram_addr[8*m +: 8] = (m[0] == lead_row[0]) ? {lead_row[6:1], 2'd0} : {lead_below[6:1], 2'd0};
+      end else if (read_upper[m]) begin
         ram_addr[8*m +: 8] = {row_above[6:1], word_next};
-      end else if (read_two[m]) begin
-        ram_addr[8*m +: 8] = (m[0] == row[0]) ? {row[6:1], prelude ? 2'd0 : word_next} :
-                                               {row_below[6:1], prelude ? 2'd0 : word_next};
+      end else if (read_middle[m]) begin
+        ram_addr[8*m +: 8] = {row[6:1], word_next};
+      end else if (read_lower[m]) begin
+        ram_addr[8*m +: 8] = {row_below[6:1], word_next};
       end else begin
         ram_addr[8*m +: 8] = {drain_row[6:1], drain_word};
       end
@@ -496,7 +529,7 @@ module vre_propagate #(
 
   // write-back of finished rows, one four-beat burst each
   assign drain_macro = {drain_pair, drain_row[0]};
-  assign drain_read  = (drain_state == DRAIN_DATA) & ~drain_wait & ~w_valid & ~macro_busy[drain_macro];
+  assign drain_read  = (drain_state == DRAIN_DATA) & ~drain_wait & ~w_valid & ~reading & ~write_one[drain_macro];
   assign write_open  = (drain_state == DRAIN_DATA) | aw_valid;
   assign drain_final = drain_wait & (drain_word == 2'd0);
 
@@ -562,7 +595,7 @@ module vre_propagate #(
 
   always_ff @(posedge clk) begin
     if (drain_wait) begin
-      w_data <= ram_read_data[256*drain_macro +: 256];
+      w_data <= drain_row[0] ? previous_odd : previous_even;
       w_last <= drain_word == 2'd0;
     end
   end

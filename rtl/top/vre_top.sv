@@ -1,5 +1,5 @@
 module vre_top #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic          clk,
   input  logic          clk_lite,
@@ -433,6 +433,8 @@ module vre_top #(
     .tiles_across     (frame_tiles_across),
     .tiles_down       (frame_tiles_down),
     .axis             (frame_axis),
+    .steps            (frame_steps),
+    .step             (frame_header1[53:0]),
     .origin           (frame_origin),
     .pixel_u          (frame_pixel_u),
     .pixel_v          (frame_pixel_v),

@@ -579,7 +579,7 @@ module latency_tb;
   // view along +x through the middle of a brick row in y and z, one super-tile, so that every brick column is sent
   localparam logic [39:0] ViewWrites [0:21] = '{
     {8'h28, 32'h0000_0101},
-    {8'h2c, 32'h0010_0000},
+    {8'h2c, 32'h01FF_0000},
     {8'h30, 32'h0000_0000},
     {8'h34, 32'h0006_6000},
     {8'h38, 32'h0006_6000},
