@@ -51,17 +51,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +case=diag +core=0 +seed=3",
-      "+case=small +core=0 +seed=1",
-      "+case=small +core=1 +seed=3 +foreign=1",
-      "+case=small +core=2 +seed=4 +test=empty",
+      "+case=small +core=1 +seed=3 +foreign=1 +test=empty",
       "+case=small +core=3 +seed=5 +test=reset",
-      "+case=two +core=0 +seed=6 +foreign=1",
+      "+case=two +core=0 +seed=6 +foreign=1 +test=strand",
       "+case=two +core=1 +seed=7 +test=empty",
       "+case=two +core=2 +seed=8 +test=reset",
-      "+case=two +core=3 +seed=9 +gap=60 +stall=80",
+      "+case=rim +core=0 +seed=9 +test=strand +withhold=10 +gap=60 +stall=80",
       "+case=diag +core=3 +seed=10 +foreign=1 +stall=50",
-      "+case=diag +core=1 +seed=11 +test=empty",
-      "+case=diag +core=2 +seed=12 +test=reset"
+      "+case=glow +core=2 +seed=12 +test=reset",
+      "+case=dense +core=1 +seed=11 +foreign=1 +test=empty",
+      "+case=graze +core=0 +seed=13 +stall=80",
+      "+case=two +core=3 +seed=14 +test=strand +withhold=3"
     ],
     "timescale": "1ns/1ps"
   },

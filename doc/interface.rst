@@ -435,8 +435,9 @@ Each core has two brick slots. ``bk_ready`` is a one-cycle pulse each time a cor
 a slot. The dispatcher keeps a credit count for each core, 2 after reset, takes one at
 the first beat of a brick for every core in its mask, and adds one at each pulse. A
 brick is started only when every core in its mask has a credit. A core frees a slot
-when it has taken every sample of that brick, and at once when the brick holds none of
-its samples.
+once the last bank read of its last sample in that brick has been made, and, when the
+brick holds none of its samples, once it has checked every ray against the brick and
+the older slot is free. Slots are freed in the order in which they were filled.
 
 ``st_tile_done`` is a one-cycle pulse when a core's last pixel of a super-tile has been
 taken at ``px_*``. The dispatcher keeps one tile credit per core, 1 after reset, and
@@ -463,7 +464,9 @@ Partition status, ``st_*``
    * - ``st_sample``
      - High in each cycle in which the core composites a sample.
    * - ``st_stranded``
-     - Pulse when a super-tile closes with a ray that still had samples to take.
+     - Pulse when a super-tile closes with a ray that still had samples to take. A ray
+       is known to have samples once the core has checked it against a brick of that
+       super-tile, so a core that receives no brick at all in a super-tile flags none.
    * - ``st_idle``
      - High when the core holds no brick, no ray in flight and no pixel to send.
 
@@ -501,10 +504,10 @@ Requests meet at these shared resources:
 
 - AR channel: the dispatcher's and the propagation unit's reads in one cycle. The
   dispatcher's goes first. The order of the two IDs' R beats is free.
-- Ray-state memory in a core: a write-back, a pixel read and a ray read in one cycle.
-  The write-back goes first, then the pixel read. Which ray is visited next is free,
-  but the samples of one ray are composited in the order of its steps, so pixel values
-  do not depend on it.
+- Ray-state memory in a core: a write-back, a pixel read and a ray read. A ray is not
+  issued into a cycle in which a write-back will fall, and a pixel read waits for a ray
+  read. Which ray is visited next is free, but the samples of one ray are composited in
+  the order of its steps, so pixel values do not depend on it.
 - Slice pair: the previous slice is read from one pair while the current one is
   written to the other, so no address is read and written in one cycle.
 - Brick banks: a slot is written only while it is free, and sampled only once its last

@@ -19,6 +19,12 @@ DEEP = dict(opacity=(150, 1), colour_lo=(40, 20, 10), colour_hi=(255, 220, 180),
 NEAR = dict(opacity=(0, 24), colour_lo=(10, 40, 90), colour_hi=(250, 200, 120),
             light=(32, 224), terminate=0x4000, background=(0x40, 0x10, 0x30))
 FAINT = dict(NEAR, opacity=(0, 12), terminate=0x0800)
+# lights that go past 255 on the brighter shadow texels, and ramps with every slope bit set somewhere
+GLOW = dict(opacity=(0x6B, 0x5A), colour_lo=(30, 60, 20), colour_hi=(240, 250, 200),
+            light=(96, 240), terminate=0x0600, background=(0x18, 0x28, 0x38))
+DENSE = dict(opacity=(0xB5, 0xA5), colour_lo=(200, 90, 40), colour_hi=(120, 240, 250),
+             light=(140, 200), terminate=0x1000, background=(0x50, 0x08, 0x20))
+GRAZE = dict(GLOW, opacity=(0x03, 0xA5))
 
 
 def shaded(frame, look):
@@ -67,6 +73,34 @@ def two_tile_view():
     return shaded(frame, NEAR)
 
 
+def glow_view():
+    frame = model.view_frame((-1, 0.1, 0.05), 0.5, 0, (180.0, 150.0, 100.0), image=(32, 32),
+                             steps=120)
+    return shaded(frame, GLOW)
+
+
+def dense_view():
+    frame = model.view_frame((1, -0.08, 0.1), 0.5, 0, (100.0, 128.0, 128.0), tiles=(2, 1),
+                             image=(64, 32), steps=140)
+    return shaded(frame, DENSE)
+
+
+def graze_view():
+    # two samples a ray, so visits are one or two cycles long, and the right column of
+    # super-tiles leaves the volume at x = 255
+    frame = model.view_frame((0.3, 0.25, 0.92), 0.5, 0, (245.0, 60.0, 0.0), tiles=(2, 2),
+                             image=(64, 64), steps=2)
+    return shaded(frame, GRAZE)
+
+
+def rim_view():
+    # the right super-tile leaves the volume at x = 255 on the same rays that cross from
+    # z slab 0 into slab 1 in the left one
+    frame = model.view_frame((0.3, 0.25, 0.92), 0.5, 0, (245.0, 62.0, 0.0), tiles=(2, 1),
+                             image=(64, 32), steps=40)
+    return shaded(frame, NEAR)
+
+
 # case properties
 
 def hits(frame, tile):
@@ -100,6 +134,54 @@ def check_terminates(frame, tiles):
     k_in, k_out, hit = model.entry_exit(frame, origins)
     in_range = np.where(hit, k_out - k_in + 1, 0).sum()
     assert sum(tile.samples.sum() for tile in tiles) < in_range
+
+
+def check_slope_bits(frame, tiles):
+    lo, slope = frame.opacity
+    pixels = np.concatenate([tile.pixels.ravel() for tile in tiles])
+    for bit in range(8):
+        for look in ((lo ^ 1 << bit, slope), (lo, slope ^ 1 << bit)):
+            other = model.render_frame(dataclasses.replace(frame, opacity=look))
+            assert (np.concatenate([tile.pixels.ravel() for tile in other]) != pixels).any(), look
+
+
+def brick_paths(frame, tile, core):
+    origins = model.ray_origins(frame, tile.tx, tile.ty)[core]
+    paths = [[] for _ in range(256)]
+    for rays, bricks in model.march(frame, origins, model.echo_phantom(), model.shadow_phantom())[4]:
+        for ray, brick in zip(rays, bricks):
+            if not paths[ray] or paths[ray][-1] != brick:
+                paths[ray].append(int(brick))
+    return paths
+
+
+def own_bricks(tile, core):
+    return [brick for brick, mask in tile.walk if mask >> core & 1]
+
+
+def check_withheld(frame, tiles):
+    # the partition bench withholds the middle brick of each core's first super-tile, and
+    # brick 3 of core 3, which is the first brick of every ray that samples it
+    for q in range(4):
+        own = own_bricks(tiles[0], q)
+        assert tiles[0].brick_samples.get((q, own[len(own) // 2]), 0) > 0
+    first = own_bricks(tiles[0], 3)[3]
+    paths = brick_paths(frame, tiles[0], 3)
+    assert any(first in path for path in paths)
+    assert all(path[0] == first for path in paths if first in path)
+
+
+def check_rim(frame, tiles):
+    # brick 10 of core 0 strands rays that miss the volume in the next super-tile
+    withheld = own_bricks(tiles[0], 0)[10]
+    paths = brick_paths(frame, tiles[0], 0)
+    missed = ~hits(frame, tiles[1])[0]
+    assert any(withheld in path[1:] and missed[ray] for ray, path in enumerate(paths))
+
+
+def check_graze(frame, tiles):
+    check_slope_bits(frame, tiles)
+    assert any(not hits(frame, tile).all() for tile in tiles)
 
 
 # cycle estimate
@@ -187,8 +269,10 @@ def write_top_case(name, frame=None, refresh=None, check=None):
     print(line)
 
 
-def write_core_case(name, frame):
+def write_core_case(name, frame, check=None):
     tiles = model.render_frame(frame)
+    if check:
+        check(frame, tiles)
     lists = [model.core_bricks(tiles, q) for q in range(4)]
     samples = [int(sum(tile.samples[q] for tile in tiles)) for q in range(4)]
 
@@ -229,8 +313,12 @@ def main():
                                          blur=(128, 24, 8)))
 
     write_core_case('core_small', small_view())
-    write_core_case('core_two', two_tile_view())
+    write_core_case('core_two', two_tile_view(), check=check_withheld)
     write_core_case('core_diag', diag_view(steps=96, look=FAINT))
+    write_core_case('core_glow', glow_view(), check=check_slope_bits)
+    write_core_case('core_dense', dense_view(), check=check_slope_bits)
+    write_core_case('core_graze', graze_view(), check=check_graze)
+    write_core_case('core_rim', rim_view(), check=check_rim)
 
 
 if __name__ == '__main__':

@@ -21,6 +21,7 @@ module core_brick_driver (
   output int           bricks_started,
   output int           beats_sent,
   output int           empty_release_cycles,
+  output int           withheld_tile,
   output int           errors
 );
 
@@ -47,6 +48,7 @@ module core_brick_driver (
   int seed;
   int gap_percent;
   int foreign_enable;
+  int withheld_index;
 
   logic [31:0]  meta [0:16];
   logic [255:0] frame_words [0:MaxTiles+1];
@@ -219,6 +221,21 @@ module core_brick_driver (
         major_axis = axis;
     end
 
+    // the withheld brick is a list index, by default the middle brick of the first super-tile
+    withheld_tile = -1;
+    if (test_name == "strand") begin
+      if (withheld_index < 0) begin
+        own = 0;
+        while (own < list_count[core] && word_tile(list_words[core][own]) == 0)
+          own++;
+        withheld_index = own / 2;
+      end
+      if (withheld_index >= list_count[core])
+        $fatal(1, "no brick %0d in the list of core %0d", withheld_index, core);
+      withheld_tile = word_tile(list_words[core][withheld_index]);
+      $display("brick %05h of super-tile %0d withheld", word_brick(list_words[core][withheld_index]), withheld_tile);
+    end
+
     empty_tile = -1;
     if (test_name == "empty")
       empty_tile = list_count[core] > 0 ? word_tile(list_words[core][draw() % list_count[core]]) : 0;
@@ -290,7 +307,7 @@ module core_brick_driver (
             add_item(extra_kind[e], extra_brick[e], extra_mask[e], 0);
             extra_kind[e] = -1;
           end
-        if (j < own_last)
+        if (j < own_last && j != withheld_index)
           add_item(ItemOwn, word_brick(list_words[core][j]), word_mask(list_words[core][j]), j);
       end
 
@@ -306,6 +323,7 @@ module core_brick_driver (
     seed = 1;
     gap_percent = 20;
     foreign_enable = 0;
+    withheld_index = -1;
     void'($value$plusargs("cases=%s", case_dir));
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("test=%s", test_name));
@@ -313,6 +331,7 @@ module core_brick_driver (
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("gap=%d", gap_percent));
     void'($value$plusargs("foreign=%d", foreign_enable));
+    void'($value$plusargs("withhold=%d", withheld_index));
     if (test_name == "workload")
       gap_percent = 0;
     random_state = 32'h9e3779b9 ^ (32'(seed) * 32'h0001_0003);

@@ -8,6 +8,7 @@ module core_pixel_checker (
   input  logic        st_tile_done,
   input  int          tile_ends,
   input  int          expected_pixels,
+  input  int          withheld_tile,
   output logic        px_ready,
   output int          pixels_taken,
   output int          tiles_done,
@@ -94,7 +95,7 @@ module core_pixel_checker (
       if (px_valid && px_ready) begin
         if (taken >= expected_pixels)
           report($sformatf("pixel %08h beyond the %0d expected", px_data, expected_pixels));
-        else if (px_data !== expected[taken])
+        else if (px_data !== expected[taken] && taken / 256 != withheld_tile)
           report($sformatf("tile %0d ray %0d: got %08h, expected %08h", taken / 256, taken % 256, px_data, expected[taken]));
         if (taken >= 256 * tile_ends)
           report("pixel sent before the tile end that closes its super-tile");

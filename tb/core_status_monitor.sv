@@ -16,12 +16,14 @@ module core_status_monitor (
   input  logic       st_stranded,
   input  logic       st_idle,
   input  logic       run_complete,
+  input  int         withheld_tile,
   output int         held_bricks,
   output int         tile_ends,
   output int         samples,
   output int         first_sample_cycle,
   output int         last_sample_cycle,
   output int         cycle,
+  output int         stranded_pulses,
   output int         errors
 );
 
@@ -34,6 +36,8 @@ module core_status_monitor (
   int  pixel_run;
   int  brick_run;
   int  held;
+  int  closed;
+  int  ends_seen;
 
   task automatic report(input string message);
     if (errors < 20)
@@ -49,6 +53,9 @@ module core_status_monitor (
     pixel_run = 0;
     brick_run = 0;
     held_bricks = 0;
+    closed = 0;
+    ends_seen = 0;
+    stranded_pulses = 0;
     tile_ends = 0;
     samples = 0;
     first_sample_cycle = -1;
@@ -65,6 +72,9 @@ module core_status_monitor (
       held = 0;
       pixel_run = 0;
       brick_run = 0;
+      closed = 0;
+      ends_seen = 0;
+      stranded_pulses <= 0;
       tile_ends <= 0;
       samples <= 0;
       first_sample_cycle <= -1;
@@ -92,8 +102,10 @@ module core_status_monitor (
         if (bk_last)
           receiving = 1'b0;
       end
-      if (bk_valid && bk_kind == 2'd3)
+      if (bk_valid && bk_kind == 2'd3) begin
         tile_ends <= tile_ends + 1;
+        ends_seen++;
+      end
 
       if (st_sample) begin
         samples <= samples + 1;
@@ -102,8 +114,19 @@ module core_status_monitor (
         last_sample_cycle <= cycle;
       end
 
-      if (st_stranded)
-        report("st_stranded pulse");
+      // a stranded pulse belongs between the tile end and the st_tile_done of the super-tile that lost a brick
+      if (st_stranded) begin
+        stranded_pulses <= stranded_pulses + 1;
+        if (withheld_tile < 0)
+          report("st_stranded pulse with every brick sent");
+        else if (closed != withheld_tile || ends_seen <= withheld_tile)
+          report($sformatf("st_stranded pulse in super-tile %0d after %0d tile ends, expected in super-tile %0d",
+                           closed, ends_seen, withheld_tile));
+        else
+          $display("st_stranded pulse at cycle %0d, st_tile_done %0s", cycle, st_tile_done ? "in the same cycle" : "not yet");
+      end
+      if (st_tile_done)
+        closed++;
 
       // idle against visible work
       pixel_run = px_valid ? pixel_run + 1 : 0;

@@ -56,6 +56,8 @@ module vre_raycore_tb;
   int           bricks_started;
   int           beats_sent;
   int           empty_release_cycles;
+  int           withheld_tile;
+  int           stranded_pulses;
   int           held_bricks;
   int           tile_ends;
   int           samples;
@@ -118,6 +120,7 @@ module vre_raycore_tb;
     .bricks_started       (bricks_started),
     .beats_sent           (beats_sent),
     .empty_release_cycles (empty_release_cycles),
+    .withheld_tile        (withheld_tile),
     .errors               (driver_errors)
   );
 
@@ -137,12 +140,14 @@ module vre_raycore_tb;
     .st_stranded        (st_stranded),
     .st_idle            (st_idle),
     .run_complete       (run_complete),
+    .withheld_tile      (withheld_tile),
     .held_bricks        (held_bricks),
     .tile_ends          (tile_ends),
     .samples            (samples),
     .first_sample_cycle (first_sample_cycle),
     .last_sample_cycle  (last_sample_cycle),
     .cycle              (monitor_cycle),
+    .stranded_pulses    (stranded_pulses),
     .errors             (monitor_errors)
   );
 
@@ -154,6 +159,7 @@ module vre_raycore_tb;
     .st_tile_done    (st_tile_done),
     .tile_ends       (tile_ends),
     .expected_pixels (expected_pixels),
+    .withheld_tile   (withheld_tile),
     .px_ready        (px_ready),
     .pixels_taken    (pixels_taken),
     .tiles_done      (tiles_done),
@@ -284,7 +290,17 @@ module vre_raycore_tb;
     run_complete = 1'b1;
     repeat (QuietCheck) @(posedge clk);
 
-    if (samples != expected_samples) begin
+    // a withheld brick takes its samples and those after it on the same rays
+    if (test_name == "strand") begin
+      if (samples >= expected_samples) begin
+        $display("ERROR: %0d st_sample cycles with a brick withheld, expected fewer than %0d", samples, expected_samples);
+        bench_errors++;
+      end
+      if (stranded_pulses != 1) begin
+        $display("ERROR: %0d st_stranded pulses, expected 1", stranded_pulses);
+        bench_errors++;
+      end
+    end else if (samples != expected_samples) begin
       $display("ERROR: %0d st_sample cycles, expected %0d", samples, expected_samples);
       bench_errors++;
     end

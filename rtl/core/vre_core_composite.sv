@@ -16,7 +16,6 @@ module vre_core_composite
   output logic            sample,
   output logic            writeback_valid,
   output logic [7:0]      writeback_ray,
-  output logic            writeback_slot,
   output ray_state_t      writeback_state,
   output logic            busy
 );
@@ -41,12 +40,14 @@ module vre_core_composite
 
   // transmittance of a new visit
   logic [7:0]      alpha_in;
+  logic [8:0]      keep_in;
   logic [2:0][7:0] lit_in;
   logic [15:0]     trans_start;
   sample_tag_t     tag_start;
 
   always_ff @(posedge clk) begin
     alpha_in <= alpha;
+    keep_in  <= 9'd256 - 9'(alpha);
     lit_in   <= lit;
     if (tag_in.valid && tag_in.first)
       trans_start <= store[trans_pointer].trans;
@@ -60,6 +61,7 @@ module vre_core_composite
   logic [15:0]     trans_now;
   logic            take;
   logic [15:0]     share;
+  logic [15:0]     remain;
   logic [15:0]     trans;
   logic [15:0]     absorbed;
   logic [2:0][7:0] lit_loop;
@@ -69,9 +71,12 @@ module vre_core_composite
   assign take      = tag_start.valid && trans_now >= terminate;
   assign share     = 16'((24'(trans_now) * 24'(alpha_in)) >> 8);
 
+  // T - floor(T alpha / 256) equals ceil(T (256 - alpha) / 256), which keeps the subtraction out of the loop
+  assign remain    = 16'((25'(trans_now) * 25'(keep_in) + 25'd255) >> 8);
+
   always_ff @(posedge clk) begin
     if (tag_start.valid)
-      trans <= take ? trans_now - share : trans_now;
+      trans <= take ? remain : trans_now;
     absorbed <= take ? share : 16'd0;
     lit_loop <= lit_in;
     if (!reset_n) begin
@@ -87,7 +92,6 @@ module vre_core_composite
   logic [2:0][15:0] contribution;
   logic [15:0]      trans_end;
   logic [7:0]       context_ray;
-  logic             context_slot;
   logic [9:0]       context_k_out;
   logic [2:0][15:0] context_colour;
   sample_tag_t      tag_colour;
@@ -98,7 +102,6 @@ module vre_core_composite
     trans_end <= trans;
     if (tag_loop.valid && tag_loop.first) begin
       context_ray    <= store[context_pointer].ray;
-      context_slot   <= store[context_pointer].slot;
       context_k_out  <= store[context_pointer].k_out;
       context_colour <= store[context_pointer].colour;
     end
@@ -123,7 +126,6 @@ module vre_core_composite
     if (tag_colour.valid)
       colour <= colour_next;
     writeback_ray          <= context_ray;
-    writeback_slot         <= context_slot;
     writeback_state.k_next <= tag_colour.k_end;
     writeback_state.k_out  <= context_k_out;
     writeback_state.trans  <= trans_end;

@@ -3,9 +3,10 @@ module vre_core_entry
 (
   input  logic        clk,
   input  logic [23:0] position,
-  input  logic        negative,
-  input  logic [11:0] recip_m,
-  input  logic [3:0]  recip_e,
+  input  logic [1:0]  axis,
+  input  logic [2:0]  negative,
+  input  logic [2:0][11:0] recip_m,
+  input  logic [2:0][3:0]  recip_e,
   output logic [9:0]  k_in,
   output logic [9:0]  k_out,
   output logic        miss
@@ -15,13 +16,6 @@ module vre_core_entry
   localparam logic signed [24:0] LIMIT      = 25'sd2097152;
   localparam logic signed [24:0] HI_MINUS   = HI - LIMIT;
   localparam logic signed [24:0] HI_PLUS    = HI + LIMIT;
-
-  // volume limit in units of m, a frame constant
-  logic [32:0] hi_m;
-
-  always_ff @(posedge clk) begin
-    hi_m <= {(21'({recip_m, 8'h00}) - 21'(recip_m)), 12'h000} - 33'(recip_m);
-  end
 
   // distances to the entry and exit faces
   logic signed [24:0] p;
@@ -33,18 +27,20 @@ module vre_core_entry
   logic               out_neg1;
   logic               out_far1;
   logic [3:0]         shift1;
+  logic [11:0]        m1;
 
   assign p = 25'(signed'(position));
 
   always_ff @(posedge clk) begin
-    d1        <= 22'(negative ? p - HI : -p);
-    parallel1 <= recip_m == 12'd0;
+    d1        <= 22'(negative[axis] ? p - HI : -p);
+    parallel1 <= recip_m[axis] == 12'd0;
     inside1   <= p >= 0 && p <= HI;
-    in_zero1  <= negative ? p <= HI : p >= 0;
-    in_far1   <= negative ? p >= HI_PLUS : p <= -LIMIT;
-    out_neg1  <= negative ? p < 0 : p > HI;
-    out_far1  <= negative ? p >= LIMIT : p <= HI_MINUS;
-    shift1    <= 4'd11 - recip_e;
+    in_zero1  <= negative[axis] ? p <= HI : p >= 0;
+    in_far1   <= negative[axis] ? p >= HI_PLUS : p <= -LIMIT;
+    out_neg1  <= negative[axis] ? p < 0 : p > HI;
+    out_far1  <= negative[axis] ? p >= LIMIT : p <= HI_MINUS;
+    shift1    <= 4'd11 - recip_e[axis];
+    m1        <= recip_m[axis];
   end
 
   // partial products of d times m
@@ -57,10 +53,12 @@ module vre_core_entry
   logic               out_neg2;
   logic               out_far2;
   logic [3:0]         shift2;
+  logic [32:0]        hi_m2;
 
   always_ff @(posedge clk) begin
-    low2      <= d1 * signed'({1'b0, recip_m[5:0]});
-    high2     <= d1 * signed'({1'b0, recip_m[11:6]});
+    low2      <= d1 * signed'({1'b0, m1[5:0]});
+    high2     <= d1 * signed'({1'b0, m1[11:6]});
+    hi_m2     <= {(21'({m1, 8'h00}) - 21'(m1)), 12'h000} - 33'(m1);
     parallel2 <= parallel1;
     inside2   <= inside1;
     in_zero2  <= in_zero1;
@@ -83,7 +81,7 @@ module vre_core_entry
 
   always_ff @(posedge clk) begin
     x3        <= 33'(34'(low2) + (34'(high2) <<< 6));
-    y3        <= 33'(34'(low2) + (34'(high2) <<< 6) + signed'({1'b0, hi_m}));
+    y3        <= 33'(34'(low2) + (34'(high2) <<< 6) + signed'({1'b0, hi_m2}));
     parallel3 <= parallel2;
     inside3   <= inside2;
     in_zero3  <= in_zero2;

@@ -28,6 +28,7 @@ module vre_core_fill
   output frame_cfg_t       cfg,
   output logic [1:0][2:0][23:0] tile_base,
   output slot_geom_t [1:0] geom,
+  output logic             row_beat,
   output logic             brick_open,
   output logic             brick_loaded,
   output logic             event_slot,
@@ -83,6 +84,7 @@ module vre_core_fill
   assign take_shadow = take && port_kind == KIND_SHADOW;
   assign take_header = take && port_kind == KIND_HEADER;
   assign take_end    = take && port_kind == KIND_END;
+  assign row_beat    = take_echo || take_shadow;
 
   // slot choice
   logic next_slot;

@@ -11,6 +11,7 @@ module vre_core_pixel
   output logic         readout_request,
   input  logic         readout_grant,
   input  logic         readout_fresh,
+  input  logic         readout_pending,
   output logic         renew,
   input  logic [15:0]  ram_trans,
   input  logic [2:0][15:0] ram_colour,
@@ -54,7 +55,9 @@ module vre_core_pixel
 
   // ray-state read
   logic [2:1]       fresh;
+  logic [2:1]       pending;
   logic             fresh_state;
+  logic             pending_state;
   logic [15:0]      state_trans;
   logic [2:0][15:0] state_colour;
   logic             state_done;
@@ -64,7 +67,8 @@ module vre_core_pixel
       valid <= '0;
     else
       valid <= {valid[2:1], issue};
-    fresh <= {fresh[1], readout_fresh};
+    fresh   <= {fresh[1], readout_fresh};
+    pending <= {pending[1], readout_pending};
   end
 
   always_ff @(posedge clk) begin
@@ -72,6 +76,7 @@ module vre_core_pixel
     state_colour <= ram_colour;
     state_done   <= ram_done;
     fresh_state  <= fresh[2];
+    pending_state <= pending[2];
   end
 
   // background weighted by the transmittance
@@ -87,7 +92,7 @@ module vre_core_pixel
     else
       pixel_push <= valid[3];
     opacity  <= 8'd255 - trans_source[15:8];
-    stranded <= !fresh_state && !state_done;
+    stranded <= fresh_state ? pending_state : !state_done;
     for (int c = 0; c < 3; c++) begin
       colour[c] <= fresh_state ? 16'd0 : state_colour[c];
       behind[c] <= 24'(trans_source) * 24'(background[c]);

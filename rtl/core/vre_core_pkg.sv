@@ -42,7 +42,6 @@ package vre_core_pkg;
 
   typedef struct packed {
     logic [7:0]  ray;
-    logic        slot;
     logic [9:0]  k_out;
     logic [15:0] trans;
     logic [2:0][15:0] colour;

@@ -12,7 +12,6 @@ module vre_core_port
   output logic         readout_grant,
   input  logic         sweep_request,
   input  logic [7:0]   sweep_ray,
-  output logic         sweep_grant,
 
   output logic         ram_enable,
   output logic         ram_write,
@@ -20,8 +19,8 @@ module vre_core_port
   output logic [127:0] ram_write_data
 );
 
-  assign readout_grant = readout_request && !writeback_valid;
-  assign sweep_grant   = sweep_request && !writeback_valid && !readout_request;
+  // the sweep reserves its read cycle when it issues a ray, so the pixel read waits for it
+  assign readout_grant = readout_request && !writeback_valid && !sweep_request;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -36,10 +35,10 @@ module vre_core_port
   always_ff @(posedge clk) begin
     if (writeback_valid)
       ram_address <= writeback_ray;
-    else if (readout_request)
-      ram_address <= readout_ray;
-    else
+    else if (sweep_request)
       ram_address <= sweep_ray;
+    else
+      ram_address <= readout_ray;
     ram_write_data <= {{(128 - $bits(ray_state_t)){1'b0}}, writeback_state};
   end
 

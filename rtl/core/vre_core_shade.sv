@@ -14,7 +14,8 @@ module vre_core_shade
   input  sample_tag_t     tag_in,
   output logic [7:0]      alpha,
   output logic [2:0][7:0] lit,
-  output sample_tag_t     tag_out
+  output sample_tag_t     tag_out,
+  output logic            last_ahead
 );
 
   // frame constants
@@ -66,6 +67,8 @@ module vre_core_shade
     if (!reset_n)
       tag_ramp.valid <= 1'b0;
   end
+
+  assign last_ahead = tag_ramp.valid && tag_ramp.last;
 
   // lit colour
   always_ff @(posedge clk) begin

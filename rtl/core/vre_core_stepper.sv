@@ -48,7 +48,6 @@ module vre_core_stepper
   assign info_push  = visit_take;
 
   assign info.ray    = visit.ray;
-  assign info.slot   = visit.slot;
   assign info.k_out  = visit.state.k_out;
   assign info.trans  = visit.state.trans;
   assign info.colour = visit.state.colour;

@@ -12,22 +12,28 @@ module vre_core_sweep
   input  logic [2:0][3:0]  recip_e,
   input  logic [1:0][2:0][23:0] tile_base,
   input  slot_geom_t [1:0] geom,
+  input  logic [1:0]       occupied,
   input  logic [1:0]       loaded,
   input  logic [1:0]       swept,
+  input  logic             head_slot,
   input  logic             tile_pending,
   input  logic             fill_epoch,
   input  logic [8:0]       readout_pointer,
 
+  output logic [7:0]       scan_ray,
+  input  logic             scan_busy,
   output logic [7:0]       sweep_ray,
-  input  logic             sweep_busy,
   input  logic             sweep_fresh,
-  output logic             sweep_request,
-  input  logic             sweep_grant,
+  input  logic             retire_ahead,
+  output logic             read_request,
+  output logic [7:0]       read_ray,
   input  ray_state_t       ram_state,
 
-  output logic             visit_push,
-  output logic             push_slot,
-  output logic [7:0]       push_ray,
+  output logic             visit_issue,
+  output logic             issue_slot,
+  output logic [1:0]       hit_any,
+  output logic             entered,
+  output logic [7:0]       entered_ray,
   output logic             sweep_finish,
   output logic             finish_slot,
 
@@ -36,254 +42,341 @@ module vre_core_sweep
   input  logic             visit_take
 );
 
+  localparam int DEPTH = 4;
+
   // frame constants
   logic [9:0]       steps_last;
-  logic [2:0][23:0] next_across;
-  logic [2:0][23:0] next_down;
+  logic [2:0][23:0] across;
+  logic [2:0][23:0] down;
 
   always_ff @(posedge clk) begin
     steps_last <= steps - 10'd1;
+  end
+
+  always_comb begin
     for (int a = 0; a < 3; a++) begin
-      next_across[a] <= {pixel_u[a][22:0], 1'b0};
-      next_down[a]   <= {pixel_v[a][22:0], 1'b0} - {pixel_u[a][18:0], 5'b00000} + {pixel_u[a][22:0], 1'b0};
+      across[a] = {pixel_u[a][22:0], 1'b0};
+      down[a]   = {pixel_v[a][22:0], 1'b0};
     end
   end
 
-  // sweep pointer and the origin of its ray
-  logic             sweep_slot;
-  logic [2:0][23:0] origin_next;
-  logic [2:0][23:0] origin_issue;
-  logic             hold;
-  logic             can_issue;
-  logic             issue;
-  logic             rewind;
-  logic             fifo_full;
-  logic             readout_block;
+  // rays with samples in each slot, with the first of each found one cycle ahead
+  logic [1:0][255:0] hit;
+  logic [1:0][255:0] hit_next;
+  logic [1:0][7:0]   hit_first;
+  logic [1:0][15:0]  group_any;
+  logic [1:0][3:0]   group_first;
+  logic [1:0][3:0]   member_first;
 
-  logic             valid10;
-  logic             slot10;
-  logic [7:0]       ray10;
-  logic [2:0][23:0] origin10;
-  logic             hit10;
-
-  assign origin_issue  = sweep_ray == 8'd0 ? tile_base[geom[sweep_slot].epoch] : origin_next;
-  assign rewind        = valid10 && hit10 && fifo_full;
-  assign readout_block = tile_pending && geom[sweep_slot].epoch == fill_epoch
-                         && {1'b0, sweep_ray} >= readout_pointer;
-  assign can_issue     = loaded[sweep_slot] && !swept[sweep_slot] && !sweep_busy
-                         && !readout_block && !hold && !rewind;
-  assign sweep_request = can_issue && !sweep_fresh;
-  assign issue         = can_issue && (sweep_fresh || sweep_grant);
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      for (int g = 0; g < 16; g++)
+        group_any[s][g] = hit_next[s][16*g +: 16] != 16'h0000;
+      group_first[s] = 4'd0;
+      for (int g = 15; g >= 0; g--)
+        if (group_any[s][g])
+          group_first[s] = 4'(g);
+      member_first[s] = 4'd0;
+      for (int i = 15; i >= 0; i--)
+        if (hit_next[s][{group_first[s], 4'(i)}])
+          member_first[s] = 4'(i);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      sweep_slot <= 1'b0;
-      sweep_ray  <= 8'd0;
-      hold       <= 1'b0;
-    end else if (rewind) begin
-      sweep_slot <= slot10;
-      sweep_ray  <= ray10;
-      hold       <= 1'b1;
+      hit_any   <= '0;
+      hit_first <= '0;
     end else begin
-      if (hold && !fifo_full)
-        hold <= 1'b0;
-      if (issue) begin
-        sweep_ray <= sweep_ray + 8'd1;
-        if (sweep_ray == 8'd255)
-          sweep_slot <= ~sweep_slot;
+      for (int s = 0; s < 2; s++) begin
+        hit_any[s]   <= group_any[s] != 16'h0000;
+        hit_first[s] <= {group_first[s], member_first[s]};
       end
     end
   end
 
+  // scan pointer
+  logic scan_slot;
+  logic scan_blocked;
+  logic scan_ready;
+
+  assign scan_blocked = hit[~scan_slot][scan_ray] || scan_busy
+                        || (tile_pending && geom[scan_slot].epoch == fill_epoch
+                            && {1'b0, scan_ray} >= readout_pointer);
+  assign scan_ready   = occupied[scan_slot] && !swept[scan_slot] && !scan_blocked;
+
+  // issue choice, visits of the oldest slot first
+  logic       visit_slot;
+  logic       visit_ready;
+  logic [3:0] credit;
+  logic [1:0] phase;
+  logic       held_pass;
+  logic       held_slot;
+  logic [7:0] held_ray;
+  logic       issue_pass;
+  logic       ready;
+  logic       feed;
+  logic       issue;
+
+  assign visit_slot  = loaded[head_slot] && hit_any[head_slot] ? head_slot : ~head_slot;
+  assign visit_ready = loaded[visit_slot] && hit_any[visit_slot] && credit != 4'd0;
+
+  // a fresh ray holds the issue stage for three cycles, one for each axis of the shared entry unit
+  assign issue_pass    = phase != 2'd0 ? held_pass : visit_ready;
+  assign issue_slot    = phase != 2'd0 ? held_slot : visit_ready ? visit_slot : scan_slot;
+  assign sweep_ray     = phase != 2'd0 ? held_ray : visit_ready ? hit_first[visit_slot] : scan_ray;
+  assign ready         = phase != 2'd0 || visit_ready || scan_ready;
+  assign feed          = ready && sweep_fresh && phase != 2'd2;
+  assign issue         = ready && (sweep_fresh ? phase == 2'd2 : !retire_ahead);
+  assign visit_issue   = issue && issue_pass;
+
   always_ff @(posedge clk) begin
-    if (rewind)
-      origin_next <= origin10;
+    if (!reset_n)
+      phase <= 2'd0;
+    else if (feed)
+      phase <= phase + 2'd1;
     else if (issue)
-      for (int a = 0; a < 3; a++)
-        origin_next[a] <= origin_issue[a] + (sweep_ray[3:0] == 4'hf ? next_down[a] : next_across[a]);
+      phase <= 2'd0;
+    held_pass <= issue_pass;
+    held_slot <= issue_slot;
+    held_ray  <= sweep_ray;
   end
 
-  // ray valid pipeline, flushed by a rewind
-  logic [10:1] valid;
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      scan_slot <= 1'b0;
+      scan_ray  <= 8'd0;
+    end else if (issue && !issue_pass) begin
+      scan_ray <= scan_ray + 8'd1;
+      if (scan_ray == 8'd255)
+        scan_slot <= ~scan_slot;
+    end
+  end
+
+  // ray pipeline
+  logic [11:1] valid;
+  logic [11:1] pass;
+  logic [11:1] fresh_line;
+  logic [11:1] slot_line;
+  logic [11:1][7:0] ray_line;
 
   always_ff @(posedge clk) begin
-    if (!reset_n || rewind)
+    if (!reset_n)
       valid <= '0;
     else
-      valid <= {valid[9:1], issue};
+      valid <= {valid[10:1], issue};
+    pass       <= {pass[10:1], issue_pass};
+    fresh_line <= {fresh_line[10:1], sweep_fresh};
+    slot_line  <= {slot_line[10:1], issue_slot};
+    ray_line   <= {ray_line[10:1], sweep_ray};
   end
 
-  assign valid10 = valid[10];
-
-  // issued ray
-  logic [2:0][23:0] origin1;
-  logic             slot1;
-  logic [7:0]       ray1;
-  logic             fresh1;
+  // axis of the shared entry unit
+  logic [2:1][1:0] axis_line;
 
   always_ff @(posedge clk) begin
-    origin1 <= origin_issue;
-    slot1   <= sweep_slot;
-    ray1    <= sweep_ray;
-    fresh1  <= sweep_fresh;
+    axis_line <= {axis_line[1], phase};
   end
 
-  // entry and exit on each axis
-  logic [2:0][9:0] k_in6;
-  logic [2:0][9:0] k_out6;
-  logic [2:0]      miss6;
-
-  for (genvar a = 0; a < 3; a++) begin : g_entry
-    vre_core_entry u_entry (
-      .clk      (clk),
-      .position (origin1[a]),
-      .negative (step[a][17]),
-      .recip_m  (recip_m[a]),
-      .recip_e  (recip_e[a]),
-      .k_in     (k_in6[a]),
-      .k_out    (k_out6[a]),
-      .miss     (miss6[a])
-    );
-  end
-
-  // ray, origin and stored state alongside the entry arithmetic
-  logic [6:2][2:0][23:0] origin_line;
-  logic [6:2]            slot_line;
-  logic [6:2][7:0]       ray_line;
-  logic [6:2]            fresh_line;
-  ray_state_t [6:3]      state_line;
+  // ray origin from its index
+  logic [2:0][23:0] base1;
+  logic [2:0][23:0] across1;
+  logic [2:0][23:0] down1;
+  logic [2:0][23:0] origin2;
 
   always_ff @(posedge clk) begin
-    origin_line <= {origin_line[5:2], origin1};
-    slot_line   <= {slot_line[5:2], slot1};
-    ray_line    <= {ray_line[5:2], ray1};
-    fresh_line  <= {fresh_line[5:2], fresh1};
-    state_line  <= {state_line[5:3], ram_state};
+    for (int a = 0; a < 3; a++) begin
+      base1[a]   <= tile_base[geom[issue_slot].epoch][a];
+      across1[a] <= 24'(across[a] * sweep_ray[3:0]);
+      down1[a]   <= 24'(down[a] * sweep_ray[7:4]);
+      origin2[a] <= base1[a] + across1[a] + down1[a];
+    end
   end
 
-  // first and last sample of the ray
-  logic [9:0]       k_in_max;
-  logic [9:0]       k_out_min;
-  logic [9:0]       k_in7;
-  logic [9:0]       k_out7;
-  logic             miss7;
-  logic [2:0][23:0] origin7;
-  ray_state_t       state7;
-  logic             slot7;
-  logic [7:0]       ray7;
-  logic             fresh7;
+  // entry and exit, axes 0 and 1 held until axis 2 is out
+  logic [23:0]     entry_position;
+  logic [2:0]      step_negative;
+  logic [9:0]      entry_k_in;
+  logic [9:0]      entry_k_out;
+  logic            entry_miss;
+  logic [2:0][9:0] k_in7;
+  logic [2:0][9:0] k_out7;
+  logic [2:0]      miss7;
+  logic [1:0][9:0] k_in_held;
+  logic [1:0][9:0] k_out_held;
+  logic [1:0]      miss_held;
+
+  assign entry_position = origin2[axis_line[2]];
 
   always_comb begin
-    k_in_max  = k_in6[0];
+    for (int a = 0; a < 3; a++)
+      step_negative[a] = step[a][17];
+  end
+
+  vre_core_entry u_entry (
+    .clk      (clk),
+    .position (entry_position),
+    .axis     (axis_line[2]),
+    .negative (step_negative),
+    .recip_m  (recip_m),
+    .recip_e  (recip_e),
+    .k_in     (entry_k_in),
+    .k_out    (entry_k_out),
+    .miss     (entry_miss)
+  );
+
+  always_ff @(posedge clk) begin
+    k_in_held  <= {k_in_held[0], entry_k_in};
+    k_out_held <= {k_out_held[0], entry_k_out};
+    miss_held  <= {miss_held[0], entry_miss};
+  end
+
+  assign k_in7  = {entry_k_in, k_in_held[0], k_in_held[1]};
+  assign k_out7 = {entry_k_out, k_out_held[0], k_out_held[1]};
+  assign miss7  = {entry_miss, miss_held[0], miss_held[1]};
+
+  // origin alongside the entry arithmetic
+  logic [9:3][2:0][23:0] origin_line;
+
+  always_ff @(posedge clk) begin
+    origin_line <= {origin_line[8:3], origin2};
+  end
+
+  // the stored state is read in stage 5, so that it arrives as the start state is formed
+  // instead of riding through the entry stages. The port is free then, because a ray that
+  // needs the read is not issued while the shading stage holds a visit's last sample.
+  assign read_request = valid[5] && !fresh_line[5];
+  assign read_ray     = ray_line[5];
+
+  // first and last sample of the ray
+  logic [9:0] k_in_max;
+  logic [9:0] k_out_min;
+  logic [9:0] k_in8;
+  logic [9:0] k_out8;
+  logic       miss8;
+  ray_state_t state8;
+
+  always_comb begin
+    k_in_max  = k_in7[0];
     k_out_min = steps_last;
     for (int a = 0; a < 3; a++) begin
-      if (k_in6[a] > k_in_max)
-        k_in_max = k_in6[a];
-      if (k_out6[a] < k_out_min)
-        k_out_min = k_out6[a];
+      if (k_in7[a] > k_in_max)
+        k_in_max = k_in7[a];
+      if (k_out7[a] < k_out_min)
+        k_out_min = k_out7[a];
     end
   end
 
   always_ff @(posedge clk) begin
-    k_in7   <= k_in_max;
-    k_out7  <= k_out_min;
-    miss7   <= miss6 != 3'b000;
-    origin7 <= origin_line[6];
-    state7  <= state_line[6];
-    slot7   <= slot_line[6];
-    ray7    <= ray_line[6];
-    fresh7  <= fresh_line[6];
+    k_in8  <= k_in_max;
+    k_out8 <= k_out_min;
+    miss8  <= miss7 != 3'b000;
+    state8 <= ram_state;
   end
 
   // state of the ray and the step offset of its next sample
-  ray_state_t       start7;
-  ray_state_t       state8;
-  logic [2:0][22:0] step_low8;
-  logic [2:0][22:0] step_high8;
-  logic [2:0][23:0] origin8;
-  logic             slot8;
-  logic [7:0]       ray8;
+  ray_state_t       start8;
+  ray_state_t       state9;
+  logic [2:0][22:0] step_low9;
+  logic [2:0][22:0] step_high9;
 
   always_comb begin
-    start7.k_next = k_in7;
-    start7.k_out  = k_out7;
-    start7.trans  = 16'hffff;
-    start7.colour = '0;
-    start7.done   = miss7 || k_in7 > k_out7;
-    if (!fresh7)
-      start7 = state7;
+    start8.k_next = k_in8;
+    start8.k_out  = k_out8;
+    start8.trans  = 16'hffff;
+    start8.colour = '0;
+    start8.done   = miss8 || k_in8 > k_out8;
+    if (!fresh_line[8])
+      start8 = state8;
   end
 
   always_ff @(posedge clk) begin
-    state8 <= start7;
+    state9 <= start8;
     for (int a = 0; a < 3; a++) begin
-      step_low8[a]  <= 23'(signed'(step[a]) * signed'({1'b0, start7.k_next[4:0]}));
-      step_high8[a] <= 23'(signed'(step[a]) * signed'({1'b0, start7.k_next[9:5]}));
+      step_low9[a]  <= 23'(signed'(step[a]) * signed'({1'b0, start8.k_next[4:0]}));
+      step_high9[a] <= 23'(signed'(step[a]) * signed'({1'b0, start8.k_next[9:5]}));
     end
-    origin8 <= origin7;
-    slot8   <= slot7;
-    ray8    <= ray7;
   end
 
   // position of the next sample in Q.16
-  logic [2:0][28:0] position9;
-  logic [2:0][23:0] origin9;
-  ray_state_t       state9;
-  logic             slot9;
-  logic [7:0]       ray9;
+  logic [2:0][28:0] position10;
+  ray_state_t       state10;
 
   always_ff @(posedge clk) begin
     for (int a = 0; a < 3; a++)
-      position9[a] <= {origin8[a][23], origin8[a], 4'h0}
-                      + 29'(signed'(step_low8[a]))
-                      + 29'(signed'({step_high8[a], 5'b00000}));
-    origin9 <= origin8;
-    state9  <= state8;
-    slot9   <= slot8;
-    ray9    <= ray8;
+      position10[a] <= {origin_line[9][a][23], origin_line[9][a], 4'h0}
+                       + 29'(signed'(step_low9[a]))
+                       + 29'(signed'({step_high9[a], 5'b00000}));
+    state10 <= state9;
   end
 
   // brick membership of the next sample
-  logic [2:0]       inside9;
-  logic [2:0][28:0] position10;
-  ray_state_t       state10;
+  logic [2:0]       inside10;
+  logic             hit11;
+  logic [2:0][28:0] position11;
+  ray_state_t       state11;
 
   always_comb begin
     for (int a = 0; a < 3; a++) begin
       logic signed [12:0] voxel;
-      voxel = signed'(position9[a][28:16]);
-      inside9[a] = (geom[slot9].first_layer[a] || voxel >= signed'({5'b00000, geom[slot9].low[a]}))
-                   && (geom[slot9].last_layer[a] || voxel < signed'({4'b0000, geom[slot9].high[a]}));
+      voxel = signed'(position10[a][28:16]);
+      inside10[a] = (geom[slot_line[10]].first_layer[a] || voxel >= signed'({5'b00000, geom[slot_line[10]].low[a]}))
+                    && (geom[slot_line[10]].last_layer[a] || voxel < signed'({4'b0000, geom[slot_line[10]].high[a]}));
     end
   end
 
   always_ff @(posedge clk) begin
-    hit10      <= inside9 == 3'b111 && !state9.done;
-    position10 <= position9;
-    origin10   <= origin9;
-    state10    <= state9;
-    slot10     <= slot9;
-    ray10      <= ray9;
+    hit11      <= inside10 == 3'b111 && !state10.done;
+    position11 <= position10;
+    state11    <= state10;
   end
 
-  // visit queue
+  // hit bits, set by the scan and cleared at visit issue
+  logic scan_hit;
+
+  assign scan_hit     = valid[11] && !pass[11] && hit11;
+  assign entered      = valid[11] && !pass[11] && fresh_line[11] && !state11.done;
+  assign entered_ray  = ray_line[11];
+  assign sweep_finish = valid[11] && !pass[11] && ray_line[11] == 8'd255;
+  assign finish_slot  = slot_line[11];
+
+  always_comb begin
+    hit_next = hit;
+    if (scan_hit)
+      hit_next[slot_line[11]][ray_line[11]] = 1'b1;
+    if (visit_issue)
+      hit_next[visit_slot][sweep_ray] = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      hit <= '0;
+    else
+      hit <= hit_next;
+  end
+
+  // queue space held for visits in the pipeline
+  logic visit_push;
+  logic fifo_empty;
   visit_t push_visit;
-  logic   fifo_empty;
 
-  assign visit_push   = valid10 && hit10 && !fifo_full;
-  assign push_slot    = slot10;
-  assign push_ray     = ray10;
-  assign sweep_finish = valid10 && !rewind && ray10 == 8'd255;
-  assign finish_slot  = slot10;
+  assign visit_push = valid[11] && pass[11];
 
-  assign push_visit.ray   = ray10;
-  assign push_visit.slot  = slot10;
-  assign push_visit.state = state10;
-  assign push_visit.pos   = position10;
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      credit <= 4'(DEPTH);
+    else
+      credit <= credit - 4'(visit_issue) + 4'(visit_take);
+  end
+
+  assign push_visit.ray   = ray_line[11];
+  assign push_visit.slot  = slot_line[11];
+  assign push_visit.state = state11;
+  assign push_visit.pos   = position11;
 
   vre_core_fifo #(
     .WIDTH ($bits(visit_t)),
-    .DEPTH (4)
+    .DEPTH (DEPTH)
   ) u_queue (
     .clk       (clk),
     .reset_n   (reset_n),
@@ -292,7 +385,7 @@ module vre_core_sweep
     .pop       (visit_take),
     .head      (visit),
     .empty     (fifo_empty),
-    .full      (fifo_full),
+    .full      (),
     .count     ()
   );
 

@@ -58,6 +58,7 @@ module vre_raycore
   frame_cfg_t       cfg;
   logic [1:0][2:0][23:0] tile_base;
   slot_geom_t [1:0] geom;
+  logic             row_beat;
   logic             brick_open;
   logic             brick_loaded;
   logic             event_slot;
@@ -89,6 +90,7 @@ module vre_raycore
     .cfg                  (cfg),
     .tile_base            (tile_base),
     .geom                 (geom),
+    .row_beat             (row_beat),
     .brick_open           (brick_open),
     .brick_loaded         (brick_loaded),
     .event_slot           (event_slot),
@@ -100,17 +102,19 @@ module vre_raycore
   logic [1:0] occupied;
   logic [1:0] loaded;
   logic [1:0] swept;
+  logic       head_slot;
   logic       tile_pending;
   logic       readout_allowed;
-  logic       visit_push;
-  logic       push_slot;
-  logic [7:0] push_ray;
+  logic       visit_issue;
+  logic       issue_slot;
+  logic [1:0] hit_any;
+  logic       visit_read;
+  logic       read_slot;
   logic       sweep_finish;
   logic       finish_slot;
   logic       readout_finish;
   logic       writeback_valid;
   logic [7:0] writeback_ray;
-  logic       writeback_slot;
   ray_state_t writeback_state;
 
   vre_core_slots u_slots (
@@ -122,39 +126,49 @@ module vre_raycore
     .tile_end        (tile_end),
     .fill_epoch      (fill_epoch),
     .slot_epoch      ({geom[1].epoch, geom[0].epoch}),
-    .visit_push      (visit_push),
-    .push_slot       (push_slot),
-    .visit_retire    (writeback_valid),
-    .retire_slot     (writeback_slot),
+    .visit_issue     (visit_issue),
+    .issue_slot      (issue_slot),
+    .visit_read      (visit_read),
+    .read_slot       (read_slot),
+    .hit_any         (hit_any),
     .sweep_finish    (sweep_finish),
     .finish_slot     (finish_slot),
     .readout_finish  (readout_finish),
     .occupied        (occupied),
     .loaded          (loaded),
     .swept           (swept),
+    .head_slot       (head_slot),
     .tile_pending    (tile_pending),
     .readout_allowed (readout_allowed),
     .bk_ready        (bk_ready)
   );
 
   // busy and fresh rays
+  logic [7:0] scan_ray;
+  logic       scan_busy;
   logic [7:0] sweep_ray;
-  logic       sweep_busy;
   logic       sweep_fresh;
   logic [8:0] readout_pointer;
   logic       readout_fresh;
+  logic       readout_pending;
+  logic       entered;
+  logic [7:0] entered_ray;
   logic       renew;
 
   vre_core_raymap u_raymap (
     .clk           (clk),
     .reset_n       (reset_n),
+    .scan_ray      (scan_ray),
+    .scan_busy     (scan_busy),
     .sweep_ray     (sweep_ray),
-    .sweep_busy    (sweep_busy),
     .sweep_fresh   (sweep_fresh),
     .readout_ray   (readout_pointer[7:0]),
     .readout_fresh (readout_fresh),
-    .mark_busy     (visit_push),
-    .busy_ray      (push_ray),
+    .readout_pending (readout_pending),
+    .mark_pending  (entered),
+    .pending_ray   (entered_ray),
+    .mark_busy     (visit_issue),
+    .busy_ray      (sweep_ray),
     .retire        (writeback_valid),
     .retire_ray    (writeback_ray),
     .renew         (renew),
@@ -165,7 +179,8 @@ module vre_raycore
   logic         readout_request;
   logic         readout_grant;
   logic         sweep_request;
-  logic         sweep_grant;
+  logic [7:0]   sweep_read_ray;
+  logic         retire_ahead;
   logic         ram_enable;
   logic         ram_write;
   logic [7:0]   ram_address;
@@ -185,8 +200,7 @@ module vre_raycore
     .readout_ray     (readout_pointer[7:0]),
     .readout_grant   (readout_grant),
     .sweep_request   (sweep_request),
-    .sweep_ray       (sweep_ray),
-    .sweep_grant     (sweep_grant),
+    .sweep_ray       (sweep_read_ray),
     .ram_enable      (ram_enable),
     .ram_write       (ram_write),
     .ram_address     (ram_address),
@@ -220,20 +234,26 @@ module vre_raycore
     .recip_e         (cfg.recip_e),
     .tile_base       (tile_base),
     .geom            (geom),
+    .occupied        (occupied),
     .loaded          (loaded),
     .swept           (swept),
+    .head_slot       (head_slot),
     .tile_pending    (tile_pending),
     .fill_epoch      (fill_epoch),
     .readout_pointer (readout_pointer),
+    .scan_ray        (scan_ray),
+    .scan_busy       (scan_busy),
     .sweep_ray       (sweep_ray),
-    .sweep_busy      (sweep_busy),
     .sweep_fresh     (sweep_fresh),
-    .sweep_request   (sweep_request),
-    .sweep_grant     (sweep_grant),
+    .retire_ahead    (retire_ahead),
+    .read_request    (sweep_request),
+    .read_ray        (sweep_read_ray),
     .ram_state       (ram_state),
-    .visit_push      (visit_push),
-    .push_slot       (push_slot),
-    .push_ray        (push_ray),
+    .visit_issue     (visit_issue),
+    .issue_slot      (issue_slot),
+    .hit_any         (hit_any),
+    .entered         (entered),
+    .entered_ray     (entered_ray),
     .sweep_finish    (sweep_finish),
     .finish_slot     (finish_slot),
     .visit_valid     (visit_valid),
@@ -295,6 +315,10 @@ module vre_raycore
     .shadow_fraction (shadow_fraction),
     .tag_out         (read_tag)
   );
+
+  // a visit's last bank read ends its hold on the slot
+  assign visit_read = read_tag.valid && read_tag.last;
+  assign read_slot  = echo_read_address[0][6];
 
   // echo and shadow banks
   logic [7:0][63:0] echo_read_data;
@@ -373,7 +397,8 @@ module vre_raycore
     .tag_in  (value_tag),
     .alpha   (alpha),
     .lit     (lit),
-    .tag_out (shade_tag)
+    .tag_out (shade_tag),
+    .last_ahead (retire_ahead)
   );
 
   // compositor
@@ -392,7 +417,6 @@ module vre_raycore
     .sample          (st_sample),
     .writeback_valid (writeback_valid),
     .writeback_ray   (writeback_ray),
-    .writeback_slot  (writeback_slot),
     .writeback_state (writeback_state),
     .busy            (composite_busy)
   );
@@ -410,6 +434,7 @@ module vre_raycore
     .readout_request (readout_request),
     .readout_grant   (readout_grant),
     .readout_fresh   (readout_fresh),
+    .readout_pending (readout_pending),
     .renew           (renew),
     .ram_trans       (ram_state.trans),
     .ram_colour      (ram_state.colour),
@@ -422,12 +447,16 @@ module vre_raycore
     .busy            (pixel_busy)
   );
 
-  // idle status
+  // idle status, low from the first beat of a brick on the bus
+  logic beat_arriving;
+
+  assign beat_arriving = bk_valid && bk_mask[core_id] && !bk_kind[1];
+
   always_ff @(posedge clk) begin
     if (!reset_n)
       st_idle <= 1'b0;
     else
-      st_idle <= occupied == 2'b00 && !tile_pending && !composite_busy && !pixel_busy;
+      st_idle <= occupied == 2'b00 && !beat_arriving && !row_beat && !brick_open && !tile_pending && !composite_busy && !pixel_busy;
   end
 
 endmodule
