@@ -54,8 +54,8 @@
       "+case=small +core=1 +seed=3 +foreign=1 +test=empty",
       "+case=small +core=3 +seed=5 +test=reset",
       "+case=two +core=0 +seed=6 +foreign=1 +test=strand",
-      "+case=two +core=1 +seed=7 +test=empty",
-      "+case=two +core=2 +seed=8 +test=reset",
+      "+case=brink +core=1 +seed=7 +pause=2",
+      "+case=brink +core=2 +seed=8 +test=strand +withhold=0 +pause=3",
       "+case=rim +core=0 +seed=9 +test=strand +withhold=10 +gap=60 +stall=80",
       "+case=diag +core=3 +seed=10 +foreign=1 +stall=50",
       "+case=glow +core=2 +seed=12 +test=reset",

@@ -101,6 +101,14 @@ def rim_view():
     return shaded(frame, NEAR)
 
 
+def brink_view():
+    # rays leave through x = 255 after 128 to 247 steps, and the right super-tile lies
+    # beyond x = 255 entirely
+    frame = model.view_frame((0.12, 0.25, 0.96), 0.5, 0, (256.0, 62.0, 0.0), tiles=(2, 1),
+                             image=(64, 32), steps=300)
+    return shaded(frame, FAINT)
+
+
 # case properties
 
 def hits(frame, tile):
@@ -182,6 +190,22 @@ def check_rim(frame, tiles):
 def check_graze(frame, tiles):
     check_slope_bits(frame, tiles)
     assert any(not hits(frame, tile).all() for tile in tiles)
+
+
+def check_brink(frame, tiles):
+    # brick 0 of every core is the first brick of each ray that samples it, among them
+    # rays with bit 2 of the ray number set, and every ray of the right super-tile misses
+    for q in range(4):
+        first = own_bricks(tiles[0], q)[0]
+        paths = brick_paths(frame, tiles[0], q)
+        assert all(path[0] == first for path in paths if first in path)
+        assert any(ray & 4 and path and path[0] == first for ray, path in enumerate(paths))
+    assert not hits(frame, tiles[1]).any()
+    origins = model.ray_origins(frame, 0, 0).reshape(-1, 3)
+    k_in, k_out, hit = model.entry_exit(frame, origins)
+    samples = model.march(frame, origins, model.echo_phantom(), model.shadow_phantom())[2]
+    complete = hit & (samples == k_out - k_in + 1) & (k_out < frame.steps - 1)
+    assert (complete & (k_out >> 7 & 1 == 1)).sum() > 100
 
 
 # cycle estimate
@@ -319,6 +343,7 @@ def main():
     write_core_case('core_dense', dense_view(), check=check_slope_bits)
     write_core_case('core_graze', graze_view(), check=check_graze)
     write_core_case('core_rim', rim_view(), check=check_rim)
+    write_core_case('core_brink', brink_view(), check=check_brink)
 
 
 if __name__ == '__main__':

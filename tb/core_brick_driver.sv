@@ -49,6 +49,7 @@ module core_brick_driver (
   int gap_percent;
   int foreign_enable;
   int withheld_index;
+  int pause_cycles;
 
   logic [31:0]  meta [0:16];
   logic [255:0] frame_words [0:MaxTiles+1];
@@ -324,6 +325,7 @@ module core_brick_driver (
     gap_percent = 20;
     foreign_enable = 0;
     withheld_index = -1;
+    pause_cycles = 0;
     void'($value$plusargs("cases=%s", case_dir));
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("test=%s", test_name));
@@ -332,6 +334,7 @@ module core_brick_driver (
     void'($value$plusargs("gap=%d", gap_percent));
     void'($value$plusargs("foreign=%d", foreign_enable));
     void'($value$plusargs("withhold=%d", withheld_index));
+    void'($value$plusargs("pause=%d", pause_cycles));
     if (test_name == "workload")
       gap_percent = 0;
     random_state = 32'h9e3779b9 ^ (32'(seed) * 32'h0001_0003);
@@ -365,6 +368,7 @@ module core_brick_driver (
   int          start_wait;
   localparam int QuietAfterReset = 2;
   int          gap_left;
+  int          pause_left;
   int          resets_seen;
   bit          in_reset;
   int          quiet_cycles;
@@ -501,6 +505,7 @@ module core_brick_driver (
     credit = 2;
     tile_credit = 1;
     gap_left = 0;
+    pause_left = 0;
     quiet_cycles = 0;
     empty_state = EmptyNone;
     empty_samples = 0;
@@ -579,6 +584,9 @@ module core_brick_driver (
         present_idle();
       end else if (empty_state == EmptyHeld) begin
         present_idle();
+      end else if (pause_left > 0) begin
+        pause_left--;
+        present_idle();
       end else if (gap_left > 0) begin
         gap_left--;
         present_idle();
@@ -600,6 +608,7 @@ module core_brick_driver (
             empty_samples = 0;
             empty_wait_cycles = 0;
           end
+          pause_left = pause_cycles;
           present_item_beat();
         end
       end else begin

@@ -29,12 +29,10 @@ module core_status_monitor (
 
   localparam int ResetSettle = 8;
   localparam int IdleLagPixel = 3;
-  localparam int IdleLagBrick = 8;
 
   int  reset_cycles;
   bit  receiving;
   int  pixel_run;
-  int  brick_run;
   int  held;
   int  closed;
   int  ends_seen;
@@ -51,7 +49,6 @@ module core_status_monitor (
     receiving = 1'b0;
     held = 0;
     pixel_run = 0;
-    brick_run = 0;
     held_bricks = 0;
     closed = 0;
     ends_seen = 0;
@@ -71,7 +68,6 @@ module core_status_monitor (
       receiving = 1'b0;
       held = 0;
       pixel_run = 0;
-      brick_run = 0;
       closed = 0;
       ends_seen = 0;
       stranded_pulses <= 0;
@@ -91,6 +87,10 @@ module core_status_monitor (
         else
           held--;
       end
+
+      // st_idle is registered, so it may stay high in the cycle of a first beat but in no later cycle of a held brick
+      if (st_idle && held > 0)
+        report($sformatf("st_idle high while the core holds %0d bricks", held));
 
       if (bk_valid && bk_mask[core_id] && (bk_kind == 2'd0 || bk_kind == 2'd1)) begin
         if (bk_first) begin
@@ -130,13 +130,10 @@ module core_status_monitor (
 
       // idle against visible work
       pixel_run = px_valid ? pixel_run + 1 : 0;
-      brick_run = held > 0 ? brick_run + 1 : 0;
       if (st_idle && st_sample)
         report("st_idle high in a cycle with st_sample");
       if (st_idle && pixel_run >= IdleLagPixel)
         report("st_idle high while a pixel waits on px_*");
-      if (st_idle && brick_run >= IdleLagBrick)
-        report("st_idle high while the core holds a brick");
 
       if (run_complete) begin
         if (px_valid || bk_ready || st_sample || st_tile_done)

@@ -66,8 +66,10 @@ module vre_pixel_merge (
   end
 
   always_ff @(posedge clk) begin
-    if (take) begin
-      m_axis_tdata[32*lane +: 32] <= take_data;
+    for (int l = 0; l < 4; l++) begin
+      if (take && lane == 2'(l)) begin
+        m_axis_tdata[32*l +: 32] <= take_data;
+      end
     end
     if (beat_full) begin
       m_axis_tlast    <= (core == 2'd3) & (pixel == 8'd255);

@@ -465,8 +465,10 @@ module vre_propagate #(
 
   // word assembly and slice pair write
   always_ff @(posedge clk) begin
-    if (tag_valid[5]) begin
-      assembly[8*LANES*tag_group[5] +: 8*LANES] <= texels;
+    for (int g = 0; g < GROUPS_WORD; g++) begin
+      if (tag_valid[5] && tag_group[5] == INWORD_BITS'(g)) begin
+        assembly[8*LANES*g +: 8*LANES] <= texels;
+      end
     end
   end
 
