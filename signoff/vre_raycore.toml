@@ -15,9 +15,14 @@ name = ["bk_*", "px_ready"]
 modes = ["func"]
 input_ns = [0.0, 0.30]
 [[timing.port]]
-name = ["bk_ready", "px_valid", "px_data*", "st_*"]
+name = ["bk_ready", "st_*"]
 modes = ["func"]
-output_ns = [0.0, 0.30]
+output_ns = [0.0, 0.60]
+
+[[timing.port]]
+name = ["px_valid", "px_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.35]
 [[timing.port]]
 name = ["*"]
 input_pct = [0.0, 50.0]
