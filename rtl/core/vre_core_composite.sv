@@ -33,8 +33,10 @@ module vre_core_composite
   assign info_full = count == 4'(DEPTH);
   assign busy      = count != 4'd0;
 
+  // The free entry at the write pointer is written whenever there is room, so the write enable
+  // does not wait for the stepper's take. Only the pointer moves on a push.
   always_ff @(posedge clk) begin
-    if (info_push)
+    if (!info_full)
       store[write_pointer] <= info;
   end
 

@@ -119,6 +119,7 @@ module vre_core_pixel
   assign pop      = px_valid && px_ready;
   assign px_valid = !queue_empty;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   vre_core_fifo #(
     .WIDTH (32),
     .DEPTH (DEPTH)
@@ -133,6 +134,7 @@ module vre_core_pixel
     .full      (),
     .count     (queued)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // super-tile completion
   logic [7:0] taken;

@@ -25,24 +25,27 @@ module vre_core_stepper
   logic             visit_slot;
   logic [9:0]       k;
   logic [9:0]       k_out;
+  logic             final_step;
   logic [2:0][28:0] current;
   logic [2:0][28:0] ahead;
 
-  // exit test on the sample after the current one
+  // exit test on the sample after the current one, made as that sample's position is formed
   logic [2:0] in_brick;
-  logic       final_step;
   logic       last;
 
-  always_comb begin
+  function automatic logic [2:0] in_box(input logic [2:0][28:0] point, input logic box);
+    logic [2:0] result;
+
     for (int a = 0; a < 3; a++) begin
       logic signed [12:0] voxel;
-      voxel = signed'(ahead[a][28:16]);
-      in_brick[a] = (geom[visit_slot].first_layer[a] || voxel >= signed'({5'b00000, geom[visit_slot].low[a]}))
-                  && (geom[visit_slot].last_layer[a] || voxel < signed'({4'b0000, geom[visit_slot].high[a]}));
+      voxel = signed'(point[a][28:16]);
+      result[a] = (geom[box].first_layer[a] || voxel >= signed'({5'b00000, geom[box].low[a]}))
+                  && (geom[box].last_layer[a] || voxel < signed'({4'b0000, geom[box].high[a]}));
     end
-  end
 
-  assign final_step = k == k_out;
+    return result;
+  endfunction
+
   assign last       = final_step || in_brick != 3'b111;
   assign visit_take = (!active || last) && visit_valid && !info_full;
   assign info_push  = visit_take;
@@ -78,13 +81,17 @@ module vre_core_stepper
       ahead      <= restart;
       k          <= visit.state.k_next;
       k_out      <= visit.state.k_out;
+      final_step <= visit.state.k_next == visit.state.k_out;
+      in_brick   <= in_box(restart, visit.slot);
       visit_slot <= visit.slot;
       first      <= 1'b1;
     end else begin
-      current <= ahead;
-      ahead   <= advance;
-      k       <= k + 10'd1;
-      first   <= 1'b0;
+      current    <= ahead;
+      ahead      <= advance;
+      k          <= k + 10'd1;
+      final_step <= k + 10'd1 == k_out;
+      in_brick   <= in_box(advance, visit_slot);
+      first      <= 1'b0;
     end
   end
 

@@ -21,9 +21,12 @@ module vre_core_sweep
   input  logic [8:0]       readout_pointer,
 
   output logic [7:0]       scan_ray,
+  output logic             scan_step,
   input  logic             scan_busy,
   output logic [7:0]       sweep_ray,
-  input  logic             sweep_fresh,
+  input  logic             scan_fresh,
+  input  logic [1:0]       visit_fresh,
+  output logic [1:0][7:0]  visit_ray,
   input  logic             retire_ahead,
   output logic             read_request,
   output logic [7:0]       read_ray,
@@ -60,52 +63,52 @@ module vre_core_sweep
     end
   end
 
-  // rays with samples in each slot, with the first of each found one cycle ahead
-  logic [1:0][255:0] hit;
-  logic [1:0][255:0] hit_next;
-  logic [1:0][7:0]   hit_first;
-  logic [1:0][15:0]  group_any;
-  logic [1:0][3:0]   group_first;
-  logic [1:0][3:0]   member_first;
+  // first ray with samples in a slot, searched in groups of 16
+  function automatic logic [8:0] first_hit(input logic [255:0] bits);
+    logic [15:0]      group_any;
+    logic [15:0][3:0] member;
+    logic [3:0]       group;
 
-  always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      for (int g = 0; g < 16; g++)
-        group_any[s][g] = hit_next[s][16*g +: 16] != 16'h0000;
-      group_first[s] = 4'd0;
-      for (int g = 15; g >= 0; g--)
-        if (group_any[s][g])
-          group_first[s] = 4'(g);
-      member_first[s] = 4'd0;
+    for (int g = 0; g < 16; g++) begin
+      group_any[g] = bits[16*g +: 16] != 16'h0000;
+      member[g] = 4'd0;
       for (int i = 15; i >= 0; i--)
-        if (hit_next[s][{group_first[s], 4'(i)}])
-          member_first[s] = 4'(i);
+        if (bits[16*g + i])
+          member[g] = 4'(i);
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      hit_any   <= '0;
-      hit_first <= '0;
-    end else begin
-      for (int s = 0; s < 2; s++) begin
-        hit_any[s]   <= group_any[s] != 16'h0000;
-        hit_first[s] <= {group_first[s], member_first[s]};
-      end
-    end
-  end
+    group = 4'd0;
+    for (int g = 15; g >= 0; g--)
+      if (group_any[g])
+        group = 4'(g);
+
+    return {group_any != 16'h0000, group, member[group]};
+  endfunction
+
+  // rays with samples in each slot
+  logic [1:0][255:0] hit;
+  logic [1:0][7:0]   hit_first;
 
   // scan pointer
   logic scan_slot;
+  logic scan_stepped;
+  logic hit_other_stay;
+  logic hit_other_step;
+  logic hit_other;
   logic scan_blocked;
   logic scan_ready;
 
-  assign scan_blocked = hit[~scan_slot][scan_ray] || scan_busy
+  // The other slot's hit bit is looked up a cycle early for this ray and the next one.
+  // A visit issue that clears it is seen a cycle late, which only delays the scan.
+  assign hit_other    = scan_stepped ? hit_other_step : hit_other_stay;
+  assign scan_blocked = hit_other || scan_busy
                         || (tile_pending && geom[scan_slot].epoch == fill_epoch
                             && {1'b0, scan_ray} >= readout_pointer);
   assign scan_ready   = occupied[scan_slot] && !swept[scan_slot] && !scan_blocked;
 
   // issue choice, visits of the oldest slot first
+  logic [1:0] visit_recent;
+  logic [1:0] visit_open;
   logic       visit_slot;
   logic       visit_ready;
   logic [3:0] credit;
@@ -117,9 +120,20 @@ module vre_core_sweep
   logic       ready;
   logic       feed;
   logic       issue;
+  logic       sweep_fresh;
 
-  assign visit_slot  = loaded[head_slot] && hit_any[head_slot] ? head_slot : ~head_slot;
-  assign visit_ready = loaded[visit_slot] && hit_any[visit_slot] && credit != 4'd0;
+  always_comb begin
+    for (int s = 0; s < 2; s++)
+      visit_open[s] = loaded[s] && hit_any[s] && !visit_recent[s];
+  end
+
+  assign visit_slot  = visit_open[head_slot] ? head_slot : ~head_slot;
+  assign visit_ready = visit_open[visit_slot] && credit != 4'd0;
+
+  // Every candidate is looked up in the fresh map ahead of the choice. A held fresh ray stays fresh,
+  // because it has no visit in flight that could retire it.
+  assign visit_ray   = hit_first;
+  assign sweep_fresh = phase != 2'd0 || (visit_ready ? visit_fresh[visit_slot] : scan_fresh);
 
   // a fresh ray holds the issue stage for three cycles, one for each axis of the shared entry unit
   assign issue_pass    = phase != 2'd0 ? held_pass : visit_ready;
@@ -129,6 +143,7 @@ module vre_core_sweep
   assign feed          = ready && sweep_fresh && phase != 2'd2;
   assign issue         = ready && (sweep_fresh ? phase == 2'd2 : !retire_ahead);
   assign visit_issue   = issue && issue_pass;
+  assign scan_step     = issue && !issue_pass;
 
   always_ff @(posedge clk) begin
     if (!reset_n)
@@ -146,7 +161,7 @@ module vre_core_sweep
     if (!reset_n) begin
       scan_slot <= 1'b0;
       scan_ray  <= 8'd0;
-    end else if (issue && !issue_pass) begin
+    end else if (scan_step) begin
       scan_ray <= scan_ray + 8'd1;
       if (scan_ray == 8'd255)
         scan_slot <= ~scan_slot;
@@ -340,19 +355,50 @@ module vre_core_sweep
   assign sweep_finish = valid[11] && !pass[11] && ray_line[11] == 8'd255;
   assign finish_slot  = slot_line[11];
 
+  // The search runs on the hit bits as stored, so a visit's own clear reaches the first hit a cycle
+  // late. The slot therefore sits out the cycle after it issues a visit.
+  logic [1:0][255:0] hit_set;
+  logic [1:0]        clear_now;
+
   always_comb begin
-    hit_next = hit;
-    if (scan_hit)
-      hit_next[slot_line[11]][ray_line[11]] = 1'b1;
-    if (visit_issue)
-      hit_next[visit_slot][sweep_ray] = 1'b0;
+    for (int s = 0; s < 2; s++) begin
+      hit_set[s] = hit[s];
+      if (scan_hit && slot_line[11] == 1'(s))
+        hit_set[s][ray_line[11]] = 1'b1;
+      clear_now[s] = visit_issue && issue_slot == 1'(s);
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n)
-      hit <= '0;
-    else
-      hit <= hit_next;
+    if (!reset_n) begin
+      scan_stepped   <= 1'b0;
+      hit_other_stay <= 1'b0;
+      hit_other_step <= 1'b0;
+    end else begin
+      scan_stepped   <= scan_step;
+      hit_other_stay <= hit_set[~scan_slot][scan_ray];
+      if (scan_ray == 8'd255)
+        hit_other_step <= hit_set[scan_slot][8'd0];
+      else
+        hit_other_step <= hit_set[~scan_slot][scan_ray + 8'd1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      hit          <= '0;
+      hit_any      <= '0;
+      hit_first    <= '0;
+      visit_recent <= '0;
+    end else begin
+      visit_recent <= clear_now;
+      for (int s = 0; s < 2; s++) begin
+        {hit_any[s], hit_first[s]} <= first_hit(hit_set[s]);
+        hit[s] <= hit_set[s];
+        if (clear_now[s])
+          hit[s][sweep_ray] <= 1'b0;
+      end
+    end
   end
 
   // queue space held for visits in the pipeline
@@ -374,6 +420,7 @@ module vre_core_sweep
   assign push_visit.state = state11;
   assign push_visit.pos   = position11;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   vre_core_fifo #(
     .WIDTH ($bits(visit_t)),
     .DEPTH (DEPTH)
@@ -388,6 +435,7 @@ module vre_core_sweep
     .full      (),
     .count     ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   assign visit_valid = !fifo_empty;
 

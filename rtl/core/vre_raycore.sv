@@ -46,6 +46,13 @@ module vre_raycore
 
   assign reset_n = reset_pipe[1];
 
+  // the core number is a static tie, registered here to take it off the input budget
+  logic [1:0] core_number;
+
+  always_ff @(posedge clk) begin
+    core_number <= core_id;
+  end
+
   // brick fill
   logic [7:0]       echo_write_enable;
   logic [6:0]       echo_write_address;
@@ -68,7 +75,7 @@ module vre_raycore
   vre_core_fill u_fill (
     .clk                  (clk),
     .reset_n              (reset_n),
-    .core_id              (core_id),
+    .core_id              (core_number),
     .bk_valid             (bk_valid),
     .bk_kind              (bk_kind),
     .bk_mask              (bk_mask),
@@ -147,7 +154,10 @@ module vre_raycore
   logic [7:0] scan_ray;
   logic       scan_busy;
   logic [7:0] sweep_ray;
-  logic       sweep_fresh;
+  logic       scan_fresh;
+  logic       scan_step;
+  logic [1:0][7:0] visit_ray;
+  logic [1:0] visit_fresh;
   logic [8:0] readout_pointer;
   logic       readout_fresh;
   logic       readout_pending;
@@ -159,9 +169,11 @@ module vre_raycore
     .clk           (clk),
     .reset_n       (reset_n),
     .scan_ray      (scan_ray),
+    .scan_step     (scan_step),
     .scan_busy     (scan_busy),
-    .sweep_ray     (sweep_ray),
-    .sweep_fresh   (sweep_fresh),
+    .scan_fresh    (scan_fresh),
+    .visit_ray     (visit_ray),
+    .visit_fresh   (visit_fresh),
     .readout_ray   (readout_pointer[7:0]),
     .readout_fresh (readout_fresh),
     .readout_pending (readout_pending),
@@ -242,9 +254,12 @@ module vre_raycore
     .fill_epoch      (fill_epoch),
     .readout_pointer (readout_pointer),
     .scan_ray        (scan_ray),
+    .scan_step       (scan_step),
     .scan_busy       (scan_busy),
     .sweep_ray       (sweep_ray),
-    .sweep_fresh     (sweep_fresh),
+    .scan_fresh      (scan_fresh),
+    .visit_fresh     (visit_fresh),
+    .visit_ray       (visit_ray),
     .retire_ahead    (retire_ahead),
     .read_request    (sweep_request),
     .read_ray        (sweep_read_ray),
@@ -450,7 +465,7 @@ module vre_raycore
   // idle status, low from the first beat of a brick on the bus
   logic beat_arriving;
 
-  assign beat_arriving = bk_valid && bk_mask[core_id] && !bk_kind[1];
+  assign beat_arriving = bk_valid && bk_mask[core_number] && !bk_kind[1];
 
   always_ff @(posedge clk) begin
     if (!reset_n)
