@@ -1,0 +1,41 @@
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+include flow/raycore/raycore.mk
+include flow/top/top.mk
+
+.PHONY: help synth place views check-floorplan ci
+
+help:
+	@echo "synth place views check-floorplan ci"
+	@echo "raycore-synth raycore-floorplan raycore-pdn raycore-place raycore-repair raycore-views raycore-clean"
+	@echo "top-synth top-floorplan top-pdn top-place top-repair top-views top-stand-in-place top-clean"
+
+synth: raycore-synth top-synth
+
+place: raycore-repair top-repair
+
+views: raycore-views top-views
+
+RAYCORE_PLACED ?= $(RAYCORE_BUILD)/scan_stitch.odb
+TOP_PLACED ?= $(TOP_BUILD)/scan_stitch.odb
+
+check-floorplan:
+	RAYCORE_PLACED=$(RAYCORE_PLACED) RAYCORE_FLOORPLAN=$(RAYCORE_BUILD)/floorplan.odb TOP_PLACED=$(TOP_PLACED) \
+	  openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
+
+# Sign-off configurations and design.json files belong with signoff/ and
+# designs/; CI fails while one is missing rather than skip its checks.
+SIGNOFF_LEVELS = vre_raycore vre_top
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+CI_JOBS ?= 2
+SIGNOFF_JOBS ?= 8
+
+ci:
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) || exit 1; \
+	done
+	$(MAKE) -j$(CI_JOBS) $(RAYCORE_BUILD)/scan_stitch.odb top-stand-in-place
+	signoff run signoff/vre_raycore.toml --early $(RAYCORE_BUILD)/scan_stitch.odb
+	signoff run signoff/vre_top.toml --early $(TOP_BUILD)/synth.v
+	$(MAKE) check-floorplan TOP_PLACED=$(TOP_BUILD)/stand_in/scan_stitch.odb

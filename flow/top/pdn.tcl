@@ -1,0 +1,71 @@
+source $::env(TOP_ROOT)/flow/top/load.tcl
+load_stage $::env(TOP_BUILD)/scan_swap.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# Bumps stand on a 25 um grid with the rails alternating like a checkerboard.
+# A VDD and a VSS strap on M9 pass under every bump column 2 um either side of
+# its centre, so each bump lands on a strap of its own rail.
+set bump_pitch 25.0
+set bump_offset 12.5
+set core [$block getCoreArea]
+set core_x [expr {[$core xMin] / double($dbu)}]
+set core_y [expr {[$core yMin] / double($dbu)}]
+
+# standard cell rows and top straps
+define_pdn_grid -name top -pins {M9}
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.768 -pitch 10.8 -offset 2.0
+foreach net {VDD VSS} side {-2.0 2.0} {
+  add_pdn_stripe -grid top -layer M8 -nets $net -width 1.6 -pitch $bump_pitch \
+    -offset [expr {$bump_offset + $side - $core_y}] -extend_to_boundary
+  add_pdn_stripe -grid top -layer M9 -nets $net -width 1.6 -pitch $bump_pitch \
+    -offset [expr {$bump_offset + $side - $core_x}] -extend_to_boundary
+}
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# wider cut pitches keep the V6 and V8 arrays inside the deck's spacing rules
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# partitions, supply pins on M6
+define_pdn_grid -macro -cells vre_raycore -name partition -halo {1 1 1 1}
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+
+# slice macros, supply pins on M4
+define_pdn_grid -macro -cells fakeram7_256x256 -name slice -halo {2 2 2 2}
+add_pdn_connect -grid slice -layers {M4 M5}
+
+pdngen
+check_supplies
+
+# bump feed points for the IR drop analysis
+set width [expr {[[$block getDieArea] dx] / double($dbu)}]
+set height [expr {[[$block getDieArea] dy] / double($dbu)}]
+set points [dict create VDD {} VSS {}]
+for {set i 0} {$bump_offset + $i * $bump_pitch < $width} {incr i} {
+  for {set j 0} {$bump_offset + $j * $bump_pitch < $height} {incr j} {
+    set net [expr {($i + $j) % 2 ? "VSS" : "VDD"}]
+    set x [expr {$bump_offset + $i * $bump_pitch + ($net eq "VDD" ? -2.0 : 2.0)}]
+    set y [expr {$bump_offset + $j * $bump_pitch}]
+    dict lappend points $net [format {["M9", %.3f, %.3f]} $x $y]
+  }
+}
+set sources [open $::env(TOP_BUILD)/power_sources.toml w]
+dict for {net list} $points {
+  puts $sources "sources.$net = \[[join $list {, }]\]"
+}
+close $sources
+
+write_db $::env(TOP_BUILD)/pdn.odb

@@ -1,0 +1,76 @@
+Runs
+====
+
+Each row is a run that decided something. Areas are standard-cell area without
+macros unless marked. A dash means the stage that gives the figure was not reached.
+The records beside this file give the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - RTL commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area
+   * - :doc:`synth_first`
+     - partition
+     - 963835f
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 65,743
+     - 12,706 um2 with macros
+   * - :doc:`synth_first`
+     - top
+     - 67b3d95
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 51,780
+     - 17,738 um2 with macros
+   * - :doc:`place_partition`
+     - partition
+     - 963835f
+     - placement and repair
+     - -211
+     - -209.7
+     - -
+     - -
+     - -
+     - 64,765
+     - 14,496 um2, 59%
+   * - :doc:`place_partition`
+     - partition
+     - 67b3d95
+     - placement and repair
+     - -479
+     - -98.4
+     - -
+     - -
+     - -
+     - 66,538
+     - 13,889 um2, 57%
+   * - :doc:`place_partition`
+     - partition
+     - 9609df0
+     - placement and repair
+     - +9.7
+     - 0
+     - -
+     - -
+     - -
+     - 68,551
+     - 13,803 um2, 57%
