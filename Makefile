@@ -4,7 +4,7 @@ export FLOW_HOME
 include flow/raycore/raycore.mk
 include flow/top/top.mk
 
-.PHONY: help synth place views check-floorplan ci
+.PHONY: help synth place views check-floorplan ci picture
 
 help:
 	@echo "synth place views check-floorplan ci"
@@ -39,3 +39,8 @@ ci:
 	signoff run signoff/vre_raycore.toml --early $(RAYCORE_BUILD)/scan_stitch.odb
 	signoff run signoff/vre_top.toml --early $(TOP_BUILD)/synth.v
 	$(MAKE) check-floorplan TOP_PLACED=$(TOP_BUILD)/stand_in/scan_stitch.odb
+
+# layout picture of the placed top, committed as doc/layout_top.png
+picture:
+	LAYOUT_DB=$(TOP_BUILD)/stand_in/repair.odb LAYOUT_BOXES=$(TOP_BUILD)/boxes.txt openroad -exit -no_init scripts/layout_boxes.tcl
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(TOP_BUILD)/boxes.txt doc/layout_top.png

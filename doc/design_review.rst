@@ -26,7 +26,7 @@ result column names the run that gave it.
        writes the row's bytes through the bank write masks.
      - Latency testbench, RTL and netlist, random ``rvalid`` gaps and interleaved ID 1
        beats, brick columns 0, 2 and 18.
-     - open
+     - pass on RTL, worst 5 edges (9609df0); netlist not run
    * - 2
      - Loop order by direction signs alone. At direction (0.996, 0, 0.087) with z
        outermost, the cores' samples pile into different layers and utilization falls
@@ -35,7 +35,7 @@ result column names the run that gave it.
      - The outermost loop runs along the largest direction component, and the signs set
        only the loop directions.
      - ``workload`` and ``diag111`` runs of the top testbench.
-     - open
+     - runs pass; 2.51 and 2.91 samples a cycle (9609df0), goal missed
    * - 3
      - Two samples a visit on the single-port ray-state memory lose a cycle at every
        odd-length brick segment, 3.1% at (1, 1, 1).
@@ -44,7 +44,7 @@ result column names the run that gave it.
        scheduler and the port, pixel read-out uses free port cycles, fresh-ray bits
        replace initial writes.
      - Partition ``core_diag`` run, top ``workload`` figure.
-     - open
+     - partition 0.937, top 2.51 samples a cycle (9609df0), goal missed
    * - 4
      - A core whose part of a super-tile crosses no brick never sees the tile end, and
        the pixel merge waits forever.
@@ -52,7 +52,7 @@ result column names the run that gave it.
      - A tile end goes to all four cores after every super-tile, also one that crosses
        no brick, and rays that never enter give the background pixel.
      - ``roll45`` and ``rowmiss`` runs.
-     - open
+     - pass (9609df0)
    * - 5
      - ``rst_n`` alone in mid-traffic: old R beats fill the next brick, a cut write burst
        shifts later bursts, a tile cut without ``tlast`` joins the next.
@@ -60,7 +60,7 @@ result column names the run that gave it.
      - ``rst_n`` is the ARESETn of both AXI ports, a stop command drains the memory
        port, and the integration notes require idle before a core reset alone.
      - ``resets`` and ``stop`` runs.
-     - open
+     - pass (9609df0)
    * - 6
      - At four lanes a refresh needs 36 bytes a cycle, more than LPDDR5X-8533 x32 gives,
        so it takes at least 589,824 cycles and starves brick reads.
@@ -68,7 +68,7 @@ result column names the run that gave it.
      - Brick reads go first. The specification gives the refresh time for an ideal
        memory and states the memory bound.
      - ``render_refresh`` run.
-     - open
+     - pass, dispatcher read first 3 of 3 times (9609df0)
    * - 7
      - One slot field in the brick header cannot name the free slot of every core when
        the cores release slots at different times.
@@ -76,7 +76,7 @@ result column names the run that gave it.
      - Each core picks its own slot, and the dispatcher keeps a credit count for each
        core.
      - Partition ``core_two`` run, top ``roll45`` run.
-     - open
+     - pass (9609df0)
    * - 8
      - The last brick on an axis reads past the echo buffer, a row crosses 4 KB and the
        last shadow brick reads into the other buffer. Error responses had no outcome.
@@ -87,7 +87,7 @@ result column names the run that gave it.
        interrupt.
      - ``edge`` run with a memory model that fails any access outside the buffers or
        across 4 KB, ``errors`` run.
-     - open
+     - pass (9609df0)
    * - 9
      - The slice memories have no write mask, so a 32-texel word is written 8 cycles
        after its first read and the last word of a row lands at edge 11, against 9.
@@ -95,7 +95,7 @@ result column names the run that gave it.
      - The three previous-slice words to the right of a word are read just before its
        last texel group, and the specification states this read schedule.
      - Latency testbench, slice pair check.
-     - open
+     - pass on RTL, worst 8 cycles (92b2d4c)
    * - 10
      - A fully programmable 3 x 3 blur costs nine multiplies a texel and pushes the top
        past its planned size.
@@ -103,7 +103,7 @@ result column names the run that gave it.
      - A symmetric kernel with centre, edge and corner weights, three multiplies a
        texel. ``LANES`` is set from the first synthesis count.
      - First synthesis cell counts in ``runs/``.
-     - open
+     - ``LANES`` = 2; top 51,780 cells, size missed
    * - 11
      - Brick header beats sent when a brick is issued collide with returning R beats,
        because ``rready`` is never lowered and the bus carries one beat a cycle.
@@ -112,7 +112,7 @@ result column names the run that gave it.
        last flags. Frame headers go out before any read, and a tile end only after the
        super-tile's last brick has returned and before the next super-tile's reads.
      - Partition testbench, which checks the beat format, and every top run.
-     - open
+     - pass (9609df0)
    * - 12
      - Tile ends without flow control. When a row of super-tiles misses the volume, tile
        ends follow each other within cycles, and a core with one set of ray words loses
@@ -123,7 +123,7 @@ result column names the run that gave it.
        taken. A ray of the next super-tile is touched only after its old pixel has been
        read out.
      - ``rowmiss`` run with heavy back-pressure.
-     - open
+     - pass (9609df0)
    * - 13
      - A free-slot count cannot be kept from a level ``bk_ready``: a second free slot
        shows no edge, and the dispatcher hangs, or trusts a stale level and overwrites a
@@ -132,7 +132,7 @@ result column names the run that gave it.
      - ``bk_ready`` is a one-cycle pulse for each freed slot. Credits start at 2 and
        fall at the first beat of each brick.
      - Partition testbench credit check, ``core_two`` run.
-     - open
+     - pass (9609df0)
    * - 14
      - The dispatcher's masks and a core's rounded ray positions can disagree at a brick
        face, so a ray waits for a brick that never comes.
@@ -142,7 +142,7 @@ result column names the run that gave it.
        with none of its samples at once, and a super-tile that closes with a waiting ray
        sets ``stranded``.
      - Every run checks that ``stranded`` stays clear, ``edge`` and ``diag111`` runs.
-     - open
+     - pass; withheld-brick runs raise the flag (9609df0)
    * - 15
      - Quarter-tile ray assignment unbalances the cores in diagonal views: at (1, 1, 1)
        one core carries 485 samples a ray against a mean of 458, 3.78 samples a cycle at
@@ -150,7 +150,7 @@ result column names the run that gave it.
      - high
      - Rays are shared by pixel parity, so the cores' paths differ by a pixel at most.
      - ``diag111`` run figure.
-     - open
+     - 2.91 samples a cycle (9609df0), goal missed
    * - 16
      - Port budgets referred to the clock port leave no room for 595 ps of insertion
        delay: a memory-port output would be due 965 ps after the edge, against 907.
@@ -159,4 +159,4 @@ result column names the run that gave it.
        NoC and the compositor see the same clock, and the registers of a port are held
        near that mean.
      - Sign-off timing and clock checks after the tree.
-     - open
+     - open: no clock tree yet

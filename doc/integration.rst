@@ -48,10 +48,16 @@ Software sequence
 4. After ``stranded`` is seen, the view registers are inconsistent (see :doc:`interface`,
    the view rule), and the frame's pixels may be wrong.
 
+Partitions
+----------
+
+``core_id`` of each partition must be tied to a constant, because each core registers
+it once and takes it as static.
+
 Physical
 --------
 
-The block is about 400 x 250 um. ``m_axi_*``, ``clk`` and ``clk_lite`` pins are on the
+The block is 486 x 304 um. ``m_axi_*``, ``clk`` and ``clk_lite`` pins are on the
 south and west edges at the south-west corner, ``s_axil_*`` and ``irq`` on the north
 edge, ``m_axis_*`` on the east edge. Signals use M1 to M7. M7 to M9 carry power, with
 an M8 and M9 mesh that takes bumps on its straps.

@@ -135,7 +135,9 @@ Sizes
 
 The partition is planned at 24,000 cells and the top's own logic at 15,000, so the block
 holds about 111,000 cells as placed. The propagation unit's ``LANES`` (2 to 4) is set
-at the first synthesis to bring the top nearest its planned size. The measured counts
+at the first synthesis to bring the top nearest its planned size, which gave two lanes.
+The design as built is much larger than planned: 68,551 cells in the partition and
+51,780 in the top's own logic, about 326,000 as placed. The counts and their causes
 are in ``runs/``.
 
 Clocks and resets
@@ -184,14 +186,14 @@ Floorplan
    * - Item
      - Plan
    * - Die
-     - About 400 x 250 um (1.6:1), fixed from the first synthesis.
+     - 486 x 304 um (1.6:1), fixed from the first synthesis.
    * - Partitions
-     - About 144 x 114 um at 54% utilization, a 2 x 2 array on the east side with
-       12 um channels. ``u_core0`` south-west (R180), ``u_core1`` south-east (MX),
+     - 178 x 141 um at 54% utilization, a 2 x 2 array on the east side with
+       11.88 um channels. ``u_core0`` south-west (R180), ``u_core1`` south-east (MX),
        ``u_core2`` north-west (MY), ``u_core3`` north-east (R0), so that each
        partition's own south-west corner lies at the centre of the array.
    * - West strip
-     - About 85 um wide: memory manager at the south-west corner, slice pair and
+     - About 108 um wide: memory manager at the south-west corner, slice pair and
        propagation unit above it, dispatcher at the west mouth of the horizontal
        channel, control registers under the north edge.
    * - Hub
@@ -204,9 +206,12 @@ Floorplan
        south-west corner.
 
 A partition holds 4,588 um2 of macros (eight 8.36 x 33.6 um, four 8.36 x 28.0 um and
-one 16.72 x 84.0 um). At 54% utilization of 16,416 um2 that leaves about 4,280 um2 for
-standard cells. The array is 2 x 144 + 12 = 300 um wide and 2 x 114 + 12 = 240 um
-tall, which with the west strip and a 5 um margin gives the die.
+one 16.72 x 84.0 um). The plan of 144 x 114 um left about 4,280 um2 for standard cells
+at 54% utilization, but the first synthesis gave 8,119 um2 of cells (65,743 cells), so
+the outline was grown at the same aspect ratio to 178 x 141 um, where macros and cells
+fill 54.8% of the core at the floorplan. The array is then 2 x 178 + 11.88 = 368 um wide
+and 2 x 141 + 11.88 = 294 um tall, which with a west strip of about 108 um and 5 um
+margins gives the die of 486 x 304 um.
 
 The brick bus (256 data bits and 37 sideband bits) runs from the dispatcher east along
 the horizontal channel to the hub, and the pixel stream from the hub east along the

@@ -64,3 +64,49 @@ A case of the partition testbench, ``core_NAME``, has:
        frame from 0.
    * - ``core_NAME.qQ.pixels.hex``
      - 32-bit words: the expected pixels of core ``Q``, super-tile by super-tile.
+
+Testbenches
+-----------
+
+Both sign-off testbenches are self-checking against the case files and print
+``BENCH PASS`` or ``BENCH FAIL``. Their runs are listed in ``designs/vre_top.json`` and
+``designs/vre_raycore.json``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run of ``vre_top_tb``
+     - What it covers
+   * - ``workload``
+     - Oblique view through the full depth, pixels and ``PERF_SAMPLES`` against the
+       model, the figure ``samples_per_cycle``
+   * - ``diag111``
+     - View along (1, 1, 1), its throughput figure
+   * - ``roll45``, ``rowmiss``
+     - Super-tiles and cores with no brick, tile ends in a burst under heavy
+       ``tready`` back-pressure
+   * - ``edge``
+     - The last brick on each axis, with a memory model that fails any access outside
+       the buffers or across 4 KB
+   * - ``refresh``, ``render_refresh``
+     - Refresh along z and y against the model's W beats and its cycle bound, both jobs
+       together with brick reads first
+   * - ``errors``
+     - SLVERR and DECERR on reads and writes, status bits, interrupt, clear
+   * - ``resets``, ``stop``
+     - Each reset alone and both together at their minimum lengths from a random start,
+       in mid-traffic and in both phases of ``clk_lite``, an access in the first cycle
+       after each reset, commands during reset, stop and drain
+   * - ``lite``
+     - Every register, strobes, unmapped addresses, a read and a write in one cycle
+
+The partition testbench plays one core (``+core``), builds every brick beat from the
+phantom and the case's brick list, keeps the dispatcher's credits, and checks pixels,
+sample counts, ``st_idle``, ``st_stranded`` and the credit rules. Its runs add random
+gaps and pauses in the brick stream, beats for other cores, a brick with none of the
+core's samples, withheld bricks, a reset in mid-brick, and cases that make the light and
+opacity ramps saturate.
+
+The fixed-latency testbench (``tests/latency/run.sh``) binds probes into the macro
+models of ``vre_top`` and checks both fixed latencies on RTL. It has not yet run on a
+netlist.
