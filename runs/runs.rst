@@ -74,3 +74,14 @@ The records beside this file give the cause and the fix.
      - -
      - 68,551
      - 13,803 um2, 57%
+   * - :doc:`place_top`
+     - top
+     - 67b3d95
+     - placement and repair
+     - -110
+     - -1.0
+     - -
+     - -
+     - -
+     - 52,962
+     - 118,888 um2 with blocks and macros
