@@ -1,3 +1,4 @@
+rtl/mem/vre_ram_256x256.sv
 rtl/top/vre_reset_pipe.sv
 rtl/top/vre_skid.sv
 rtl/top/vre_fifo.sv
