@@ -19,7 +19,7 @@ sdc = ["constraints/vre_top.shift.sdc"]
 name = "vre_raycore"
 lef = "build/raycore/views/vre_raycore.lef"
 gds = "build/raycore/final.gds"
-lib = { slow = "build/raycore/views/vre_raycore_slow.lib", fast = "build/raycore/views/vre_raycore_fast.lib", typical = "build/raycore/views/vre_raycore_typical.lib" }
+lib = { slow = "build/raycore/views/vre_raycore_SS.lib", fast = "build/raycore/views/vre_raycore_FF.lib", typical = "build/raycore/views/vre_raycore_TT.lib" }
 
 [[macro]]
 name = "fakeram7_256x256"
