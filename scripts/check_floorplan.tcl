@@ -17,11 +17,13 @@ proc open_block {path} {
   }
   set db [odb::dbDatabase_create]
   odb::read_db $db $path
-  return [[$db getChip] getBlock]
+  set block [[$db getChip] getBlock]
+  set ::dbu [$block getDbUnitsPerMicron]
+  return $block
 }
 
 proc um {value} {
-  return [expr {$value / 1000.0}]
+  return [expr {$value / double($::dbu)}]
 }
 
 proc box_um {box} {
@@ -309,11 +311,16 @@ proc check_pins {block item pattern sides low high} {
     lassign $box x0 y0 x1 y1
     set ok 0
     foreach side $sides {
+      if {$side in {south north}} {
+        set along [expr {($x0 + $x1) / 2}]
+      } else {
+        set along [expr {($y0 + $y1) / 2}]
+      }
       switch $side {
-        south { set along [expr {($x0 + $x1) / 2}]; set touch [expr {$y0 <= $die_y0 + 0.001}] }
-        north { set along [expr {($x0 + $x1) / 2}]; set touch [expr {$y1 >= $die_y1 - 0.001}] }
-        west  { set along [expr {($y0 + $y1) / 2}]; set touch [expr {$x0 <= $die_x0 + 0.001}] }
-        east  { set along [expr {($y0 + $y1) / 2}]; set touch [expr {$x1 >= $die_x1 - 0.001}] }
+        south { set touch [expr {$y0 <= $die_y0 + 0.001}] }
+        north { set touch [expr {$y1 >= $die_y1 - 0.001}] }
+        west { set touch [expr {$x0 <= $die_x0 + 0.001}] }
+        east { set touch [expr {$x1 >= $die_x1 - 0.001}] }
       }
       if {$touch && $along >= $low && $along <= $high} {
         set ok 1
