@@ -1,6 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
+include flow/common/content.mk
 include flow/raycore/raycore.mk
 include flow/top/top.mk
 

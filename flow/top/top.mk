@@ -30,7 +30,8 @@ top-views: $(TOP_BUILD)/views/vre_top.v
 
 # ORFS does not track its configuration, so synthesis starts from an empty work folder.
 # Only yosys runs there: the netlist is linked with the partition's view at the floorplan.
-$(TOP_BUILD)/synth.v: $(TOP_SCRIPTS)/config.mk $(TOP_SCRIPTS)/synth_canonicalize.tcl $(TOP_FILES_F) $(TOP_RTL) $(RAYCORE_FILES_F) $(RAYCORE_RTL)
+$(TOP_BUILD)/synth.v: \
+  $(call content,$(TOP_SCRIPTS)/config.mk $(TOP_SCRIPTS)/synth_canonicalize.tcl $(TOP_FILES_F) $(TOP_RTL) $(RAYCORE_FILES_F) $(RAYCORE_RTL))
 	rm -rf $(TOP_BUILD)/orfs
 	mkdir -p $(TOP_BUILD)/logs
 	$(MAKE) -f $(FLOW_HOME)/Makefile \
@@ -43,31 +44,40 @@ $(TOP_BUILD)/synth.v: $(TOP_SCRIPTS)/config.mk $(TOP_SCRIPTS)/synth_canonicalize
 	cp $(TOP_BUILD)/orfs/reports/asap7/vre_top/base/synth_stat.txt $(TOP_BUILD)/logs/synth_stat.txt
 	cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $@
 
-$(TOP_BUILD)/floorplan.odb: $(TOP_NETLIST) $(TOP_BLOCK_VIEWS) $(TOP_COMMON) $(TOP_SCRIPTS)/floorplan.tcl
+$(TOP_BUILD)/floorplan.odb: $(TOP_NETLIST) $(TOP_BLOCK_VIEWS) \
+  $(call content,$(TOP_COMMON) $(TOP_SCRIPTS)/floorplan.tcl)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/floorplan.log $(TOP_SCRIPTS)/floorplan.tcl
 
-$(TOP_BUILD)/pins.odb: $(TOP_BUILD)/floorplan.odb $(TOP_COMMON) $(TOP_SCRIPTS)/pins.tcl
+$(TOP_BUILD)/pins.odb: $(TOP_BUILD)/floorplan.odb \
+  $(call content,$(TOP_COMMON) $(TOP_SCRIPTS)/pins.tcl)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/pins.log $(TOP_SCRIPTS)/pins.tcl
 
-$(TOP_BUILD)/scan_swap.odb: $(TOP_BUILD)/pins.odb $(TOP_COMMON) flow/common/scan.tcl $(TOP_SCRIPTS)/scan_swap.tcl
+$(TOP_BUILD)/scan_swap.odb: $(TOP_BUILD)/pins.odb \
+  $(call content,$(TOP_COMMON) flow/common/scan.tcl $(TOP_SCRIPTS)/scan_swap.tcl)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/scan_swap.log $(TOP_SCRIPTS)/scan_swap.tcl
 
-$(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/scan_swap.odb $(TOP_COMMON) $(TOP_SCRIPTS)/pdn.tcl
+$(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/scan_swap.odb \
+  $(call content,$(TOP_COMMON) $(TOP_SCRIPTS)/pdn.tcl)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/pdn.log $(TOP_SCRIPTS)/pdn.tcl
 
-$(TOP_BUILD)/global_place.odb: $(TOP_BUILD)/pdn.odb $(TOP_COMMON) $(TOP_SCRIPTS)/global_place.tcl
+$(TOP_BUILD)/global_place.odb: $(TOP_BUILD)/pdn.odb \
+  $(call content,$(TOP_COMMON) $(TOP_SCRIPTS)/global_place.tcl)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/global_place.log $(TOP_SCRIPTS)/global_place.tcl
 
-$(TOP_BUILD)/scan_stitch.odb: $(TOP_BUILD)/global_place.odb $(TOP_COMMON) flow/common/scan.tcl $(TOP_SCRIPTS)/scan_stitch.tcl
+$(TOP_BUILD)/scan_stitch.odb: $(TOP_BUILD)/global_place.odb \
+  $(call content,$(TOP_COMMON) flow/common/scan.tcl $(TOP_SCRIPTS)/scan_stitch.tcl)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/scan_stitch.log $(TOP_SCRIPTS)/scan_stitch.tcl
 
-$(TOP_BUILD)/detail_place.odb: $(TOP_BUILD)/scan_stitch.odb $(TOP_COMMON) $(TOP_SCRIPTS)/detail_place.tcl
+$(TOP_BUILD)/detail_place.odb: $(TOP_BUILD)/scan_stitch.odb \
+  $(call content,$(TOP_COMMON) $(TOP_SCRIPTS)/detail_place.tcl)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/detail_place.log $(TOP_SCRIPTS)/detail_place.tcl
 
-$(TOP_BUILD)/repair.odb: $(TOP_BUILD)/detail_place.odb $(TOP_COMMON) $(TOP_SCRIPTS)/repair.tcl
+$(TOP_BUILD)/repair.odb: $(TOP_BUILD)/detail_place.odb \
+  $(call content,$(TOP_COMMON) $(TOP_SCRIPTS)/repair.tcl)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/repair.log $(TOP_SCRIPTS)/repair.tcl
 
-$(TOP_BUILD)/views/vre_top.v: $(TOP_BUILD)/repair.odb $(TOP_COMMON) $(TOP_SCRIPTS)/views.tcl
+$(TOP_BUILD)/views/vre_top.v: $(TOP_BUILD)/repair.odb \
+  $(call content,$(TOP_COMMON) $(TOP_SCRIPTS)/views.tcl)
 	mkdir -p $(TOP_BUILD)/views
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/views.log $(TOP_SCRIPTS)/views.tcl
 
@@ -76,7 +86,8 @@ $(TOP_BUILD)/views/vre_top.v: $(TOP_BUILD)/repair.odb $(TOP_COMMON) $(TOP_SCRIPT
 # which already has its outline, pins, supply pins and scan outputs.
 TOP_STAND_IN = $(TOP_BUILD)/raycore_stand_in
 
-$(TOP_STAND_IN)/vre_raycore.lef: $(RAYCORE_BUILD)/scan_stitch.odb $(TOP_SCRIPTS)/raycore_stand_in.tcl flow/common/kit.tcl constraints/vre_raycore.func.sdc
+$(TOP_STAND_IN)/vre_raycore.lef: $(RAYCORE_BUILD)/scan_stitch.odb \
+  $(call content,$(TOP_SCRIPTS)/raycore_stand_in.tcl flow/common/kit.tcl constraints/vre_raycore.func.sdc)
 	mkdir -p $(TOP_STAND_IN) $(TOP_BUILD)/logs
 	TOP_ROOT=$(CURDIR) TOP_STAND_IN=$(TOP_STAND_IN) RAYCORE_PLACED=$(RAYCORE_BUILD)/scan_stitch.odb openroad -exit -no_init -threads 4 \
 	  -log $(TOP_BUILD)/logs/raycore_stand_in.log $(TOP_SCRIPTS)/raycore_stand_in.tcl
