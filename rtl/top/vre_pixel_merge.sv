@@ -30,6 +30,7 @@ module vre_pixel_merge (
   logic        first_pending;
   logic        frame_active;
   logic [8:0]  tiles_sent;
+  logic        tile_taken;
 
   assign take      = |(px_valid & px_ready);
   assign take_data = px_data[32*core +: 32];
@@ -80,14 +81,17 @@ module vre_pixel_merge (
   assign m_axis_tvalid = out_valid & port_open;
 
   // frame accounting
+  // the tile end is counted a cycle after its beat is taken, so m_axis_tready reaches only one register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       first_pending <= 1'b0;
       frame_active  <= 1'b0;
       tiles_sent    <= 9'd0;
+      tile_taken    <= 1'b0;
       frame_done    <= 1'b0;
     end else begin
       frame_done <= 1'b0;
+      tile_taken <= out_take & m_axis_tlast & frame_active & ~start_frame;
       if (start_frame) begin
         first_pending <= 1'b1;
         frame_active  <= 1'b1;
@@ -96,7 +100,7 @@ module vre_pixel_merge (
         if (beat_full) begin
           first_pending <= 1'b0;
         end
-        if (out_take && m_axis_tlast && frame_active) begin
+        if (tile_taken) begin
           tiles_sent <= tiles_sent + 1'b1;
           if (tiles_sent + 1'b1 == frame_tiles) begin
             frame_done   <= 1'b1;
