@@ -38,10 +38,12 @@ set_input_delay {*}$outside -min 0 [get_ports px_ready]
 set_output_delay {*}$outside -max 350 [get_ports {px_valid px_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {px_valid px_data[*]}]
 
-# reset pipeline, instance number and scan at half the period
+# reset pipeline, instance number and scan inputs at half the period
 set_input_delay {*}$outside -max 469 [get_ports {rst_n core_id[*] scan_en scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n core_id[*] scan_en scan_in[*]}]
-set_output_delay {*}$outside -max 469 [get_ports scan_out[*]]
+
+# the chains end at the flops beside the scan_out pins, and the top needs most of the period for its wire to the south edge
+set_output_delay {*}$outside -max 700 [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
 
 if {[info exists ::env(SCAN_EN_FREE)]} {

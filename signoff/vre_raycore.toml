@@ -24,6 +24,10 @@ name = ["px_valid", "px_data*"]
 modes = ["func"]
 output_ns = [0.0, 0.35]
 [[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.70]
+[[timing.port]]
 name = ["*"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
