@@ -552,7 +552,9 @@ module core_brick_driver (
         credit++;
       if (st_tile_done)
         tile_credit++;
-      quiet_cycles = st_sample ? 0 : quiet_cycles + 1;
+      // A slot is freed at the last bank read of its last sample, which is composited some
+      // cycles later, so the drain before the added brick also counts from the last bk_ready.
+      quiet_cycles = st_sample || bk_ready ? 0 : quiet_cycles + 1;
 
       // added brick bookkeeping
       if (empty_state == EmptySending || empty_state == EmptyHeld) begin
