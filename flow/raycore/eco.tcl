@@ -1,0 +1,65 @@
+source flow/common/kit.tcl
+source flow/common/checks.tcl
+source flow/common/backend.tcl
+set build $::env(RAYCORE_BUILD)
+
+set_thread_count 8
+read_kit_corners {SS FF} {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x128}
+read_db $build/routed.odb
+set ::clock_tree_built 1
+read_sdc_strict constraints/vre_raycore.func.sdc
+source $kit_platform/setRC.tcl
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+read_spef -corner SS $build/routed.spef
+read_spef -corner FF $build/routed.spef
+report_corner_slack
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+set setup [worst_corner_slack max]
+set hold [worst_corner_slack min]
+set electrical [electrical_violations]
+if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
+  utl::info FLW 750 "Nothing to repair (setup $setup ps, hold $hold ps, no slew, load or fanout violation), so the routed design is written unchanged."
+  write_db $build/final.odb
+  write_def $build/final.def
+  file copy -force $build/routed.spef $build/final.spef
+  return
+}
+utl::info FLW 753 "Setup $setup ps, hold $hold ps, $electrical slew, load or fanout violations."
+
+# repair on the extracted design
+remove_fillers
+set before_cells [cell_masters]
+set before_nets [net_pins]
+global_route -start_incremental
+repair_ties
+repair_design
+repair_timing -setup -setup_margin 0 -skip_buffer_removal
+repair_timing -hold -hold_margin 6 -skip_buffer_removal
+set changed [changed_cells $before_cells]
+place_changed_cells $changed
+utl::info FLW 751 "[llength $changed] cells added or resized, [unroute_changed $changed $before_nets] nets to route again."
+global_route -end_incremental -congestion_report_file $build/logs/congestion_eco.rpt
+
+detailed_route -output_drc $build/logs/eco_route_drc.rpt \
+  -save_guide_updates \
+  -verbose 1
+set violations [detailed_route_num_drvs]
+if {$violations} {
+  utl::warn FLW 752 "ECO routing left $violations violations, listed in $build/logs/eco_route_drc.rpt."
+}
+
+place_kit_fillers
+check_placement -verbose
+global_connect
+check_supplies
+write_db $build/final.odb
+write_def $build/final.def
+
+extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+write_spef $build/final.spef
+read_spef -corner SS $build/final.spef
+read_spef -corner FF $build/final.spef
+report_corner_slack
+report_check_types -max_slew -max_capacitance -max_fanout -violators
