@@ -2,7 +2,7 @@ source $::env(TOP_ROOT)/flow/common/kit.tcl
 source $::env(TOP_ROOT)/flow/common/checks.tcl
 
 proc read_views {} {
-  set_thread_count 4
+  set_thread_count $::env(TOP_THREADS)
   read_kit_liberty SS [list fakeram7_256x256 $::env(RAYCORE_LIB_SLOW)]
 }
 

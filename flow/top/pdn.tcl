@@ -50,19 +50,29 @@ add_pdn_connect -grid slice -layers {M4 M5}
 pdngen
 check_supplies
 
-# bump feed points for the IR drop analysis
+# Bump feed points for the IR drop analysis, written as the [power] table of
+# the sign-off configuration. A bump's 16 um pad sits above both straps of its
+# column and is joined by vias to its own rail's strap only, so each bump feeds
+# that strap at points 2 um apart along the pad.
 set width [expr {[[$block getDieArea] dx] / double($dbu)}]
 set height [expr {[[$block getDieArea] dy] / double($dbu)}]
+set pad 16.0
 set points [dict create VDD {} VSS {}]
 for {set i 0} {$bump_offset + $i * $bump_pitch < $width} {incr i} {
   for {set j 0} {$bump_offset + $j * $bump_pitch < $height} {incr j} {
     set net [expr {($i + $j) % 2 ? "VSS" : "VDD"}]
     set x [expr {$bump_offset + $i * $bump_pitch + ($net eq "VDD" ? -2.0 : 2.0)}]
-    set y [expr {$bump_offset + $j * $bump_pitch}]
-    dict lappend points $net [format {["M9", %.3f, %.3f]} $x $y]
+    set centre [expr {$bump_offset + $j * $bump_pitch}]
+    for {set along [expr {-$pad / 2}]} {$along <= $pad / 2} {set along [expr {$along + 2.0}]} {
+      set y [expr {$centre + $along}]
+      if {$y > 0 && $y < $height} {
+        dict lappend points $net [format {["M9", %.3f, %.3f]} $x $y]
+      }
+    }
   }
 }
 set sources [open $::env(TOP_BUILD)/power_sources.toml w]
+puts $sources {[power]}
 dict for {net list} $points {
   puts $sources "sources.$net = \[[join $list {, }]\]"
 }

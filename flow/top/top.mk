@@ -7,25 +7,36 @@ TOP_SCRIPTS = flow/top
 TOP_COMMON = flow/common/kit.tcl flow/common/checks.tcl $(TOP_SCRIPTS)/load.tcl constraints/vre_top.func.sdc
 TOP_NETLIST ?= $(TOP_BUILD)/synth.v
 
-RAYCORE_LEF ?= build/raycore/views/vre_raycore.lef
-RAYCORE_LIB_SLOW ?= build/raycore/views/vre_raycore_SS.lib
+# The partition's views that the top is built against. The routed partition's
+# views are the default, and a stand-in folder can take their place.
+RAYCORE_VIEWS ?= $(RAYCORE_BUILD)/views
+RAYCORE_LEF ?= $(RAYCORE_VIEWS)/vre_raycore.lef
+RAYCORE_LIB_SLOW ?= $(RAYCORE_VIEWS)/vre_raycore_SS.lib
+RAYCORE_LIB_FAST ?= $(RAYCORE_VIEWS)/vre_raycore_FF.lib
 TOP_BLOCK_VIEWS = $(RAYCORE_LEF) $(RAYCORE_LIB_SLOW)
 TOP_ORFS_RESULTS = $(TOP_BUILD)/orfs/results/asap7/vre_top/base
 
 # DFFHQx4 has no scan twin, and the platform resets DONT_USE_CELLS unless it comes from the command line
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+TOP_THREADS ?= 4
 TOP_OPENROAD = TOP_ROOT=$(CURDIR) TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) \
   RAYCORE_LEF=$(abspath $(RAYCORE_LEF)) RAYCORE_LIB_SLOW=$(abspath $(RAYCORE_LIB_SLOW)) \
-  TOP_DONT_USE="$(TOP_DONT_USE)" SCAN_EN_FREE=1 openroad -exit -no_init -threads 4
+  RAYCORE_LIB_FAST=$(abspath $(RAYCORE_LIB_FAST)) TOP_THREADS=$(TOP_THREADS) \
+  TOP_DONT_USE="$(TOP_DONT_USE)" SCAN_EN_FREE=1 openroad -exit -no_init -threads $(TOP_THREADS)
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-repair top-views top-stand-in-place top-clean
+.PHONY: top-synth top-floorplan top-pdn top-place top-repair top-cts top-route top-eco top-final top-views \
+  top-stand-in-place top-clean
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/pins.odb
 top-pdn: $(TOP_BUILD)/pdn.odb
 top-place: $(TOP_BUILD)/detail_place.odb
 top-repair: $(TOP_BUILD)/repair.odb
+top-cts: $(TOP_BUILD)/cts.odb
+top-route: $(TOP_BUILD)/route.odb
+top-eco: $(TOP_BUILD)/eco.odb
+top-final: $(TOP_BUILD)/final.gds
 top-views: $(TOP_BUILD)/views/vre_top.v
 
 # ORFS does not track its configuration, so synthesis starts from an empty work folder.
@@ -76,26 +87,80 @@ $(TOP_BUILD)/repair.odb: $(TOP_BUILD)/detail_place.odb \
   $(call content,$(TOP_COMMON) $(TOP_SCRIPTS)/repair.tcl)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/repair.log $(TOP_SCRIPTS)/repair.tcl
 
-$(TOP_BUILD)/views/vre_top.v: $(TOP_BUILD)/repair.odb \
+TOP_TREE_COMMON = $(TOP_COMMON) $(TOP_SCRIPTS)/corners.tcl
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/repair.odb $(RAYCORE_LIB_FAST) \
+  $(call content,$(TOP_TREE_COMMON) $(TOP_SCRIPTS)/cts.tcl)
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/cts.log $(TOP_SCRIPTS)/cts.tcl
+
+$(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/cts.odb \
+  $(call content,$(TOP_TREE_COMMON) $(TOP_SCRIPTS)/global_route.tcl)
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/global_route.log $(TOP_SCRIPTS)/global_route.tcl
+
+TOP_ROUTE_THREADS ?= 8
+
+$(TOP_BUILD)/route.odb: private TOP_THREADS = $(TOP_ROUTE_THREADS)
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/global_route.odb \
+  $(call content,$(TOP_TREE_COMMON) $(TOP_SCRIPTS)/detail_route.tcl)
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/detail_route.log $(TOP_SCRIPTS)/detail_route.tcl
+
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb \
+  $(call content,$(TOP_TREE_COMMON) $(TOP_SCRIPTS)/eco.tcl)
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco.log $(TOP_SCRIPTS)/eco.tcl
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb \
+  $(call content,$(TOP_COMMON) $(TOP_SCRIPTS)/final.tcl)
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/final.log $(TOP_SCRIPTS)/final.tcl
+
+# The partitions' layout comes from their own GDS. The kit ships no layout for
+# the slice macros, and a stand-in partition has none either.
+RAYCORE_GDS ?= $(RAYCORE_VIEWS)/vre_raycore.gds
+KIT_PLATFORM = $(FLOW_HOME)/platforms/asap7
+TOP_GDS_EMPTY = fakeram.*$(if $(RAYCORE_GDS),,|vre_raycore)
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(RAYCORE_GDS) $(call content,$(TOP_SCRIPTS)/top.mk)
+	$${PYTHON_EXE:-python3} $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(KIT_PLATFORM)/KLayout/asap7.lyt --output $(TOP_BUILD)/klayout.lyt \
+	  --lef-files $(KIT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	    $(foreach vt,L R SL,$(KIT_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(KIT_PLATFORM)/lef/fakeram7_256x256.lef $(RAYCORE_LEF) \
+	  --reference-dir $(TOP_BUILD)
+	GDS_ALLOW_EMPTY="$(TOP_GDS_EMPTY)" klayout -zz -rd design_name=vre_top \
+	  -rd in_def=$(TOP_BUILD)/final.def \
+	  -rd in_files="$(foreach vt,L R SL,$(KIT_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(RAYCORE_GDS)" \
+	  -rd seal_file="" -rd layer_map="" -rd out_file=$@ -rd tech_file=$(TOP_BUILD)/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/gds.log 2>&1 || (tail -20 $(TOP_BUILD)/logs/gds.log; exit 1)
+
+$(TOP_BUILD)/views/vre_top.v: $(TOP_BUILD)/final.odb \
   $(call content,$(TOP_COMMON) $(TOP_SCRIPTS)/views.tcl)
 	mkdir -p $(TOP_BUILD)/views
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/views.log $(TOP_SCRIPTS)/views.tcl
 
-# The partition's own views follow its routing. Until then the top is placed
-# against a stand-in written from the partition's placed and stitched database,
-# which already has its outline, pins, supply pins and scan outputs.
+# Until the partition is routed, the top is built against a stand-in written
+# from one of its databases, by default the placed and stitched one, which
+# already has its outline, pins, supply pins and scan outputs. The post-tree
+# database (RAYCORE_STAND_IN_SOURCE=$(RAYCORE_BUILD)/cts.odb) gives its clock
+# insertion too.
 TOP_STAND_IN = $(TOP_BUILD)/raycore_stand_in
+RAYCORE_STAND_IN_SOURCE ?= $(RAYCORE_BUILD)/scan_stitch.odb
 
-$(TOP_STAND_IN)/vre_raycore.lef: $(RAYCORE_BUILD)/scan_stitch.odb \
+$(TOP_STAND_IN)/vre_raycore.lef: $(RAYCORE_STAND_IN_SOURCE) \
   $(call content,$(TOP_SCRIPTS)/raycore_stand_in.tcl flow/common/kit.tcl constraints/vre_raycore.func.sdc)
 	mkdir -p $(TOP_STAND_IN) $(TOP_BUILD)/logs
-	TOP_ROOT=$(CURDIR) TOP_STAND_IN=$(TOP_STAND_IN) RAYCORE_PLACED=$(RAYCORE_BUILD)/scan_stitch.odb openroad -exit -no_init -threads 4 \
-	  -log $(TOP_BUILD)/logs/raycore_stand_in.log $(TOP_SCRIPTS)/raycore_stand_in.tcl
+	for corner in FF SS; do \
+	  CORNER=$$corner TOP_ROOT=$(CURDIR) TOP_STAND_IN=$(TOP_STAND_IN) RAYCORE_SOURCE=$(RAYCORE_STAND_IN_SOURCE) \
+	    openroad -exit -no_init -threads $(TOP_THREADS) -log $(TOP_BUILD)/logs/raycore_stand_in_$$corner.log \
+	    $(TOP_SCRIPTS)/raycore_stand_in.tcl || exit 1; \
+	done
 
 top-stand-in-place: $(TOP_STAND_IN)/vre_raycore.lef $(TOP_BUILD)/synth.v
-	$(MAKE) TOP_BUILD=$(TOP_BUILD)/stand_in TOP_NETLIST=$(TOP_BUILD)/synth.v \
-	  RAYCORE_LEF=$(TOP_STAND_IN)/vre_raycore.lef RAYCORE_LIB_SLOW=$(TOP_STAND_IN)/vre_raycore_SS.lib \
+	$(MAKE) TOP_BUILD=$(TOP_BUILD)/stand_in TOP_NETLIST=$(TOP_BUILD)/synth.v RAYCORE_VIEWS=$(TOP_STAND_IN) \
 	  $(TOP_BUILD)/stand_in/scan_stitch.odb
+
+# every later top target against the stand-in, such as top-stand-in-repair
+top-stand-in-%: $(TOP_STAND_IN)/vre_raycore.lef $(TOP_BUILD)/synth.v
+	$(MAKE) TOP_BUILD=$(TOP_BUILD)/stand_in TOP_NETLIST=$(TOP_BUILD)/synth.v RAYCORE_VIEWS=$(TOP_STAND_IN) \
+	  RAYCORE_GDS= top-$*
 
 top-clean:
 	rm -rf $(TOP_BUILD)

@@ -1,5 +1,5 @@
 source $::env(TOP_ROOT)/flow/top/load.tcl
-load_stage $::env(TOP_BUILD)/repair.odb
+load_stage $::env(TOP_BUILD)/final.odb
 
 set views $::env(TOP_BUILD)/views
 write_verilog -remove_cells {TAPCELL*} $views/vre_top.v

@@ -1,0 +1,41 @@
+source $::env(TOP_ROOT)/flow/top/corners.tcl
+load_tree_stage $::env(TOP_BUILD)/cts.odb
+set_dont_use $::env(TOP_DONT_USE)
+
+# Partitions hold M1 to M6 under their abstracts, so the top crosses them on
+# M7 only and keeps its lower layers for the strip, the channels and the hub.
+set_routing_layers -signal M2-M7 -clock M4-M7
+# The channels have only M2, M4 and M6 for the east-west buses, and the
+# platform's 0.25 left 7,600 overflows at the channel's west mouth, so 10% is
+# reserved.
+set_global_routing_layer_adjustment M2-M7 0.10
+file mkdir $::env(TOP_BUILD)/reports
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $::env(TOP_BUILD)/reports/congestion.rpt -verbose
+
+# repair on global-route parasitics
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/reports/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 5
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/reports/congestion_repair_timing.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+
+set report [open $::env(TOP_BUILD)/reports/global_route.rpt w]
+puts $report [format "worst setup slack %.1f ps, total %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
+puts $report [format "worst hold slack %.1f ps, total %.1f ps" [sta::worst_slack -min] [sta::total_negative_slack -min]]
+close $report
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} >> $::env(TOP_BUILD)/reports/global_route.rpt
+report_checks -path_delay min -group_path_count 5 >> $::env(TOP_BUILD)/reports/global_route.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(TOP_BUILD)/reports/global_route.rpt
+report_design_area >> $::env(TOP_BUILD)/reports/global_route.rpt
+
+write_db $::env(TOP_BUILD)/global_route.odb
