@@ -455,6 +455,11 @@ module latency_tb;
     int read_cycle;
     int latest;
 
+    // Accesses while rst_n is low come from the flops' start values, which differ between
+    // RTL and netlist, so they are not counted.
+    if (!rst_n)
+      return;
+
     if (!write) begin
       if (last_read[macro][address] != cycle)
         earlier_read[macro][address] = last_read[macro][address];
