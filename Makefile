@@ -4,11 +4,13 @@ export FLOW_HOME
 include flow/common/content.mk
 include flow/raycore/raycore.mk
 include flow/top/top.mk
+include flow/common/scripts.mk
+include flow/common/sim.mk
 
-.PHONY: help synth place views check-floorplan ci picture
+.PHONY: help synth place views check-floorplan ci picture signoff
 
 help:
-	@echo "synth place views check-floorplan ci"
+	@echo "synth place views check-floorplan ci signoff"
 	@echo "raycore-synth raycore-floorplan raycore-pdn raycore-place raycore-repair raycore-views raycore-clean"
 	@echo "top-synth top-floorplan top-pdn top-place top-repair top-views top-stand-in-place top-clean"
 
@@ -45,3 +47,14 @@ ci:
 picture:
 	LAYOUT_DB=$(TOP_BUILD)/stand_in/repair.odb LAYOUT_BOXES=$(TOP_BUILD)/boxes.txt openroad -exit -no_init scripts/layout_boxes.tcl
 	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(TOP_BUILD)/boxes.txt doc/layout_top.png
+
+# Both levels to GDS from whatever the build folder lacks, then the whole sign-off of
+# each level and the project's own checks. Every step runs, and any failure fails the target.
+signoff:
+	$(MAKE) raycore-views top-final
+	status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
+	$(MAKE) -k flat-timing clock-latency check-targets scan-sim reset-sim latency-netlist || status=1; \
+	exit $$status
