@@ -163,6 +163,10 @@ NoC router and the display compositor are clocked from the same generator and se
 same tree delay in their own clocks. The registers of one port are held within 30 ps of
 that mean.
 
+Neither level gates its clock. Every register with an enable holds its value through a
+multiplexer, so no clock gate cell is instantiated and the trees have no gated branches.
+The power figures of the sign-off runs include that cost.
+
 Both resets are synchronous and active low, and each is distributed by a register
 pipeline, so each has a minimum length (:doc:`interface`). No flip-flop has an
 asynchronous reset, because ASAP7 has no scan flip-flop with one.
