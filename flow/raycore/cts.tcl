@@ -24,7 +24,7 @@ $root_net rename clk_trunk
 set root_location [$root_buffer getLocation]
 
 # one buffer type keeps the branches matched at both corners. The x12f drives the longest M5 span for its delay,
-# and SLVT takes about 40 ps off the insertion for a few hundred cells.
+# and in SLVT it keeps the insertion low for a few hundred cells of the Vt budget.
 clock_tree_synthesis -clk_nets [$root_net getName] \
   -buf_list BUFx12f_ASAP7_75t_SL \
   -root_buf BUFx12f_ASAP7_75t_SL \

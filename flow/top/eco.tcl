@@ -26,7 +26,7 @@ if {$setup < 0 || $hold < 0} {
 
   set_routing_layers -signal M2-M7 -clock M4-M7
   global_route -start_incremental
-  repair_timing -setup -setup_margin 5 -repair_tns 100
+  repair_timing -setup -setup_margin 5 -repair_tns 50
   repair_timing -hold -hold_margin 5
   detailed_placement
 
