@@ -266,13 +266,14 @@ def write_top_case(name, frame=None, refresh=None, check=None):
             check(frame, tiles)
         pixels = model.pixel_beats(tiles)
         samples = int(sum(tile.samples.sum() for tile in tiles))
+    brick_reads = sum(sum(model.brick_beats(brick)) for tile in tiles for brick, _ in tile.walk)
     shadow = []
     if refresh is not None:
         writes += model.refresh_registers(refresh)
         shadow = model.shadow_beats(refresh)
 
     meta = [len(writes), len(pixels), samples, len(shadow),
-            ECHO_BASE >> 12, SHADOW_RD_BASE >> 12, SHADOW_WR_BASE >> 12]
+            ECHO_BASE >> 12, SHADOW_RD_BASE >> 12, SHADOW_WR_BASE >> 12, brick_reads]
     write_hex(f'{name}.meta.hex', meta, 8)
     write_hex(f'{name}.regs.hex', [offset << 32 | data for offset, data in writes], 10)
     write_hex(f'{name}.pixels.hex', pixels, 32)

@@ -122,6 +122,7 @@ module vre_top_tb;
   int register_count = 0;
   int pixel_beats = 0;
   int expected_samples = 0;
+  int expected_brick_reads = 0;
   int shadow_beats = 0;
   logic [39:0] echo_base = '0;
   logic [39:0] shadow_rd_base = '0;
@@ -449,6 +450,7 @@ module vre_top_tb;
     register_count = int'(meta[0]);
     pixel_beats = int'(meta[1]);
     expected_samples = int'(meta[2]);
+    expected_brick_reads = int'(meta[7]);
     shadow_beats = int'(meta[3]);
     echo_base = {meta[4][27:0], 12'd0};
     shadow_rd_base = {meta[5][27:0], 12'd0};
@@ -506,6 +508,9 @@ module vre_top_tb;
       fail($sformatf("%s: %0d pixel beats, expected %0d", case_name, sink.beats, pixel_beats));
     if (sink.mismatches != 0)
       fail($sformatf("%s: %0d of %0d pixel beats differ from the model", case_name, sink.mismatches, pixel_beats));
+    // the dispatcher's brick read beats against the model's walk, printed as a figure and not checked
+    if (expected_brick_reads > 0)
+      $display("FIGURE brick_reads_%s %0.4f", case_name, real'(memory.read_beats[0]) / real'(expected_brick_reads));
     reg_read(PERF_SAMPLES, samples);
     reg_read(PERF_CYCLES, cycles);
     if (samples != 32'(expected_samples))
