@@ -85,3 +85,25 @@ The records beside this file give the cause and the fix.
      - -
      - 52,962
      - 118,888 um2 with blocks and macros
+   * - :doc:`place_top`
+     - top
+     - 10ccaec
+     - placement and repair, routed partition views
+     - -32.7
+     - -0.05
+     - -
+     - -
+     - -
+     - 52,823
+     - -
+   * - :doc:`route_partition`
+     - partition
+     - 9609df0
+     - routed, ECO, sign-off
+     - +1.5
+     - 0
+     - -2.0 ps FF
+     - 0
+     - 0 router violations
+     - 71,386
+     - 9,394 um2, 57.8%

@@ -1,0 +1,59 @@
+Partition routing
+=================
+
+``make raycore-views`` takes the placed and repaired partition through its clock tree,
+global and detailed routing on M2 to M6, fill, extraction, the ECO stage, GDS and the
+abstract views. The run used the RTL of commit 9609df0, the scan-out budget of commit
+a10d1bc and the flow of commit 8f2e6a7, on eight threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - Clock tree (``cts.tcl``)
+     - 3 min 51 s
+     - 465 BUFx12f (SLVT) in an H-tree on M5 wire, depth 5 to 6, the 25 SRAM clock
+       pins hung on the register leaves. After repair SS setup -2.6 ps, FF hold
+       +5.9 ps, 1,610 hold buffers, mostly for the 50 ps hold of the SRAM inputs.
+   * - Global route
+     - 9 min
+     - No overflow on any layer (M2 47%, M3 40%, M4 18%, M5 7%, M6 9%). After repair
+       on global-route parasitics SS setup -15.2 ps, FF hold +3.1 ps.
+   * - Detailed route
+     - 38 min 21 s, 21.4 GB
+     - 0 violations after the sixth iteration (18,998, 1,990, 1,118, 34, 3, 3, 0),
+       405.8 mm of wire, nothing on M1 or above M6.
+   * - Fill and extraction
+     - 2 min 6 s
+     - 335,125 fillers.
+   * - ECO
+     - 20 min 24 s
+     - The routed design missed SS setup by 2.6 ps and FF hold by 1.5 ps. 97 tie
+       cells split, 4 slew buffers, 84 hold buffers and 2 resizes, 280 nets rerouted
+       with 0 router violations.
+   * - Views and GDS
+     - 3 min 37 s
+     - LEF, Liberty at SS, TT and FF (one session a corner, without a driving cell),
+       netlist, SPEF, GDS.
+
+Sign-off of the routed partition (``signoff run signoff/vre_raycore.toml``, run
+``build/signoff/vre_raycore``):
+
+.. code-block:: text
+
+   setup SS +1.5 ps   TT +97.8 ps   FF +122.0 ps
+   hold  SS +21.0 ps  TT +12.7 ps   FF -2.0 ps (2 of 18,186 endpoints)
+   clock latency 212 ps (SS mean), skew 53 ps, port skew 17 ps, clock slew 29.5 ps
+   71,386 cells placed, 57.8% utilization, 405.8 mm of wire, 0 router violations
+   power 126.9 mW (97.2 mW of it in the SRAM views), IR drop 1.0004% (7.0 mV)
+
+Two items miss. The FF hold misses are the write data of one shadow bank
+(``g_shadow[0]`` ``wdata_in[7]`` and ``wdata_in[39]``), whose buffers the ECO timed
+from wire-load models before they were routed. A second ECO round in the same session
+repeated the first and then crashed in incremental global routing, so the stage keeps
+one round. A delay cell at those two pins is the next fix. The static drop of 1.0004%
+against 1% lies at a clock buffer between the tops of the east SRAM columns, where the
+SRAMs draw most of the block's power, and the sign-off feeds the grid only at the
+partition's M6 pins.
