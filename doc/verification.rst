@@ -35,7 +35,8 @@ line:
    * - ``NAME.meta.hex``
      - 32-bit words: number of register writes, number of pixel beats, expected
        ``PERF_SAMPLES``, number of expected shadow beats, ``ECHO_BASE`` bits 39:12,
-       ``SHADOW_RD_BASE`` bits 39:12, ``SHADOW_WR_BASE`` bits 39:12.
+       ``SHADOW_RD_BASE`` bits 39:12, ``SHADOW_WR_BASE`` bits 39:12, and the read beats
+       of the bricks in the model's walk of the frame (ID 0).
    * - ``NAME.regs.hex``
      - 40-bit words ``{offset[7:0], data[31:0]}``: the register writes that set the
        case up, in order, before the start command.

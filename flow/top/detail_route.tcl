@@ -3,7 +3,7 @@ load_tree_stage $::env(TOP_BUILD)/global_route.odb
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 file mkdir $::env(TOP_BUILD)/reports
-detailed_route -bottom_routing_layer M1 -top_routing_layer M7 \
+detailed_route \
   -output_drc $::env(TOP_BUILD)/reports/route_drc.rpt -verbose 1
 
 if {![design_is_routed]} {

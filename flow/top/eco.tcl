@@ -50,7 +50,7 @@ if {$setup < 0 || $hold < 0} {
   }
   utl::info FLW 730 "ECO reroutes [dict size $touched] nets."
   global_route -end_incremental
-  detailed_route -bottom_routing_layer M1 -top_routing_layer M7 \
+  detailed_route \
     -output_drc $::env(TOP_BUILD)/reports/eco_drc.rpt -verbose 1
 
   extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules

@@ -24,11 +24,13 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/reports/congestion_repair_design.rpt
 
 # Setup is repaired after the tree and again on the extracted layout in the
-# ECO stage. Here a setup repair of 344 endpoints on global-route parasitics
-# made no pass in 14 min, so only hold is repaired.
-estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 5
+# ECO stage. On global-route parasitics each buffer reroutes its nets, so a
+# setup repair of 344 endpoints made no pass in 14 min and a hold repair of
+# 287 was unfinished after 20. Hold buffers are therefore sized on placement
+# parasitics and routed once at the end.
+estimate_parasitics -placement
 global_route -start_incremental
+repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/reports/congestion_repair_timing.rpt
 check_placement -verbose

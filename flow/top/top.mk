@@ -113,10 +113,11 @@ $(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb \
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/final.log $(TOP_SCRIPTS)/final.tcl
 
 # The partitions' layout comes from their own GDS. The kit ships no layout for
-# the slice macros, and a stand-in partition has none either.
+# its fake memories (the slice macros here and the banks inside the
+# partitions), and a stand-in partition has none at all.
 RAYCORE_GDS ?= $(RAYCORE_VIEWS)/vre_raycore.gds
 KIT_PLATFORM = $(FLOW_HOME)/platforms/asap7
-TOP_GDS_EMPTY = fakeram.*$(if $(RAYCORE_GDS),,|vre_raycore)
+TOP_GDS_EMPTY = fake.*$(if $(RAYCORE_GDS),,|vre_raycore)
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(RAYCORE_GDS) $(call content,$(TOP_SCRIPTS)/top.mk)
 	$${PYTHON_EXE:-python3} $(FLOW_HOME)/util/generate_klayout_tech.py \
