@@ -56,6 +56,8 @@ proc utilization {block} {
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    # filler cells take the free area of a routed block
+    if {[$master getType] eq "CORE_SPACER"} continue
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
   lassign [box_um [$block getCoreArea]] x0 y0 x1 y1
