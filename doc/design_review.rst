@@ -158,5 +158,9 @@ result column names the run that gave it.
      - Port budgets count from the mean clock arrival at the port registers, where the
        NoC and the compositor see the same clock, and the registers of a port are held
        near that mean.
-     - Sign-off timing and clock checks after the tree.
-     - open: no clock tree yet
+     - Sign-off timing and clock checks after the tree, ``make flat-timing`` and
+       ``make clock-latency``.
+     - open: the routed partition passes its clock checks (port skew 17 ps). Flat, on
+       the top's global-route database, the partitions' port registers are clocked at
+       448 to 475 ps (SS) with 64 ps of skew across groups, but the ``bk_*`` input
+       budget misses by 135 ps and ``scan_in`` by 163 ps

@@ -150,13 +150,21 @@ ordinary single-cycle paths of ``clk``: a command is a toggle in the lite domain
 ``clk`` turns into one pulse, and an event of ``clk`` is held until the lite domain has
 seen it. There is no clock crossing and no synchronizer.
 
-The top's clock tree runs one trunk from the south-west corner to the hub at the centre
-of the partition array, where all four partitions' clock pins meet, so the four see the
-same latency. The top's own registers and macros are tapped from the trunk at matching
-latency, and the ``clk_lite`` tree is balanced to ``clk`` at the control registers.
-Inside a partition the tree starts at its corner pin. The limits are 595 ps of
-insertion delay for ``clk``, 714 ps for ``clk_lite`` and 100 ps of skew, measured flat
-at every partition's port registers and the top's registers and macros.
+The top's clock runs in one trunk of BUFx12f buffers, one every 60 um, from the
+south-west corner east under the slice memories, north beside the array's west edge and
+east along the horizontal channel to the hub, where the last buffer drives the four
+partitions' clock pins, so the four see the same latency. Two regional trees hang on
+the trunk, one for the west strip's registers and one for the registers of the channel
+and the hub. The slice memories' clock pins are taken off the tree builder's macro tree
+and hung on the nearest register leaf, so that they are clocked with their registers.
+Each branch is delayed at its head with BUFx4 until it lies within 12 ps of the latest,
+where a partition's branch counts the hub's latency plus the partition's own mean
+insertion from its views (220 ps at SS), and the ``clk_lite`` tree is delayed at its
+root to the mean of ``clk``. Inside a partition an H-tree of BUFx12f starts at the
+corner pin, and its SRAMs are hung on the register leaves in the same way. The limits
+are 595 ps of insertion delay for ``clk``, 714 ps for ``clk_lite`` and 100 ps of skew,
+measured flat at every partition's port registers and the top's registers and macros
+(``make clock-latency``).
 
 Port budgets are counted from the mean clock arrival at the port registers, because the
 NoC router and the display compositor are clocked from the same generator and see the
