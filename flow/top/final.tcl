@@ -12,6 +12,17 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
+# insert_buffer gives a buffer and its output net the same name, which makes the
+# netlist illegal Verilog and the SPEF's node names ambiguous
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$block findNet $name] ne "NULL"} {
+    $inst rename ${name}_buffer
+    utl::info FLW 731 "Renamed instance $name to ${name}_buffer."
+  }
+}
+
 write_db $::env(TOP_BUILD)/final.odb
 write_def $::env(TOP_BUILD)/final.def
 write_verilog -remove_cells {TAPCELL* FILLER*} $::env(TOP_BUILD)/final.v
