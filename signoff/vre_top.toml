@@ -1,4 +1,4 @@
-include = "signoff/vre_top.limits.toml"
+include = ["signoff/vre_top.limits.toml", "signoff/vre_top.power.toml"]
 design = "designs/vre_top.json"
 patience = 4
 
@@ -18,7 +18,7 @@ sdc = ["constraints/vre_top.shift.sdc"]
 [[macro]]
 name = "vre_raycore"
 lef = "build/raycore/views/vre_raycore.lef"
-gds = "build/raycore/final.gds"
+gds = "build/raycore/views/vre_raycore.gds"
 lib = { slow = "build/raycore/views/vre_raycore_SS.lib", fast = "build/raycore/views/vre_raycore_FF.lib", typical = "build/raycore/views/vre_raycore_TT.lib" }
 
 [[macro]]
