@@ -104,9 +104,17 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/global_route.odb \
   $(call content,$(TOP_TREE_COMMON) $(TOP_SCRIPTS)/detail_route.tcl)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/detail_route.log $(TOP_SCRIPTS)/detail_route.tcl
 
+# TOP_SKIP_ECO=1 passes the routed database on unrepaired, so that a sign-off run
+# can judge the routed top before the ECO has repaired a large miss.
+TOP_SKIP_ECO ?= 0
+
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb \
   $(call content,$(TOP_TREE_COMMON) $(TOP_SCRIPTS)/eco.tcl)
+ifeq ($(TOP_SKIP_ECO),1)
+	cp $(TOP_BUILD)/route.odb $@
+else
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco.log $(TOP_SCRIPTS)/eco.tcl
+endif
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb \
   $(call content,$(TOP_COMMON) $(TOP_SCRIPTS)/final.tcl)
