@@ -43,9 +43,11 @@ ci:
 	signoff run signoff/vre_top.toml --early $(TOP_BUILD)/synth.v
 	$(MAKE) check-floorplan TOP_PLACED=$(TOP_BUILD)/stand_in/scan_stitch.odb
 
-# layout picture of the placed top, committed as doc/layout_top.png
+# layout picture of the routed top, committed as doc/layout_top.png
+PICTURE_DB ?= $(TOP_BUILD)/final.odb
+
 picture:
-	LAYOUT_DB=$(TOP_BUILD)/stand_in/repair.odb LAYOUT_BOXES=$(TOP_BUILD)/boxes.txt openroad -exit -no_init scripts/layout_boxes.tcl
+	LAYOUT_DB=$(PICTURE_DB) LAYOUT_BOXES=$(TOP_BUILD)/boxes.txt openroad -exit -no_init scripts/layout_boxes.tcl
 	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(TOP_BUILD)/boxes.txt doc/layout_top.png
 
 # Both levels to GDS from whatever the build folder lacks, then the whole sign-off of

@@ -11,7 +11,7 @@ foreach inst [$block getInsts] {
   set kind cell
   if {[$master isBlock]} {
     set kind [expr {[string match fake* [$master getName]] ? "sram" : "partition"}]
-  } elseif {[$master getType] in {CORE_WELLTAP ENDCAP}} {
+  } elseif {[$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} {
     continue
   }
   set box [$inst getBBox]
