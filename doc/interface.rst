@@ -171,7 +171,8 @@ read returns the value from before the write.
 Registers
 ~~~~~~~~~
 
-Addresses are byte offsets. Unlisted bits read 0. Q formats give integer and fraction
+Addresses are byte offsets of 32-bit words. Address bits 1:0 are not decoded, so an
+access goes to the word that holds the addressed byte. Unlisted bits read 0. Q formats give integer and fraction
 bits; signed fields are two's complement.
 
 .. list-table::
