@@ -58,3 +58,54 @@ after the last of 49 iterations. It left 610.9 mm of wire. The ECO stage was pas
 finished within the run, so the sign-off judges the routed database unrepaired. The
 fill stage renamed the ten balancing buffers whose names equalled their nets' names,
 and the GDS merge took the partition's GDS from its views with no orphan cells.
+
+Sign-off
+--------
+
+``signoff run signoff/vre_top.toml --record`` judged the routed top against the routed
+partition's views. Lock, design, bench, coverage, equivalence of the synthesized and
+final netlists, gate-level simulation, placement, grid, macros, power, LVS, corners,
+parasitics, SDC, exceptions and constraints pass. Structure and crossings passed once
+the configuration listed the interface's fixed outputs and declared ``clk`` and
+``clk_lite`` related (``--only structure,crossings``). The misses, each in
+``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - setup
+     - -52.7 ps at SS, 178 endpoints, TNS -3.75 ns
+     - footprint result to the dispatcher's state, unrepaired without the ECO
+   * - hold
+     - -49.7 ps SS, -60.0 ps FF (581 endpoints at FF)
+     - scan inputs at the hub, and lite registers into the control unit, where
+       ``clk_lite`` arrives 79 ps before ``clk``
+   * - slew
+     - 50 pins over 320 ps at SS, worst 445 ps
+     - repair buffers on long wires, unrepaired without the ECO
+   * - clock port skew and pin slew
+     - 56.9 ps against 46.9 ps, 113.9 ps against 60 ps at TT
+     - the hub's ``bk_data`` registers on a long leaf of the channel tree
+   * - static IR drop
+     - 7.54% VDD, 7.86% VSS against 2%, at ``u_core1``
+     - the partitions' 127 mW each reach them only through their M6 pins
+   * - routing
+     - 2 M4 spacing violations at slice memory pins
+     - left by the detailed router
+   * - RTL match
+     - 447 of 7,539 registers unmatched
+     - registers that synthesis encoded differently, not yet analysed
+   * - size, mutants, throughput
+     - 46,958 cells, 25 of 30, 20.0 volumes/s
+     - as before
+
+Flat checks on the same databases (``make flat-timing clock-latency``): setup -52.7 ps
+at SS, hold -48.4 ps at SS and -53.2 ps at FF, the ``bk_*`` budget misses by 170.3 ps
+and ``scan_in`` by 130.7 ps at SS. Insertion delay is at most 499 ps for ``clk`` and
+372 ps for ``clk_lite`` at SS, and skew across groups is 83.4 ps (94.5 ps at FF).
+The scan shift simulation passes through every chain of the final netlists
+(``make scan-sim``): 4,095 flip-flops in each of chains 0 to 7, 3,365 in chains 8 and
+9, and 709 in chain 10.

@@ -107,3 +107,14 @@ The records beside this file give the cause and the fix.
      - 0 router violations
      - 71,386
      - 9,394 um2, 57.8%
+   * - :doc:`route_top`
+     - top
+     - 10ccaec
+     - routed without the ECO, sign-off
+     - -52.7
+     - -3.75
+     - -60.0 ps FF
+     - 0
+     - 2 router violations
+     - 57,805
+     - 7,597 um2 own cells

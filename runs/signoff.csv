@@ -12,3 +12,26 @@ vre_raycore,setup_slack_ns,0.001471
 vre_raycore,synth_cells,69425
 vre_raycore,timed_endpoints,36452
 vre_raycore,wire_length_um,405818
+vre_top,bench_brick_reads_diag111,1
+vre_top,bench_brick_reads_edge,1.5115
+vre_top,bench_brick_reads_render_refresh,1
+vre_top,bench_brick_reads_roll45,1.8
+vre_top,bench_brick_reads_rowmiss,2.0943
+vre_top,bench_brick_reads_small,1
+vre_top,bench_brick_reads_workload,1.1046
+vre_top,bench_refresh_cycles_per_slice,8211
+vre_top,bench_samples_per_cycle,2.5148
+vre_top,bench_samples_per_cycle_diag111,2.9064
+vre_top,cell_area_um2,7596.62
+vre_top,core_area_um2,139993
+vre_top,die_area_um2,147744
+vre_top,excepted_endpoints,0
+vre_top,exceptions,2
+vre_top,hold_slack_ns,-0.060038
+vre_top,period_ns,0.937
+vre_top,power_mw,562.386
+vre_top,setup_slack_ns,-0.052725
+vre_top,synth_cells,51682
+vre_top,timed_endpoints,35316
+vre_top,volumes_per_s,19.9965
+vre_top,wire_length_um,610948
