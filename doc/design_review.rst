@@ -26,8 +26,8 @@ result column names the run that gave it.
        writes the row's bytes through the bank write masks.
      - Latency testbench, RTL and netlist, random ``rvalid`` gaps and interleaved ID 1
        beats, brick columns 0, 2 and 18.
-     - pass on RTL, worst 5 edges (9609df0), and on the routed partition's netlist with
-       the top's global-route netlist (``make latency-netlist``, 5f695ec)
+     - pass on RTL, worst 5 edges (9609df0), and on the routed netlists of both levels
+       (``make latency-netlist``, 86a97e9)
    * - 2
      - Loop order by direction signs alone. At direction (0.996, 0, 0.087) with z
        outermost, the cores' samples pile into different layers and utilization falls
@@ -96,8 +96,8 @@ result column names the run that gave it.
      - The three previous-slice words to the right of a word are read just before its
        last texel group, and the specification states this read schedule.
      - Latency testbench, slice pair check.
-     - pass on RTL, worst 8 cycles (92b2d4c), and on the netlists as in row 1
-       (5f695ec)
+     - pass on RTL, worst 8 cycles (92b2d4c), and on the routed netlists as in row 1
+       (86a97e9)
    * - 10
      - A fully programmable 3 x 3 blur costs nine multiplies a texel and pushes the top
        past its planned size.
