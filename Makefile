@@ -30,18 +30,21 @@ check-floorplan:
 # Sign-off configurations and design.json files belong with signoff/ and
 # designs/; CI fails while one is missing rather than skip its checks.
 SIGNOFF_LEVELS = vre_raycore vre_top
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
-CI_JOBS ?= 2
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 8
+CI_SIGNOFF_JOBS ?= 5
+CI_JOBS ?= 4
 
+# both levels' function checks beside the partition's placement and the top's stand-in
+# placement; each sign-off run keeps its own output folder
 ci:
-	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) || exit 1; \
-	done
-	$(MAKE) -j$(CI_JOBS) $(RAYCORE_BUILD)/scan_stitch.odb top-stand-in-place
-	signoff run signoff/vre_raycore.toml --early $(RAYCORE_BUILD)/scan_stitch.odb
-	signoff run signoff/vre_top.toml --early $(TOP_BUILD)/synth.v
+	$(MAKE) -j$(CI_JOBS) $(addprefix ci-checks-,$(SIGNOFF_LEVELS)) $(RAYCORE_BUILD)/scan_stitch.odb top-stand-in-place
+	signoff run signoff/vre_raycore.toml --early $(RAYCORE_BUILD)/scan_stitch.odb --out build/signoff-ci/vre_raycore-early
+	signoff run signoff/vre_top.toml --early $(TOP_BUILD)/synth.v --out build/signoff-ci/vre_top-early
 	$(MAKE) check-floorplan TOP_PLACED=$(TOP_BUILD)/stand_in/scan_stitch.odb
+
+ci-checks-%:
+	signoff run signoff/$*.toml --only $(SIGNOFF_CI_CHECKS) -j $(CI_SIGNOFF_JOBS) --out build/signoff-ci/$*
 
 # layout picture of the routed top, committed as doc/layout_top.png
 PICTURE_DB ?= $(TOP_BUILD)/final.odb
