@@ -72,11 +72,16 @@ if {[llength $slices] != 4} {
 
 # Two columns face each other across 16 um for the propagation logic, the
 # west one mirrored to bring its pin edge east, midway up the west strip.
+# The rows stand 2.16 um apart (45 M4 tracks, 8 rows): abutted, the upper
+# memory's first read-data pin lay 48 nm above the lower one's obstruction,
+# and its wire broke M4 spacing there.
 set column_west $core_west
 set column_east [expr {$core_west + 33.25 + 16.0}]
+set slice_gap 2.16
 set slice_y [expr {($core_south + $core_north) / 2 - 84.0}]
+set slice_y_upper [expr {$slice_y + 84.0 + $slice_gap}]
 foreach name $slices x [list $column_west $column_west $column_east $column_east] \
-    y [list $slice_y [expr {$slice_y + 84.0}] $slice_y [expr {$slice_y + 84.0}]] \
+    y [list $slice_y $slice_y_upper $slice_y $slice_y_upper] \
     orient {MY MY R0 R0} {
   place_macro -macro_name $name -location [list $x $y] -orientation $orient
 }
