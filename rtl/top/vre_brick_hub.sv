@@ -1,58 +1,63 @@
 module vre_brick_hub (
-  input  logic          clk,
-  input  logic          rst_n,
+  input  logic               clk,
+  input  logic               rst_n,
 
-  input  logic          in_valid,
-  input  logic [1:0]    in_kind,
-  input  logic [3:0]    in_mask,
-  input  logic [14:0]   in_brick,
-  input  logic [7:0]    in_row,
-  input  logic [4:0]    in_shift,
-  input  logic          in_part,
-  input  logic          in_first,
-  input  logic          in_last,
-  input  logic [255:0]  in_data,
+  input  logic               in_valid,
+  input  logic [1:0]         in_kind,
+  input  logic [3:0]         in_mask,
+  input  logic [14:0]        in_brick,
+  input  logic [7:0]         in_row,
+  input  logic [4:0]         in_shift,
+  input  logic               in_part,
+  input  logic               in_first,
+  input  logic               in_last,
+  input  logic [255:0]       in_data,
 
-  output logic          bk_valid,
-  output logic [1:0]    bk_kind,
-  output logic [3:0]    bk_mask,
-  output logic [14:0]   bk_brick,
-  output logic [7:0]    bk_row,
-  output logic [4:0]    bk_shift,
-  output logic          bk_part,
-  output logic          bk_first,
-  output logic          bk_last,
-  output logic [255:0]  bk_data,
+  output logic [3:0]         bk_valid,
+  output logic [3:0][1:0]    bk_kind,
+  output logic [3:0][3:0]    bk_mask,
+  output logic [3:0][14:0]   bk_brick,
+  output logic [3:0][7:0]    bk_row,
+  output logic [3:0][4:0]    bk_shift,
+  output logic [3:0]         bk_part,
+  output logic [3:0]         bk_first,
+  output logic [3:0]         bk_last,
+  output logic [3:0][255:0]  bk_data,
 
-  input  logic [3:0]    core_bk_ready,
-  input  logic [3:0]    core_tile_done,
-  input  logic [3:0]    core_sample,
-  input  logic [3:0]    core_stranded,
-  output logic [3:0]    credit_return,
-  output logic [3:0]    tile_return,
-  output logic [3:0]    sample,
-  output logic          stranded
+  input  logic [3:0]         core_bk_ready,
+  input  logic [3:0]         core_tile_done,
+  input  logic [3:0]         core_sample,
+  input  logic [3:0]         core_stranded,
+  output logic [3:0]         credit_return,
+  output logic [3:0]         tile_return,
+  output logic [3:0]         sample,
+  output logic               stranded
 );
 
-  // broadcast stage at the centre of the core array
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bk_valid <= 1'b0;
-    end else begin
-      bk_valid <= in_valid;
+  // one broadcast register a partition leg, each placed at its partition's pins. Each leg has processes of its
+  // own that carry keep, because synthesis otherwise merges the copies or narrows them back to one flop.
+  for (genvar leg = 0; leg < 4; leg++) begin : gen_leg
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        bk_valid[leg] <= 1'b0;
+      end else begin
+        bk_valid[leg] <= in_valid;
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    bk_kind  <= in_kind;
-    bk_mask  <= in_mask;
-    bk_brick <= in_brick;
-    bk_row   <= in_row;
-    bk_shift <= in_shift;
-    bk_part  <= in_part;
-    bk_first <= in_first;
-    bk_last  <= in_last;
-    bk_data  <= in_data;
+    (* keep *)
+    always_ff @(posedge clk) begin
+      bk_kind[leg]  <= in_kind;
+      bk_mask[leg]  <= in_mask;
+      bk_brick[leg] <= in_brick;
+      bk_row[leg]   <= in_row;
+      bk_shift[leg] <= in_shift;
+      bk_part[leg]  <= in_part;
+      bk_first[leg] <= in_first;
+      bk_last[leg]  <= in_last;
+      bk_data[leg]  <= in_data;
+    end
   end
 
   // returns from the cores

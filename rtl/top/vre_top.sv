@@ -188,16 +188,16 @@ module vre_top #(
   logic          note_first;
   logic          note_last;
   logic [255:0]  note_data;
-  logic          bk_valid;
-  logic [1:0]    bk_kind;
-  logic [3:0]    bk_mask;
-  logic [14:0]   bk_brick;
-  logic [7:0]    bk_row;
-  logic [4:0]    bk_shift;
-  logic          bk_part;
-  logic          bk_first;
-  logic          bk_last;
-  logic [255:0]  bk_data;
+  logic [3:0]         bk_valid;
+  logic [3:0][1:0]    bk_kind;
+  logic [3:0][3:0]    bk_mask;
+  logic [3:0][14:0]   bk_brick;
+  logic [3:0][7:0]    bk_row;
+  logic [3:0][4:0]    bk_shift;
+  logic [3:0]         bk_part;
+  logic [3:0]         bk_first;
+  logic [3:0]         bk_last;
+  logic [3:0][255:0]  bk_data;
 
   // cores
   logic [3:0]    core_bk_ready;
@@ -235,6 +235,7 @@ module vre_top #(
   vre_lite_regs #(.LANES(LANES)) u_lite_regs (
     .clk_lite        (clk_lite),
     .rst_lite_n      (lite_rst_n),
+    .scan_en         (scan_en),
     .lite_open       (lite_open),
     .s_axil_awaddr   (s_axil_awaddr),
     .s_axil_awvalid  (s_axil_awvalid),
@@ -293,6 +294,7 @@ module vre_top #(
   vre_control u_control (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .command             (command),
     .frame_done          (frame_done),
     .refresh_done        (refresh_done),
@@ -360,6 +362,7 @@ module vre_top #(
   vre_perf u_perf (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .start_frame (start_frame),
     .sample      (sample),
     .samples     (perf_samples),
@@ -369,6 +372,7 @@ module vre_top #(
   vre_memory u_memory (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .port_open       (core_open),
     .brick_ar_valid  (brick_ar_valid),
     .brick_ar_addr   (brick_ar_addr),
@@ -462,6 +466,7 @@ module vre_top #(
   vre_annotate u_annotate (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .descriptor_push  (descriptor_push),
     .descriptor_brick (descriptor_brick),
     .descriptor_mask  (descriptor_mask),
@@ -526,6 +531,7 @@ module vre_top #(
   vre_propagate #(.LANES(LANES)) u_propagate (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .start_refresh  (start_refresh),
     .stop           (stop),
     .echo_base      (job_echo_base),
@@ -569,6 +575,7 @@ module vre_top #(
   vre_pixel_merge u_pixel_merge (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .port_open     (core_open),
     .start_frame   (start_frame),
     .frame_tiles   (frame_tiles),
@@ -588,16 +595,16 @@ module vre_top #(
     .clk          (clk),
     .rst_n        (core_rst_n),
     .core_id      (2'd0),
-    .bk_valid     (bk_valid),
-    .bk_kind      (bk_kind),
-    .bk_mask      (bk_mask),
-    .bk_brick     (bk_brick),
-    .bk_row       (bk_row),
-    .bk_shift     (bk_shift),
-    .bk_part      (bk_part),
-    .bk_first     (bk_first),
-    .bk_last      (bk_last),
-    .bk_data      (bk_data),
+    .bk_valid     (bk_valid[0]),
+    .bk_kind      (bk_kind[0]),
+    .bk_mask      (bk_mask[0]),
+    .bk_brick     (bk_brick[0]),
+    .bk_row       (bk_row[0]),
+    .bk_shift     (bk_shift[0]),
+    .bk_part      (bk_part[0]),
+    .bk_first     (bk_first[0]),
+    .bk_last      (bk_last[0]),
+    .bk_data      (bk_data[0]),
     .bk_ready     (core_bk_ready[0]),
     .px_valid     (core_px_valid[0]),
     .px_data      (core_px_data[31:0]),
@@ -615,16 +622,16 @@ module vre_top #(
     .clk          (clk),
     .rst_n        (core_rst_n),
     .core_id      (2'd1),
-    .bk_valid     (bk_valid),
-    .bk_kind      (bk_kind),
-    .bk_mask      (bk_mask),
-    .bk_brick     (bk_brick),
-    .bk_row       (bk_row),
-    .bk_shift     (bk_shift),
-    .bk_part      (bk_part),
-    .bk_first     (bk_first),
-    .bk_last      (bk_last),
-    .bk_data      (bk_data),
+    .bk_valid     (bk_valid[1]),
+    .bk_kind      (bk_kind[1]),
+    .bk_mask      (bk_mask[1]),
+    .bk_brick     (bk_brick[1]),
+    .bk_row       (bk_row[1]),
+    .bk_shift     (bk_shift[1]),
+    .bk_part      (bk_part[1]),
+    .bk_first     (bk_first[1]),
+    .bk_last      (bk_last[1]),
+    .bk_data      (bk_data[1]),
     .bk_ready     (core_bk_ready[1]),
     .px_valid     (core_px_valid[1]),
     .px_data      (core_px_data[63:32]),
@@ -642,16 +649,16 @@ module vre_top #(
     .clk          (clk),
     .rst_n        (core_rst_n),
     .core_id      (2'd2),
-    .bk_valid     (bk_valid),
-    .bk_kind      (bk_kind),
-    .bk_mask      (bk_mask),
-    .bk_brick     (bk_brick),
-    .bk_row       (bk_row),
-    .bk_shift     (bk_shift),
-    .bk_part      (bk_part),
-    .bk_first     (bk_first),
-    .bk_last      (bk_last),
-    .bk_data      (bk_data),
+    .bk_valid     (bk_valid[2]),
+    .bk_kind      (bk_kind[2]),
+    .bk_mask      (bk_mask[2]),
+    .bk_brick     (bk_brick[2]),
+    .bk_row       (bk_row[2]),
+    .bk_shift     (bk_shift[2]),
+    .bk_part      (bk_part[2]),
+    .bk_first     (bk_first[2]),
+    .bk_last      (bk_last[2]),
+    .bk_data      (bk_data[2]),
     .bk_ready     (core_bk_ready[2]),
     .px_valid     (core_px_valid[2]),
     .px_data      (core_px_data[95:64]),
@@ -669,16 +676,16 @@ module vre_top #(
     .clk          (clk),
     .rst_n        (core_rst_n),
     .core_id      (2'd3),
-    .bk_valid     (bk_valid),
-    .bk_kind      (bk_kind),
-    .bk_mask      (bk_mask),
-    .bk_brick     (bk_brick),
-    .bk_row       (bk_row),
-    .bk_shift     (bk_shift),
-    .bk_part      (bk_part),
-    .bk_first     (bk_first),
-    .bk_last      (bk_last),
-    .bk_data      (bk_data),
+    .bk_valid     (bk_valid[3]),
+    .bk_kind      (bk_kind[3]),
+    .bk_mask      (bk_mask[3]),
+    .bk_brick     (bk_brick[3]),
+    .bk_row       (bk_row[3]),
+    .bk_shift     (bk_shift[3]),
+    .bk_part      (bk_part[3]),
+    .bk_first     (bk_first[3]),
+    .bk_last      (bk_last[3]),
+    .bk_data      (bk_data[3]),
     .bk_ready     (core_bk_ready[3]),
     .px_valid     (core_px_valid[3]),
     .px_data      (core_px_data[127:96]),
