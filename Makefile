@@ -6,6 +6,7 @@ include flow/raycore/raycore.mk
 include flow/top/top.mk
 include flow/common/scripts.mk
 include flow/common/sim.mk
+include flow/common/handoff.mk
 
 .PHONY: help synth place views check-floorplan ci picture signoff power-sources
 
