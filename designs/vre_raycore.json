@@ -2,6 +2,7 @@
   "top": "vre_raycore",
   "files": [
     "rtl/core/vre_core_pkg.sv",
+    "rtl/common/vre_clock_gate.sv",
     "rtl/mem/vre_rf_128x64.sv",
     "rtl/mem/vre_rf_64x64.sv",
     "rtl/mem/vre_ram_256x128.sv",

@@ -1,4 +1,6 @@
 rtl/core/vre_core_pkg.sv
+models/ICGx1_ASAP7_75t_R.v
+rtl/common/vre_clock_gate.sv
 rtl/mem/vre_rf_128x64.sv
 rtl/mem/vre_rf_64x64.sv
 rtl/mem/vre_ram_256x128.sv

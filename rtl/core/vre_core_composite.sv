@@ -3,6 +3,7 @@ module vre_core_composite
 (
   input  logic            clk,
   input  logic            reset_n,
+  input  logic            scan_en,
   input  logic [15:0]     terminate,
 
   input  logic            info_push,
@@ -35,9 +36,22 @@ module vre_core_composite
 
   // The free entry at the write pointer is written whenever there is room, so the write enable
   // does not wait for the stepper's take. Only the pointer moves on a push.
-  always_ff @(posedge clk) begin
-    if (!info_full)
-      store[write_pointer] <= info;
+  logic [DEPTH-1:0] store_enable;
+  logic [DEPTH-1:0] store_clock;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_store
+    assign store_enable[i] = !info_full && write_pointer == 3'(i);
+
+    vre_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (store_enable[i]),
+      .test_enable (scan_en),
+      .gated_clock (store_clock[i])
+    );
+
+    always_ff @(posedge store_clock[i]) begin
+      store[i] <= info;
+    end
   end
 
   // transmittance of a new visit
@@ -98,15 +112,25 @@ module vre_core_composite
   logic [2:0][15:0] context_colour;
   sample_tag_t      tag_colour;
 
+  logic context_clock;
+
+  vre_clock_gate u_context_gate (
+    .clk         (clk),
+    .enable      (tag_loop.valid && tag_loop.first),
+    .test_enable (scan_en),
+    .gated_clock (context_clock)
+  );
+
+  always_ff @(posedge context_clock) begin
+    context_ray    <= store[context_pointer].ray;
+    context_k_out  <= store[context_pointer].k_out;
+    context_colour <= store[context_pointer].colour;
+  end
+
   always_ff @(posedge clk) begin
     for (int c = 0; c < 3; c++)
       contribution[c] <= 16'((24'(absorbed) * 24'(lit_loop[c])) >> 8);
     trans_end <= trans;
-    if (tag_loop.valid && tag_loop.first) begin
-      context_ray    <= store[context_pointer].ray;
-      context_k_out  <= store[context_pointer].k_out;
-      context_colour <= store[context_pointer].colour;
-    end
     if (!reset_n)
       tag_colour <= '0;
     else
@@ -124,9 +148,29 @@ module vre_core_composite
 
   assign retire = tag_colour.valid && tag_colour.last;
 
-  always_ff @(posedge clk) begin
-    if (tag_colour.valid)
-      colour <= colour_next;
+  logic colour_clock;
+  logic writeback_clock;
+
+  vre_clock_gate u_colour_gate (
+    .clk         (clk),
+    .enable      (tag_colour.valid),
+    .test_enable (scan_en),
+    .gated_clock (colour_clock)
+  );
+
+  always_ff @(posedge colour_clock) begin
+    colour <= colour_next;
+  end
+
+  // the write-back registers are read only beside writeback_valid, so they load on a retirement alone
+  vre_clock_gate u_writeback_gate (
+    .clk         (clk),
+    .enable      (retire),
+    .test_enable (scan_en),
+    .gated_clock (writeback_clock)
+  );
+
+  always_ff @(posedge writeback_clock) begin
     writeback_ray          <= context_ray;
     writeback_state.k_next <= tag_colour.k_end;
     writeback_state.k_out  <= context_k_out;

@@ -4,6 +4,7 @@ module vre_core_fifo #(
 ) (
   input  logic             clk,
   input  logic             reset_n,
+  input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -38,9 +39,23 @@ module vre_core_fifo #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push)
-      entries[write_pointer] <= push_data;
+  // entries, one clock gate each
+  logic [DEPTH-1:0] entry_enable;
+  logic [DEPTH-1:0] entry_clock;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    assign entry_enable[i] = push && write_pointer == PW'(i);
+
+    vre_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_enable[i]),
+      .test_enable (scan_en),
+      .gated_clock (entry_clock[i])
+    );
+
+    always_ff @(posedge entry_clock[i]) begin
+      entries[i] <= push_data;
+    end
   end
 
 endmodule

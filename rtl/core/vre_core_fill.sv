@@ -3,6 +3,7 @@ module vre_core_fill
 (
   input  logic             clk,
   input  logic             reset_n,
+  input  logic             scan_en,
   input  logic [1:0]       core_id,
 
   input  logic             bk_valid,
@@ -60,7 +61,16 @@ module vre_core_fill
       port_valid <= bk_valid;
   end
 
-  always_ff @(posedge clk) begin
+  logic port_clock;
+
+  vre_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (bk_valid),
+    .test_enable (scan_en),
+    .gated_clock (port_clock)
+  );
+
+  always_ff @(posedge port_clock) begin
     port_kind  <= bk_kind;
     port_mask  <= bk_mask;
     port_brick <= bk_brick;
@@ -150,7 +160,16 @@ module vre_core_fill
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic fill_clock;
+
+  vre_clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (row_beat),
+    .test_enable (scan_en),
+    .gated_clock (fill_clock)
+  );
+
+  always_ff @(posedge fill_clock) begin
     echo_write_address   <= {beat_slot, port_row[7:5], port_row[3:1]};
     shadow_write_address <= {1'b0, beat_slot, port_row[5:4], port_row[2:1]};
     for (int i = 0; i < 16; i++)
@@ -185,15 +204,31 @@ module vre_core_fill
 
   always_ff @(posedge clk) begin
     event_slot <= beat_slot;
-    if ((take_echo || take_shadow) && port_first) begin
-      geom[next_slot].epoch <= fill_epoch;
+  end
+
+  // slot geometry, one gate for each slot
+  logic [1:0] geom_enable;
+  logic [1:0] geom_clock;
+
+  for (genvar s = 0; s < 2; s++) begin : g_geom
+    assign geom_enable[s] = row_beat && port_first && next_slot == 1'(s);
+
+    vre_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (geom_enable[s]),
+      .test_enable (scan_en),
+      .gated_clock (geom_clock[s])
+    );
+
+    always_ff @(posedge geom_clock[s]) begin
+      geom[s].epoch <= fill_epoch;
       for (int a = 0; a < 3; a++) begin
         logic [4:0] layer;
         layer = port_brick[5*a +: 5];
-        geom[next_slot].low[a]         <= 8'(layer * 5'd14);
-        geom[next_slot].high[a]        <= 9'(layer * 5'd14) + 9'd14;
-        geom[next_slot].first_layer[a] <= layer == 5'd0;
-        geom[next_slot].last_layer[a]  <= layer == 5'd18;
+        geom[s].low[a]         <= 8'(layer * 5'd14);
+        geom[s].high[a]        <= 9'(layer * 5'd14) + 9'd14;
+        geom[s].first_layer[a] <= layer == 5'd0;
+        geom[s].last_layer[a]  <= layer == 5'd18;
       end
     end
   end
@@ -211,35 +246,70 @@ module vre_core_fill
     end
   end
 
-  always_ff @(posedge clk) begin
-    if ((take_header && port_row[0] == 1'b0) || take_end) begin
+  logic       header_first;
+  logic       header_second;
+  logic [1:0] base_enable;
+  logic [1:0] base_clock;
+  logic       header_first_clock;
+  logic       header_second_clock;
+
+  assign header_first  = take_header && port_row[0] == 1'b0;
+  assign header_second = take_header && port_row[0] == 1'b1;
+
+  // tile origin of each epoch
+  for (genvar e = 0; e < 2; e++) begin : g_base
+    assign base_enable[e] = (header_first || take_end) && (fill_epoch ^ take_end) == 1'(e);
+
+    vre_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (base_enable[e]),
+      .test_enable (scan_en),
+      .gated_clock (base_clock[e])
+    );
+
+    always_ff @(posedge base_clock[e]) begin
       for (int a = 0; a < 3; a++)
-        tile_base[fill_epoch ^ take_end][a] <= origin_in[a]
-                                            + (core_id[0] ? across_in[a] : 24'd0)
-                                            + (core_id[1] ? down_in[a] : 24'd0);
+        tile_base[e][a] <= origin_in[a]
+                           + (core_id[0] ? across_in[a] : 24'd0)
+                           + (core_id[1] ? down_in[a] : 24'd0);
     end
+  end
 
-    if (take_header && port_row[0] == 1'b0) begin
-      cfg.pixel_u <= across_in;
-      cfg.pixel_v <= down_in;
-      cfg.steps   <= port_data[225:216];
-    end
+  // frame constants of the two header beats
+  vre_clock_gate u_header_first_gate (
+    .clk         (clk),
+    .enable      (header_first),
+    .test_enable (scan_en),
+    .gated_clock (header_first_clock)
+  );
 
-    if (take_header && port_row[0] == 1'b1) begin
-      for (int a = 0; a < 3; a++) begin
-        cfg.step[a]    <= port_data[18*a +: 18];
-        cfg.recip_m[a] <= port_data[54 + 16*a +: 12];
-        cfg.recip_e[a] <= port_data[66 + 16*a +: 4];
-      end
-      cfg.opacity_lo    <= port_data[109:102];
-      cfg.opacity_slope <= port_data[117:110];
-      cfg.colour_lo     <= port_data[141:118];
-      cfg.colour_hi     <= port_data[165:142];
-      cfg.ambient       <= port_data[173:166];
-      cfg.diffuse       <= port_data[181:174];
-      cfg.terminate     <= port_data[197:182];
-      cfg.background    <= port_data[221:198];
+  vre_clock_gate u_header_second_gate (
+    .clk         (clk),
+    .enable      (header_second),
+    .test_enable (scan_en),
+    .gated_clock (header_second_clock)
+  );
+
+  always_ff @(posedge header_first_clock) begin
+    cfg.pixel_u <= across_in;
+    cfg.pixel_v <= down_in;
+    cfg.steps   <= port_data[225:216];
+  end
+
+  always_ff @(posedge header_second_clock) begin
+    for (int a = 0; a < 3; a++) begin
+      cfg.step[a]    <= port_data[18*a +: 18];
+      cfg.recip_m[a] <= port_data[54 + 16*a +: 12];
+      cfg.recip_e[a] <= port_data[66 + 16*a +: 4];
     end
+    cfg.opacity_lo    <= port_data[109:102];
+    cfg.opacity_slope <= port_data[117:110];
+    cfg.colour_lo     <= port_data[141:118];
+    cfg.colour_hi     <= port_data[165:142];
+    cfg.ambient       <= port_data[173:166];
+    cfg.diffuse       <= port_data[181:174];
+    cfg.terminate     <= port_data[197:182];
+    cfg.background    <= port_data[221:198];
   end
 
 endmodule

@@ -3,6 +3,7 @@ module vre_core_pixel
 (
   input  logic         clk,
   input  logic         reset_n,
+  input  logic         scan_en,
   input  logic [2:0][7:0] background,
 
   input  logic         readout_allowed,
@@ -71,7 +72,16 @@ module vre_core_pixel
     pending <= {pending[1], readout_pending};
   end
 
-  always_ff @(posedge clk) begin
+  logic state_clock;
+
+  vre_clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (valid[2]),
+    .test_enable (scan_en),
+    .gated_clock (state_clock)
+  );
+
+  always_ff @(posedge state_clock) begin
     state_trans  <= ram_trans;
     state_colour <= ram_colour;
     state_done   <= ram_done;
@@ -91,6 +101,18 @@ module vre_core_pixel
       pixel_push <= 1'b0;
     else
       pixel_push <= valid[3];
+  end
+
+  logic blend_clock;
+
+  vre_clock_gate u_blend_gate (
+    .clk         (clk),
+    .enable      (valid[3]),
+    .test_enable (scan_en),
+    .gated_clock (blend_clock)
+  );
+
+  always_ff @(posedge blend_clock) begin
     opacity  <= 8'd255 - trans_source[15:8];
     stranded <= fresh_state ? pending_state : !state_done;
     for (int c = 0; c < 3; c++) begin
@@ -126,6 +148,7 @@ module vre_core_pixel
   ) u_queue (
     .clk       (clk),
     .reset_n   (reset_n),
+    .scan_en   (scan_en),
     .push      (pixel_push),
     .push_data (pixel),
     .pop       (pop),

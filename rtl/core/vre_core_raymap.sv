@@ -1,6 +1,7 @@
 module vre_core_raymap (
   input  logic       clk,
   input  logic       reset_n,
+  input  logic       scan_en,
 
   input  logic [7:0] scan_ray,
   input  logic       scan_step,
@@ -69,25 +70,64 @@ module vre_core_raymap (
   assign readout_fresh   = fresh[readout_ray];
   assign readout_pending = pending[readout_ray];
 
-  always_ff @(posedge clk) begin
+  // map updates, one clock gate for each map
+  logic busy_clock;
+  logic fresh_clock;
+  logic pending_clock;
+
+  vre_clock_gate u_busy_gate (
+    .clk         (clk),
+    .enable      (!reset_n || mark_busy || retire),
+    .test_enable (scan_en),
+    .gated_clock (busy_clock)
+  );
+
+  vre_clock_gate u_fresh_gate (
+    .clk         (clk),
+    .enable      (!reset_n || retire || renew),
+    .test_enable (scan_en),
+    .gated_clock (fresh_clock)
+  );
+
+  vre_clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (!reset_n || mark_pending || retire || renew),
+    .test_enable (scan_en),
+    .gated_clock (pending_clock)
+  );
+
+  always_ff @(posedge busy_clock) begin
     if (!reset_n) begin
-      busy    <= '0;
-      fresh   <= '1;
+      busy <= '0;
+    end else begin
+      if (mark_busy)
+        busy[busy_ray] <= 1'b1;
+      if (retire)
+        busy[retire_ray] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge fresh_clock) begin
+    if (!reset_n) begin
+      fresh <= '1;
+    end else begin
+      if (retire)
+        fresh[retire_ray] <= 1'b0;
+      if (renew)
+        fresh[renew_ray] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge pending_clock) begin
+    if (!reset_n) begin
       pending <= '0;
     end else begin
       if (mark_pending)
         pending[pending_ray] <= 1'b1;
-      if (mark_busy)
-        busy[busy_ray] <= 1'b1;
-      if (retire) begin
-        busy[retire_ray]  <= 1'b0;
-        fresh[retire_ray]   <= 1'b0;
+      if (retire)
         pending[retire_ray] <= 1'b0;
-      end
-      if (renew) begin
-        fresh[renew_ray]   <= 1'b1;
+      if (renew)
         pending[renew_ray] <= 1'b0;
-      end
     end
   end
 

@@ -3,6 +3,7 @@ module vre_core_sweep
 (
   input  logic             clk,
   input  logic             reset_n,
+  input  logic             scan_en,
 
   input  logic [9:0]       steps,
   input  logic [2:0][23:0] pixel_u,
@@ -250,11 +251,27 @@ module vre_core_sweep
   assign k_out7 = {entry_k_out, k_out_held[0], k_out_held[1]};
   assign miss7  = {entry_miss, miss_held[0], miss_held[1]};
 
-  // origin alongside the entry arithmetic
+  // origin alongside the entry arithmetic, loaded only in stages that hold an issued ray
   logic [9:3][2:0][23:0] origin_line;
+  logic [9:3]            origin_clock;
 
-  always_ff @(posedge clk) begin
-    origin_line <= {origin_line[8:3], origin2};
+  for (genvar k = 3; k <= 9; k++) begin : g_origin
+    vre_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (valid[k-1]),
+      .test_enable (scan_en),
+      .gated_clock (origin_clock[k])
+    );
+
+    if (k == 3) begin : g_first
+      always_ff @(posedge origin_clock[k]) begin
+        origin_line[k] <= origin2;
+      end
+    end else begin : g_next
+      always_ff @(posedge origin_clock[k]) begin
+        origin_line[k] <= origin_line[k-1];
+      end
+    end
   end
 
   // the stored state is read in stage 5, so that it arrives as the start state is formed
@@ -282,7 +299,19 @@ module vre_core_sweep
     end
   end
 
-  always_ff @(posedge clk) begin
+  // ray state stages 8 to 11, each gated by the valid bit of the stage before
+  logic [11:8] stage_clock;
+
+  for (genvar k = 8; k <= 11; k++) begin : g_stage
+    vre_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (valid[k-1]),
+      .test_enable (scan_en),
+      .gated_clock (stage_clock[k])
+    );
+  end
+
+  always_ff @(posedge stage_clock[8]) begin
     k_in8  <= k_in_max;
     k_out8 <= k_out_min;
     miss8  <= miss7 != 3'b000;
@@ -305,7 +334,7 @@ module vre_core_sweep
       start8 = state8;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clock[9]) begin
     state9 <= start8;
     for (int a = 0; a < 3; a++) begin
       step_low9[a]  <= 23'(signed'(step[a]) * signed'({1'b0, start8.k_next[4:0]}));
@@ -317,7 +346,7 @@ module vre_core_sweep
   logic [2:0][28:0] position10;
   ray_state_t       state10;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clock[10]) begin
     for (int a = 0; a < 3; a++)
       position10[a] <= {origin_line[9][a][23], origin_line[9][a], 4'h0}
                        + 29'(signed'(step_low9[a]))
@@ -340,7 +369,7 @@ module vre_core_sweep
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clock[11]) begin
     hit11      <= inside10 == 3'b111 && !state10.done;
     position11 <= position10;
     state11    <= state10;
@@ -386,14 +415,35 @@ module vre_core_sweep
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      hit          <= '0;
       hit_any      <= '0;
       hit_first    <= '0;
       visit_recent <= '0;
     end else begin
       visit_recent <= clear_now;
-      for (int s = 0; s < 2; s++) begin
+      for (int s = 0; s < 2; s++)
         {hit_any[s], hit_first[s]} <= first_hit(hit_set[s]);
+    end
+  end
+
+  // A slot's hit map changes only when the scan sets a bit in it or a visit clears one.
+  // The first-hit search above still runs every cycle, because it picks up a clear a cycle late.
+  logic [1:0] hit_enable;
+  logic [1:0] hit_clock;
+
+  for (genvar s = 0; s < 2; s++) begin : g_hit
+    assign hit_enable[s] = !reset_n || (scan_hit && slot_line[11] == 1'(s)) || clear_now[s];
+
+    vre_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (hit_enable[s]),
+      .test_enable (scan_en),
+      .gated_clock (hit_clock[s])
+    );
+
+    always_ff @(posedge hit_clock[s]) begin
+      if (!reset_n) begin
+        hit[s] <= '0;
+      end else begin
         hit[s] <= hit_set[s];
         if (clear_now[s])
           hit[s][sweep_ray] <= 1'b0;
@@ -427,6 +477,7 @@ module vre_core_sweep
   ) u_queue (
     .clk       (clk),
     .reset_n   (reset_n),
+    .scan_en   (scan_en),
     .push      (visit_push),
     .push_data (push_visit),
     .pop       (visit_take),

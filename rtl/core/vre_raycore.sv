@@ -26,8 +26,8 @@ module vre_raycore
   output logic         st_stranded,
   output logic         st_idle,
 
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic         scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [1:0]   scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [1:0]   scan_out
@@ -75,6 +75,7 @@ module vre_raycore
   vre_core_fill u_fill (
     .clk                  (clk),
     .reset_n              (reset_n),
+    .scan_en              (scan_en),
     .core_id              (core_number),
     .bk_valid             (bk_valid),
     .bk_kind              (bk_kind),
@@ -168,6 +169,7 @@ module vre_raycore
   vre_core_raymap u_raymap (
     .clk           (clk),
     .reset_n       (reset_n),
+    .scan_en       (scan_en),
     .scan_ray      (scan_ray),
     .scan_step     (scan_step),
     .scan_busy     (scan_busy),
@@ -238,6 +240,7 @@ module vre_raycore
   vre_core_sweep u_sweep (
     .clk             (clk),
     .reset_n         (reset_n),
+    .scan_en         (scan_en),
     .steps           (cfg.steps),
     .pixel_u         (cfg.pixel_u),
     .pixel_v         (cfg.pixel_v),
@@ -422,6 +425,7 @@ module vre_raycore
   vre_core_composite u_composite (
     .clk             (clk),
     .reset_n         (reset_n),
+    .scan_en         (scan_en),
     .terminate       (cfg.terminate),
     .info_push       (info_push),
     .info            (info),
@@ -442,6 +446,7 @@ module vre_raycore
   vre_core_pixel u_pixel (
     .clk             (clk),
     .reset_n         (reset_n),
+    .scan_en         (scan_en),
     .background      (cfg.background),
     .readout_allowed (readout_allowed),
     .readout_pointer (readout_pointer),
