@@ -22,33 +22,46 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# brick bus from the last broadcast register in the hub, a few um from the pins. Its clock-to-output, the fan-out
-# to four partitions and the skew between the two levels take about 170 ps, so 300 ps leaves the top a margin.
-set_input_delay {*}$outside -max 300 [get_ports bk_* -filter "direction == input"]
-set_input_delay {*}$outside -min 0 [get_ports bk_* -filter "direction == input"]
+# brick bus from the partition's own register in the hub. The minimum is below zero because the hub's leaf
+# of the clock tree can run ahead of the partition's mean.
+set_input_delay {*}$outside -max 501 [get_ports bk_* -filter "direction == input"]
+set_input_delay {*}$outside -min -22 [get_ports bk_* -filter "direction == input"]
 
-# bk_ready and status to the dispatcher at the west mouth of the channel, registered at both ends. The top gets
-# most of the period for about 150 um of repeated wire, and the core keeps 307 ps from its register to the pin.
-set_output_delay {*}$outside -max 600 [get_ports {bk_ready st_*}]
-set_output_delay {*}$outside -min 0 [get_ports {bk_ready st_*}]
+# credits and status to the hub's return registers
+set_output_delay {*}$outside -max 180 [get_ports {bk_ready st_tile_done st_sample st_stranded}]
+set_output_delay {*}$outside -min -51 [get_ports {bk_ready st_tile_done st_sample st_stranded}]
 
-# pixel stream to and from the pixel merge just east of the hub, up to 30 um away behind its core select
+# st_idle has no reader at the top, so it takes the status maximum and no hold requirement
+set_output_delay {*}$outside -max 180 [get_ports st_idle]
+set_output_delay {*}$outside -min 0 [get_ports st_idle]
+
+# pixel stream
 set_input_delay {*}$outside -max 300 [get_ports px_ready]
-set_input_delay {*}$outside -min 0 [get_ports px_ready]
-set_output_delay {*}$outside -max 350 [get_ports {px_valid px_data[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {px_valid px_data[*]}]
+set_input_delay {*}$outside -min 2 [get_ports px_ready]
+set_output_delay {*}$outside -max 514 [get_ports px_valid]
+set_output_delay {*}$outside -min 38 [get_ports px_valid]
+set_output_delay {*}$outside -max 467 [get_ports px_data[*]]
+set_output_delay {*}$outside -min 71 [get_ports px_data[*]]
 
-# reset pipeline, instance number and scan inputs at half the period
-set_input_delay {*}$outside -max 469 [get_ports {rst_n core_id[*] scan_en scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n core_id[*] scan_en scan_in[*]}]
+# reset pipeline and instance number
+set_input_delay {*}$outside -max 615 [get_ports {rst_n core_id[*]}]
+set_input_delay {*}$outside -min 220 [get_ports {rst_n core_id[*]}]
 
-# the chains end at the flops beside the scan_out pins, and the top needs most of the period for its wire to the south edge
-set_output_delay {*}$outside -max 700 [get_ports scan_out[*]]
-set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
+# scan
+set_input_delay {*}$outside -max 630 [get_ports scan_in[*]]
+set_input_delay {*}$outside -min -9 [get_ports scan_in[*]]
+set_output_delay {*}$outside -max 610 [get_ports scan_out[*]]
+set_output_delay {*}$outside -min 43 [get_ports scan_out[*]]
+
+# scan_en reaches the partitions through the top's own enable tree, later than a period. Only the flow times
+# it, under the multicycle below.
+set_input_delay {*}$outside -max 975 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
 if {[info exists ::env(SCAN_EN_FREE)]} {
-  # the flow leaves scan_en free so that the shift paths get hold repair. It changes only at the 100 MHz shift
-  # clock, so its setup is checked over ten functional cycles and its hold at the launching edge.
+  # the flow leaves scan_en free so that the shift paths get hold repair. Its setup is checked over ten functional
+  # cycles and its hold at the launching edge, because scan_en changes only between clock edges at least ten cycles
+  # apart (asserted in the partition's scan bench). The rule covers the SE pins of clock gates alike.
   set_multicycle_path -setup 10 -from [get_ports scan_en]
   set_multicycle_path -hold 9 -from [get_ports scan_en]
 }

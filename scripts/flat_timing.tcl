@@ -146,7 +146,7 @@ foreach core $cores {
         continue
       }
       lassign $budget value patterns
-      set key [list $direction $side $value $patterns]
+      set key [list $core $direction $side $value $patterns]
       if {![llength $cells]} {
         dict lappend groups $key [list untimed $core/$port]
         continue
@@ -181,7 +181,7 @@ foreach core $cores {
 }
 
 dict for {key entries} $groups {
-  lassign $key direction side value patterns
+  lassign $key core direction side value patterns
   set timed {}
   set constant 0
   set untimed {}
@@ -193,7 +193,7 @@ dict for {key entries} $groups {
       default { lappend timed $entry }
     }
   }
-  set item "budget [join $patterns { }] $direction $side $value ps $corner"
+  set item "budget $core [join $patterns { }] $direction $side $value ps $corner"
   set extra [expr {$constant ? ", $constant constant" : ""}]
   if {[llength $untimed]} {
     verdict 0 $item "[llength $untimed] pins without arrival, first [lindex $untimed 0]$extra"
