@@ -179,6 +179,110 @@ Both resets are synchronous and active low, and each is distributed by a registe
 pipeline, so each has a minimum length (:doc:`interface`). No flip-flop has an
 asynchronous reset, because ASAP7 has no scan flip-flop with one.
 
+Port budgets
+------------
+
+Each port of the partition has a budget, the delay outside the partition that its
+constraints state, counted from the mean clock arrival at the partition's registers.
+The budgets are taken from flat timing of the routed levels. For an input the figure
+is the latest arrival at the partition's cells on the pin at SS, and the earliest at
+FF. For an output it is the time that the top takes after the pin, which at SS is the
+period less the 30 ps setup uncertainty less the latest arrival at which the top's
+capturing register is still met, and at FF is the 8 ps hold uncertainty less the
+earliest arrival that the top's hold check allows. Each maximum is the SS figure plus
+30 ps and each minimum the FF figure less 20 ps, rounded outward to whole picoseconds.
+The 30 ps is the window around the mean within which the clock check holds a port
+register, so a budget survives a register that lands at the far side of the window in
+the next placement. The 20 ps is the same window scaled by the ratio of the mean clock
+arrival at FF to that at SS (302 ps against 440 ps).
+
+The figures are the worst of the four placements on the routed partition (RTL 9609df0)
+and the routed top (RTL 10ccaec), with the netlists and parasitics that
+``make flat-timing`` extracts and stitches, read in a session of
+``scripts/flat_session.tcl`` at commit 4d2984e.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - SS figure (ps)
+     - Maximum (ps)
+     - FF figure (ps)
+     - Minimum (ps)
+   * - ``bk_*``
+     - input
+     - 470.3
+     - 501
+     - -1.6
+     - -22
+   * - ``px_ready``
+     - input
+     - 269.3
+     - 300
+     - 22.1
+     - 2
+   * - ``rst_n``, ``core_id``
+     - input
+     - 584.6
+     - 615
+     - 240.4
+     - 220
+   * - ``scan_in``
+     - input
+     - 599.7
+     - 630
+     - 11.2
+     - -9
+   * - ``scan_en``
+     - input
+     - 945.0
+     - 975
+     - 20.4
+     - 0
+   * - ``bk_ready``, ``st_tile_done``, ``st_sample``, ``st_stranded``
+     - output
+     - 149.9
+     - 180
+     - -31.0
+     - -51
+   * - ``px_valid``
+     - output
+     - 483.2
+     - 514
+     - 58.1
+     - 38
+   * - ``px_data``
+     - output
+     - 436.3
+     - 467
+     - 91.2
+     - 71
+   * - ``scan_out``
+     - output
+     - 580.0
+     - 610
+     - 63.6
+     - 43
+
+The brick bus was measured with one inverter at the hub driving all four legs, so its
+SS figure holds the inverter and the long wires behind it, and its maximum will be
+loose once each leg has its own register at its partition's pins. Its FF figure is
+taken at the outputs of the hub's broadcast registers rather than at the pins (28.6 ps),
+because a register at the pins drives them with neither. The hub's clock leaf runs up
+to 14 ps ahead of the partitions' mean at FF, so the earliest bit leaves the hub before
+the mean, and the partition keeps its own hold margin on ``bk_*``.
+
+``core_id`` is tied at the top and takes the budget of ``rst_n``. ``scan_en`` is held
+by case analysis in functional sign-off, so its figures were read with the case
+analysis removed. They are set by the top's enable tree, and only the flow times them,
+under a multicycle of ten cycles for setup. ``st_idle`` has no reader at the top and
+takes the status maximum with a minimum of 0. In the shift constraints every port has
+half the shift period, and the ports with a functional minimum below zero keep it.
+
+``make flat-timing`` holds each placement to these budgets, with a verdict for every
+port group, side and placement.
+
 Test
 ----
 
