@@ -166,3 +166,38 @@ result column names the run that gave it.
        the top's global-route database, the partitions' port registers are clocked at
        448 to 475 ps (SS) with 64 ps of skew across groups, but the ``bk_*`` input
        budget misses by 135 ps and ``scan_in`` by 163 ps
+   * - 17
+     - One inverter behind each hub register drives the brick bus into all four
+       partitions at 290 ps slew (SS), so the bus reaches them 470 ps after the mean
+       clock arrival and misses its 300 ps budget by 170 ps.
+     - high
+     - Each partition leg has its own broadcast register in the hub, kept apart in
+       synthesis, so that each can be placed at its partition's pins. The beat takes
+       no extra cycle.
+     - Top testbench, latency testbench (brick beat within 6 edges), top synthesis,
+       ``make flat-timing`` after the next top route.
+     - pass on RTL, 5 edges, 1,189 hub flops (c88ff50); flat figures open until the
+       top is routed again
+   * - 18
+     - The partition's port budgets were estimates with minimums of 0. Flat timing
+       finds two inputs past their maximums, the pixel merge needing 436 ps of a
+       350 ps output budget, and the brick bus leaving the hub's registers before the
+       mean clock arrival at FF.
+     - medium
+     - Each budget is the flat figure of the routed levels with 30 ps of margin at SS
+       and 20 ps at FF, as the specification derives it, and the flat check gives a
+       verdict for each placement.
+     - ``make flat-timing``.
+     - open: every input budget passes, ``px_data`` misses its maximum by 49.4 ps and
+       the status outputs their minimum by 5.2 ps (bf86590)
+   * - 19
+     - The partition's flow constraints time ``scan_en`` with a multicycle of ten
+       cycles for setup and nine for hold, which holds only while ``scan_en`` never
+       changes between edges less than ten core cycles apart. Without it the routed
+       partition misses ``scan_en`` setup by 535.6 ps at SS.
+     - medium
+     - The exception stays, and the partition's scan bench asserts at every edge that
+       a change of ``scan_en`` falls between edges at least ten core cycles apart and
+       never on an edge. The SE pins of clock gates come under the same rule.
+     - Partition scan bench on the routed netlist.
+     - pass at the 10 ns shift period, stops at 8 ns as it should (776c9e0)
