@@ -83,7 +83,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=diag111 +seed=2",
+      "+test=deep +seed=2",
       "+test=roll45 +seed=3",
       "+test=rowmiss +seed=4",
       "+test=edge +seed=5",

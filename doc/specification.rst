@@ -78,9 +78,17 @@ Throughput
 
 A volume at 512 x 512 pixels and 512 samples a ray is 134,217,728 samples. At 31
 volumes a second and 1.067 GHz that is 3.90 samples a cycle, so the four cores,
-each able to take one sample a cycle, must be busy 97.5% of the time. The
-specification's figure is measured by the top testbench's workload run as
-``PERF_SAMPLES / PERF_CYCLES``.
+each able to take one sample a cycle, must be busy 97.5% of the time.
+
+The figure is measured as ``PERF_SAMPLES / PERF_CYCLES`` on the throughput frame,
+which is the top testbench's workload run. The frame is 2 x 2 super-tiles (64 x 64
+pixels at half a voxel a pixel) of an oblique view along (0.55, 0.62, 0.56), with 512
+steps a ray and no early ray termination. Every ray enters the volume at its first step
+and is still inside at its last, so every ray takes 512 samples, and the dispatcher
+changes super-tile three times within the frame. The memory behaves as stated under
+memory latency below. Two more figures are kept beside it: a single super-tile of the
+same view with early ray termination (``samples_per_cycle_deep``) and the diagonal
+view along (1, 1, 1) (``samples_per_cycle_diag111``).
 
 Rays are given to cores by pixel parity inside each 32 x 32 super-tile (core ``q`` takes
 the pixels with ``u mod 2 = q & 1`` and ``v mod 2 = q >> 1``). The four cores' rays are
@@ -94,6 +102,47 @@ while a core works through the previous one. A brick costs about 370 R beats on
 average (256 to 512 echo beats, since a row that crosses a 32-byte boundary takes two,
 and about 78 shadow beats), against roughly 1,300 samples of each core in a brick of a
 fully covered super-tile.
+
+Memory latency
+~~~~~~~~~~~~~~
+
+The engine must keep its rate with the read latency that its AXI4 port sees behind the
+NoC and an LPDDR5X-8533 controller. The time from the AR handshake to the first R beat
+is built up as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Least
+     - Most
+   * - DRAM read latency and burst, open row
+     - 24 ns
+     - 24 ns
+   * - Row miss (precharge and activate, 18 ns each)
+     - 0 ns
+     - 36 ns
+   * - Memory controller and PHY, with queueing behind other clients
+     - 10 ns
+     - 56 ns
+   * - NoC, four router hops each way at two cycles a hop
+     - 15 ns
+     - 15 ns
+   * - Total
+     - 49 ns (52 cycles)
+     - 131 ns (140 cycles)
+
+The port is exactly as wide as one x32 LPDDR5X-8533 channel (32 bytes at 1.067 GHz),
+so it never gets more than one R beat a cycle, and it gets fewer because of refresh, row
+misses that cannot be hidden behind other banks, and bus turnarounds for the
+propagation unit's writes. A sustained efficiency of 85% is assumed. ``rvalid`` is low
+on 15% of the cycles, drawn at random for each cycle, which also separates the two beats
+of a two-beat burst. Bursts return in the order of their AR, and a burst whose latency
+has passed may follow the previous burst's last beat at once. AR is accepted at once.
+
+Every throughput run of the testbench draws the latency of each burst evenly from 52 to
+140 cycles and holds ``rvalid`` low on 15% of the cycles (``read_latency_min``,
+``read_latency_max`` and ``rvalid_gap_percent`` of its memory model).
 
 Memories
 --------

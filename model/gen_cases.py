@@ -25,6 +25,8 @@ GLOW = dict(opacity=(0x6B, 0x5A), colour_lo=(30, 60, 20), colour_hi=(240, 250, 2
 DENSE = dict(opacity=(0xB5, 0xA5), colour_lo=(200, 90, 40), colour_hi=(120, 240, 250),
              light=(140, 200), terminate=0x1000, background=(0x50, 0x08, 0x20))
 GRAZE = dict(GLOW, opacity=(0x03, 0xA5))
+# no ray terminates early, so every ray of the throughput frame takes all its samples
+CLEAR = dict(DEEP, terminate=0)
 
 
 def shaded(frame, look):
@@ -34,6 +36,14 @@ def shaded(frame, look):
 # views
 
 def workload_view():
+    # the centre is the middle of a 512-sample path along y, so that every ray of the
+    # 2 x 2 super-tiles enters at y = 0 and stays inside the volume to its last sample
+    frame = model.view_frame((0.55, 0.62, 0.56), 0.5, 0, (127.5, 79.5, 127.5), tiles=(2, 2),
+                             image=(64, 64), steps=512)
+    return shaded(frame, CLEAR)
+
+
+def deep_view():
     frame = model.view_frame((0.55, 0.62, 0.56), 0.5, 0, (127.5, 127.5, 132.0), image=(32, 32))
     return shaded(frame, DEEP)
 
@@ -116,6 +126,14 @@ def hits(frame, tile):
 
 
 def check_workload(frame, tiles):
+    for tile in tiles:
+        k_in, k_out, hit = model.entry_exit(frame, model.ray_origins(frame, tile.tx, tile.ty))
+        assert hit.all() and (k_in == 0).all() and (k_out == frame.steps - 1).all()
+        assert (tile.samples == 256 * frame.steps).all()
+    assert len({brick for tile in tiles for brick, _ in tile.walk}) < sum(len(tile.walk) for tile in tiles)
+
+
+def check_deep(frame, tiles):
     k_in, k_out, hit = model.entry_exit(frame, model.ray_origins(frame, 0, 0))
     assert hit.all() and (k_in == 0).all()
     check_terminates(frame, tiles)
@@ -322,6 +340,7 @@ def main():
     CASES.mkdir(parents=True, exist_ok=True)
 
     write_top_case('workload', workload_view(), check=check_workload)
+    write_top_case('deep', deep_view(), check=check_deep)
     write_top_case('diag111', diag_view(), check=check_terminates)
     write_top_case('roll45', roll_view(), check=check_roll)
     write_top_case('rowmiss', row_miss_view(), check=check_row_miss)

@@ -616,17 +616,30 @@ module vre_top_tb;
     reg_write(IRQ_ENABLE, 32'h0);
   endtask
 
+  // the memory the specification states for throughput
+  task automatic throughput_memory();
+    memory_shape(52, 140, 15, 100, 8);
+  endtask
+
   // tests
   task automatic test_workload();
-    memory_shape(20, 40, 0, 100, 8);
+    throughput_memory();
     sink.ready_percent = 100;
     render("workload", "samples_per_cycle");
   endtask
 
   task automatic test_diag111();
-    memory_shape(20, 40, 0, 100, 8);
+    throughput_memory();
     sink.ready_percent = 100;
     render("diag111", "samples_per_cycle_diag111");
+  endtask
+
+  // the two early-terminating views share a run, since the bench has room for twelve
+  task automatic test_deep();
+    throughput_memory();
+    sink.ready_percent = 100;
+    render("deep", "samples_per_cycle_deep");
+    test_diag111();
   endtask
 
   task automatic test_roll45();
@@ -1141,7 +1154,7 @@ module vre_top_tb;
       seed = 1;
     void'($urandom(seed));
     case (test)
-      "workload", "diag111", "resets": watchdog_cycles = 1500000;
+      "workload", "deep", "diag111", "resets": watchdog_cycles = 1500000;
       "lite": watchdog_cycles = 50000;
       default: watchdog_cycles = 600000;
     endcase
@@ -1149,6 +1162,7 @@ module vre_top_tb;
     power_up();
     case (test)
       "workload": test_workload();
+      "deep": test_deep();
       "diag111": test_diag111();
       "roll45": test_roll45();
       "rowmiss": test_rowmiss();
