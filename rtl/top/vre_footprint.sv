@@ -34,10 +34,10 @@ module vre_footprint (
   logic signed [23:0] v_c;
   logic signed [23:0] t_b;
   logic signed [23:0] t_c;
-  logic signed [16:0] below_b;
-  logic signed [16:0] above_b;
-  logic signed [16:0] below_c;
-  logic signed [16:0] above_c;
+  logic signed [25:0] below_b;
+  logic signed [25:0] above_b;
+  logic signed [25:0] below_c;
+  logic signed [25:0] above_c;
   logic signed [16:0] corner_b;
   logic signed [16:0] corner_c;
   logic signed [21:0] spread_low_b;
@@ -82,6 +82,7 @@ module vre_footprint (
   logic               cell_valid;
   logic [3:0]         cell_index;
   logic [7:0]         face_cell;
+  logic               face_outside;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [20:0]        cell_product;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -123,28 +124,38 @@ module vre_footprint (
   assign margin_coarse = 22'(margin[15:8]) + 22'(|margin[7:0]);
 
   always_ff @(posedge clk) begin
-    below_b  <= 17'(floor_step(u_b) < 0 ? floor_step(u_b) : 16'sd0) + 17'(floor_step(v_b) < 0 ? floor_step(v_b) : 16'sd0);
-    above_b  <= 17'(u_b > 0 ? ceil_step(u_b) : 16'sd0) + 17'(v_b > 0 ? ceil_step(v_b) : 16'sd0);
-    below_c  <= 17'(floor_step(u_c) < 0 ? floor_step(u_c) : 16'sd0) + 17'(floor_step(v_c) < 0 ? floor_step(v_c) : 16'sd0);
-    above_c  <= 17'(u_c > 0 ? ceil_step(u_c) : 16'sd0) + 17'(v_c > 0 ? ceil_step(v_c) : 16'sd0);
+    below_b  <= (u_b < 0 ? 26'(u_b) : 26'sd0) + (v_b < 0 ? 26'(v_b) : 26'sd0);
+    above_b  <= (u_b > 0 ? 26'(u_b) : 26'sd0) + (v_b > 0 ? 26'(v_b) : 26'sd0);
+    below_c  <= (u_c < 0 ? 26'(u_c) : 26'sd0) + (v_c < 0 ? 26'(v_c) : 26'sd0);
+    above_c  <= (u_c > 0 ? 26'(u_c) : 26'sd0) + (v_c > 0 ? 26'(v_c) : 26'sd0);
     corner_b <= 17'(floor_step(u_b)) + 17'(floor_step(v_b));
     corner_c <= 17'(floor_step(u_c)) + 17'(floor_step(v_c));
   end
 
-  // corner spread over 30 pixel steps, settled three cycles after a frame start
+  // corner spread over 30 pixel steps, settled three cycles after a frame start. The steps
+  // are scaled at full precision and rounded once, because rounding each step to 1/16 voxel
+  // first widened the footprint by up to two voxels and added bricks at its edges.
   always_ff @(posedge clk) begin
-    spread_low_b  <= (22'(below_b) <<< 5) - (22'(below_b) <<< 1) - margin_coarse - 22'sd1;
-    spread_high_b <= (22'(above_b) <<< 5) - (22'(above_b) <<< 1) + margin_coarse + 22'sd4;
-    spread_low_c  <= (22'(below_c) <<< 5) - (22'(below_c) <<< 1) - margin_coarse - 22'sd1;
-    spread_high_c <= (22'(above_c) <<< 5) - (22'(above_c) <<< 1) + margin_coarse + 22'sd4;
+    spread_low_b  <= 22'(spread_floor(below_b)) - margin_coarse - 22'sd1;
+    spread_high_b <= 22'(spread_ceil(above_b)) + margin_coarse + 22'sd4;
+    spread_low_c  <= 22'(spread_floor(below_c)) - margin_coarse - 22'sd1;
+    spread_high_c <= 22'(spread_ceil(above_c)) + margin_coarse + 22'sd4;
   end
+
+  function automatic logic signed [22:0] spread_floor(input logic signed [25:0] value);
+    logic signed [30:0] scaled;
+    scaled = (31'(value) <<< 5) - (31'(value) <<< 1);
+    return 23'(scaled >>> 8);
+  endfunction
+
+  function automatic logic signed [22:0] spread_ceil(input logic signed [25:0] value);
+    logic signed [30:0] scaled;
+    scaled = (31'(value) <<< 5) - (31'(value) <<< 1) + 31'sd255;
+    return 23'(scaled >>> 8);
+  endfunction
 
   function automatic logic signed [15:0] floor_step(input logic signed [23:0] value);
     return 16'(value >>> 8);
-  endfunction
-
-  function automatic logic signed [15:0] ceil_step(input logic signed [23:0] value);
-    return value[23:8] + {15'h0000, |value[7:0]};
   endfunction
 
   // ratio reach at the slab faces, q.16
@@ -258,13 +269,19 @@ module vre_footprint (
     end else begin
       face_cell <= sum[11:4];
     end
+    face_outside <= sum_index[0] ? sum < 0 : sum > HIGH_LIMIT;
   end
 
   assign cell_product = 21'(face_cell) * 21'd293;
 
+  // A footprint that lies wholly outside the volume would clamp onto the edge bricks, so its
+  // low bound is set past the last brick instead and the core's mask stays empty.
   always_ff @(posedge clk) begin
     if (cell_valid) begin
       result[cell_index] <= cell_product[16:12];
+      if (face_outside) begin
+        result[{cell_index[3:1], 1'b0}] <= 5'd31;
+      end
     end
   end
 
