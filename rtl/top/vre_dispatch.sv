@@ -84,6 +84,15 @@ module vre_dispatch (
   logic [26:0]        reach_product;
   logic signed [25:0] reach_limit;
   logic               next_beyond;
+  logic        footprint_ready;
+  logic [19:0] footprint_low_b;
+  logic [19:0] footprint_high_b;
+  logic [19:0] footprint_low_c;
+  logic [19:0] footprint_high_c;
+  logic [4:0]  footprint_union_low_b;
+  logic [4:0]  footprint_union_high_b;
+  logic [4:0]  footprint_union_low_c;
+  logic [4:0]  footprint_union_high_c;
   logic [19:0] low_b;
   logic [19:0] high_b;
   logic [19:0] low_c;
@@ -98,6 +107,7 @@ module vre_dispatch (
   logic [3:0]  tile_credit;
   logic        brick_start;
   logic        advance;
+  logic        tile_advance;
   logic        tile_end;
   logic [4:0]  brick_x;
   logic [4:0]  brick_y;
@@ -208,18 +218,44 @@ module vre_dispatch (
     .slab_start      (slab_start),
     .slab_first      (slab == 5'd0),
     .slab_final      (slab == 5'd18),
-    .slab_ready      (slab_ready),
-    .low_b           (low_b),
-    .high_b          (high_b),
-    .low_c           (low_c),
-    .high_c          (high_c),
-    .union_low_b     (union_low_b),
-    .union_high_b    (union_high_b),
-    .union_low_c     (union_low_c),
-    .union_high_c    (union_high_c)
+    .slab_ready      (footprint_ready),
+    .low_b           (footprint_low_b),
+    .high_b          (footprint_high_b),
+    .low_c           (footprint_low_c),
+    .high_c          (footprint_high_c),
+    .union_low_b     (footprint_union_low_b),
+    .union_high_b    (footprint_union_high_b),
+    .union_low_c     (footprint_union_low_c),
+    .union_high_c    (footprint_union_high_c)
   );
 
   assign slab_start = (state == SLAB_START);
+
+  // The footprint engine is placed far from the walk, so its results are registered here and
+  // the walk starts one cycle after the engine is ready. The ready copy is cleared at a slab
+  // start, because the engine clears its own ready only at the end of that cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slab_ready <= 1'b0;
+    end else begin
+      slab_ready <= footprint_ready & ~slab_start;
+    end
+    low_b        <= footprint_low_b;
+    high_b       <= footprint_high_b;
+    low_c        <= footprint_low_c;
+    high_c       <= footprint_high_c;
+    union_low_b  <= footprint_union_low_b;
+    union_high_b <= footprint_union_high_b;
+    union_low_c  <= footprint_union_low_c;
+    union_high_c <= footprint_union_high_c;
+  end
+
+  footprint_delay: assert property (@(posedge clk) disable iff (!rst_n)
+    slab_ready == $past(footprint_ready & ~slab_start)
+    && (!slab_ready
+        || {low_b, high_b, low_c, high_c} == $past({footprint_low_b, footprint_high_b, footprint_low_c, footprint_high_c})
+        && {union_low_b, union_high_b, union_low_c, union_high_c}
+           == $past({footprint_union_low_b, footprint_union_high_b, footprint_union_low_c, footprint_union_high_c})));
 
   // core mask and credits
   always_comb begin
@@ -234,7 +270,8 @@ module vre_dispatch (
                        (descriptor_count < 4'd8) & ~stop;
   assign advance     = ((state == WALK) & (mask == 4'h0)) |
                        ((state == ISSUE) & ~generating & ~ar_valid);
-  assign tile_end    = (state == DRAIN) & annotate_idle & (&tile_credit) & ~stop;
+  assign tile_advance = (state == DRAIN) & annotate_idle & (&tile_credit);
+  assign tile_end     = tile_advance & ~stop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -351,7 +388,9 @@ module vre_dispatch (
       slab        <= 5'd0;
       slab_near   <= near_first;
     end
-    if (tile_end) begin
+    // stop is left out of the origin updates to keep it off the path to tile_origin, which
+    // sits by the footprint engine. A frame start loads every origin again after a stop.
+    if (tile_advance) begin
       next_origin <= last_across ? down_origin : across_origin;
       slab        <= 5'd0;
       slab_near   <= near_first;
