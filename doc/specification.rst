@@ -144,6 +144,45 @@ Every throughput run of the testbench draws the latency of each burst evenly fro
 140 cycles and holds ``rvalid`` low on 15% of the cycles (``read_latency_min``,
 ``read_latency_max`` and ``rvalid_gap_percent`` of its memory model).
 
+Brick dispatcher
+----------------
+
+The dispatcher walks the slabs of bricks along the major axis ``a`` front to back, and
+within a slab the bricks along ``b`` and, inside that, along ``c``. For each slab the
+footprint engine finds, for every core, the range of brick indices along ``b`` and
+``c`` that the core's rays can reach inside the slab. It works from the core's four
+corner rays at the slab's two faces, widened by ``MARGIN``, in 1/16 voxel with lower
+bounds rounded down and upper bounds rounded up, through one accumulating adder in 70
+cycles a slab. The spread of the corner rays over 30 pixel steps is scaled at full
+precision and rounded once. A core whose footprint lies wholly below voxel 0 or above
+voxel 255 along ``b`` or ``c`` gets an empty range and no brick of that slab. The walk
+covers the union of the four cores' ranges, a brick's mask holds the cores whose ranges
+contain it, and a brick with an empty mask is passed over in one cycle. The walk of a
+super-tile ends after the slab that holds its rays' last samples.
+
+A brick is issued when every core of its mask has a free slot. Its echo rows and then
+its shadow rows are requested one AR a cycle, and its R beats are broadcast to the cores
+of its mask as they arrive.
+
+The footprint engine is placed apart from the walk, so its results and its ready are
+registered beside the walk, and the walk of a slab starts one cycle after the engine is
+ready. The assertion ``footprint_delay`` in the dispatcher checks every cycle that the
+registered ready and results equal the engine's of the cycle before. ``stop`` does not
+gate the updates of the super-tile origins, which keeps it off the path to
+``tile_origin``. A frame start loads every origin again, so an update in the cycle of a
+stop has no effect.
+
+The dispatcher has two known weaknesses. The masks are rectangles in ``b`` and ``c``,
+while in an oblique view the rays of a super-tile cross a slab in a slanted band. In
+the throughput frame 154,368 of the walk's 359,936 beats belong to bricks in which no
+core takes a sample, and a test of each brick against the band itself (with the same
+margin) would leave 252,672. With early ray termination the walk still sends every
+brick of the footprint, also after the rays in it have finished, so the brick stream
+bounds the rate. In the single super-tile of ``samples_per_cycle_deep`` the rays take
+728,459 samples, against 841,786 without termination, from the same 308 bricks and
+128,608 beats, and the figure is 2.42 samples a cycle against 2.51 for the throughput
+frame.
+
 Memories
 --------
 

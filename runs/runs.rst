@@ -118,3 +118,14 @@ The records beside this file give the cause and the fix.
      - 2 router violations
      - 57,805
      - 7,597 um2 own cells
+   * - :doc:`throughput`
+     - top
+     - 0461829
+     - RTL simulation, 2.51 samples a cycle
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

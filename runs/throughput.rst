@@ -1,0 +1,220 @@
+Throughput frame and brick walk
+===============================
+
+The workload run of the top testbench became the throughput frame of the
+specification's throughput section: 2 x 2 super-tiles of the oblique view with 512
+samples on every ray, no early ray termination, and a memory with 52 to 140 cycles of
+read latency and ``rvalid`` low on 15% of the cycles. The earlier single super-tile
+view with early termination became ``samples_per_cycle_deep`` and shares its run with
+``diag111``, so the bench keeps its twelve runs. The figures below come from
+``signoff run signoff/vre_top.toml --only design,bench`` (design and bench pass) at the
+commits named, and the cycle accounting from the same bench built with
+``tb/vre_cycle_account.sv`` added after ``tb/vre_top_tb.sv`` in the Verilator command
+that the bench check logs in ``bench/build.log.cmd``.
+
+Brick walk reads
+----------------
+
+The bench prints the dispatcher's brick read beats against the beats of the model's
+walk. roll45 sent 26 bricks where the model's walk has 14. Six of them went to its
+first super-tile, whose rays all lie beyond the volume's y = 0 face, and the others
+added a row of bricks along y for core 3 and a column along x for cores 0 and 1.
+
+Two causes in the footprint engine were found. A core whose footprint lay wholly
+outside the volume along ``b`` or ``c`` was clamped onto brick 0 or 18 instead of
+getting an empty range. The corner spread rounded each pixel step up to 1/16 voxel and
+then scaled it by 30, which widened the footprint by up to two voxels. The engine now
+sets the low bound past brick 18 for a footprint outside the volume, and scales the
+spread at full precision before it rounds once.
+
+::
+
+   FIGURE brick_reads_roll45 1.8000        (before)
+   FIGURE brick_reads_roll45 1.0000        (after)
+
+rowmiss keeps 1.09 and the workload 1.01. The remaining bricks lie within the
+quarter voxel of rounding slack that keeps every lower bound low and every upper bound
+high, so they are left in.
+
+Cycle accounting
+----------------
+
+Each core cycle of the workload's ``PERF_CYCLES`` window is charged to one cause at the
+core's stepper. A cycle with a sample issued is sampling. A cycle without one, while the
+core has a visit queued or running or a loaded brick with rays still to visit, is a
+visit change, or a ray-state port stall when the sweep's issue waits for the port. Any
+other cycle waits for a brick, and takes the first cause that holds in this order:
+pixel read-out of the core, an R beat of the brick stream or the broadcast busy, brick
+bursts outstanding at the memory, the dispatcher issuing addresses, the walk held by
+the credit of another core (or of the core itself), the footprint of a later slab, and
+the change to the next super-tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Core 0
+     - Core 1
+     - Core 2
+     - Core 3
+     - Share
+   * - Sampling
+     - 524,288
+     - 524,288
+     - 524,288
+     - 524,288
+     - 62.67%
+   * - Visit change
+     - 15,968
+     - 17,322
+     - 18,591
+     - 20,488
+     - 2.16%
+   * - Ray-state port
+     - 296
+     - 292
+     - 336
+     - 304
+     - 0.04%
+   * - Pixel read-out
+     - 957
+     - 1,863
+     - 2,427
+     - 2,427
+     - 0.23%
+   * - Brick beats
+     - 265,786
+     - 266,370
+     - 262,419
+     - 262,511
+     - 31.59%
+   * - Memory latency
+     - 14,514
+     - 17,544
+     - 18,876
+     - 18,417
+     - 2.07%
+   * - Address issue
+     - 171
+     - 201
+     - 236
+     - 129
+     - 0.02%
+   * - Credit from another core
+     - 14,478
+     - 8,567
+     - 9,263
+     - 7,902
+     - 1.20%
+   * - Own slots held
+     - 0
+     - 1
+     - 1
+     - 5
+     - 0.00%
+   * - Slab footprint
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0.00%
+   * - Super-tile change
+     - 10
+     - 10
+     - 10
+     - 10
+     - 0.00%
+   * - Empty walk steps
+     - 57
+     - 67
+     - 78
+     - 44
+     - 0.01%
+
+The table sums to 836,525 cycles a core, which is ``PERF_CYCLES``. A third of every
+core's cycles is spent waiting while the R beats of a brick arrive, although brick beats
+occupy the port in only 43% of the cycles (about 362,500 beats). A core marches one brick
+while the next one loads, and the next load starts only when every core of its mask has
+freed a slot, so the load of a brick with few samples for a core cannot hide behind
+the march. The walk makes it worse. Its masks are rectangles in ``b`` and ``c`` around
+the slanted band that the rays of a super-tile cross, and in the model's walk of this
+frame 154,368 of the 359,936 beats belong to bricks in which no core takes a sample. A
+test of each brick against the band itself would leave 252,672 beats. Splitting each
+slab in two or four along ``a`` saves only 2% of the beats, so the band's slant in ``b``
+and ``c`` is what the rectangles miss.
+
+Register stage of the footprint results
+---------------------------------------
+
+The footprint engine's results and ready are registered beside the walk, and ``stop``
+no longer gates the super-tile origin updates. The assertion ``footprint_delay`` in the
+dispatcher checks every cycle that the registered ready and results equal the engine's
+of the cycle before. With the ready copy loaded without its clear at a slab start, the
+roll45 run stops at the first slab::
+
+   [375000] %Error: vre_dispatch.sv:253: Assertion failed in vre_top_tb.dut.u_dispatch.footprint_delay: 'assert' failed.
+
+The added cycle a slab does not show in the figures.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - c88ddc6
+     - 01fc534
+     - 0461829
+   * - ``samples_per_cycle``
+     - 2.5148 (earlier frame)
+     - 2.3852
+     - 2.5070
+   * - ``samples_per_cycle_deep``
+     - -
+     - 2.3346
+     - 2.4220
+   * - ``samples_per_cycle_diag111``
+     - 2.9064
+     - 2.7517
+     - 2.7511
+   * - ``brick_reads_workload``
+     - 1.1046 (earlier frame)
+     - 1.1028
+     - 1.0071
+   * - ``brick_reads_deep``
+     - -
+     - 1.1046
+     - 1.0299
+   * - ``brick_reads_roll45``
+     - 1.8000
+     - 1.8000
+     - 1.0000
+   * - ``brick_reads_rowmiss``
+     - 2.0943
+     - 2.0943
+     - 1.0881
+   * - ``brick_reads_edge``
+     - 1.5115
+     - 1.5115
+     - 1.0000
+   * - ``brick_reads_diag111``
+     - 1.0000
+     - 1.0000
+     - 1.0000
+
+The column of c88ddc6 is the earlier bench, with 20 to 40 cycles of latency and no
+``rvalid`` gaps. The throughput frame gives 2.51 samples a cycle, 20.0 volumes a
+second, against the specification's 3.90. No change of the microarchitecture was
+tried. The accounting points at the walk's rectangular masks and at loads that
+cannot hide behind a short march, and a test of each brick against the band is the
+change that the figures above support.
+
+Not checked
+-----------
+
+The runs of the bench now take about 70 s together, where the bench check advises 40 s,
+because the throughput frame alone takes about 22 s. Coverage, mutants, gate-level
+simulation and timing were not run on these commits, so the A3 paths are not yet
+measured with the register stage. The partition bench was not run, since its cases
+did not change.
