@@ -47,6 +47,7 @@ foreach macro [get_cells -quiet -filter "ref_name =~ fakeram7_*" *] {
 dict set groups clk "top macros" $macro_pins
 
 set report [open $reports/clock_latency_$corner.rpt w]
+set spread [dict create]
 dict for {clock clock_groups} $groups {
   set limit [dict get $insertion_limit $clock]
   set all {}
@@ -80,7 +81,18 @@ dict for {clock clock_groups} $groups {
   verdict [expr {$high <= $limit}] "$clock insertion delay $corner" [format {%.1f ps, at most %.0f} $high $limit]
   verdict [expr {$high - $low <= $skew_limit}] "$clock skew across groups $corner" \
     [format {%.1f ps, at most %.0f} [expr {$high - $low}] $skew_limit]
+  dict set spread $clock [list $low $high]
 }
 close $report
+
+# clk and clk_lite are timed as one synchronous system, so the lite registers
+# and the top's clk registers share one skew budget
+lassign [dict get $spread clk] clk_low clk_high
+lassign [dict get $spread clk_lite] lite_low lite_high
+set low [expr {min($clk_low, $lite_low)}]
+set high [expr {max($clk_high, $lite_high)}]
+verdict [expr {$high - $low <= $skew_limit}] "clk and clk_lite skew $corner" \
+  [format {%.1f ps, at most %.0f (clk %.1f to %.1f ps, clk_lite %.1f to %.1f ps)} \
+    [expr {$high - $low}] $skew_limit $clk_low $clk_high $lite_low $lite_high]
 
 finish "CLOCK LATENCY $corner"

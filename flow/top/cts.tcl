@@ -71,6 +71,23 @@ proc register_clock_pins {clock} {
   return $pins
 }
 
+# points along a path of waypoints, one every spacing um
+proc trunk_stops {waypoints spacing} {
+  set stops {}
+  set travelled 0.0
+  foreach from [lrange $waypoints 0 end-1] to [lrange $waypoints 1 end] {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    for {set at [expr {$spacing - $travelled}]} {$at < $length} {set at [expr {$at + $spacing}]} {
+      set share [expr {$at / $length}]
+      lappend stops [list [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]]
+    }
+    set travelled [expr {fmod($travelled + $length, $spacing)}]
+  }
+  return $stops
+}
+
 proc view_insertion {library} {
   set file [open $library]
   set lines [split [read $file] "\n"]
@@ -141,19 +158,7 @@ set leg_x [expr {$array_west - 8.0}]
 set leg_y [expr {$core_south + 2.0}]
 set waypoints [list [list $port_x $leg_y] [list $leg_x $leg_y] [list $leg_x $hub_y] [list $hub_x $hub_y]]
 
-set spacing 60.0
-set stops {}
-set travelled 0.0
-foreach from [lrange $waypoints 0 end-1] to [lrange $waypoints 1 end] {
-  lassign $from x0 y0
-  lassign $to x1 y1
-  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  for {set at [expr {$spacing - $travelled}]} {$at < $length} {set at [expr {$at + $spacing}]} {
-    set share [expr {$at / $length}]
-    lappend stops [list [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]]
-  }
-  set travelled [expr {fmod($travelled + $length, $spacing)}]
-}
+set stops [trunk_stops $waypoints 60.0]
 lappend stops [list [expr {$hub_x - 3.0}] $hub_y]
 
 foreach iterm $partition_pins {
@@ -219,8 +224,54 @@ dict for {region iterms} $regions {
   utl::info FLW 719 "[llength $iterms] $region registers tapped from trunk buffer $tap."
 }
 
+# clk_lite trunk
+# It runs from the port through the gap between the slice columns to the lite
+# registers, a buffer every 60 um like the clk trunk. Driven by the port alone,
+# that 300 um wire was estimated at 196 ps here and routed at 101 ps, which
+# left the lite registers 80 ps ahead of clk after routing.
+set lite_port_net [[$block findBTerm clk_lite] getNet]
+set lite_sinks [$lite_port_net getITerms]
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm $lite_sinks {
+  lassign [pin_centre $iterm] x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+set lite_x [expr {$sum_x / [llength $lite_sinks]}]
+set lite_y [expr {$sum_y / [llength $lite_sinks]}]
+set column_edges {}
+foreach iterm $slice_pins {
+  set box [[$iterm getInst] getBBox]
+  lappend column_edges [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
+}
+set column_edges [lsort -real -unique $column_edges]
+set gap_x [expr {([lindex $column_edges 1] + [lindex $column_edges 2]) / 2}]
+set lite_box [[$block findBTerm clk_lite] getBBox]
+set lite_port_x [expr {[$lite_box xMin] / double($dbu)}]
+set lite_stops [trunk_stops [list [list $lite_port_x $leg_y] [list $gap_x $leg_y] [list $gap_x $lite_y] \
+  [list $lite_x $lite_y]] 60.0]
+set lite_stops [linsert $lite_stops 0 [list $lite_port_x $leg_y]]
+foreach iterm $lite_sinks {
+  $iterm disconnect
+}
+set input $lite_port_net
+set index 0
+foreach stop $lite_stops {
+  set output [odb::dbNet_create $block clk_lite_trunk_$index]
+  $output setSigType CLOCK
+  add_clock_buffer clk_lite_trunk_buffer_$index $trunk_buffer $input $output {*}$stop
+  set input $output
+  incr index
+}
+foreach iterm $lite_sinks {
+  $iterm connect $input
+}
+set lite_tree_net [$input getName]
+utl::info FLW 723 "clk_lite trunk of [llength $lite_stops] buffers to ([format %.1f $lite_x], [format %.1f $lite_y])."
+
 # register trees
-clock_tree_synthesis -clk_nets [concat $tree_nets clk_lite] -root_buf $tree_buffer -buf_list $tree_buffer \
+clock_tree_synthesis -clk_nets [concat $tree_nets $lite_tree_net] -root_buf $tree_buffer -buf_list $tree_buffer \
   -sink_clustering_enable -balance_levels
 set_propagated_clock [all_clocks]
 
@@ -291,7 +342,12 @@ for {set round 0} {$round < 24} {incr round} {
 # clk_lite
 # The control registers exchange commands and status with clk registers, so
 # the clk_lite tree is delayed at its root to the mean clk latency.
-set lite_head [[[$block findBTerm clk_lite] getNet] getITerms]
+set lite_head {}
+foreach iterm [[$block findNet $lite_tree_net] getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend lite_head $iterm
+  }
+}
 set lite_pins [register_clock_pins clk_lite]
 set clock_pins [register_clock_pins clk]
 for {set round 0} {$round < 24} {incr round} {
