@@ -19,6 +19,7 @@ module raycore_reset_tb;
   int           cycle;
   int           errors;
   bit           checked;
+  bit           expect_unknown;
 
   vre_raycore dut (
     .clk          (clk),
@@ -69,13 +70,15 @@ module raycore_reset_tb;
       for (int i = 0; i < 6; i++)
         if (controls[5 - i] !== 1'b0 && controls[5 - i] !== 1'b1) begin
           if (errors < 20)
-            $display("ERROR: cycle %0d: %s is %b after reset", cycle, names[i], controls[5 - i]);
+            $display("%s: cycle %0d: %s is %b after reset", expect_unknown ? "unknown" : "ERROR", cycle, names[i],
+                     controls[5 - i]);
           errors++;
         end
 
   initial begin
-    core_cycles = 16;
+    core_cycles = 2;
     check_cycles = 200;
+    expect_unknown = $test$plusargs("expect_unknown");
     void'($value$plusargs("core_cycles=%d", core_cycles));
     void'($value$plusargs("check_cycles=%d", check_cycles));
     cycle = 0;
@@ -91,14 +94,16 @@ module raycore_reset_tb;
     #(period_ns / 4.0);
     checked = 1'b1;
     if (bk_ready !== 1'b0 || px_valid !== 1'b0) begin
-      $display("ERROR: bk_ready or px_valid is not low in the first cycle after reset");
+      $display("%s: bk_ready or px_valid is not low in the first cycle after reset",
+               expect_unknown ? "unknown" : "ERROR");
       errors++;
     end
 
     repeat (check_cycles) @(posedge clk);
     #(period_ns / 4.0);
     $display("control outputs checked for %0d clk cycles after reset", check_cycles);
-    if (errors == 0)
+    // with +expect_unknown a reset one cycle short of the minimum must leave an output unknown
+    if ((errors == 0) != expect_unknown)
       $display("PASS");
     else
       $display("FAIL: %0d unknown control outputs", errors);

@@ -46,6 +46,11 @@ module top_reset_tb;
   int            check_cycles;
   int            cycle;
   int            errors;
+  int            core_unknown;
+  int            lite_unknown;
+  string         expect_unknown;
+  bit            core_short;
+  bit            lite_short;
   bit            core_checked;
   bit            lite_checked;
 
@@ -132,9 +137,16 @@ module top_reset_tb;
     return value !== 1'b0 && value !== 1'b1;
   endfunction
 
-  task automatic check_known(input string name, input logic value);
+  // with +expect_unknown=core or lite, the unknowns of that domain are the expected outcome of a short reset
+  task automatic check_known(input string name, input logic value, input bit core_domain);
     if (unknown(value)) begin
-      if (errors < 20)
+      if (core_domain)
+        core_unknown++;
+      else
+        lite_unknown++;
+      if (errors < 20 && (core_domain ? core_short : lite_short))
+        $display("unknown: cycle %0d: %s is %b after reset", cycle, name, value);
+      else if (errors < 20)
         $display("ERROR: cycle %0d: %s is %b after reset", cycle, name, value);
       errors++;
     end
@@ -162,14 +174,14 @@ module top_reset_tb;
   always @(negedge clk) begin
     if (core_checked) begin
       for (int i = 0; i < 6; i++)
-        check_known(core_names[i], core_controls[5 - i]);
+        check_known(core_names[i], core_controls[5 - i], 1'b1);
       if (m_axi_wvalid === 1'b1)
-        check_known("m_axi_wlast", m_axi_wlast);
+        check_known("m_axi_wlast", m_axi_wlast, 1'b1);
       else if (unknown(m_axi_wlast))
         unqualified_wlast++;
       if (m_axis_tvalid === 1'b1) begin
-        check_known("m_axis_tlast", m_axis_tlast);
-        check_known("m_axis_tuser", m_axis_tuser[0]);
+        check_known("m_axis_tlast", m_axis_tlast, 1'b1);
+        check_known("m_axis_tuser", m_axis_tuser[0], 1'b1);
       end else begin
         if (unknown(m_axis_tlast))
           unqualified_tlast++;
@@ -179,18 +191,24 @@ module top_reset_tb;
     end
     if (lite_checked)
       for (int i = 0; i < 10; i++)
-        check_known(lite_names[i], lite_controls[9 - i]);
+        check_known(lite_names[i], lite_controls[9 - i], 1'b0);
   end
 
   initial begin
-    core_cycles = 16;
-    lite_cycles = 8;
+    core_cycles = 3;
+    lite_cycles = 2;
     check_cycles = 200;
+    expect_unknown = "";
     void'($value$plusargs("core_cycles=%d", core_cycles));
     void'($value$plusargs("lite_cycles=%d", lite_cycles));
     void'($value$plusargs("check_cycles=%d", check_cycles));
+    void'($value$plusargs("expect_unknown=%s", expect_unknown));
+    core_short = expect_unknown == "core";
+    lite_short = expect_unknown == "lite";
     cycle = 0;
     errors = 0;
+    core_unknown = 0;
+    lite_unknown = 0;
     unqualified_wlast = 0;
     unqualified_tlast = 0;
     unqualified_tuser = 0;
@@ -222,7 +240,8 @@ module top_reset_tb;
 
     // valids stay low for the reset pipeline's depth after rst_n rises
     if (m_axi_arvalid !== 1'b0 || m_axi_awvalid !== 1'b0 || m_axi_wvalid !== 1'b0 || m_axis_tvalid !== 1'b0) begin
-      $display("ERROR: a memory or pixel valid is not low after rst_n rises");
+      $display("%s: a memory or pixel valid is not low after rst_n rises", core_short ? "unknown" : "ERROR");
+      core_unknown++;
       errors++;
     end
 
@@ -231,7 +250,9 @@ module top_reset_tb;
     $display("control outputs checked for %0d clk cycles after both resets", check_cycles);
     $display("unknown while their valid was low: m_axi_wlast %0d cycles, m_axis_tlast %0d, m_axis_tuser %0d",
              unqualified_wlast, unqualified_tlast, unqualified_tuser);
-    if (errors == 0)
+    $display("unknown control outputs: %0d in the clk domain, %0d in the clk_lite domain", core_unknown, lite_unknown);
+    if (core_short ? core_unknown > 0 && lite_unknown == 0 :
+        lite_short ? lite_unknown > 0 && core_unknown == 0 : errors == 0)
       $display("PASS");
     else
       $display("FAIL: %0d unknown control outputs", errors);
