@@ -17,9 +17,11 @@ Each partition leg now has its own broadcast register, in its own processes with
 pins. Synthesis needed both measures. With one process for all legs, Yosys narrowed
 the one-bit fields (``bk_valid``, ``bk_part``, ``bk_first``, ``bk_last``) back to one
 flop each in ``wreduce``, and without ``keep`` its ``opt_merge`` merged the copies.
-``make top-synth TOP_BUILD=build/h6/top`` then left 1,189 flops in the hub (four legs
-of 294 and 13 for the returns), against 307 before, named ``bk_data[0]`` to
-``bk_data[1023]`` and so on, as in the RTL. No cycle was added.
+Synthesis of the top at commit e7b6a39 (``make top-synth``) then left 1,189 flops in
+the hub (four legs of 294 and 13 for the returns), against 307 before, named ``bk_data[0]`` to
+``bk_data[1023]`` and so on. The hub's RTL, elaborated by Yosys through ``proc``,
+``opt -full`` and ``wreduce``, keeps the same 1,189 register bits under the same names,
+so a register match between RTL and netlist finds every copy. No cycle was added.
 
 .. list-table::
    :header-rows: 1
@@ -34,8 +36,8 @@ of 294 and 13 for the returns), against 307 before, named ``bk_data[0]`` to
      - ``tests/latency/run.sh``, on commit 4d2984e
      - 5 edges into ``u_core3``, bound 6
    * - Hub flops
-     - ``make top-synth``
-     - 1,189
+     - ``make top-synth``, on commit e7b6a39
+     - 1,189 of the hub's 2,394 cells, 54,757 cells in the top
 
 Budgets
 -------
@@ -192,8 +194,9 @@ The ``bk_*`` figures are those of the shared inverter, since the leg registers h
 been placed and routed yet. They must be measured again after the next top route, and
 the top's clock check must then hold the leg registers within 30 ps of the mean. The
 partition's sign-off configuration (``signoff/vre_raycore.toml``) still states the old
-budgets, so its ``sdc`` check fails where a new maximum lies below them or a new
-minimum above zero. The RTL match and equivalence of the new hub were not run, because
-they need a routed netlist with the leg registers. The top's own scan_en exception
-(a setup false path in its flow) is not covered by the assertion, because the top's scan
-bench holds ``scan_en`` high.
+budgets, so ``signoff run signoff/vre_raycore.toml --only sdc`` passes 18 of 20 items
+and fails ``input_delay/func`` and ``output_delay/func`` wherever a new maximum lies
+below the old one (status, ``scan_out``) or a new minimum above zero. The RTL match and
+equivalence of the new hub were not run, because they need a routed netlist with the
+leg registers. The top's own scan_en exception (a setup false path in its flow) is not
+covered by the assertion, because the top's scan bench holds ``scan_en`` high.

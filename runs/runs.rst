@@ -129,3 +129,25 @@ The records beside this file give the cause and the fix.
      - -
      - -
      - -
+   * - :doc:`budgets`
+     - top
+     - e7b6a39
+     - synthesis, a brick-bus register for each leg
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 54,757
+     - 17,902 um2 with macros
+   * - :doc:`budgets`
+     - both, flat
+     - 10ccaec, 9609df0
+     - flat timing against the new budgets
+     - -52.7
+     - -3.77
+     - -53.2 ps FF
+     - -
+     - -
+     - -
+     - -
