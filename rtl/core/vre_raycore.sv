@@ -221,8 +221,19 @@ module vre_raycore
     .ram_write_data  (ram_write_data)
   );
 
+  // The SRAM views draw their clock power on every edge, enabled or not, so each
+  // macro clock pin is gated by the enable that the macro itself samples.
+  logic ram_clock;
+
+  vre_clock_gate u_ray_state_gate (
+    .clk         (clk),
+    .enable      (ram_enable),
+    .test_enable (scan_en),
+    .gated_clock (ram_clock)
+  );
+
   vre_ram_256x128 u_ray_state (
-    .clock      (clk),
+    .clock      (ram_clock),
     .enable     (ram_enable),
     .write      (ram_write),
     .address    (ram_address),
@@ -343,12 +354,29 @@ module vre_raycore
   logic [3:0][63:0] shadow_read_data;
 
   for (genvar b = 0; b < 8; b++) begin : g_echo
+    logic read_clock;
+    logic write_clock;
+
+    vre_clock_gate u_read_gate (
+      .clk         (clk),
+      .enable      (read_enable),
+      .test_enable (scan_en),
+      .gated_clock (read_clock)
+    );
+
+    vre_clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (echo_write_enable[b]),
+      .test_enable (scan_en),
+      .gated_clock (write_clock)
+    );
+
     vre_rf_128x64 u_bank (
-      .read_clock    (clk),
+      .read_clock    (read_clock),
       .read_enable   (read_enable),
       .read_address  (echo_read_address[b]),
       .read_data     (echo_read_data[b]),
-      .write_clock   (clk),
+      .write_clock   (write_clock),
       .write_enable  (echo_write_enable[b]),
       .write_address (echo_write_address),
       .write_data    (echo_write_data[b % 2]),
@@ -357,12 +385,29 @@ module vre_raycore
   end
 
   for (genvar b = 0; b < 4; b++) begin : g_shadow
+    logic read_clock;
+    logic write_clock;
+
+    vre_clock_gate u_read_gate (
+      .clk         (clk),
+      .enable      (read_enable),
+      .test_enable (scan_en),
+      .gated_clock (read_clock)
+    );
+
+    vre_clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (shadow_write_enable[b]),
+      .test_enable (scan_en),
+      .gated_clock (write_clock)
+    );
+
     vre_rf_64x64 u_bank (
-      .read_clock    (clk),
+      .read_clock    (read_clock),
       .read_enable   (read_enable),
       .read_address  (shadow_read_address[b]),
       .read_data     (shadow_read_data[b]),
-      .write_clock   (clk),
+      .write_clock   (write_clock),
       .write_enable  (shadow_write_enable[b]),
       .write_address (shadow_write_address),
       .write_data    (shadow_write_data),
