@@ -51,8 +51,7 @@ HANDOFF_VIEWS = \
   $(TOP)/vre_top.v=$(TOP_BUILD)/final.v@$(TOP_FINAL) \
   $(TOP)/vre_top.scan.v=@$(TOP_SCAN) \
   $(TOP)/vre_top.spef=@$(TOP_FINAL) \
-  $(foreach level,vre_raycore vre_top,$(foreach mode,func shift, \
-    $(HANDOFF_BUILD)/$(level)/$(level).$(mode).sdc=constraints/$(level).$(mode).sdc))
+  $(foreach level,vre_raycore vre_top,$(foreach mode,func shift,$(HANDOFF_BUILD)/$(level)/$(level).$(mode).sdc=@$(SIGNOFF_BUILD)/$(level)/report.json))
 HANDOFF_FILES = $(foreach entry,$(HANDOFF_VIEWS),$(firstword $(subst =, ,$(entry))))
 HANDOFF_SDC = $(filter %.sdc,$(HANDOFF_FILES))
 
@@ -80,7 +79,7 @@ handoff:
 integration-tables: $(HANDOFF_BUILD)/integration_tables.rst
 	$(HANDOFF_PYTHON) scripts/handoff/tables.py $(TABLE_ARGUMENTS) --document doc/integration.rst
 
-TABLE_ARGUMENTS = $(REPORTS) $(HANDOFF_BUILD)/integration_tables.rst --commit $$(git rev-parse HEAD) \
+TABLE_ARGUMENTS = $(REPORTS) $(HANDOFF_BUILD)/integration_tables.rst --manifest $(HANDOFF_BUILD)/manifest.txt \
   --written-sdc $(WORK)/vre_top.written.sdc --power-sources signoff/vre_top.power.toml \
   --scan-chains $(REPORTS)/scan_chains.log
 
@@ -92,10 +91,10 @@ $(PARTITION)/vre_raycore%: $(RAYCORE_VIEWS)/vre_raycore%
 	mkdir -p $(@D)
 	cp $< $@
 
-.SECONDEXPANSION:
-$(HANDOFF_SDC): constraints/$$(notdir $$@)
-	mkdir -p $(@D)
-	cp $< $@
+# Each level's constraints as its sign-off run read them, found by digest in
+# the working tree or the history, since they may have changed since.
+$(HANDOFF_SDC): FORCE
+	$(HANDOFF_PYTHON) scripts/handoff/signed_sdc.py constraints/$(@F) $(SIGNOFF_BUILD)/$(basename $(basename $(@F)))/report.json $@
 
 $(PARTITION)/vre_raycore.scan.v: $(RAYCORE_SCAN) $(call content,scripts/handoff/scan_netlist.tcl)
 	mkdir -p $(@D)

@@ -57,9 +57,14 @@ foreach level {vre_raycore vre_top} {
     set lib_pins [lsort $lib_pins]
     set only_lef [lmap pin $lef_pins {expr {$pin in $lib_pins ? [continue] : $pin}}]
     set only_lib [lmap pin $lib_pins {expr {$pin in $lef_pins ? [continue] : $pin}}]
-    verdict [expr {![llength $only_lef] && ![llength $only_lib]}] "liberty $level $corner" \
-      "[llength $lib_pins] pins, only in the abstract: [llength $only_lef] [lrange $only_lef 0 2],\
- only in the timing model: [llength $only_lib] [lrange $only_lib 0 2]"
+    set detail "[llength $lib_pins] pins"
+    if {[llength $only_lef]} {
+      append detail ", [llength $only_lef] only in the abstract ([lrange $only_lef 0 2])"
+    }
+    if {[llength $only_lib]} {
+      append detail ", [llength $only_lib] only in the timing model ([lrange $only_lib 0 2])"
+    }
+    verdict [expr {![llength $only_lef] && ![llength $only_lib]}] "liberty $level $corner" $detail
   }
 }
 

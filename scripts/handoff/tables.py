@@ -177,14 +177,19 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("reports", type=Path)
     parser.add_argument("output", type=Path)
-    parser.add_argument("--commit", required=True)
+    parser.add_argument("--manifest", type=Path, required=True)
     parser.add_argument("--written-sdc", type=Path, required=True)
     parser.add_argument("--power-sources", type=Path, required=True)
     parser.add_argument("--scan-chains", type=Path, required=True)
     parser.add_argument("--document", type=Path)
     args = parser.parse_args()
 
-    source = f"From ``make handoff`` at commit {args.commit[:7]}."
+    match = re.search(r"^commit (\w+)(.*)$", args.manifest.read_text(), re.M)
+    if not match:
+        print(f"FAIL tables: {args.manifest} names no commit")
+        return 1
+    commit = match.group(1)[:7]
+    source = f"From ``make handoff`` at commit {commit}{' with uncommitted changes' if match.group(2) else ''}."
     pins = (args.reports / "pins.rst").read_text().strip().split("\n\n.. list-table::")
     if len(pins) != 2:
         print(f"FAIL tables: {args.reports / 'pins.rst'} does not hold two tables")
@@ -198,7 +203,7 @@ def main():
         "clock insertion": f"{source}\n\n{clock_table(args.reports)}",
         "clock offset": f"{source}\n\n{offset_table(crossings)}",
         "scan chains": f"{source}\n\n{scan_table(args.scan_chains, args.written_sdc)}",
-        "bumps": f"From ``{args.power_sources}`` at commit {args.commit[:7]}.\n\n{bump_table(args.power_sources)}",
+        "bumps": f"From ``{args.power_sources}`` at commit {commit}.\n\n{bump_table(args.power_sources)}",
         "static drop": f"{source}\n\n{ir_table(args.reports)}",
     }
     with open(args.output, "w") as stream:
