@@ -90,7 +90,11 @@ def main():
         current = figures["Total power"] / supply
         item = next((item for item in items if item.get("name") == f"drop/{rail}"), {})
         verdict = "open" if item.get("pending") else item.get("status", "not judged")
-        where = f"{node['Instance']} {node['Layer']} ({float(node['X location']):.2f}, {float(node['Y location']):.2f})"
+        where = f"{node['Instance']} ({float(node['X location']):.2f}, {float(node['Y location']):.2f})"
+        # the sign-off names the cell at the worst node, where the solver's node may be a filler beside it
+        named = re.search(r" at (\S+) \(([-\d.]+), ([-\d.]+)\)", item.get("text", ""))
+        if named:
+            where = f"{named.group(1)} ({float(named.group(2)):.2f}, {float(named.group(3)):.2f})"
         lines.append(
             f"{rail}: {figures['Total power'] * 1e3:.0f} mW, {current * 1e3:.0f} mA at {supply:.2f} V, "
             f"worst drop {figures['Worstcase IR drop'] * 1e3:.1f} mV ({figures['Percentage drop']:.2f}%) at {where}, "
