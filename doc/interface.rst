@@ -16,12 +16,13 @@ Clocks and resets
    * - Port
      - Use
    * - ``clk``
-     - Core clock, 0.937 ns (1.067 GHz). Every port but ``s_axil_*`` and ``irq`` is timed
-       against it.
+     - Core clock, 0.937 ns (1.067 GHz). Every port but ``s_axil_*``, ``irq``,
+       ``scan_in[10]`` and ``scan_out[10]`` is timed against it.
    * - ``clk_lite``
      - AXI4-Lite clock, 1.874 ns. It is the clock generator's divide-by-two of ``clk``,
        and its rising edges coincide with every second rising edge of ``clk`` at the
-       ports.
+       ports. The offset that the routed block tolerates is measured in
+       :doc:`integration`.
    * - ``rst_n``
      - Core domain reset, synchronous to ``clk``, active low. It is also the ARESETn of
        ``m_axi_*`` and ``m_axis_*``.
@@ -202,8 +203,8 @@ bits; signed fields are two's complement.
      - Bits 14:8 enable the sticky bits of ``STATUS`` onto ``irq``.
    * - 0x0C
      - ``INFO``
-     - LANES
-     - Read only: bits 3:0 the number of propagation lanes.
+     - 2
+     - Read only: bits 3:0 the number of propagation lanes (``LANES``, 2 as built).
    * - 0x10, 0x14
      - ``ECHO_BASE``
      - 0
