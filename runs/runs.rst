@@ -151,3 +151,14 @@ The records beside this file give the cause and the fix.
      - -
      - -
      - -
+   * - :doc:`handoff`
+     - both, flat
+     - 10ccaec, 9609df0
+     - hand-off views, flat timing and static drop reports
+     - -52.7
+     - -3.77
+     - -53.2 ps FF
+     - -
+     - -
+     - -
+     - -
