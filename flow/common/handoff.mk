@@ -92,7 +92,7 @@ $(PARTITION)/vre_raycore%: $(RAYCORE_VIEWS)/vre_raycore%
 	cp $< $@
 
 # Each level's constraints as its sign-off run read them, found by digest in
-# the working tree or the history, since they may have changed since.
+# the working tree or the history, because they may have changed after it.
 $(HANDOFF_SDC): FORCE
 	$(HANDOFF_PYTHON) scripts/handoff/signed_sdc.py constraints/$(@F) $(SIGNOFF_BUILD)/$(basename $(basename $(@F)))/report.json $@
 
@@ -140,7 +140,7 @@ $(TOP)/vre_top_TT.lib: $(TOP_VIEW_INPUTS) $(RAYCORE_VIEWS)/vre_raycore_TT.lib
 $(TOP)/vre_top_FF.lib: $(TOP_VIEW_INPUTS) $(RAYCORE_VIEWS)/vre_raycore_FF.lib
 	$(call top_view,FF)
 
-# flat sessions of both levels, one corner each, with the own scripts
+# flat sessions, one corner each
 flat_session = mkdir -p $(REPORTS) && FLAT_CORNER=$(2) HANDOFF_ROOT=$(CURDIR) $(FLAT_ENV) FLAT_REPORTS=$(REPORTS) \
   sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit $(1) > $@.new 2>&1; \
   grep -qE '^$(3) $(2) (PASSED|FAILED)' $@.new || { tail -5 $@.new; exit 1; }; mv $@.new $@
