@@ -59,7 +59,7 @@
       "+case=brink +core=2 +seed=8 +test=strand +withhold=0 +pause=3",
       "+case=rim +core=0 +seed=9 +test=strand +withhold=10 +gap=60 +stall=80",
       "+case=diag +core=3 +seed=10 +foreign=1 +stall=50",
-      "+case=glow +core=2 +seed=12 +test=reset",
+      "+case=glow +core=2 +seed=12 +test=reset +reset_at=pixel",
       "+case=dense +core=1 +seed=11 +foreign=1 +test=empty",
       "+case=graze +core=0 +seed=13 +stall=80",
       "+case=two +core=3 +seed=14 +test=strand +withhold=3"

@@ -535,7 +535,7 @@ module core_brick_driver (
 
       // a restart after the mid-frame reset presents its first beat in the first cycle that the bus may carry one
       if (!in_reset) begin
-        stale_header = test_name == "reset" && resets_seen == 0;
+        stale_header = test_name == "reset" && resets_seen == 0 && !$test$plusargs("reset_at=pixel");
         start_wait = resets_seen > 0 ? QuietAfterReset : QuietAfterReset + int'(draw() % 3);
         $display("frame header presented %0d cycles after rst_n rises", start_wait);
       end

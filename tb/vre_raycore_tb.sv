@@ -3,6 +3,7 @@
 module vre_raycore_tb;
 
   localparam int ResetCycles = 16;
+  localparam int ResetMinimum = 3;
   localparam int IdleLimit = 4096;
   localparam int QuietCheck = 64;
   localparam int StallLimit = 20000;
@@ -248,6 +249,8 @@ module vre_raycore_tb;
 
   // sequence
   int reset_brick;
+  int reset_cycles;
+  string reset_at;
   int idle_wait;
   int last_pixel_cycle;
 
@@ -258,19 +261,32 @@ module vre_raycore_tb;
     repeat (ResetCycles) @(negedge clk);
     rst_n = 1'b1;
 
-    // core reset in mid-brick, then the frame again from the start
+    // core reset at its minimum length in mid-brick, or with +reset_at=pixel while a pixel waits for px_ready,
+    // then the frame again. +reset_cycles=2 shows a stale st_sample counted after the release.
     if (test_name == "reset") begin
+      reset_cycles = ResetMinimum;
+      reset_at = "brick";
+      void'($value$plusargs("reset_cycles=%d", reset_cycles));
+      void'($value$plusargs("reset_at=%s", reset_at));
       reset_brick = own_bricks > 1 ? 1 + (seed % (own_bricks - 1)) : 1;
       @(posedge clk);
-      while (!(bricks_started >= reset_brick && inside_brick) && !finished)
-        @(posedge clk);
-      if (finished)
-        fail("the frame ended before the reset point");
-      $display("rst_n low for %0d cycles at cycle %0d, inside brick %0d, %0d samples and %0d pixels so far",
-               ResetCycles, cycles, bricks_started, samples, pixels_taken);
+      if (reset_at == "pixel") begin
+        while (!(px_valid && !px_ready) && pixels_taken < expected_pixels)
+          @(posedge clk);
+        if (pixels_taken >= expected_pixels)
+          fail("the frame ended before the reset point");
+      end else begin
+        while (!(bricks_started >= reset_brick && inside_brick) && !finished)
+          @(posedge clk);
+        if (finished)
+          fail("the frame ended before the reset point");
+      end
+      $display("rst_n low for %0d cycles at cycle %0d, at a %s, brick %0d, %0d samples and %0d pixels so far",
+               reset_cycles, cycles, reset_at == "pixel" ? "held pixel" : "brick beat", bricks_started, samples,
+               pixels_taken);
       @(negedge clk);
       rst_n = 1'b0;
-      repeat (ResetCycles) @(negedge clk);
+      repeat (reset_cycles) @(negedge clk);
       rst_n = 1'b1;
     end
 

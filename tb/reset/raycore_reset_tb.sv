@@ -76,7 +76,7 @@ module raycore_reset_tb;
         end
 
   initial begin
-    core_cycles = 2;
+    core_cycles = 3;
     check_cycles = 200;
     expect_unknown = $test$plusargs("expect_unknown");
     void'($value$plusargs("core_cycles=%d", core_cycles));
@@ -102,7 +102,7 @@ module raycore_reset_tb;
     repeat (check_cycles) @(posedge clk);
     #(period_ns / 4.0);
     $display("control outputs checked for %0d clk cycles after reset", check_cycles);
-    // with +expect_unknown a reset one cycle short of the minimum must leave an output unknown
+    // with +expect_unknown a reset too short to reach the core's logic must leave an output unknown
     if ((errors == 0) != expect_unknown)
       $display("PASS");
     else
