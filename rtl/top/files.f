@@ -1,3 +1,5 @@
+models/ICGx1_ASAP7_75t_R.v
+rtl/common/vre_clock_gate.sv
 rtl/mem/vre_ram_256x256.sv
 rtl/top/vre_reset_pipe.sv
 rtl/top/vre_skid.sv

@@ -1,6 +1,7 @@
 module vre_annotate (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   input  logic          descriptor_push,
   input  logic [14:0]   descriptor_brick,
@@ -65,6 +66,7 @@ module vre_annotate (
   vre_fifo #(.WIDTH(19), .DEPTH(8)) u_descriptors (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (descriptor_push),
     .push_data ({descriptor_mask, descriptor_brick}),
     .pop       (head_pop),
@@ -153,7 +155,17 @@ module vre_annotate (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the beat fields load only with a beat, because the cores read them only beside bk_valid
+  logic beat_clock;
+
+  vre_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (r_valid || local_send),
+    .test_enable (scan_en),
+    .gated_clock (beat_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
     if (r_valid) begin
       bk_kind  <= {1'b0, shadow_phase};
       bk_mask  <= mask;

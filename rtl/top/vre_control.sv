@@ -1,6 +1,7 @@
 module vre_control (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   input  logic [2:0]    command,
   input  logic          frame_done,
@@ -145,38 +146,52 @@ module vre_control (
   end
 
   // frame copies
-  always_ff @(posedge clk) begin
-    if (frame_accept) begin
-      frame_echo_base     <= echo_base;
-      frame_shadow_base   <= shadow_rd_base;
-      frame_tiles_across  <= tiles_across;
-      frame_tiles_down    <= tiles_down;
-      frame_tiles         <= {4'h0, tiles_across} * {4'h0, tiles_down};
-      frame_axis          <= view_axis;
-      frame_steps         <= view_steps;
-      frame_origin        <= origin;
-      frame_pixel_u       <= pixel_u;
-      frame_pixel_v       <= pixel_v;
-      frame_step_negative <= {step[53], step[35], step[17]};
-      frame_ratio_b       <= ratio_b;
-      frame_ratio_c       <= ratio_c;
-      frame_margin        <= margin;
-      frame_header1       <= {background, terminate, light[15:8], light[7:0], colour_hi, colour_lo,
-                              opacity[15:8], opacity[7:0], recip, step};
-    end
+  logic frame_clock;
+
+  vre_clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (frame_accept),
+    .test_enable (scan_en),
+    .gated_clock (frame_clock)
+  );
+
+  always_ff @(posedge frame_clock) begin
+    frame_echo_base     <= echo_base;
+    frame_shadow_base   <= shadow_rd_base;
+    frame_tiles_across  <= tiles_across;
+    frame_tiles_down    <= tiles_down;
+    frame_tiles         <= {4'h0, tiles_across} * {4'h0, tiles_down};
+    frame_axis          <= view_axis;
+    frame_steps         <= view_steps;
+    frame_origin        <= origin;
+    frame_pixel_u       <= pixel_u;
+    frame_pixel_v       <= pixel_v;
+    frame_step_negative <= {step[53], step[35], step[17]};
+    frame_ratio_b       <= ratio_b;
+    frame_ratio_c       <= ratio_c;
+    frame_margin        <= margin;
+    frame_header1       <= {background, terminate, light[15:8], light[7:0], colour_hi, colour_lo,
+                            opacity[15:8], opacity[7:0], recip, step};
   end
 
   // refresh copies
-  always_ff @(posedge clk) begin
-    if (refresh_accept) begin
-      refresh_echo_base   <= echo_base;
-      refresh_shadow_base <= shadow_wr_base;
-      refresh_axis_y      <= refresh_axis;
-      refresh_first_slice <= refresh_first;
-      refresh_last_slice  <= refresh_last;
-      refresh_ramp        <= refresh_opacity;
-      refresh_blur        <= blur;
-    end
+  logic refresh_clock;
+
+  vre_clock_gate u_refresh_gate (
+    .clk         (clk),
+    .enable      (refresh_accept),
+    .test_enable (scan_en),
+    .gated_clock (refresh_clock)
+  );
+
+  always_ff @(posedge refresh_clock) begin
+    refresh_echo_base   <= echo_base;
+    refresh_shadow_base <= shadow_wr_base;
+    refresh_axis_y      <= refresh_axis;
+    refresh_first_slice <= refresh_first;
+    refresh_last_slice  <= refresh_last;
+    refresh_ramp        <= refresh_opacity;
+    refresh_blur        <= blur;
   end
 
 endmodule

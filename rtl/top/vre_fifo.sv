@@ -4,6 +4,7 @@ module vre_fifo #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
   input  logic                     push,
   input  logic [WIDTH-1:0]         push_data,
   input  logic                     pop,
@@ -13,9 +14,10 @@ module vre_fifo #(
 
   localparam int AW = $clog2(DEPTH);
 
-  logic [WIDTH-1:0] entry [DEPTH];
-  logic [AW-1:0]    write_ptr;
-  logic [AW-1:0]    read_ptr;
+  // packed, since an unpacked array is mapped as a memory, which takes one write clock
+  logic [DEPTH-1:0][WIDTH-1:0] entry;
+  logic [AW-1:0]               write_ptr;
+  logic [AW-1:0]               read_ptr;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -33,9 +35,22 @@ module vre_fifo #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_ptr] <= push_data;
+  // entries, one clock gate each
+  logic [DEPTH-1:0] entry_enable;
+  logic [DEPTH-1:0] entry_clock;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    assign entry_enable[i] = push && write_ptr == AW'(i);
+
+    vre_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_enable[i]),
+      .test_enable (scan_en),
+      .gated_clock (entry_clock[i])
+    );
+
+    always_ff @(posedge entry_clock[i]) begin
+      entry[i] <= push_data;
     end
   end
 

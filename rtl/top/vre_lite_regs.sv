@@ -3,6 +3,7 @@ module vre_lite_regs #(
 ) (
   input  logic         clk_lite,
   input  logic         rst_lite_n,
+  input  logic         scan_en,
   input  logic         lite_open,
 
   /* verilator lint_off UNUSEDSIGNAL */
@@ -156,8 +157,17 @@ module vre_lite_regs #(
 
   assign irq = irq_level & lite_open;
 
-  // control registers
-  always_ff @(posedge clk_lite) begin
+  // control registers, clocked only by a write or the reset
+  logic control_clock;
+
+  vre_clock_gate u_control_gate (
+    .clk         (clk_lite),
+    .enable      (!rst_lite_n || write_fire),
+    .test_enable (scan_en),
+    .gated_clock (control_clock)
+  );
+
+  always_ff @(posedge control_clock) begin
     if (!rst_lite_n) begin
       irq_enable      <= '0;
       echo_base       <= '0;
@@ -286,10 +296,17 @@ module vre_lite_regs #(
     endcase
   end
 
-  always_ff @(posedge clk_lite) begin
-    if (read_fire) begin
-      s_axil_rdata <= read_value;
-    end
+  logic read_clock;
+
+  vre_clock_gate u_read_gate (
+    .clk         (clk_lite),
+    .enable      (read_fire),
+    .test_enable (scan_en),
+    .gated_clock (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    s_axil_rdata <= read_value;
   end
 
 endmodule

@@ -1,6 +1,7 @@
 module vre_memory (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
   input  logic          port_open,
 
   input  logic          brick_ar_valid,
@@ -90,6 +91,7 @@ module vre_memory (
   vre_skid #(.WIDTH(42)) u_ar_skid (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (ar_push),
     .in_data   (ar_in),
     .in_space  (ar_space),
@@ -112,6 +114,7 @@ module vre_memory (
   vre_skid #(.WIDTH(40)) u_aw_skid (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (prop_aw_take),
     .in_data   (prop_aw_addr),
     .in_space  (aw_space),
@@ -157,11 +160,24 @@ module vre_memory (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the read beat is held between beats, because it is read only beside r_valid
+  logic beat_clock;
+
+  vre_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (m_axi_rvalid && port_open),
+    .test_enable (scan_en),
+    .gated_clock (beat_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
     r_id   <= m_axi_rid;
     r_data <= m_axi_rdata;
     r_resp <= m_axi_rresp;
     r_last <= m_axi_rlast;
+  end
+
+  always_ff @(posedge clk) begin
     b_resp <= m_axi_bresp;
   end
 

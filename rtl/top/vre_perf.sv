@@ -1,6 +1,7 @@
 module vre_perf (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         start_frame,
   input  logic [3:0]   sample,
   output logic [31:0]  samples,
@@ -21,17 +22,29 @@ module vre_perf (
     if (!rst_n || start_frame) begin
       counting <= 1'b0;
       elapsed  <= '0;
-      samples  <= '0;
-      cycles   <= '0;
+    end else if (counting || any_sample) begin
+      counting <= 1'b1;
+      elapsed  <= elapsed_next;
+    end
+  end
+
+  // the counters the registers read, clocked by a sample or a clear
+  logic count_clock;
+
+  vre_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (!rst_n || start_frame || any_sample),
+    .test_enable (scan_en),
+    .gated_clock (count_clock)
+  );
+
+  always_ff @(posedge count_clock) begin
+    if (!rst_n || start_frame) begin
+      samples <= '0;
+      cycles  <= '0;
     end else begin
-      if (counting || any_sample) begin
-        counting <= 1'b1;
-        elapsed  <= elapsed_next;
-      end
-      if (any_sample) begin
-        samples <= samples + {29'h0, sample_count};
-        cycles  <= elapsed_next;
-      end
+      samples <= samples + {29'h0, sample_count};
+      cycles  <= elapsed_next;
     end
   end
 

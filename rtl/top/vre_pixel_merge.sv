@@ -1,6 +1,7 @@
 module vre_pixel_merge (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
   input  logic          port_open,
   input  logic          start_frame,
   input  logic [8:0]    frame_tiles,
@@ -66,12 +67,26 @@ module vre_pixel_merge (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < 4; l++) begin
-      if (take && lane == 2'(l)) begin
-        m_axis_tdata[32*l +: 32] <= take_data;
-      end
+  // one gate for each pixel lane of the beat
+  logic [3:0] lane_enable;
+  logic [3:0] lane_clock;
+
+  for (genvar l = 0; l < 4; l++) begin : g_lane
+    assign lane_enable[l] = take && lane == 2'(l);
+
+    vre_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (lane_enable[l]),
+      .test_enable (scan_en),
+      .gated_clock (lane_clock[l])
+    );
+
+    always_ff @(posedge lane_clock[l]) begin
+      m_axis_tdata[32*l +: 32] <= take_data;
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (beat_full) begin
       m_axis_tlast    <= (core == 2'd3) & (pixel == 8'd255);
       m_axis_tuser[0] <= first_pending;

@@ -2,6 +2,7 @@ module vre_prop_window #(
   parameter int LANES = 2
 ) (
   input  logic                     clk,
+  input  logic                     scan_en,
   input  logic                     shift,
   input  logic                     load_start,
   input  logic                     load_next,
@@ -14,8 +15,17 @@ module vre_prop_window #(
 
   logic [7:0] texel [SIZE];
 
+  logic window_clock;
+
+  vre_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (load_start || shift),
+    .test_enable (scan_en),
+    .gated_clock (window_clock)
+  );
+
   // a row start puts texel 0 left of itself, and the last group of a row repeats texel 127 right of itself
-  always_ff @(posedge clk) begin
+  always_ff @(posedge window_clock) begin
     if (load_start) begin
       texel[0] <= word[7:0];
       for (int j = 1; j <= 32; j++) begin

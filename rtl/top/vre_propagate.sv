@@ -3,6 +3,7 @@ module vre_propagate #(
 ) (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           scan_en,
   input  logic           start_refresh,
   input  logic           stop,
 
@@ -221,10 +222,17 @@ module vre_propagate #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fetch_load) begin
-      ar_addr <= {echo_base + {16'h0000, echo_z, echo_y[7:4]}, echo_y[3:0], fetch_chunk, 5'd0};
-    end
+  logic address_clock;
+
+  vre_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (fetch_load),
+    .test_enable (scan_en),
+    .gated_clock (address_clock)
+  );
+
+  always_ff @(posedge address_clock) begin
+    ar_addr <= {echo_base + {16'h0000, echo_z, echo_y[7:4]}, echo_y[3:0], fetch_chunk, 5'd0};
   end
 
   vre_prop_reduce u_reduce (
@@ -240,6 +248,7 @@ module vre_propagate #(
   vre_fifo #(.WIDTH(128), .DEPTH(MEAN_DEPTH)) u_means (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (mean_push),
     .push_data (mean_data),
     .pop       (mean_pop),
@@ -388,6 +397,7 @@ module vre_propagate #(
   // the row above runs one group ahead, so that its read never meets the two reads of the other rows
   vre_prop_window #(.LANES(LANES)) u_window_above (
     .clk        (clk),
+    .scan_en    (scan_en),
     .shift      (running),
     .load_start (above_start),
     .load_next  (above_next),
@@ -398,6 +408,7 @@ module vre_propagate #(
 
   vre_prop_window #(.LANES(LANES)) u_window_middle (
     .clk        (clk),
+    .scan_en    (scan_en),
     .shift      (tag_valid[0]),
     .load_start (rest_start),
     .load_next  (rest_next),
@@ -408,6 +419,7 @@ module vre_propagate #(
 
   vre_prop_window #(.LANES(LANES)) u_window_below (
     .clk        (clk),
+    .scan_en    (scan_en),
     .shift      (tag_valid[0]),
     .load_start (rest_start),
     .load_next  (rest_next),
@@ -416,13 +428,20 @@ module vre_propagate #(
     .view       (below_view)
   );
 
-  always_ff @(posedge clk) begin
-    // the previous slice of the first slice is fully lit
-    if (running) begin
-      above_held <= above_view | {VIEW_BITS{slice_first}};
-      first_held <= slice_first;
-      mean_held  <= mean_head[8*LANES*in_entry +: 8*LANES];
-    end
+  logic held_clock;
+
+  vre_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (running),
+    .test_enable (scan_en),
+    .gated_clock (held_clock)
+  );
+
+  // the previous slice of the first slice is fully lit
+  always_ff @(posedge held_clock) begin
+    above_held <= above_view | {VIEW_BITS{slice_first}};
+    first_held <= slice_first;
+    mean_held  <= mean_head[8*LANES*in_entry +: 8*LANES];
   end
 
   // lanes
@@ -463,12 +482,22 @@ module vre_propagate #(
     end
   end
 
-  // word assembly and slice pair write
-  always_ff @(posedge clk) begin
-    for (int g = 0; g < GROUPS_WORD; g++) begin
-      if (tag_valid[5] && tag_group[5] == INWORD_BITS'(g)) begin
-        assembly[8*LANES*g +: 8*LANES] <= texels;
-      end
+  // word assembly, one gate for each group of the word
+  logic [GROUPS_WORD-1:0] group_enable;
+  logic [GROUPS_WORD-1:0] group_clock;
+
+  for (genvar g = 0; g < GROUPS_WORD; g++) begin : g_assembly
+    assign group_enable[g] = tag_valid[5] && tag_group[5] == INWORD_BITS'(g);
+
+    vre_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (group_enable[g]),
+      .test_enable (scan_en),
+      .gated_clock (group_clock[g])
+    );
+
+    always_ff @(posedge group_clock[g]) begin
+      assembly[8*LANES*g +: 8*LANES] <= texels;
     end
   end
 
@@ -595,11 +624,18 @@ module vre_propagate #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (drain_wait) begin
-      w_data <= drain_row[0] ? previous_odd : previous_even;
-      w_last <= drain_word == 2'd0;
-    end
+  logic write_clock;
+
+  vre_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (drain_wait),
+    .test_enable (scan_en),
+    .gated_clock (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
+    w_data <= drain_row[0] ? previous_odd : previous_even;
+    w_last <= drain_word == 2'd0;
   end
 
   always_comb begin

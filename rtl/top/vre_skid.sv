@@ -3,6 +3,7 @@ module vre_skid #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
   output logic             in_space,
@@ -32,13 +33,29 @@ module vre_skid #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!out_valid || out_take) begin
-      out_data <= spare_valid ? spare_data : in_data;
-    end
-    if (out_valid && !out_take && in_valid) begin
-      spare_data <= in_data;
-    end
+  logic out_clock;
+  logic spare_clock;
+
+  vre_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (!out_valid || out_take),
+    .test_enable (scan_en),
+    .gated_clock (out_clock)
+  );
+
+  vre_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (out_valid && !out_take && in_valid),
+    .test_enable (scan_en),
+    .gated_clock (spare_clock)
+  );
+
+  always_ff @(posedge out_clock) begin
+    out_data <= spare_valid ? spare_data : in_data;
+  end
+
+  always_ff @(posedge spare_clock) begin
+    spare_data <= in_data;
   end
 
 endmodule

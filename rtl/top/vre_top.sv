@@ -235,6 +235,7 @@ module vre_top #(
   vre_lite_regs #(.LANES(LANES)) u_lite_regs (
     .clk_lite        (clk_lite),
     .rst_lite_n      (lite_rst_n),
+    .scan_en         (scan_en),
     .lite_open       (lite_open),
     .s_axil_awaddr   (s_axil_awaddr),
     .s_axil_awvalid  (s_axil_awvalid),
@@ -293,6 +294,7 @@ module vre_top #(
   vre_control u_control (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .command             (command),
     .frame_done          (frame_done),
     .refresh_done        (refresh_done),
@@ -360,6 +362,7 @@ module vre_top #(
   vre_perf u_perf (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .start_frame (start_frame),
     .sample      (sample),
     .samples     (perf_samples),
@@ -369,6 +372,7 @@ module vre_top #(
   vre_memory u_memory (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .port_open       (core_open),
     .brick_ar_valid  (brick_ar_valid),
     .brick_ar_addr   (brick_ar_addr),
@@ -462,6 +466,7 @@ module vre_top #(
   vre_annotate u_annotate (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .descriptor_push  (descriptor_push),
     .descriptor_brick (descriptor_brick),
     .descriptor_mask  (descriptor_mask),
@@ -526,6 +531,7 @@ module vre_top #(
   vre_propagate #(.LANES(LANES)) u_propagate (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .start_refresh  (start_refresh),
     .stop           (stop),
     .echo_base      (job_echo_base),
@@ -569,6 +575,7 @@ module vre_top #(
   vre_pixel_merge u_pixel_merge (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .port_open     (core_open),
     .start_frame   (start_frame),
     .frame_tiles   (frame_tiles),
