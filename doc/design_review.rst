@@ -201,3 +201,20 @@ result column names the run that gave it.
        never on an edge. The SE pins of clock gates come under the same rule.
      - Partition scan bench on the routed netlist.
      - pass at the 10 ns shift period, stops at 8 ns as it should (776c9e0)
+   * - 27
+     - Every enabled register holds its value through a multiplexer, and every
+       flip-flop and SRAM clock pin takes every edge. The routed partition draws
+       126.9 mW, 97.2 mW of it in the SRAM views, which draw clock power whether or not
+       the macro is enabled. The top draws 562 mW, and its static IR drop is 7.86%
+       against 2%.
+     - high
+     - Groups that load on an enable or are read only beside a valid flag, and each
+       SRAM clock pin of the partition, are clocked through the kit's ICG behind
+       ``vre_clock_gate``, with the test enable on ``scan_en``.
+     - Partition and top testbenches, four-state reset runs and the fixed-latency test
+       on RTL. OpenSTA power of the synthesized partition, data at 0.1 transitions a
+       cycle and each gated clock at the rate of its enable in the partition's workload
+       run.
+     - pass on RTL (3e87c13, fba3962). Synthesized partition 90.9 mW ungated
+       (4d2984e), 85.1 mW with the register gates (7a9eae0), 34 to 39 mW with the SRAM
+       gates (3e87c13). Routed power and IR drop open until the rebuild

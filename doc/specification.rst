@@ -259,13 +259,154 @@ NoC router and the display compositor are clocked from the same generator and se
 same tree delay in their own clocks. The registers of one port are held within 30 ps of
 that mean.
 
-Neither level gates its clock. Every register with an enable holds its value through a
-multiplexer, so no clock gate cell is instantiated and the trees have no gated branches.
-The power figures of the sign-off runs include that cost.
+Register groups that load on an enable, and the partition's SRAM clock pins, are
+clocked through clock gates (see clock gating below), so the trees of both levels have
+gated branches.
 
 Both resets are synchronous and active low, and each is distributed by a register
 pipeline, so each has a minimum length (:doc:`interface`). No flip-flop has an
 asynchronous reset, because ASAP7 has no scan flip-flop with one.
+
+Clock gating
+------------
+
+A register group that loads on an enable is clocked through a clock gate instead of
+holding its value through a multiplexer, and so is every SRAM clock pin of the
+partition. Each gate is an instance of ``vre_clock_gate`` (``rtl/common``), which holds
+exactly one kit cell, ``ICGx1_ASAP7_75t_R``. The cell latches ``ENA`` or ``SE`` while
+the clock is low and passes the next high phase when the latch holds a one, so an
+enable is timed like the enable of a flip-flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Function
+   * - ``clk``
+     - input
+     - Clock of the group, ``clk`` or ``clk_lite``
+   * - ``enable``
+     - input
+     - The group loads at the next rising edge
+   * - ``test_enable``
+     - input
+     - Opens the gate in every cycle, tied to ``scan_en``
+   * - ``gated_clock``
+     - output
+     - Clock of the group's flip-flops or of one SRAM clock pin
+
+A gate opens under the condition that loaded its group before gating, and a group with
+a synchronous reset adds the reset to that condition, so its gate is open while the
+reset is asserted. Groups of fewer than 16 bits are not gated. Some groups were loaded
+in every cycle although nothing reads them without a valid flag beside them: the sweep
+stages from the origin line to stage 11, the fill port and fill registers, the
+compositor's write-back registers, the pixel read-out stages, the beat register of
+``vre_annotate`` and the read beat of ``vre_memory``. These now load only with their
+flag, so their contents differ from the ungated design only in cycles where they are
+not read. The SRAM views draw clock power on every edge whether or not the macro is
+enabled, so each macro clock pin is gated by the enable that the macro samples.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Gated groups
+     - Gates
+     - Flip-flops
+   * - Partition
+     - Fill
+     - Port registers on ``bk_valid``, fill register on a row beat, frame constants of
+       each header beat, tile origin of each epoch, geometry of each slot
+     - 8
+     - 1,069
+   * - Partition
+     - Ray map
+     - Busy, fresh and pending maps, each on its own updates or the reset
+     - 3
+     - 768
+   * - Partition
+     - Sweep
+     - Hit map of each slot, origin line stages 3 to 9, ray state stages 8 to 11, each
+       entry of the visit queue
+     - 17
+     - 2,414
+   * - Partition
+     - Compositor
+     - Each entry of the visit store, visit context, colour sum, write-back registers
+     - 11
+     - 863
+   * - Partition
+     - Pixel read-out
+     - Ray-state read stage, blend stage, each entry of the output queue
+     - 8
+     - 364
+   * - Partition
+     - SRAMs
+     - Read and write clock of each echo and shadow bank, clock of the ray-state RAM
+     - 25
+     - none
+   * - Top
+     - Control
+     - Frame copies, refresh copies
+     - 2
+     - 691
+   * - Top
+     - Control registers (``clk_lite``)
+     - Register file on a write or the lite reset, read data
+     - 2
+     - 690
+   * - Top
+     - Propagation
+     - Each of the three row windows, each entry of the mean queue, each group of the
+       word assembly, write data, held window view, read address
+     - 30
+     - 2,461
+   * - Top
+     - Annotate
+     - Beat register, each entry of the descriptor queue
+     - 9
+     - 445
+   * - Top
+     - Memory manager
+     - Read beat, output and spare registers of the AR and AW skid buffers
+     - 5
+     - 427
+   * - Top
+     - Pixel merge
+     - Each 32-bit lane of the output beat
+     - 4
+     - 128
+   * - Top
+     - Performance counters
+     - ``PERF_SAMPLES`` and ``PERF_CYCLES``
+     - 1
+     - 64
+
+A partition thus has 72 gates and 5,478 of its 8,191 flip-flops behind them, and the
+top's own logic has 53 gates and 4,906 of its 8,405 flip-flops behind them, counted in
+the synthesized netlists. The brick hub, the dispatcher and the footprint engine are not
+gated.
+
+``test_enable`` is ``scan_en`` at both levels, so every gated flip-flop and SRAM is
+clocked in shift. In capture, with ``scan_en`` low, each gate follows its enable as in
+functional operation.
+
+The wrapper instantiates the kit cell by name, so synthesis keeps the Liberty cell and
+never builds the gate from a latch and an AND. The flow's ``DONT_USE_CELLS`` list holds
+``ICG*``, which keeps synthesis and repair from choosing the cell but leaves the
+instances in place. For simulation, ``models/ICGx1_ASAP7_75t_R.v`` describes the cell
+as a latch that is open while the clock is low, followed by an AND. A gated edge then
+comes in the same time step as its clock edge and ahead of every nonblocking update,
+so Verilator and Icarus run it without races. The file lists ``rtl/core/files.f`` and
+``rtl/top/files.f`` name the model for the latency and four-state reset runs. Synthesis
+reads the same lists but ignores the model, because the slang read step of ORFS
+black-boxes every module that has a Liberty cell of the same name (it does so when
+``ADDITIONAL_LIBS`` is set, as at both levels). The design files
+(``designs/*.json``) leave the model out, because sign-off supplies its own model of
+each kit cell. Netlist simulations that build their cells from the kit's Liberty must
+also read the model, since Yosys skips the cell's state table.
 
 Port budgets
 ------------
