@@ -9,14 +9,30 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
-# Bumps stand on a 25 um grid with the rails alternating like a checkerboard.
-# A VDD and a VSS strap on M9 pass under every bump column 2 um either side of
-# its centre, so each bump lands on a strap of its own rail.
-set bump_pitch 25.0
-set bump_offset 12.5
 set core [$block getCoreArea]
 set core_x [expr {[$core xMin] / double($dbu)}]
 set core_y [expr {[$core yMin] / double($dbu)}]
+
+# partition middles
+set partition [[ord::get_db] findMaster vre_raycore]
+set partition_width [expr {[$partition getWidth] / double($dbu)}]
+set middles {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $partition} {
+    set box [$inst getBBox]
+    lappend middles [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  }
+}
+set middles [lsort -real -unique $middles]
+
+# Bump columns stand 1/8 of the partition spacing apart, so that a column runs over
+# the middle of every partition, where sign-off draws a partition's current. Rows are
+# 25 um apart and the rails alternate like a checkerboard. A VDD and a VSS strap on M9
+# pass under every column 2 um either side of its centre.
+set bump_pitch_x [expr {([lindex $middles end] - [lindex $middles 0]) / 8.0}]
+set bump_pitch_y 25.0
+set bump_x [expr {[lindex $middles 0] - floor(([lindex $middles 0] - 8.0) / $bump_pitch_x) * $bump_pitch_x}]
+set bump_y 12.5
 
 # standard cell rows and top straps
 define_pdn_grid -name top -pins {M9}
@@ -25,11 +41,11 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.768 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.525 -pitch 6.25 \
+  -offset [expr {$bump_y - 2.0 - $core_y}] -extend_to_boundary
 foreach net {VDD VSS} side {-2.0 2.0} {
-  add_pdn_stripe -grid top -layer M8 -nets $net -width 1.6 -pitch $bump_pitch \
-    -offset [expr {$bump_offset + $side - $core_y}] -extend_to_boundary
-  add_pdn_stripe -grid top -layer M9 -nets $net -width 1.6 -pitch $bump_pitch \
-    -offset [expr {$bump_offset + $side - $core_x}] -extend_to_boundary
+  add_pdn_stripe -grid top -layer M9 -nets $net -width 1.6 -pitch $bump_pitch_x \
+    -offset [expr {$bump_x + $side - $core_x}] -extend_to_boundary
 }
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -40,8 +56,20 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # partitions, supply pins on M6
-define_pdn_grid -macro -cells vre_raycore -name partition -halo {1 1 1 1}
-add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+# The M7 pairs repeat at the pitch of the partition's own straps, one pair with VDD
+# west and VSS east of the middle of its pins. That middle lies 16 nm further east in
+# the mirrored copies, so they get a grid of their own.
+set pin_box [lindex [[lindex [[$partition findMTerm VDD] getMPins] 0] getGeometry] 0]
+set pin_middle [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set strap_pitch 5.4
+foreach name {partition partition_mirrored} orient {{R0 MX} {MY R180}} \
+    middle [list $pin_middle [expr {$partition_width - $pin_middle}]] {
+  define_pdn_grid -macro -cells vre_raycore -orient $orient -name $name -halo {1 1 1 1}
+  add_pdn_stripe -grid $name -layer M7 -width 0.544 -spacing 0.072 -pitch $strap_pitch \
+    -offset [expr {fmod($middle - (0.544 + 0.072) / 2, $strap_pitch)}] -starts_with POWER
+  add_pdn_connect -grid $name -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid $name -layers {M7 M8}
+}
 
 # slice macros, supply pins on M4
 define_pdn_grid -macro -cells fakeram7_256x256 -name slice -halo {2 2 2 2}
@@ -58,16 +86,13 @@ set width [expr {[[$block getDieArea] dx] / double($dbu)}]
 set height [expr {[[$block getDieArea] dy] / double($dbu)}]
 set pad 16.0
 set points [dict create VDD {} VSS {}]
-for {set i 0} {$bump_offset + $i * $bump_pitch < $width} {incr i} {
-  for {set j 0} {$bump_offset + $j * $bump_pitch < $height} {incr j} {
+for {set i 0} {$bump_x + $i * $bump_pitch_x + $pad / 2 < $width} {incr i} {
+  for {set j 0} {$bump_y + $j * $bump_pitch_y + $pad / 2 < $height} {incr j} {
     set net [expr {($i + $j) % 2 ? "VSS" : "VDD"}]
-    set x [expr {$bump_offset + $i * $bump_pitch + ($net eq "VDD" ? -2.0 : 2.0)}]
-    set centre [expr {$bump_offset + $j * $bump_pitch}]
+    set x [expr {$bump_x + $i * $bump_pitch_x + ($net eq "VDD" ? -2.0 : 2.0)}]
+    set centre [expr {$bump_y + $j * $bump_pitch_y}]
     for {set along [expr {-$pad / 2}]} {$along <= $pad / 2} {set along [expr {$along + 2.0}]} {
-      set y [expr {$centre + $along}]
-      if {$y > 0 && $y < $height} {
-        dict lappend points $net [format {["M9", %.3f, %.3f]} $x $y]
-      }
+      dict lappend points $net [format {["M9", %.3f, %.3f]} $x [expr {$centre + $along}]]
     }
   }
 }
