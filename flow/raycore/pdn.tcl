@@ -15,6 +15,39 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# channel straps
+# Each channel between SRAM columns gets a second M5 pair, midway between the core
+# pair and the channel's far edge. The core pitch alone leaves one pair near one edge,
+# 5 um from the macro clock buffers at the other.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x [expr {[$core xMin] / double($dbu)}]
+set core_width [expr {[$core dx] / double($dbu)}]
+set column_east [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict set column_east [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
+  }
+}
+set column_west [lsort -real [dict keys $column_east]]
+foreach west [lrange $column_west 0 end-1] east [lrange $column_west 1 end] {
+  set channel_west [expr {[dict get $column_east $west] + 1.0}]
+  set channel_east [expr {$east - 1.0}]
+  if {$channel_east - $channel_west > 6.0} continue
+  set core_pair [expr {$core_x + 0.3 + 5.4 * ceil(($channel_west - $core_x - 0.3) / 5.4)}]
+  if {$core_pair - $channel_west > $channel_east - $core_pair} {
+    set pair [expr {($channel_west + $core_pair) / 2}]
+  } else {
+    set pair [expr {($core_pair + $channel_east) / 2}]
+  }
+  set pair [expr {0.012 + 0.048 * round(($pair - 0.012) / 0.048)}]
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $core_width \
+    -offset [expr {$pair - $core_x}] -starts_with GROUND
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
