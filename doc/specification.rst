@@ -578,3 +578,105 @@ Static IR drop is limited to 3% per rail, shared as 1% in the partition and 2% a
 top, since the drops of the two levels add. The macros are counted at 6 mW
 (256 x 256), 3 mW (256 x 128), 2 mW (128 x 64) and 1.2 mW (64 x 64), which are
 estimates, because the kit's macro views are abstract and typical only.
+
+Power grid
+~~~~~~~~~~
+
+Both rails come from a bump array over the whole die. The bump columns stand
+23.735 um apart, an eighth of the 189.88 um between the two partition columns, so
+that a bump column runs over the middle of every partition. Rows are 25 um apart,
+and the two rails alternate from bump to bump like a checkerboard, which gives 20
+columns of 12 bumps, 120 for each rail. Each bump has a 16 um pad over two M9 straps,
+VDD 2 um west and VSS 2 um east of the column centre, and is joined to the strap of
+its own rail only. M8 straps of the two rails alternate across the whole die. Over
+each partition, M7 straps come in pairs (VDD west, VSS east, 0.072 um apart) at
+5.4 um, the pitch of the partition's own M6 supply straps, and one pair stands
+astride the middle of the partition's pins. Elsewhere the top keeps M7 pairs at
+10.8 um, M5 and M6 straps at 5.4 um and M1 and M2 rails on the rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Strap width
+     - Pitch for one rail
+     - Vias to the layer below
+     - Resistance
+   * - M9
+     - 1.6 um
+     - 23.735 um
+     - 14 x 14 cuts at 0.114 um, 0.032 ohm
+     - 0.25 ohm/um
+   * - M8
+     - 1.6 um
+     - 6.25 um
+     - 21 x 7 cuts at 0.078 um, 0.056 ohm
+     - 0.25 ohm/um
+   * - M7 over a partition
+     - 0.544 um
+     - 5.4 um
+     - 4 x 7 cuts at 0.078 um on each pin, 0.29 ohm
+     - 0.74 ohm/um
+   * - M6 (partition pins)
+     - 0.288 um
+     - 5.4 um
+     - -
+     - 1.32 ohm/um
+
+The resistances are those of sign-off's extraction: 0.401 ohm a square on M7 to M9,
+0.38 on M6, 8.2 ohm a cut on V6 and V7 and 6.3 on V8. Strap spacings follow the wide
+metal rules (0.072 um on M7, 1.0 um on M8 and M9 for straps over 1 um wide, where
+1.525 um and 2.4 um are used). The V6 cuts stand 0.078 um apart to keep the deck's
+45 nm cut spacing and the V8 cuts 0.114 um apart.
+
+Sign-off draws a hardened block's current at the middle of each of its supply pins,
+with the middles of one rail tied together. The top's grid must therefore bring the
+whole current of a partition to a line down the partition's middle, and every um of
+pin between a middle and the nearest M7 strap adds 1.32 ohm. A partition takes 126.9 mW, which is 181 mA on each rail at 0.7 V. The clock gates
+that are being added to the partition will lower that figure, so the margin is also
+given at 80 mW (114 mA). The top's 2% is 14 mV, or 77 milliohm at 181 mA.
+
+The drop was derived with a resistor model of the straps over the die. M9 and M8
+straps are wires between their crossings, the 13 M7 straps nearest the middle of
+each partition are wires between the M8 crossings and the pins, each via array
+spans the strap that it crosses, every pin middle is tied to the partition's sink,
+and the bump points are ideal sources. The top's own cells (54 mW) are left out.
+For the worst partition and VDD:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - 126.9 mW
+     - 80 mW
+   * - Pin middles to the M7 straps (V6 and the pins)
+     - 2.7 mV
+     - 1.7 mV
+   * - M7 to the M8 straps
+     - 1.7 mV
+     - 1.1 mV
+   * - M8 to the M9 strap over the middle
+     - 1.2 mV
+     - 0.8 mV
+   * - M9 and the bumps
+     - 3.9 mV
+     - 2.5 mV
+   * - Bump to partition pin, VDD
+     - 9.6 mV (1.37%)
+     - 6.0 mV (0.86%)
+   * - Bump to partition pin, VSS
+     - 8.4 mV (1.20%)
+     - 5.3 mV (0.76%)
+
+This leaves 0.63% of the supply as margin at the present power and 1.14% at 80 mW.
+A bump column over each middle matters most. With columns on a plain 25 um grid a
+middle lies up to 12.5 um from the nearest column, and all the partition's current
+then crosses that distance on M8. The M7 pairs over a partition block 21 of the 84
+M7 tracks in every 5.4 um (25%), against 13% elsewhere. The top routes almost no
+signal wire on M7 over the partitions, since it can only cross them north to south
+there.
+
+Inside the partition the core's M5 pairs at 5.4 um leave one pair in each 7 um
+channel between SRAM columns, near one of its edges. Each such channel gets a second
+pair midway between that pair and the far edge, so that no cell in the channel is
+more than 2.5 um from a strap of either rail.
