@@ -313,7 +313,9 @@ def write_top_case(name, frame=None, refresh=None, check=None):
 
 
 def write_core_case(name, frame, check=None):
-    tiles = model.render_frame(frame)
+    # the partition's cases keep the walk without the band test, a superset of the
+    # dispatcher's that a core must take as well, so that their withheld bricks stay put
+    tiles = model.render_frame(frame, banded=False)
     if check:
         check(frame, tiles)
     lists = [model.core_bricks(tiles, q) for q in range(4)]

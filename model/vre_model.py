@@ -265,11 +265,35 @@ def footprint(frame, tx, ty):
     return meets
 
 
-def brick_walk(frame, tx, ty, sample_masks):
+def band(frame, tx, ty):
+    # extent of the super-tile's rays across their drift, widened by a brick's half width,
+    # the margin and 1/16 voxel, in the dispatcher's integer units
+    a = frame.axis
+    b = (a + 1) % 3
+    c = (a + 2) % 3
+
+    def across(vector):
+        return frame.ratio_b * vector[c] - frame.ratio_c * vector[b]
+
+    centre = across(tile_origin(frame, tx, ty))
+    spans = [31 * across(frame.pixel_u), 31 * across(frame.pixel_v)]
+    radius = (abs(frame.ratio_b) + abs(frame.ratio_c)) * (7 * 4096 + 256 + frame.margin)
+    low = centre + sum(min(0, x) for x in spans) - radius
+    high = centre + sum(max(0, x) for x in spans) + radius
+    return low, high
+
+
+def in_band(frame, limits, n_b, n_c):
+    point = (frame.ratio_b * (14 * n_c + 7) - frame.ratio_c * (14 * n_b + 7)) << 12
+    return limits[0] <= point <= limits[1]
+
+
+def brick_walk(frame, tx, ty, sample_masks, banded=True):
     a = frame.axis
     b = (a + 1) % 3
     c = (a + 2) % 3
     along_b, along_c = footprint(frame, tx, ty)
+    limits = band(frame, tx, ty)
     weight = (1 << np.arange(4))[:, None, None, None]
     masks = ((along_b[:, :, :, None] & along_c[:, :, None, :]) * weight).sum(axis=0)
 
@@ -291,7 +315,10 @@ def brick_walk(frame, tx, ty, sample_masks):
                 n[b] = n_b
                 n[c] = n_c
                 brick = n[0] | n[1] << 5 | n[2] << 10
-                mask = int(masks[n_a, n_b, n_c]) | sample_masks.get(brick, 0)
+                mask = int(masks[n_a, n_b, n_c])
+                if banded and not in_band(frame, limits, n_b, n_c):
+                    mask = 0
+                mask |= sample_masks.get(brick, 0)
                 if mask:
                     walk.append((brick, mask))
     return walk
@@ -313,7 +340,7 @@ def brick_beats(brick):
 
 # frames
 
-def render_tile(frame, tx, ty, echo=None, shadow=None):
+def render_tile(frame, tx, ty, echo=None, shadow=None, banded=True):
     echo = echo_phantom() if echo is None else echo
     shadow = shadow_phantom() if shadow is None else shadow
     origins = ray_origins(frame, tx, ty).reshape(-1, 3)
@@ -330,12 +357,12 @@ def render_tile(frame, tx, ty, echo=None, shadow=None):
     return Tile(tx, ty,
                 pixel_value(transmittance, colour, frame.background).reshape(4, 256),
                 samples.reshape(4, 256).sum(axis=1),
-                brick_walk(frame, tx, ty, sample_masks),
+                brick_walk(frame, tx, ty, sample_masks, banded),
                 brick_samples)
 
 
-def render_frame(frame, echo=None, shadow=None):
-    return [render_tile(frame, tx, ty, echo, shadow)
+def render_frame(frame, echo=None, shadow=None, banded=True):
+    return [render_tile(frame, tx, ty, echo, shadow, banded)
             for ty in range(frame.tiles[1]) for tx in range(frame.tiles[0])]
 
 

@@ -102,6 +102,34 @@ module vre_dispatch (
   logic [4:0]  union_low_c;
   logic [4:0]  union_high_c;
   logic [3:0]  mask;
+  logic signed [23:0] band_tile_b;
+  logic signed [23:0] band_tile_c;
+  logic signed [23:0] band_across_b;
+  logic signed [23:0] band_across_c;
+  logic signed [23:0] band_down_b;
+  logic signed [23:0] band_down_c;
+  logic signed [47:0] band_centre;
+  logic signed [47:0] band_across;
+  logic signed [47:0] band_down;
+  logic        [36:0] band_radius;
+  logic        [4:0]  band_step;
+  logic        [4:0]  band_bit;
+  logic        [17:0] band_scale;
+  logic signed [47:0] band_sum_tile;
+  logic signed [47:0] band_sum_across;
+  logic signed [47:0] band_sum_down;
+  logic        [36:0] band_sum_radius;
+  logic signed [47:0] band_next_tile;
+  logic signed [47:0] band_next_across;
+  logic signed [47:0] band_next_down;
+  logic        [36:0] band_next_radius;
+  logic signed [47:0] band_low;
+  logic signed [47:0] band_high;
+  logic signed [27:0] band_point;
+  logic               band_keep;
+  logic               band_fresh;
+  logic               position_load;
+  logic               position_step;
   logic [1:0]  credit [4];
   logic [3:0]  credit_ready;
   logic [3:0]  tile_credit;
@@ -257,18 +285,120 @@ module vre_dispatch (
         && {union_low_b, union_high_b, union_low_c, union_high_c}
            == $past({footprint_union_low_b, footprint_union_high_b, footprint_union_low_c, footprint_union_high_c})));
 
+  // The rays of a super-tile cross a slab in a band along their drift (ratio_b, ratio_c),
+  // which an oblique view slants against b and c. A brick is kept only when its box, widened
+  // by the margin and 1/16 voxel, meets the band's extent across the drift. The extent needs
+  // no slab terms, because the drift has no component across itself.
+  always_ff @(posedge clk) begin
+    case (axis)
+      2'd1: begin
+        band_tile_b   <= tile_origin[71:48];
+        band_tile_c   <= tile_origin[23:0];
+        band_across_b <= pixel_u[71:48];
+        band_across_c <= pixel_u[23:0];
+        band_down_b   <= pixel_v[71:48];
+        band_down_c   <= pixel_v[23:0];
+      end
+      2'd2: begin
+        band_tile_b   <= tile_origin[23:0];
+        band_tile_c   <= tile_origin[47:24];
+        band_across_b <= pixel_u[23:0];
+        band_across_c <= pixel_u[47:24];
+        band_down_b   <= pixel_v[23:0];
+        band_down_c   <= pixel_v[47:24];
+      end
+      default: begin
+        band_tile_b   <= tile_origin[47:24];
+        band_tile_c   <= tile_origin[71:48];
+        band_across_b <= pixel_u[47:24];
+        band_across_c <= pixel_u[71:48];
+        band_down_b   <= pixel_v[47:24];
+        band_down_c   <= pixel_v[71:48];
+      end
+    endcase
+  end
+
+  // The products run bit-serially from the ratios' top bits and are taken every 18 cycles, so
+  // the extent settles within 38 cycles of a super-tile start, before its first footprint.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      band_step <= 5'd0;
+    end else begin
+      band_step <= (band_step == 5'd17) ? 5'd0 : band_step + 5'd1;
+    end
+  end
+
+  assign band_bit         = 5'd17 - band_step;
+  assign band_scale       = 18'd28928 + 18'(margin);
+  assign band_next_tile   = band_partial(band_sum_tile, band_tile_b, band_tile_c);
+  assign band_next_across = band_partial(band_sum_across, band_across_b, band_across_c);
+  assign band_next_down   = band_partial(band_sum_down, band_down_b, band_down_c);
+  assign band_next_radius = ((band_step == 5'd0) ? 37'd0 : band_sum_radius << 1)
+                            + (band_scale[band_bit] ? 37'(drift_size(ratio_b) + drift_size(ratio_c)) : 37'd0);
+
+  always_ff @(posedge clk) begin
+    band_sum_tile   <= band_next_tile;
+    band_sum_across <= band_next_across;
+    band_sum_down   <= band_next_down;
+    band_sum_radius <= band_next_radius;
+    if (band_step == 5'd17) begin
+      band_centre <= band_next_tile;
+      band_across <= band_next_across;
+      band_down   <= band_next_down;
+      band_radius <= band_next_radius;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    band_low  <= band_centre + thirty_one(band_across < 0 ? band_across : 48'sd0)
+                 + thirty_one(band_down < 0 ? band_down : 48'sd0) - 48'(band_radius);
+    band_high <= band_centre + thirty_one(band_across > 0 ? band_across : 48'sd0)
+                 + thirty_one(band_down > 0 ? band_down : 48'sd0) + 48'(band_radius);
+  end
+
+  // one step of ratio_b * along_c - ratio_c * along_b, the ratios' bit 17 weighing -2^17
+  function automatic logic signed [47:0] band_partial(input logic signed [47:0] sum,
+                                                      input logic signed [23:0] along_b,
+                                                      input logic signed [23:0] along_c);
+    logic signed [47:0] term;
+    term = (ratio_b[band_bit] ? 48'(along_c) : 48'sd0) - (ratio_c[band_bit] ? 48'(along_b) : 48'sd0);
+    if (band_step == 5'd0) begin
+      return -term;
+    end
+    return (sum <<< 1) + term;
+  endfunction
+
+  function automatic logic [17:0] drift_size(input logic [17:0] ratio);
+    return ratio[17] ? 18'(-ratio) : ratio;
+  endfunction
+
+  function automatic logic signed [47:0] thirty_one(input logic signed [47:0] value);
+    return (value <<< 5) - value;
+  endfunction
+
+  // the keep bit of a new walk position is ready one cycle after the position
+  assign band_point = 28'(signed'(ratio_b)) * 28'(9'(brick_c) * 9'd14 + 9'd7)
+                      - 28'(signed'(ratio_c)) * 28'(9'(brick_b) * 9'd14 + 9'd7);
+  assign position_load = slab_ready & (state == SLAB_WAIT);
+  assign position_step = advance & ~brick_start & ((state == WALK) | (state == ISSUE));
+
+  always_ff @(posedge clk) begin
+    band_keep  <= (band_low <= 48'(band_point) <<< 12) & ((48'(band_point) <<< 12) <= band_high);
+    band_fresh <= ~(position_load | position_step);
+  end
+
   // core mask and credits
   always_comb begin
     for (int q = 0; q < 4; q++) begin
       mask[q] = (brick_b >= low_b[5*q +: 5]) & (brick_b <= high_b[5*q +: 5]) &
-                (brick_c >= low_c[5*q +: 5]) & (brick_c <= high_c[5*q +: 5]);
+                (brick_c >= low_c[5*q +: 5]) & (brick_c <= high_c[5*q +: 5]) & band_keep;
       credit_ready[q] = ~mask[q] | (credit[q] != 2'd0);
     end
   end
 
-  assign brick_start = (state == WALK) & (mask != 4'h0) & (&credit_ready) &
+  assign brick_start = (state == WALK) & band_fresh & (mask != 4'h0) & (&credit_ready) &
                        (descriptor_count < 4'd8) & ~stop;
-  assign advance     = ((state == WALK) & (mask == 4'h0)) |
+  assign advance     = ((state == WALK) & band_fresh & (mask == 4'h0)) |
                        ((state == ISSUE) & ~generating & ~ar_valid);
   assign tile_advance = (state == DRAIN) & annotate_idle & (&tile_credit);
   assign tile_end     = tile_advance & ~stop;
@@ -404,11 +534,11 @@ module vre_dispatch (
         tile_origin <= across_origin;
       end
     end
-    if (slab_ready && state == SLAB_WAIT) begin
+    if (position_load) begin
       brick_b <= first_b;
       brick_c <= first_c;
     end
-    if (advance && !brick_start && (state == WALK || state == ISSUE)) begin
+    if (position_step) begin
       if (brick_c != final_c) begin
         brick_c <= negative_c ? brick_c - 1'b1 : brick_c + 1'b1;
       end else begin
