@@ -93,7 +93,7 @@
       "+test=resets +seed=9",
       "+test=stop +seed=10",
       "+test=lite +seed=11",
-      "+test=stop +seed=13"
+      "+test=one_ray +seed=13"
     ],
     "timescale": "1ns/1ps"
   },

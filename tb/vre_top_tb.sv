@@ -140,6 +140,8 @@ module vre_top_tb;
   longint last_pixel_cycle = 0;
   int ar_after_release [$];
 
+  `include "vre_top_tests.svh"
+
   vre_top dut (
     .clk            (clk),
     .clk_lite       (clk_lite),
@@ -1170,7 +1172,11 @@ module vre_top_tb;
       "refresh": test_refresh();
       "render_refresh": test_render_refresh();
       "errors": test_errors();
-      "resets": test_resets();
+      "resets": begin
+        test_resets();
+        test_reset_minimum();
+      end
+      "one_ray": test_one_ray();
       "stop": test_stop();
       "lite": test_lite();
       default: fail($sformatf("unknown test %s", test));
