@@ -32,7 +32,9 @@ SIM_VERILATOR = verilator --binary --timing -j $(SIM_THREADS) --timescale 1ns/1p
 .PHONY: scan-sim reset-sim latency-netlist
 
 # Cell models from the kit's Liberty. Yosys skips the ICG cells, whose function is
-# a state table, so a netlist with a clock gate stops at the build for want of a model.
+# a state table, so the netlist runs take the clock gate's own model.
+SIM_GATE = models/ICGx1_ASAP7_75t_R.v
+
 $(SIM_CELLS): $(SIM_LIBERTY)
 	mkdir -p $(@D)
 	yosys -q -p "$(foreach library,$(SIM_LIBERTY),read_liberty -ignore_miss_func $(library);) write_verilog -noattr $@"
@@ -54,16 +56,18 @@ SCAN_RAYCORE_BENCH = $(VERIFY_BUILD)/scan/$(notdir $(SIM_RAYCORE))/raycore_scan
 SCAN_TOP_BENCH = $(VERIFY_BUILD)/scan/$(notdir $(SIM_TOP))/top_scan
 
 $(SCAN_RAYCORE_BENCH): $(SIM_CELLS) $(SIM_RAYCORE).v \
-  $(call content,$(SIM_MACROS) tb/scan/scan_chain_check.sv tb/scan/raycore_scan_tb.sv)
+  $(call content,$(SIM_MACROS) $(SIM_GATE) tb/scan/scan_chain_check.sv tb/scan/raycore_scan_tb.sv)
+	mkdir -p $(@D)
 	$(SIM_VERILATOR) --top-module raycore_scan_tb -Mdir $(@D) -o $(@F) \
-	  $(SIM_CELLS) $(SIM_RAYCORE).v $(SIM_MACROS) tb/scan/scan_chain_check.sv tb/scan/raycore_scan_tb.sv \
+	  $(SIM_CELLS) $(SIM_GATE) $(SIM_RAYCORE).v $(SIM_MACROS) tb/scan/scan_chain_check.sv tb/scan/raycore_scan_tb.sv \
 	  > $(@D).build.log 2>&1 || { tail -20 $(@D).build.log; rm -f $@; exit 1; }
 
 # the four cores share one partition model, built once
 $(SCAN_TOP_BENCH): $(SIM_CELLS) $(SIM_RAYCORE).v $(SIM_TOP).v \
-  $(call content,$(SIM_TOP_MACROS) tb/scan/partition.vlt tb/scan/scan_chain_check.sv tb/scan/top_scan_tb.sv)
+  $(call content,$(SIM_TOP_MACROS) $(SIM_GATE) tb/scan/partition.vlt tb/scan/scan_chain_check.sv tb/scan/top_scan_tb.sv)
+	mkdir -p $(@D)
 	$(SIM_VERILATOR) --hierarchical --top-module top_scan_tb -Mdir $(@D) -o $(@F) tb/scan/partition.vlt \
-	  $(SIM_CELLS) $(SIM_RAYCORE).v $(SIM_TOP).v $(SIM_TOP_MACROS) tb/scan/scan_chain_check.sv tb/scan/top_scan_tb.sv \
+	  $(SIM_CELLS) $(SIM_GATE) $(SIM_RAYCORE).v $(SIM_TOP).v $(SIM_TOP_MACROS) tb/scan/scan_chain_check.sv tb/scan/top_scan_tb.sv \
 	  > $(@D).build.log 2>&1 || { tail -20 $(@D).build.log; rm -f $@; exit 1; }
 
 scan-sim: $(SCAN_RAYCORE_BENCH) $(SCAN_TOP_BENCH)
@@ -95,8 +99,8 @@ $(RESET_BUILD)/top_rtl.vvp: $(RESET_BUILD)/vre_top_rtl.v $(call content,$(SIM_TO
 
 # the synthesized top with the partition's netlist in its four places, about 13 minutes to compile
 $(RESET_BUILD)/top_netlist.vvp: $(SIM_CELLS) $(RESET_RAYCORE_NETLIST) $(RESET_TOP_NETLIST) \
-  $(call content,$(SIM_TOP_MACROS) tb/reset/top_reset_tb.sv)
-	iverilog -g2012 -o $@ -s top_reset_tb $(SIM_CELLS) $(RESET_RAYCORE_NETLIST) $(RESET_TOP_NETLIST) \
+  $(call content,$(SIM_TOP_MACROS) $(SIM_GATE) tb/reset/top_reset_tb.sv)
+	iverilog -g2012 -o $@ -s top_reset_tb $(SIM_CELLS) $(SIM_GATE) $(RESET_RAYCORE_NETLIST) $(RESET_TOP_NETLIST) \
 	  $(SIM_TOP_MACROS) tb/reset/top_reset_tb.sv
 
 reset-sim: $(RESET_BUILD)/raycore_rtl.vvp $(RESET_BUILD)/top_rtl.vvp $(RESET_BUILD)/top_netlist.vvp

@@ -9,9 +9,11 @@ proc read_views {} {
 proc read_constraints {} {
   global kit_platform
   read_sdc_strict $::env(TOP_ROOT)/constraints/vre_top.func.sdc
-  # scan_en switches only while shifting at 100 MHz, where the shift
-  # constraints time it, so the flow drops its setup paths and keeps the hold
-  set_false_path -setup -from [get_ports scan_en]
+  # scan_en changes only between clock edges at least ten core cycles apart
+  # (asserted in the top's scan bench), so the flow times its setup over ten
+  # cycles and its hold at the launching edge, as in the partition
+  set_multicycle_path -setup 10 -from [get_ports scan_en]
+  set_multicycle_path -hold 9 -from [get_ports scan_en]
   source $kit_platform/setRC.tcl
 }
 

@@ -38,6 +38,7 @@ module top_scan_tb;
   logic          s_axil_rvalid;
   logic          irq;
   real           period_ns;
+  logic          scan_en;
 
   // both clock ports at 100 MHz with coincident edges, as in the shift mode
   initial begin
@@ -107,10 +108,38 @@ module top_scan_tb;
     .s_axil_rvalid  (s_axil_rvalid),
     .s_axil_rready  (1'b0),
     .irq            (irq),
-    .scan_en        (1'b1),
+    .scan_en        (scan_en),
     .scan_in        (scan_in),
     .scan_out       (scan_out)
   );
+
+  // capture until the first falling edge, then shift
+  initial begin
+    scan_en = 1'b0;
+    @(negedge clk);
+    scan_en = 1'b1;
+  end
+
+  // The flow times scan_en over ten core cycles (937 ps) for setup and at the
+  // launching edge for hold, so a change must fall between two edges at least
+  // ten core cycles apart, and never on an edge.
+  realtime last_edge;
+  realtime last_change;
+  bit      edge_seen = 1'b0;
+
+  always @(scan_en) begin
+    if (edge_seen)
+      assert ($realtime > last_edge) else $error("scan_en changed on the clock edge at %0.3f ns", $realtime);
+    last_change = $realtime;
+  end
+
+  always @(posedge clk) begin
+    if (edge_seen && last_change > last_edge)
+      assert (last_change < $realtime && $realtime - last_edge >= 10 * 0.937)
+        else $error("scan_en changed at %0.3f ns between edges at %0.3f and %0.3f ns", last_change, last_edge, $realtime);
+    edge_seen = 1'b1;
+    last_edge = $realtime;
+  end
 
   scan_chain_check #(.Chains(11)) u_check (
     .clk      (clk),
