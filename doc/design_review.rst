@@ -218,3 +218,38 @@ result column names the run that gave it.
      - pass on RTL (3e87c13, fba3962). Synthesized partition 90.9 mW ungated
        (4d2984e), 85.1 mW with the register gates (7a9eae0), 34 to 39 mW with the SRAM
        gates (3e87c13). Routed power and IR drop open until the rebuild
+   * - 26
+     - A core whose footprint lies wholly outside the volume along ``b`` or ``c`` is
+       clamped onto the edge bricks, and the corner spread rounds each pixel step up
+       before scaling it by 30, so the walk sends bricks that no ray reaches (roll45 26
+       bricks where the model's walk has 14).
+     - medium
+     - Such a core gets an empty range, and the spread is scaled at full precision and
+       rounded once. The fresh review of this change is still to be done.
+     - Brick read figures of the top testbench against the model's walk.
+     - roll45 and edge 1.00, rowmiss 1.09, workload 1.01 (55b6914)
+   * - 28
+     - The footprint engine's results reach the walk's state and ``slab_near``, and
+       ``stop`` reaches ``tile_origin``, each through two long wires in one cycle,
+       because the engine and the walk are placed far apart (-52.7 ps routed, -120 ps
+       at global route).
+     - high
+     - The results and the ready are registered beside the walk, which starts each slab
+       one cycle later, and ``stop`` no longer gates the origin updates. The fresh
+       review of this change is still to be done.
+     - Assertion ``footprint_delay`` in the dispatcher, in every run of the top
+       testbench.
+     - runs pass and the assertion fails when the ready copy is not cleared at a slab
+       start (0461829); timing not yet rerun
+   * - 29
+     - In an oblique view the per-core ranges form a rectangle in ``b`` and ``c`` around
+       the slanted band of a super-tile's rays, and 43% of the throughput frame's beats
+       went to bricks without a sample, while the cores waited for brick beats in 31.6%
+       of their cycles.
+     - high
+     - Each brick is also tested against the band's extent across the rays' drift, one
+       interval a super-tile, with a registered keep bit, so the walk spends two cycles
+       on a position. The fresh review of this change is still to be done.
+     - ``workload``, ``deep`` and the other frames of the top testbench, pixels against
+       the model, brick read figures against the model's walk with the same test.
+     - runs pass, 2.89 samples a cycle, goal missed

@@ -156,9 +156,24 @@ bounds rounded down and upper bounds rounded up, through one accumulating adder 
 cycles a slab. The spread of the corner rays over 30 pixel steps is scaled at full
 precision and rounded once. A core whose footprint lies wholly below voxel 0 or above
 voxel 255 along ``b`` or ``c`` gets an empty range and no brick of that slab. The walk
-covers the union of the four cores' ranges, a brick's mask holds the cores whose ranges
-contain it, and a brick with an empty mask is passed over in one cycle. The walk of a
-super-tile ends after the slab that holds its rays' last samples.
+covers the union of the four cores' ranges, and a brick's mask holds the cores whose
+ranges contain it.
+
+The ranges alone form a rectangle in ``b`` and ``c``, while the rays of a super-tile
+cross a slab in a band along their drift (``RATIO_B``, ``RATIO_C``), which an oblique
+view slants against both axes. A brick is therefore also tested against the band's
+extent across the drift. With the drift ``r = (r_b, r_c)`` and a point ``p`` in ``b``
+and ``c``, the measure across the drift is ``r_b p_c - r_c p_b``. The band's extent is
+that of the super-tile origin plus 0 to 31 pixel steps along ``u`` and ``v``, and it
+needs no slab term, because the drift has no part across itself. The extent is widened
+by ``(|r_b| + |r_c|)`` times the brick's half width of 7 voxels, ``MARGIN`` and 1/16
+voxel, and the brick is kept when the measure of its centre ``(14 n_b + 7, 14 n_c + 7)``
+lies inside. The products are exact integers in the dispatcher and the reference model.
+The products are formed bit-serially and taken every 18 cycles, so the extent settles
+within 38 cycles of a super-tile start, before its first footprint of 70 cycles. The keep bit of each walk position is registered,
+so the walk spends two cycles on a position, and a position whose mask is empty is
+passed over. The walk of a super-tile ends after the slab that holds its rays' last
+samples.
 
 A brick is issued when every core of its mask has a free slot. Its echo rows and then
 its shadow rows are requested one AR a cycle, and its R beats are broadcast to the cores
@@ -172,16 +187,14 @@ gate the updates of the super-tile origins, which keeps it off the path to
 ``tile_origin``. A frame start loads every origin again, so an update in the cycle of a
 stop has no effect.
 
-The dispatcher has two known weaknesses. The masks are rectangles in ``b`` and ``c``,
-while in an oblique view the rays of a super-tile cross a slab in a slanted band. In
-the throughput frame 154,368 of the walk's 359,936 beats belong to bricks in which no
-core takes a sample, and a test of each brick against the band itself (with the same
-margin) would leave 252,672. With early ray termination the walk still sends every
-brick of the footprint, also after the rays in it have finished, so the brick stream
-bounds the rate. In the single super-tile of ``samples_per_cycle_deep`` the rays take
-728,459 samples, against 841,786 without termination, from the same 308 bricks and
-128,608 beats, and the figure is 2.42 samples a cycle against 2.51 for the throughput
-frame.
+The band test takes the throughput frame's walk from 359,936 beats to 266,688, of which
+205,568 belong to bricks where a core takes samples. The walk has two known weaknesses.
+The per-core ranges still cover the cores' rectangles inside the band, and with early
+ray termination the walk still sends every brick of the footprint, also after the rays
+in it have finished, so the brick stream bounds the rate. In the single super-tile of
+``samples_per_cycle_deep`` the rays take 728,459 samples, against 841,786 without
+termination, from the same 230 bricks and 96,540 beats, and the figure is 2.80 samples a
+cycle against 2.89 for the throughput frame.
 
 Memories
 --------

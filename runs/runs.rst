@@ -120,8 +120,8 @@ The records beside this file give the cause and the fix.
      - 7,597 um2 own cells
    * - :doc:`throughput`
      - top
-     - 0461829
-     - RTL simulation, 2.51 samples a cycle
+     - 8d9713f
+     - RTL simulation, 2.89 samples a cycle
      - -
      - -
      - -

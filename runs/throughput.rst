@@ -53,95 +53,123 @@ the change to the next super-tile.
    :header-rows: 1
 
    * - Cause
+     - Share at 0461829
      - Core 0
      - Core 1
      - Core 2
      - Core 3
-     - Share
+     - Share with the band test
    * - Sampling
-     - 524,288
-     - 524,288
-     - 524,288
-     - 524,288
      - 62.67%
+     - 524,288
+     - 524,288
+     - 524,288
+     - 524,288
+     - 72.17%
    * - Visit change
-     - 15,968
-     - 17,322
-     - 18,591
-     - 20,488
      - 2.16%
+     - 14,018
+     - 14,278
+     - 16,711
+     - 18,080
+     - 2.17%
    * - Ray-state port
-     - 296
-     - 292
-     - 336
-     - 304
+     - 0.04%
+     - 273
+     - 274
+     - 312
+     - 293
      - 0.04%
    * - Pixel read-out
-     - 957
-     - 1,863
-     - 2,427
-     - 2,427
      - 0.23%
+     - 957
+     - 1,864
+     - 2,431
+     - 2,431
+     - 0.26%
    * - Brick beats
-     - 265,786
-     - 266,370
-     - 262,419
-     - 262,511
      - 31.59%
+     - 160,477
+     - 162,009
+     - 157,443
+     - 157,954
+     - 21.95%
    * - Memory latency
-     - 14,514
-     - 17,544
-     - 18,876
-     - 18,417
      - 2.07%
+     - 11,780
+     - 14,536
+     - 15,878
+     - 15,897
+     - 2.00%
    * - Address issue
-     - 171
-     - 201
-     - 236
-     - 129
+     - 0.02%
+     - 154
+     - 193
+     - 224
+     - 125
      - 0.02%
    * - Credit from another core
-     - 14,478
-     - 8,567
-     - 9,263
-     - 7,902
      - 1.20%
+     - 14,434
+     - 8,929
+     - 9,071
+     - 7,324
+     - 1.37%
    * - Own slots held
+     - 0.00%
+     - 2
      - 0
+     - 2
      - 1
-     - 1
-     - 5
      - 0.00%
    * - Slab footprint
+     - 0.00%
      - 0
      - 0
      - 0
      - 0
      - 0.00%
    * - Super-tile change
-     - 10
-     - 10
-     - 10
-     - 10
+     - 0.00%
+     - 9
+     - 9
+     - 9
+     - 9
      - 0.00%
    * - Empty walk steps
-     - 57
-     - 67
-     - 78
-     - 44
+     - 0.01%
+     - 52
+     - 64
+     - 75
+     - 42
      - 0.01%
 
-The table sums to 836,525 cycles a core, which is ``PERF_CYCLES``. A third of every
-core's cycles is spent waiting while the R beats of a brick arrive, although brick beats
-occupy the port in only 43% of the cycles (about 362,500 beats). A core marches one brick
-while the next one loads, and the next load starts only when every core of its mask has
-freed a slot, so the load of a brick with few samples for a core cannot hide behind
-the march. The walk makes it worse. Its masks are rectangles in ``b`` and ``c`` around
+The per-core counts are those of the band test below. They sum to 726,444 cycles a
+core, which is ``PERF_CYCLES``, and at 0461829 the sum was 836,525. Before the band
+test a third of every core's cycles was spent waiting while the R beats of a brick
+arrived, although brick beats
+occupied the port in only 43% of the cycles (about 362,500 beats). A core marches one
+brick while the next one loads, and the next load starts only when every core of its
+mask has freed a slot, so the load of a brick with few samples for a core cannot hide
+behind the march. The walk made it worse. Its masks were rectangles in ``b`` and ``c`` around
 the slanted band that the rays of a super-tile cross, and in the model's walk of this
 frame 154,368 of the 359,936 beats belong to bricks in which no core takes a sample. A
 test of each brick against the band itself would leave 252,672 beats. Splitting each
 slab in two or four along ``a`` saves only 2% of the beats, so the band's slant in ``b``
 and ``c`` is what the rectangles miss.
+
+Band test
+---------
+
+The first change of the microarchitecture tests each brick of the walk against the
+band's extent across the rays' drift, as the specification's brick dispatcher section
+describes. One axis across the drift was chosen because the band has no extent along
+it from the slab, so the test needs one interval a super-tile and no slab terms. In
+the model the test leaves 266,688 of the walk's 359,936 beats, and the exact band
+(also across ``u`` and ``v``) would leave 252,672. The reference model walks the same
+integer test, while the partition's cases keep the walk without it, which a core must
+also take. Every run of the bench passes with the pixels unchanged, and the waits for
+brick beats fall from 31.6% to 22.0% of the core cycles.
 
 Register stage of the footprint results
 ---------------------------------------
@@ -166,55 +194,69 @@ Results
      - c88ddc6
      - 01fc534
      - 0461829
+     - 8d9713f
    * - ``samples_per_cycle``
      - 2.5148 (earlier frame)
      - 2.3852
      - 2.5070
+     - 2.8869
    * - ``samples_per_cycle_deep``
      - -
      - 2.3346
      - 2.4220
+     - 2.7957
    * - ``samples_per_cycle_diag111``
      - 2.9064
      - 2.7517
      - 2.7511
+     - 2.9208
    * - ``brick_reads_workload``
      - 1.1046 (earlier frame)
      - 1.1028
      - 1.0071
+     - 1.0048
    * - ``brick_reads_deep``
      - -
      - 1.1046
      - 1.0299
+     - 1.0186
    * - ``brick_reads_roll45``
      - 1.8000
      - 1.8000
+     - 1.0000
      - 1.0000
    * - ``brick_reads_rowmiss``
      - 2.0943
      - 2.0943
      - 1.0881
+     - 1.0972
    * - ``brick_reads_edge``
      - 1.5115
      - 1.5115
+     - 1.0000
      - 1.0000
    * - ``brick_reads_diag111``
      - 1.0000
      - 1.0000
      - 1.0000
+     - 1.0000
 
 The column of c88ddc6 is the earlier bench, with 20 to 40 cycles of latency and no
-``rvalid`` gaps. The throughput frame gives 2.51 samples a cycle, 20.0 volumes a
-second, against the specification's 3.90. No change of the microarchitecture was
-tried. The accounting points at the walk's rectangular masks and at loads that
-cannot hide behind a short march, and a test of each brick against the band is the
-change that the figures above support.
+``rvalid`` gaps, and the brick read figures of 8d9713f count against the model's walk
+with the band test. The throughput frame gives 2.89 samples a cycle, 23.0 volumes a
+second, against the specification's 3.90, so the goal is still missed. The remaining
+waits for brick beats (22% of the core cycles, with brick beats on the port in 37% of
+the cycles) come from loads that cannot hide behind a short march with one brick of
+prefetch, which stays. A second change was not tried.
 
 Not checked
 -----------
 
-The runs of the bench now take about 70 s together, where the bench check advises 40 s,
+The runs of the bench now take about 75 s together, where the bench check advises 40 s,
 because the throughput frame alone takes about 22 s. Coverage, mutants, gate-level
-simulation and timing were not run on these commits, so the A3 paths are not yet
-measured with the register stage. The partition bench was not run, since its cases
-did not change.
+simulation, the flow's synthesis and timing were not run on these commits, so the A3
+paths are not yet measured with the register stage, and the area and timing of the
+band test are not known. A generic Yosys synthesis of the dispatcher and footprint
+engine alone gives 16,944 cells with the test and 8,890 without it. The partition bench
+was not run, since its cases did not change. The four-state reset simulation of the top
+passed at 0461829 with the assertion in place.
