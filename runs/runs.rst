@@ -162,3 +162,25 @@ The records beside this file give the cause and the fix.
      - -
      - -
      - -
+   * - :doc:`power_grid`
+     - top
+     - 10ccaec
+     - new grid set into the routed database, static drop 1.46% VDD, 1.28% VSS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - :doc:`power_grid`
+     - partition
+     - 9609df0
+     - new grid set into the routed database, static drop 0.58% VDD, 0.64% VSS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
