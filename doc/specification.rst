@@ -596,8 +596,8 @@ Power grid
 ~~~~~~~~~~
 
 Both rails come from a bump array over the whole die. The bump columns stand
-23.735 um apart, an eighth of the 189.88 um between the two partition columns, so
-that a bump column runs over the middle of every partition. Rows are 25 um apart,
+23.735 um apart, an eighth of the 189.88 um between the middles of the west and east
+partitions, so that a bump column runs over the middle of every partition. Rows are 25 um apart,
 and the two rails alternate from bump to bump like a checkerboard, which gives 20
 columns of 12 bumps, 120 for each rail. Each bump has a 16 um pad over two M9 straps,
 VDD 2 um west and VSS 2 um east of the column centre, and is joined to the strap of
