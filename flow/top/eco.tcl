@@ -1,69 +1,61 @@
 source $::env(TOP_ROOT)/flow/top/corners.tcl
+source $::env(TOP_ROOT)/flow/common/backend.tcl
 load_tree_stage $::env(TOP_BUILD)/route.odb
 set_dont_use $::env(TOP_DONT_USE)
+set_routing_layers -signal M2-M7 -clock M4-M7
+set reports $::env(TOP_BUILD)/reports
+file mkdir $reports
 
-set block [ord::get_db_block]
+# extracted parasitics of the routed top
 set spef $::env(TOP_BUILD)/route.spef
 define_process_corner -ext_model_index 0 $kit_platform/rcx_patterns.rules
 extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
 write_spef $spef
 read_spef -corner slow $spef
 read_spef -corner fast $spef
+report_corner_slack
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-file mkdir $::env(TOP_BUILD)/reports
-set report [open $::env(TOP_BUILD)/reports/eco.rpt w]
-set setup [sta::worst_slack -max]
-set hold [sta::worst_slack -min]
-puts $report [format "extracted: worst setup slack %.1f ps, worst hold slack %.1f ps" $setup $hold]
+set setup [worst_corner_slack max]
+set hold [worst_corner_slack min]
+set electrical [electrical_violations]
+set summary [open $reports/eco.rpt w]
+puts $summary [format "extracted: setup %.1f ps, hold %.1f ps, %d slew, load or fanout violations" \
+  $setup $hold $electrical]
 
-# Repair only when the extracted layout misses, then reroute the nets whose
-# pins were added, resized or moved.
-if {$setup < 0 || $hold < 0} {
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-
-  set_routing_layers -signal M2-M7 -clock M4-M7
+# Slew and load first, since their buffers change the paths that timing repair
+# sees; then setup, then hold with a margin for the reroute. Only the cells that
+# the repair added or resized are legalized, and only their nets rerouted.
+if {$setup < 0 || $hold < 0 || $electrical > 0} {
+  set before_cells [cell_masters]
+  set before_nets [net_pins]
   global_route -start_incremental
-  repair_timing -setup -setup_margin 5 -repair_tns 50
-  repair_timing -hold -hold_margin 5
-  detailed_placement
+  repair_design
+  repair_timing -setup -setup_margin 0 -skip_buffer_removal -repair_tns 100
+  repair_timing -hold -hold_margin 6 -skip_buffer_removal
+  set changed [changed_cells $before_cells]
+  place_changed_cells $changed
+  utl::info FLW 751 "[llength $changed] cells added or resized, [unroute_changed $changed $before_nets] nets to route again."
+  global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
-  set touched [dict create]
-  foreach inst [$block getInsts] {
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
-      }
-    }
+  detailed_route -output_drc $reports/eco_drc.rpt -save_guide_updates -verbose 1
+  set violations [detailed_route_num_drvs]
+  if {$violations} {
+    utl::warn FLW 752 "ECO routing left $violations violations, listed in $reports/eco_drc.rpt."
   }
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  utl::info FLW 730 "ECO reroutes [dict size $touched] nets."
-  global_route -end_incremental
-  detailed_route \
-    -output_drc $::env(TOP_BUILD)/reports/eco_drc.rpt -verbose 1
 
   extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
   write_spef $spef
   read_spef -corner slow $spef
   read_spef -corner fast $spef
-  puts $report [format "after the ECO: worst setup slack %.1f ps, worst hold slack %.1f ps" \
-    [sta::worst_slack -max] [sta::worst_slack -min]]
+  report_corner_slack
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  puts $summary [format "after the ECO: setup %.1f ps, hold %.1f ps, %d slew, load or fanout violations, %d routing violations" \
+    [worst_corner_slack max] [worst_corner_slack min] [electrical_violations] $violations]
 }
-close $report
-report_tns >> $::env(TOP_BUILD)/reports/eco.rpt
-report_checks -path_delay max -group_path_count 5 >> $::env(TOP_BUILD)/reports/eco.rpt
-report_checks -path_delay min -group_path_count 5 >> $::env(TOP_BUILD)/reports/eco.rpt
-report_clock_skew >> $::env(TOP_BUILD)/reports/eco.rpt
+close $summary
+report_tns >> $reports/eco.rpt
+report_checks -path_delay max -group_path_count 5 >> $reports/eco.rpt
+report_checks -path_delay min -group_path_count 5 >> $reports/eco.rpt
 
 write_db $::env(TOP_BUILD)/eco.odb
