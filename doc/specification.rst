@@ -276,9 +276,67 @@ Register groups that load on an enable, and the partition's SRAM clock pins, are
 clocked through clock gates (see clock gating below), so the trees of both levels have
 gated branches.
 
-Both resets are synchronous and active low, and each is distributed by a register
-pipeline, so each has a minimum length (:doc:`interface`). No flip-flop has an
+Both resets are synchronous and active low. ``rst_n`` passes three registers
+(``u_core_reset``) before it reaches the top's ``clk`` logic, and each ray core adds two
+of its own, so a core enters and leaves reset two cycles after the top.
+``s_axil_aresetn`` passes two registers (``u_lite_reset``). No flip-flop has an
 asynchronous reset, because ASAP7 has no scan flip-flop with one.
+
+Every register that holds a valid, a credit, a count or a state is reset, so one edge
+in reset clears it. The data registers behind a valid, the six stages of the brick
+broadcast among them, are not reset and need no flushing. Each domain's ports are
+gated by a register beside its pipeline. The gate closes at the first edge that samples
+the reset input low and opens one edge after the pipeline has passed the release on.
+Counting the first edge that samples the input low as edge 0, a reset of ``L`` cycles
+keeps the logic in reset at edges ``D`` to ``L + D - 1``, where ``D`` is the pipeline's
+depth, and the gate closes the ports at edges 1 to ``L`` through its input term and at
+edges ``D + 1`` to ``L + D`` through its pipeline term. The minimum length of each reset
+is the least that meets every row below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it must clear
+     - Least length
+   * - ``rst_n``
+     - The ports of ``m_axi_*`` and ``m_axis_*`` stay closed at every edge at which the
+       top's logic is in reset, which needs the input term to reach edge ``D`` (``D = 3``).
+     - 3 cycles of ``clk``
+   * - ``rst_n``
+     - A core's last credit returns, tile ends, samples and pixels before its own reset
+       reach the hub registers at edge 5, which must still lie in the top's reset (edges
+       3 to ``L + 2``).
+     - 3 cycles of ``clk``
+   * - ``rst_n``
+     - The brick broadcast resets its valid in every stage, and the dispatcher sends
+       nothing before a start command has crossed from ``clk_lite``, so the cores' later
+       release meets an idle bus.
+     - 1 cycle of ``clk``
+   * - ``rst_n``
+     - A command lasts one ``clk_lite`` cycle and is dropped while ``STATUS.core_reset``
+       (the gate) shows the domain in reset, and an event is held for two ``clk``
+       cycles, so a reset of any length keeps or loses a transfer whole.
+     - 1 cycle of ``clk``
+   * - ``s_axil_aresetn``
+     - The ports of ``s_axil_*`` and ``irq`` stay closed at every edge at which the lite
+       logic is in reset (``D = 2``).
+     - 2 cycles of ``clk_lite``
+   * - ``s_axil_aresetn``
+     - The command register falls back to zero one cycle after it is written, and the
+       lite logic enters reset two cycles after the fall, so no reset cuts a command
+       short.
+     - 1 cycle of ``clk_lite``
+
+``rst_n`` therefore needs 3 cycles of ``clk`` and ``s_axil_aresetn`` 2 cycles of
+``clk_lite``. One cycle less reopens a gate for one cycle while the logic behind it is
+in reset, and a beat or an AXI4-Lite request taken in that cycle is lost. A partition on
+its own has no port gate, and its outputs at the edge that first samples ``rst_n`` high
+were set at the edge before, which must already lie in its own reset (edges 2 to
+``L + 1``). It therefore also needs 3 cycles of ``clk``, and with 2 a sample or a pixel
+of the interrupted work is counted after the release. The interface asks the system for 16
+and 8 cycles, which cover these minimums with room to spare, and the testbenches test
+both resets at the minimums given here and at one cycle less.
 
 Clock gating
 ------------

@@ -95,9 +95,12 @@ Both sign-off testbenches are self-checking against the case files and print
    * - ``errors``
      - SLVERR and DECERR on reads and writes, status bits, interrupt, clear
    * - ``resets``, ``stop``
-     - Each reset alone and both together at their minimum lengths from a random start,
-       in mid-traffic and in both phases of ``clk_lite``, an access in the first cycle
-       after each reset, commands during reset, stop and drain
+     - Each reset alone and both together, in mid-traffic and in both phases of
+       ``clk_lite``, an access in the first cycle after each reset, commands during
+       reset, stop and drain (see Resets below)
+   * - ``one_ray``
+     - Frames in which every pixel has the same ray, entering the volume exactly on a
+       step through a face with a step of 1/256 voxel (see Mutants below)
    * - ``lite``
      - Every register, strobes, unmapped addresses, a read and a write in one cycle
 
@@ -107,6 +110,123 @@ sample counts, ``st_idle``, ``st_stranded`` and the credit rules. Its runs add r
 gaps and pauses in the brick stream, beats for other cores, a brick with none of the
 core's samples, withheld bricks, a reset in mid-brick, and cases that make the light and
 opacity ramps saturate.
+
+Resets
+------
+
+The minimum lengths are derived in :doc:`specification` (3 cycles of ``clk`` for
+``rst_n`` at both levels, 2 of ``clk_lite`` for ``s_axil_aresetn``). The ``resets`` run of the top
+testbench applies them in mid-traffic after its own tests at the interface's lengths.
+Two monitors run in
+every test of the top testbench. At each of the four ``clk`` edges after an edge that
+sampled ``rst_n`` low, no valid or ready of the memory and pixel ports may be high, and
+at each of the three ``clk_lite`` edges after one that sampled ``s_axil_aresetn`` low,
+no ready, response valid or ``irq`` of the AXI4-Lite port. The four-state benches (``make reset-sim``) start from all X, release both resets
+at their minimums, and require every control output to be known from the first cycle
+after the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requirement
+     - Test
+   * - ``rst_n`` alone in mid-traffic: a brick broadcast, a refresh write burst, a pixel
+       beat held by ``m_axis_tready`` low, an AXI4-Lite write
+     - ``resets``: ``core_reset_in_traffic``, each at 3 cycles, then status, counters
+       and a frame against the model
+   * - The partition's ``rst_n`` in mid-traffic
+     - Partition ``reset`` runs at 3 cycles, one in mid-brick and one
+       (``+reset_at=pixel``) while a pixel waits for ``px_ready``, then the frame again
+       against the model
+   * - ``s_axil_aresetn`` alone in mid-traffic: the same four
+     - ``resets``: ``lite_reset_in_traffic``, each at 2 cycles during one frame and
+       refresh, which must match the model afterwards
+   * - An access in the first cycle after each reset ends
+     - ``resets``: ``lite_access_at_release`` after every lite reset (a write and a read
+       at that edge), ``core_access_at_release`` (a start offered on the first
+       ``clk_lite`` edge after ``rst_n`` rises, taken whole or dropped with
+       ``cmd_dropped``)
+   * - No port accepts a transfer while the logic behind it is in reset
+     - The two port monitors, in every run
+   * - Each reset at its minimum, alone and together, from a random start state
+     - ``resets``: ``both_resets_minimum`` and the tests above, from the state that
+       random traffic leaves. Four-state benches at 3 and 2 cycles from all X, which
+       covers every start state (``+core_cycles=3 +lite_cycles=8`` and
+       ``+core_cycles=16 +lite_cycles=2`` for each alone). The RTL testbench cannot
+       start from a random state, because the dispatcher's ``footprint_delay``
+       assertion fails at the first edge, before the reset has reached it.
+   * - Each reset in each cycle of a command or status transfer between ``clk_lite``
+       and ``clk``
+     - ``resets``: ``resets_across_transfers``, ``rst_n`` at each of eight ``clk``
+       cycles after a refused start (its command, then its ``cmd_dropped`` event), and
+       ``s_axil_aresetn`` at each of four ``clk_lite`` cycles
+   * - One cycle shorter than the minimum fails
+     - ``+reset_short`` on the ``resets`` run (2 and 1 cycles), ``+reset_cycles=2`` on
+       the partition's ``reset`` runs, and the four-state bench of the top with
+       ``+core_cycles=2 +expect_unknown=core`` and
+       ``+lite_cycles=1 +expect_unknown=lite``
+
+The sign-off's gate-level simulation runs every run of ``designs/vre_top.json`` on the
+synthesized and the final netlist, so it runs all of the top testbench's reset tests
+above, from three random starts and from all ones. It does not run ``+reset_short``
+or the four-state benches, which ``make reset-sim`` runs on RTL and on the synthesized
+netlist at the minimum lengths only.
+
+Results, from the testbench built on commit c88ddc6 with these tests added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``resets`` at 3 and 2 cycles
+     - pass
+   * - ``resets +reset_short`` (2 and 1 cycles)
+     - fails as it must: ports open inside the pipeline, AXI4-Lite requests taken and
+       never answered, a refresh that never writes after a 2-cycle reset (98 errors)
+   * - Four-state, top, 3 and 2 together, each alone
+     - pass
+   * - Four-state, top, ``rst_n`` 2 cycles, ``s_axil_aresetn`` 1 cycle
+     - 6 unknown outputs in that domain each, as expected
+   * - Partition ``reset`` runs (``small`` core 3 seed 5 in mid-brick, ``glow`` core 2
+       seed 12 at a held pixel), 3 cycles
+     - pass
+   * - The same at 2 cycles
+     - fail as they must: one ``st_sample`` counted after the release (6145 against
+       6144), and the held pixel taken after the release ahead of its tile end
+   * - Four-state, partition, 3 cycles
+     - pass (at 2 it also passes, because a start from all X has no work to leak, and
+       at 1 it finds 7 unknown outputs)
+
+Mutants
+-------
+
+The top's mutants check (``signoff run signoff/vre_top.toml --only mutants``) draws 30
+mutants over all modules and 20 in control logic. Of the five survivors on commit
+c88ddc6, ``one_ray`` catches the entry estimate's ``x3`` bit 3, which reaches a ray's
+first sample only when the entry falls exactly on a step through a face with an
+exponent of 8 or more. Its frames give every pixel the same ray, so all pixels must
+agree and ``PERF_SAMPLES`` is 1024 times the ray's span from the entry and exit rule,
+without the model. The other four are not reached by any legal sequence that was found.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Why no test sees it
+   * - Pixel merge ``frame_active`` kept high after the last tile
+     - Only a beat after the last tile and before the next start would count, and none
+       is sent. ``tiles_sent`` wraps only beyond 511 tiles, and ``TILES`` allows 256.
+   * - Propagation ``beat_index`` not restarted by ``start``
+     - A refresh always ends on a fourth beat, and after ``stop`` the next start needs a
+       core reset, which restarts the index itself.
+   * - Footprint ``base_c`` bit 2 cleared
+     - It moves a slab face by 4/65536 voxel, inside the rounding slack of the masks
+       (1/16 voxel below, 4/16 above), so it can change only bricks without samples.
+       The brick walk is not checked beat for beat.
+   * - Ray map ``marked_ray`` bit 1 in ``u_core1``
+     - In the bench the bypass acts only for ray 0 when the scan starts a slot, where
+       the stale hit lookup of the other slot blocks the scan in the same cycle.
 
 The fixed-latency testbench (``tests/latency/run.sh``) binds probes into the macro
 models of ``vre_top`` and checks both fixed latencies on RTL. It has not yet run on a
