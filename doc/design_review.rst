@@ -201,6 +201,69 @@ result column names the run that gave it.
        never on an edge. The SE pins of clock gates come under the same rule.
      - Partition scan bench on the routed netlist.
      - pass at the 10 ns shift period, stops at 8 ns as it should (776c9e0)
+   * - 20
+     - The interface's reset lengths (16 cycles of ``clk``, 8 of ``clk_lite``) were set
+       from the brick broadcast's six stages, which need no flushing because every
+       stage resets its valid. A test at 15 and 7 cycles finds nothing, so those
+       lengths are not minimums (four-state, from all X). At 2 cycles of ``clk`` the memory and pixel ports
+       reopen for one cycle while the top's logic is in reset, and a core's last
+       credit return reaches the hub after the top has left reset.
+     - medium
+     - The specification derives the minimums from the port gates and the cores'
+       two-cycle lag (3 cycles of ``clk``, 2 of ``clk_lite``, and 3 for a partition
+       alone, whose outputs are not gated). The interface still states 16 and 8 as what the system provides.
+     - ``resets`` run of the top testbench at the minimums and with ``+reset_short``,
+       partition ``reset`` runs at 3 cycles and at 2, four-state benches at the
+       minimums and one cycle less.
+     - pass at 3 and 2 cycles, and one cycle less fails in all three benches (c88ddc6
+       with the new tests)
+   * - 21
+     - A ray whose entry falls exactly on a step through a face with a step of 1/256
+       voxel or less (``RECIP`` exponent 8 or more) was never rendered, so the entry
+       estimate's lowest product bits were untested (top mutant ``x3`` bit 3).
+     - low
+     - None needed in the design.
+     - ``one_ray`` run: every pixel on one ray, pixels compared with each other and
+       ``PERF_SAMPLES`` with the entry and exit rule.
+     - pass on RTL, mutant caught (c88ddc6 with the new tests)
+   * - 22
+     - The pixel merge clears ``frame_active`` after the last tile and the propagation
+       unit restarts ``beat_index`` at each start, but no legal sequence needs either:
+       no beat follows the last tile before the next start, and a refresh ends on a
+       fourth beat or is stopped, after which only a core reset allows a start.
+     - low
+     - None. The logic stays, and the top's mutants check keeps both as survivors.
+     - Top mutants check.
+     - survivors 17 and 24 (c88ddc6)
+   * - 23
+     - Clearing bit 2 of the footprint's ``base_c`` moves a slab face by 4/65536 voxel,
+       well inside the masks' rounding slack, and changes only bricks without samples.
+       The testbenches check pixels and counts but not the brick walk beat for beat, so
+       nothing sees it.
+     - low
+     - None. The brick read beats against the model's walk are printed for each frame.
+     - Top mutants check.
+     - survivor 14 (c88ddc6)
+   * - 24
+     - The ray map's bypass of a busy mark made in the last cycle acts in the top
+       testbench only for ray 0 at the start of a slot, where the stale hit lookup of
+       the other slot blocks the scan in the same cycle, so the bypass is never the
+       only thing that stops a second issue of a busy ray.
+     - low
+     - None found. A frame in which a visit and the scan meet on one ray of the same
+       slot is still missing.
+     - Top mutants check.
+     - survivor 7 (c88ddc6)
+   * - 25
+     - From a random power-up state the dispatcher's ``footprint_delay`` assertion
+       fails at the first edge, because it is disabled only by the pipelined core
+       reset, which is itself random until three edges have passed. An RTL run from a
+       random start therefore stops before the reset can act.
+     - low
+     - None in the testbench. A random start is covered by the four-state benches
+       (all X) and by the sign-off's netlist runs, which carry no assertions.
+     - ``resets`` run with ``+verilator+rand+reset+2``.
+     - fails at 1 ns on the RTL of 4629f84
    * - 27
      - Every enabled register holds its value through a multiplexer, and every
        flip-flop and SRAM clock pin takes every edge. The routed partition draws
