@@ -264,6 +264,16 @@ result column names the run that gave it.
        (all X) and by the sign-off's netlist runs, which carry no assertions.
      - ``resets`` run with ``+verilator+rand+reset+2``.
      - fails at 1 ns on the RTL of 4629f84
+   * - 26
+     - A core whose footprint lies wholly outside the volume along ``b`` or ``c`` is
+       clamped onto the edge bricks, and the corner spread rounds each pixel step up
+       before scaling it by 30, so the walk sends bricks that no ray reaches (roll45 26
+       bricks where the model's walk has 14).
+     - medium
+     - Such a core gets an empty range, and the spread is scaled at full precision and
+       rounded once. The fresh review of this change is still to be done.
+     - Brick read figures of the top testbench against the model's walk.
+     - roll45 and edge 1.00, rowmiss 1.09, workload 1.01 (55b6914)
    * - 27
      - Every enabled register holds its value through a multiplexer, and every
        flip-flop and SRAM clock pin takes every edge. The routed partition draws
@@ -281,16 +291,6 @@ result column names the run that gave it.
      - pass on RTL (3e87c13, fba3962). Synthesized partition 90.9 mW ungated
        (4d2984e), 85.1 mW with the register gates (7a9eae0), 34 to 39 mW with the SRAM
        gates (3e87c13). Routed power and IR drop open until the rebuild
-   * - 26
-     - A core whose footprint lies wholly outside the volume along ``b`` or ``c`` is
-       clamped onto the edge bricks, and the corner spread rounds each pixel step up
-       before scaling it by 30, so the walk sends bricks that no ray reaches (roll45 26
-       bricks where the model's walk has 14).
-     - medium
-     - Such a core gets an empty range, and the spread is scaled at full precision and
-       rounded once. The fresh review of this change is still to be done.
-     - Brick read figures of the top testbench against the model's walk.
-     - roll45 and edge 1.00, rowmiss 1.09, workload 1.01 (55b6914)
    * - 28
      - The footprint engine's results reach the walk's state and ``slab_near``, and
        ``stop`` reaches ``tile_origin``, each through two long wires in one cycle,
