@@ -69,6 +69,7 @@ module axi_memory_model (
   int write_latency_min = 2;
   int write_latency_max = 2;
   bit hold_arready = 0;
+  bit hold_awready = 0;
   bit hold_wready = 0;
 
   // injected responses, keyed by beat or burst number
@@ -380,7 +381,7 @@ module axi_memory_model (
         check_write_request(awid, awaddr, awlen, awsize, awburst);
         write_address_log.push_back(awaddr);
       end
-      awready_q <= chance(awready_percent);
+      awready_q <= !hold_awready && chance(awready_percent);
 
       if (judging && wvalid && beat_in_burst == 0 && write_address_log.size() * 4 <= write_data_log.size() && !awvalid)
         report("first wvalid of a burst ahead of its awvalid");

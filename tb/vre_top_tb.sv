@@ -683,7 +683,13 @@ module vre_top_tb;
     write_case_registers();
     reg_write(IRQ_ENABLE, REFRESH_DONE);
     reg_write(CTRL, START_REFRESH);
-    repeat (2000) @(posedge clk);
+
+    // a long awready stall fills both stages of the write address skid
+    repeat (1000) @(posedge clk);
+    memory.hold_awready = 1'b1;
+    repeat (300) @(posedge clk);
+    memory.hold_awready = 1'b0;
+    repeat (700) @(posedge clk);
     reg_write(CTRL, START_REFRESH);
     expect_status(CMD_DROPPED | REFRESH_BUSY | REFRESH_DONE, CMD_DROPPED | REFRESH_BUSY, "second start_refresh");
     wait_irq(1'b1, watchdog_cycles, "refresh_y refresh_done irq");
