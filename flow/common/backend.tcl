@@ -31,6 +31,9 @@ proc detach_macro_clocks {} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+      # a pin behind its own clock gate stays there, and the gate is a sink of the register tree
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} continue
       set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
       if {$pin eq "NULL" || ![get_property $pin is_clock]} continue
       lappend detached [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]

@@ -270,8 +270,22 @@ foreach iterm $lite_sinks {
 set lite_tree_net [$input getName]
 utl::info FLW 723 "clk_lite trunk of [llength $lite_stops] buffers to ([format %.1f $lite_x], [format %.1f $lite_y])."
 
+# clock gates
+# Each gate is a sink of its region's tree and the root of a tree of its own,
+# which the builder makes only for a listed net. The nets are renamed, since
+# the builder looks them up by name and the hierarchical names carry brackets.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  $net rename clk_gated_[llength $gated_nets]
+  $net setSigType CLOCK
+  lappend gated_nets [$net getName]
+}
+utl::info FLW 724 "[llength $gated_nets] clock gates get trees of their own."
+
 # register trees
-clock_tree_synthesis -clk_nets [concat $tree_nets $lite_tree_net] -root_buf $tree_buffer -buf_list $tree_buffer \
+clock_tree_synthesis -clk_nets [concat $tree_nets $lite_tree_net $gated_nets] -root_buf $tree_buffer -buf_list $tree_buffer \
   -sink_clustering_enable -balance_levels
 set_propagated_clock [all_clocks]
 
