@@ -116,8 +116,10 @@ foreach inst [$block getInsts] {
   lappend gated_nets $net
 }
 
-# A gate that clocks only an SRAM goes beside the SRAM's clock pin, so that the tree reaches the gate and the
-# gate's own wire is short: placed with the enable logic, such a gate drove 290 ps of slew into the pin.
+# A gate that clocks only an SRAM goes beside the SRAM's clock pin behind a clock buffer, so that the tree
+# reaches the gate and the pin sees a strong driver: placed with the enable logic, such a gate drove 290 ps of
+# slew into the pin, and beside it still 288 ps, since the x1 gate is too weak for the pin.
+set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set moved_gates 0
 foreach gate $gates net $gated_nets {
   set loads [lmap iterm [$net getITerms] {
@@ -129,15 +131,27 @@ foreach gate $gates net $gated_nets {
   lassign [$pin getAvgXY] found pin_x pin_y
   set macro [$pin getInst]
   set master [$gate getMaster]
-  set x [expr {$pin_x - [$master getWidth] - 1000}]
+  set buffer_x [expr {$pin_x - [$macro_buffer getWidth] - 1000}]
+  set gate_x [expr {$buffer_x - [$master getWidth]}]
   if {[$macro getOrient] eq "MY"} {
-    set x [expr {$pin_x + 1000}]
+    set buffer_x [expr {$pin_x + 1000}]
+    set gate_x [expr {$buffer_x + [$macro_buffer getWidth]}]
   }
-  $gate setLocation $x [expr {$pin_y - [$master getHeight] / 2}]
+  set y [expr {$pin_y - [$master getHeight] / 2}]
+  $gate setLocation $gate_x $y
+  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_gate_macro_$moved_gates]
+  $buffer setLocation $buffer_x $y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block clk_gate_macro_$moved_gates]
+  $output setSigType CLOCK
+  $pin disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $pin connect $output
   incr moved_gates
 }
 detailed_placement
-utl::info FLW 743 "$moved_gates clock gates placed beside the SRAM clock pins they drive."
+utl::info FLW 743 "$moved_gates clock gates placed beside the SRAM clock pins they drive, each behind a clock buffer."
 
 # placement of each gate against the centroid of its flops
 set dbu [$block getDbUnitsPerMicron]
