@@ -169,10 +169,13 @@ needs no slab term, because the drift has no part across itself. The extent is w
 by ``(|r_b| + |r_c|)`` times the brick's half width of 7 voxels, ``MARGIN`` and 1/16
 voxel, and the brick is kept when the measure of its centre ``(14 n_b + 7, 14 n_c + 7)``
 lies inside. The products are exact integers in the dispatcher and the reference model.
-The products are formed bit-serially and taken every 18 cycles, so the extent settles
-within 38 cycles of a super-tile start, before its first footprint of 70 cycles. The keep bit of each walk position is registered,
-so the walk spends two cycles on a position, and a position whose mask is empty is
-passed over. The walk of a super-tile ends after the slab that holds its rays' last
+The products are formed bit-serially from local copies of ``RATIO_B``, ``RATIO_C`` and
+``MARGIN`` and taken every 18 cycles, so the extent settles within 39 cycles of a
+super-tile start, before its first footprint of 70 cycles. The measure of each walk
+position is registered, and its keep bit a cycle later, so that the two products and the
+48-bit compares each have a cycle (in one cycle they missed the clock by 567 ps at the
+top's placement). The walk therefore spends three cycles on a position, and a position
+whose mask is empty is passed over. The walk of a super-tile ends after the slab that holds its rays' last
 samples.
 
 A brick is issued when every core of its mask has a free slot. Its echo rows and then

@@ -126,8 +126,13 @@ module vre_dispatch (
   logic signed [47:0] band_low;
   logic signed [47:0] band_high;
   logic signed [27:0] band_point;
+  logic signed [27:0] band_point_q;
   logic               band_keep;
+  logic               band_settle;
   logic               band_fresh;
+  logic        [17:0] band_ratio_b;
+  logic        [17:0] band_ratio_c;
+  logic        [15:0] band_margin;
   logic               position_load;
   logic               position_step;
   logic [1:0]  credit [4];
@@ -318,8 +323,16 @@ module vre_dispatch (
     endcase
   end
 
+  // The ratios and the margin are frame registers placed with the control block; the band
+  // logic reads local copies, which keeps those long wires off its adders and compares.
+  always_ff @(posedge clk) begin
+    band_ratio_b <= ratio_b;
+    band_ratio_c <= ratio_c;
+    band_margin  <= margin;
+  end
+
   // The products run bit-serially from the ratios' top bits and are taken every 18 cycles, so
-  // the extent settles within 38 cycles of a super-tile start, before its first footprint.
+  // the extent settles within 39 cycles of a super-tile start, before its first footprint.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       band_step <= 5'd0;
@@ -329,12 +342,12 @@ module vre_dispatch (
   end
 
   assign band_bit         = 5'd17 - band_step;
-  assign band_scale       = 18'd28928 + 18'(margin);
+  assign band_scale       = 18'd28928 + 18'(band_margin);
   assign band_next_tile   = band_partial(band_sum_tile, band_tile_b, band_tile_c);
   assign band_next_across = band_partial(band_sum_across, band_across_b, band_across_c);
   assign band_next_down   = band_partial(band_sum_down, band_down_b, band_down_c);
   assign band_next_radius = ((band_step == 5'd0) ? 37'd0 : band_sum_radius << 1)
-                            + (band_scale[band_bit] ? 37'(drift_size(ratio_b) + drift_size(ratio_c)) : 37'd0);
+                            + (band_scale[band_bit] ? 37'(drift_size(band_ratio_b) + drift_size(band_ratio_c)) : 37'd0);
 
   always_ff @(posedge clk) begin
     band_sum_tile   <= band_next_tile;
@@ -361,7 +374,7 @@ module vre_dispatch (
                                                       input logic signed [23:0] along_b,
                                                       input logic signed [23:0] along_c);
     logic signed [47:0] term;
-    term = (ratio_b[band_bit] ? 48'(along_c) : 48'sd0) - (ratio_c[band_bit] ? 48'(along_b) : 48'sd0);
+    term = (band_ratio_b[band_bit] ? 48'(along_c) : 48'sd0) - (band_ratio_c[band_bit] ? 48'(along_b) : 48'sd0);
     if (band_step == 5'd0) begin
       return -term;
     end
@@ -376,15 +389,19 @@ module vre_dispatch (
     return (value <<< 5) - value;
   endfunction
 
-  // the keep bit of a new walk position is ready one cycle after the position
-  assign band_point = 28'(signed'(ratio_b)) * 28'(9'(brick_c) * 9'd14 + 9'd7)
-                      - 28'(signed'(ratio_c)) * 28'(9'(brick_b) * 9'd14 + 9'd7);
+  // The measure of a new walk position is registered one cycle after the position and its
+  // keep bit one cycle later, so that the two products and the 48-bit compares take a cycle
+  // each; band_fresh rises when neither of the last two cycles moved the position.
+  assign band_point = 28'(signed'(band_ratio_b)) * 28'(9'(brick_c) * 9'd14 + 9'd7)
+                      - 28'(signed'(band_ratio_c)) * 28'(9'(brick_b) * 9'd14 + 9'd7);
   assign position_load = slab_ready & (state == SLAB_WAIT);
   assign position_step = advance & ~brick_start & ((state == WALK) | (state == ISSUE));
 
   always_ff @(posedge clk) begin
-    band_keep  <= (band_low <= 48'(band_point) <<< 12) & ((48'(band_point) <<< 12) <= band_high);
-    band_fresh <= ~(position_load | position_step);
+    band_point_q <= band_point;
+    band_keep    <= (band_low <= 48'(band_point_q) <<< 12) & ((48'(band_point_q) <<< 12) <= band_high);
+    band_settle  <= ~(position_load | position_step);
+    band_fresh   <= band_settle & ~(position_load | position_step);
   end
 
   // core mask and credits
