@@ -170,7 +170,8 @@ by ``(|r_b| + |r_c|)`` times the brick's half width of 7 voxels, ``MARGIN`` and 
 voxel, and the brick is kept when the measure of its centre ``(14 n_b + 7, 14 n_c + 7)``
 lies inside. The products are exact integers in the dispatcher and the reference model.
 The products are formed bit-serially from local copies of ``RATIO_B``, ``RATIO_C`` and
-``MARGIN`` and taken every 18 cycles, so the extent settles within 39 cycles of a
+``MARGIN`` and taken every 18 cycles, and the extent is then summed in four register
+stages, so that it settles within 42 cycles of a
 super-tile start, before its first footprint of 70 cycles. The measure of each walk
 position is registered, and its keep bit a cycle later, so that the two products and the
 48-bit compares each have a cycle (in one cycle they missed the clock by 567 ps at the

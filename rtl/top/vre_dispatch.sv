@@ -113,8 +113,28 @@ module vre_dispatch (
   logic signed [47:0] band_down;
   logic        [36:0] band_radius;
   logic        [4:0]  band_step;
-  logic        [4:0]  band_bit;
+  logic               band_first;
+  logic               band_last;
   logic        [17:0] band_scale;
+  logic        [18:0] band_drift;
+  logic signed [22:0] band_r14_b;
+  logic signed [22:0] band_r14_c;
+  logic signed [22:0] band_r7;
+  logic        [17:0] band_bits_b;
+  logic        [17:0] band_bits_c;
+  logic        [17:0] band_bits_scale;
+  logic signed [47:0] band_low_across;
+  logic signed [47:0] band_high_across;
+  logic signed [47:0] band_low_down;
+  logic signed [47:0] band_high_down;
+  logic signed [47:0] band_centre_q;
+  logic        [36:0] band_radius_q;
+  logic signed [47:0] band_low_near;
+  logic signed [47:0] band_low_far;
+  logic signed [47:0] band_high_near;
+  logic signed [47:0] band_high_far;
+  logic signed [35:0] band_low_limit;
+  logic signed [35:0] band_high_limit;
   logic signed [47:0] band_sum_tile;
   logic signed [47:0] band_sum_across;
   logic signed [47:0] band_sum_down;
@@ -132,7 +152,6 @@ module vre_dispatch (
   logic               band_fresh;
   logic        [17:0] band_ratio_b;
   logic        [17:0] band_ratio_c;
-  logic        [15:0] band_margin;
   logic               position_load;
   logic               position_step;
   logic [1:0]  credit [4];
@@ -324,37 +343,58 @@ module vre_dispatch (
   end
 
   // The ratios and the margin are frame registers placed with the control block; the band
-  // logic reads local copies, which keeps those long wires off its adders and compares.
+  // logic reads local copies and terms formed from them, which keeps those long wires off
+  // its adders and compares.
   always_ff @(posedge clk) begin
     band_ratio_b <= ratio_b;
     band_ratio_c <= ratio_c;
-    band_margin  <= margin;
+    band_scale   <= 18'd28928 + 18'(margin);
+    band_drift   <= 19'(drift_size(band_ratio_b)) + 19'(drift_size(band_ratio_c));
+    band_r14_b   <= (23'(signed'(band_ratio_b)) <<< 4) - (23'(signed'(band_ratio_b)) <<< 1);
+    band_r14_c   <= (23'(signed'(band_ratio_c)) <<< 4) - (23'(signed'(band_ratio_c)) <<< 1);
+    band_r7      <= (23'(signed'(band_ratio_b)) <<< 3) - 23'(signed'(band_ratio_b))
+                    - (23'(signed'(band_ratio_c)) <<< 3) + 23'(signed'(band_ratio_c));
   end
 
-  // The products run bit-serially from the ratios' top bits and are taken every 18 cycles, so
-  // the extent settles within 39 cycles of a super-tile start, before its first footprint.
+  // The products run bit-serially from the ratios' top bits, which shift out of local
+  // registers loaded at the last step, and are taken every 18 cycles, so the extent settles
+  // within 42 cycles of a super-tile start, before its first footprint.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      band_step <= 5'd0;
+      band_step  <= 5'd0;
+      band_first <= 1'b1;
+      band_last  <= 1'b0;
     end else begin
-      band_step <= (band_step == 5'd17) ? 5'd0 : band_step + 5'd1;
+      band_step  <= band_last ? 5'd0 : band_step + 5'd1;
+      band_first <= band_last;
+      band_last  <= (band_step == 5'd16);
     end
   end
 
-  assign band_bit         = 5'd17 - band_step;
-  assign band_scale       = 18'd28928 + 18'(band_margin);
+  always_ff @(posedge clk) begin
+    if (band_last) begin
+      band_bits_b     <= band_ratio_b;
+      band_bits_c     <= band_ratio_c;
+      band_bits_scale <= band_scale;
+    end else begin
+      band_bits_b     <= band_bits_b << 1;
+      band_bits_c     <= band_bits_c << 1;
+      band_bits_scale <= band_bits_scale << 1;
+    end
+  end
+
   assign band_next_tile   = band_partial(band_sum_tile, band_tile_b, band_tile_c);
   assign band_next_across = band_partial(band_sum_across, band_across_b, band_across_c);
   assign band_next_down   = band_partial(band_sum_down, band_down_b, band_down_c);
-  assign band_next_radius = ((band_step == 5'd0) ? 37'd0 : band_sum_radius << 1)
-                            + (band_scale[band_bit] ? 37'(drift_size(band_ratio_b) + drift_size(band_ratio_c)) : 37'd0);
+  assign band_next_radius = (band_first ? 37'd0 : band_sum_radius << 1)
+                            + (band_bits_scale[17] ? 37'(band_drift) : 37'd0);
 
   always_ff @(posedge clk) begin
     band_sum_tile   <= band_next_tile;
     band_sum_across <= band_next_across;
     band_sum_down   <= band_next_down;
     band_sum_radius <= band_next_radius;
-    if (band_step == 5'd17) begin
+    if (band_last) begin
       band_centre <= band_next_tile;
       band_across <= band_next_across;
       band_down   <= band_next_down;
@@ -362,11 +402,26 @@ module vre_dispatch (
     end
   end
 
+  // extent in four stages, one 48-bit adder each
   always_ff @(posedge clk) begin
-    band_low  <= band_centre + thirty_one(band_across < 0 ? band_across : 48'sd0)
-                 + thirty_one(band_down < 0 ? band_down : 48'sd0) - 48'(band_radius);
-    band_high <= band_centre + thirty_one(band_across > 0 ? band_across : 48'sd0)
-                 + thirty_one(band_down > 0 ? band_down : 48'sd0) + 48'(band_radius);
+    band_low_across  <= thirty_one(band_across < 0 ? band_across : 48'sd0);
+    band_high_across <= thirty_one(band_across > 0 ? band_across : 48'sd0);
+    band_low_down    <= thirty_one(band_down < 0 ? band_down : 48'sd0);
+    band_high_down   <= thirty_one(band_down > 0 ? band_down : 48'sd0);
+    band_centre_q    <= band_centre;
+    band_radius_q    <= band_radius;
+
+    band_low_near    <= band_centre_q + band_low_across;
+    band_low_far     <= band_low_down - 48'(band_radius_q);
+    band_high_near   <= band_centre_q + band_high_across;
+    band_high_far    <= band_high_down + 48'(band_radius_q);
+
+    band_low         <= band_low_near + band_low_far;
+    band_high        <= band_high_near + band_high_far;
+
+    // the measure is a multiple of 4096 against the extent, so the limits are rounded inward
+    band_low_limit   <= 36'((band_low + 48'sd4095) >>> 12);
+    band_high_limit  <= 36'(band_high >>> 12);
   end
 
   // one step of ratio_b * along_c - ratio_c * along_b, the ratios' bit 17 weighing -2^17
@@ -374,8 +429,8 @@ module vre_dispatch (
                                                       input logic signed [23:0] along_b,
                                                       input logic signed [23:0] along_c);
     logic signed [47:0] term;
-    term = (band_ratio_b[band_bit] ? 48'(along_c) : 48'sd0) - (band_ratio_c[band_bit] ? 48'(along_b) : 48'sd0);
-    if (band_step == 5'd0) begin
+    term = (band_bits_b[17] ? 48'(along_c) : 48'sd0) - (band_bits_c[17] ? 48'(along_b) : 48'sd0);
+    if (band_first) begin
       return -term;
     end
     return (sum <<< 1) + term;
@@ -392,14 +447,14 @@ module vre_dispatch (
   // The measure of a new walk position is registered one cycle after the position and its
   // keep bit one cycle later, so that the two products and the 48-bit compares take a cycle
   // each; band_fresh rises when neither of the last two cycles moved the position.
-  assign band_point = 28'(signed'(band_ratio_b)) * 28'(9'(brick_c) * 9'd14 + 9'd7)
-                      - 28'(signed'(band_ratio_c)) * 28'(9'(brick_b) * 9'd14 + 9'd7);
+  assign band_point = 28'(band_r14_b * signed'({1'b0, brick_c}))
+                      - 28'(band_r14_c * signed'({1'b0, brick_b})) + 28'(band_r7);
   assign position_load = slab_ready & (state == SLAB_WAIT);
   assign position_step = advance & ~brick_start & ((state == WALK) | (state == ISSUE));
 
   always_ff @(posedge clk) begin
     band_point_q <= band_point;
-    band_keep    <= (band_low <= 48'(band_point_q) <<< 12) & ((48'(band_point_q) <<< 12) <= band_high);
+    band_keep    <= (band_low_limit <= 36'(band_point_q)) & (36'(band_point_q) <= band_high_limit);
     band_settle  <= ~(position_load | position_step);
     band_fresh   <= band_settle & ~(position_load | position_step);
   end
