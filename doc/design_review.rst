@@ -271,7 +271,8 @@ result column names the run that gave it.
        bricks where the model's walk has 14).
      - medium
      - Such a core gets an empty range, and the spread is scaled at full precision and
-       rounded once. The fresh review of this change is still to be done.
+       rounded once. A fresh review of this change, of rows 28 and 29 and of the band
+       test's register stages worked 21 cases (rows 30 to 32).
      - Brick read figures of the top testbench against the model's walk.
      - roll45 and edge 1.00, rowmiss 1.09, workload 1.01 (55b6914)
    * - 27
@@ -298,8 +299,8 @@ result column names the run that gave it.
        at global route).
      - high
      - The results and the ready are registered beside the walk, which starts each slab
-       one cycle later, and ``stop`` no longer gates the origin updates. The fresh
-       review of this change is still to be done.
+       one cycle later, and ``stop`` no longer gates the origin updates. Reviewed
+       with row 26.
      - Assertion ``footprint_delay`` in the dispatcher, in every run of the top
        testbench.
      - runs pass and the assertion fails when the ready copy is not cleared at a slab
@@ -312,7 +313,43 @@ result column names the run that gave it.
      - high
      - Each brick is also tested against the band's extent across the rays' drift, one
        interval a super-tile, with a registered keep bit, so the walk spends two cycles
-       on a position. The fresh review of this change is still to be done.
+       on a position (three since row 32). Reviewed with row 26.
      - ``workload``, ``deep`` and the other frames of the top testbench, pixels against
        the model, brick read figures against the model's walk with the same test.
      - runs pass, 2.89 samples a cycle, goal missed
+   * - 30
+     - When every core's footprint lies outside the volume along ``b`` or ``c``, every
+       low bound is 31 and the walk runs through the index's wrap over up to 40 empty
+       positions a slab (a super-tile beside the volume, 0.04% to 0.13% of a frame in
+       four 512 x 512 views of an integer model).
+     - low
+     - Listed as a known weakness in the specification's brick dispatcher section. The
+       image is not affected.
+     - Review case, integer model of the footprint and the walk.
+     - open, known weakness
+   * - 31
+     - A sample taken one step late at a side face lies beyond it and is clamped onto
+       it, while a core whose footprint lies wholly beyond the face gets no brick. With
+       ``MARGIN`` 0 and rays at ``b`` of 255.125 and above, brick row 18 is not sent.
+     - low
+     - The specification and the interface now require ``MARGIN`` to be at least
+       ``|STEP_b|`` and ``|STEP_c|``. Its reset value of one voxel covers every legal
+       step. No run sets a smaller ``MARGIN``.
+     - Review case.
+     - rule stated, not tested below one step
+   * - 32
+     - The band test formed its extent from six 48-bit operands and the walk
+       position's two products with its compares in one cycle, and read the ratios
+       through an 18-way bit select, which missed the top's clock by 235 to 393 ps at
+       the stand-in placement of 2d4341b. A review of the arithmetic found no dropped
+       brick in 71 views against an integer model, exact bit-serial products at the
+       extremes, no overflow of the 28-bit and 48-bit quantities, and the extent
+       settled before its first use.
+     - high
+     - The extent is summed in four register stages and compared as limits rounded to
+       the measure's 4096 grid, the ratios' bits shift out of local registers, and the
+       measure uses ``14 r`` and ``7 (r_b - r_c)`` formed once a frame. The extent settles
+       within 42 cycles of a super-tile start, before its first use in cycle 74.
+     - Every run of the top testbench, pixels and brick reads against the model.
+     - runs pass with unchanged figures (934c6fb); timing at the top's placement in
+       ``runs/place_top.rst``

@@ -256,7 +256,7 @@ bits; signed fields are two's complement.
      - ``MARGIN``
      - 0x1000
      - Bits 15:0, unsigned Q4.12: widening of each core's footprint when the dispatcher
-       forms brick masks.
+       forms brick masks. It must be at least ``|STEP_b|`` and ``|STEP_c|``.
    * - 0x78
      - ``OPACITY``
      - 0

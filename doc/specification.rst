@@ -155,9 +155,14 @@ corner rays at the slab's two faces, widened by ``MARGIN``, in 1/16 voxel with l
 bounds rounded down and upper bounds rounded up, through one accumulating adder in 70
 cycles a slab. The spread of the corner rays over 30 pixel steps is scaled at full
 precision and rounded once. A core whose footprint lies wholly below voxel 0 or above
-voxel 255 along ``b`` or ``c`` gets an empty range and no brick of that slab. The walk
-covers the union of the four cores' ranges, and a brick's mask holds the cores whose
-ranges contain it.
+voxel 255 along ``b`` or ``c`` gets an empty range and no brick of that slab. A sample
+taken one step late at a side face lies up to one step beyond it and is clamped onto it,
+so ``MARGIN`` must be at least the largest of ``|STEP_b|`` and ``|STEP_c|``. The reset
+value of one voxel covers every legal step. The walk covers the union of the four cores'
+ranges, and a brick's mask holds the cores whose ranges contain it. When every core's
+range along an axis is empty, the union still runs from brick 31 up through the index's
+wrap, so the walk passes over up to 40 empty positions of that slab (at most 0.13% of a
+frame's cycles), which is a known weakness.
 
 The ranges alone form a rectangle in ``b`` and ``c``, while the rays of a super-tile
 cross a slab in a band along their drift (``RATIO_B``, ``RATIO_C``), which an oblique
