@@ -1,6 +1,7 @@
 source flow/common/kit.tcl
 source flow/common/checks.tcl
 source flow/common/backend.tcl
+source flow/common/eco.tcl
 set build $::env(RAYCORE_BUILD)
 
 set_thread_count 8
@@ -40,6 +41,7 @@ repair_timing -hold -hold_margin 6 -skip_buffer_removal
 set changed [changed_cells $before_cells]
 place_changed_cells $changed
 utl::info FLW 751 "[llength $changed] cells added or resized, [unroute_changed $changed $before_nets] nets to route again."
+utl::info FLW 754 "[unroute_neighbours $changed] nets of their neighbours to route again."
 global_route -end_incremental -congestion_report_file $build/logs/congestion_eco.rpt
 
 detailed_route -output_drc $build/logs/eco_route_drc.rpt \

@@ -1,5 +1,6 @@
 source $::env(TOP_ROOT)/flow/top/corners.tcl
 source $::env(TOP_ROOT)/flow/common/backend.tcl
+source $::env(TOP_ROOT)/flow/common/eco.tcl
 load_tree_stage $::env(TOP_BUILD)/route.odb
 set_dont_use $::env(TOP_DONT_USE)
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -36,6 +37,7 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
   set changed [changed_cells $before_cells]
   place_changed_cells $changed
   utl::info FLW 751 "[llength $changed] cells added or resized, [unroute_changed $changed $before_nets] nets to route again."
+  utl::info FLW 754 "[unroute_neighbours $changed] nets of their neighbours to route again."
   global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
   detailed_route -output_drc $reports/eco_drc.rpt -save_guide_updates -verbose 1
