@@ -1,7 +1,6 @@
 source flow/common/kit.tcl
 source flow/common/checks.tcl
 source flow/common/backend.tcl
-source flow/common/eco.tcl
 set build $::env(RAYCORE_BUILD)
 
 set_thread_count 8
@@ -39,9 +38,14 @@ repair_design
 repair_timing -setup -setup_margin 0 -skip_buffer_removal
 repair_timing -hold -hold_margin 6 -skip_buffer_removal
 set changed [changed_cells $before_cells]
+# Each added or resized cell keeps a site clear on either side. Abutted against a
+# flop, a new hold buffer took the only access point of its scan input, and the
+# router stopped (DRT-1231), also with its neighbours' nets routed again.
+foreach inst $changed {
+  dpl::set_padding_inst $inst 1 1
+}
 place_changed_cells $changed
 utl::info FLW 751 "[llength $changed] cells added or resized, [unroute_changed $changed $before_nets] nets to route again."
-utl::info FLW 754 "[unroute_neighbours $changed] nets of their neighbours to route again."
 global_route -end_incremental -congestion_report_file $build/logs/congestion_eco.rpt
 
 detailed_route -output_drc $build/logs/eco_route_drc.rpt \

@@ -1,6 +1,5 @@
 source $::env(TOP_ROOT)/flow/top/corners.tcl
 source $::env(TOP_ROOT)/flow/common/backend.tcl
-source $::env(TOP_ROOT)/flow/common/eco.tcl
 load_tree_stage $::env(TOP_BUILD)/route.odb
 set_dont_use $::env(TOP_DONT_USE)
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -35,9 +34,14 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
   repair_timing -setup -setup_margin 0 -skip_buffer_removal -repair_tns 100
   repair_timing -hold -hold_margin 6 -skip_buffer_removal
   set changed [changed_cells $before_cells]
+  # Each added or resized cell keeps a site clear on either side. Abutted against a
+  # flop, a new hold buffer took the only access point of its scan input, and the
+  # router stopped (DRT-1231), also with its neighbours' nets routed again.
+  foreach inst $changed {
+    dpl::set_padding_inst $inst 1 1
+  }
   place_changed_cells $changed
   utl::info FLW 751 "[llength $changed] cells added or resized, [unroute_changed $changed $before_nets] nets to route again."
-  utl::info FLW 754 "[unroute_neighbours $changed] nets of their neighbours to route again."
   global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
   detailed_route -output_drc $reports/eco_drc.rpt -save_guide_updates -verbose 1
