@@ -11,9 +11,13 @@ proc read_constraints {} {
   read_sdc_strict $::env(TOP_ROOT)/constraints/vre_top.func.sdc
   # scan_en changes only between clock edges at least ten core cycles apart
   # (asserted in the top's scan bench), so the flow times its setup over ten
-  # cycles and its hold at the launching edge, as in the partition
-  set_multicycle_path -setup 10 -from [get_ports scan_en]
-  set_multicycle_path -hold 9 -from [get_ports scan_en]
+  # core cycles, five of clk_lite, and its hold at the launching edge. Counted
+  # in core cycles at clk_lite's registers, the hold moved to 8.4 ns and the
+  # tree's hold repair inserted 3,888 buffers, strung in chains onto scan_en.
+  set_multicycle_path -setup 10 -from [get_ports scan_en] -to [get_clocks clk]
+  set_multicycle_path -hold 9 -from [get_ports scan_en] -to [get_clocks clk]
+  set_multicycle_path -setup 5 -from [get_ports scan_en] -to [get_clocks clk_lite]
+  set_multicycle_path -hold 4 -from [get_ports scan_en] -to [get_clocks clk_lite]
   source $kit_platform/setRC.tcl
 }
 
