@@ -1,5 +1,6 @@
 source $::env(TOP_ROOT)/flow/top/corners.tcl
 source $::env(TOP_ROOT)/flow/common/backend.tcl
+source $::env(TOP_ROOT)/flow/common/eco_route.tcl
 load_tree_stage $::env(TOP_BUILD)/route.odb
 set_dont_use $::env(TOP_DONT_USE)
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -44,7 +45,7 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
   utl::info FLW 751 "[llength $changed] cells added or resized, [unroute_changed $changed $before_nets] nets to route again."
   global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
-  detailed_route -output_drc $reports/eco_drc.rpt -save_guide_updates -verbose 1
+  route_eco $::env(TOP_BUILD)/logs/eco.log $reports/eco_drc.rpt
   set violations [detailed_route_num_drvs]
   if {$violations} {
     utl::warn FLW 752 "ECO routing left $violations violations, listed in $reports/eco_drc.rpt."

@@ -109,7 +109,7 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/global_route.odb \
 TOP_SKIP_ECO ?= 0
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb \
-  $(call content,$(TOP_TREE_COMMON) $(TOP_SCRIPTS)/eco.tcl)
+  $(call content,$(TOP_TREE_COMMON) flow/common/eco_route.tcl $(TOP_SCRIPTS)/eco.tcl)
 ifeq ($(TOP_SKIP_ECO),1)
 	cp $(TOP_BUILD)/route.odb $@
 else
