@@ -8,7 +8,7 @@ include flow/common/scripts.mk
 include flow/common/sim.mk
 include flow/common/handoff.mk
 
-.PHONY: help synth place views check-floorplan ci picture signoff power-sources
+.PHONY: help synth place views check-floorplan ci picture picture-partition signoff power-sources
 
 help:
 	@echo "synth place views check-floorplan ci signoff"
@@ -47,12 +47,17 @@ ci:
 ci-checks-%:
 	signoff run signoff/$*.toml --only $(SIGNOFF_CI_CHECKS) -j $(CI_SIGNOFF_JOBS) --out build/signoff-ci/$*
 
-# layout picture of the routed top, committed as doc/layout_top.png
+# layout pictures of both routed levels, committed as doc/layout_top.png and doc/layout_partition.png
 PICTURE_DB ?= $(TOP_BUILD)/final.odb
+PICTURE_PARTITION_DB ?= $(RAYCORE_BUILD)/final.odb
 
 picture:
 	LAYOUT_DB=$(PICTURE_DB) LAYOUT_BOXES=$(TOP_BUILD)/boxes.txt openroad -exit -no_init scripts/layout_boxes.tcl
 	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(TOP_BUILD)/boxes.txt doc/layout_top.png
+
+picture-partition:
+	LAYOUT_DB=$(PICTURE_PARTITION_DB) LAYOUT_BOXES=$(RAYCORE_BUILD)/boxes.txt openroad -exit -no_init scripts/layout_boxes.tcl
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(RAYCORE_BUILD)/boxes.txt doc/layout_partition.png
 
 # Both levels to GDS from whatever the build folder lacks, then the whole sign-off of
 # each level and the project's own checks. Every step runs, and any failure fails the target.

@@ -2,20 +2,20 @@
 # again, where wires of untouched nets beside them cover the only access point.
 # The nets of every cell within two microns of such a pin are then routed again
 # as well, and the route is run once more.
-proc route_eco {log drc_report} {
+proc route_eco {drc_report} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $drc_report -save_guide_updates -verbose 1} message]} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -save_guide_updates -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
       return
     }
     if {$attempt == 3 || ![string match *DRT-1231* $message]} {
       error $message
     }
 
-    set stream [open $log]
-    set text [read $stream]
-    close $stream
     set pins {}
     foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not} $text] {
       dict set pins $pin 1

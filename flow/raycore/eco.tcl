@@ -49,7 +49,7 @@ place_changed_cells $changed
 utl::info FLW 751 "[llength $changed] cells added or resized, [unroute_changed $changed $before_nets] nets to route again."
 global_route -end_incremental -congestion_report_file $build/logs/congestion_eco.rpt
 
-route_eco $build/logs/eco.log $build/logs/eco_route_drc.rpt
+route_eco $build/logs/eco_route_drc.rpt
 set violations [detailed_route_num_drvs]
 if {$violations} {
   utl::warn FLW 752 "ECO routing left $violations violations, listed in $build/logs/eco_route_drc.rpt."

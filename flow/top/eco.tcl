@@ -45,7 +45,7 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
   utl::info FLW 751 "[llength $changed] cells added or resized, [unroute_changed $changed $before_nets] nets to route again."
   global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
-  route_eco $::env(TOP_BUILD)/logs/eco.log $reports/eco_drc.rpt
+  route_eco $reports/eco_drc.rpt
   set violations [detailed_route_num_drvs]
   if {$violations} {
     utl::warn FLW 752 "ECO routing left $violations violations, listed in $reports/eco_drc.rpt."
