@@ -75,3 +75,55 @@ Against the routed partition two endpoints miss: the pixel merge's ``frame_activ
 from ``tile_taken`` (-32.7 ps, the merge is spread between the hub and the east edge)
 and ``m_axis_tvalid`` from ``port_open`` (-17.7 ps, across the die). Both lie within
 5% of the period. The floorplan check passes on this placement.
+
+Placement after the band test
+-----------------------------
+
+The dispatcher's band test (commit 8d9713f) formed each walk position's measure and
+its keep bit in one cycle and the band's extent from six 48-bit operands in one cycle.
+``make top-stand-in-repair`` on the RTL of 2d4341b, against a stand-in written from
+the placed partition of 0a9d7be, gave the worst groups below (endpoint counts from a
+report of every failing endpoint, grouped by register).
+
+.. code-block:: text
+
+   cells 64064, SLVT 15082 (23.5%)
+   worst setup slack -392.9 ps
+   total negative slack -155880.6 ps
+
+   -392.9  30  u_dispatch/band_across[*]            -> u_dispatch/band_high[*]
+   -275.6   4  u_annotate/u_descriptors/count[*]    -> u_dispatch/tile_credit[*]
+   -270.2  42  u_dispatch/band_step[*]              -> u_dispatch/band_down[*]
+   -236.1  26  u_dispatch/band_ratio_c[*]           -> u_dispatch/band_radius[*]
+   -235.1  19  u_dispatch/brick_c[*]                -> u_dispatch/band_point_q[*]
+   -228.6  72  u_annotate/u_descriptors/count[*]    -> u_dispatch/next_origin[*]
+   -176.3 165  u_memory/r_valid                     -> u_annotate/bk_data[*]
+
+Commit 934c6fb puts the band logic into register stages with one 48-bit adder each
+(design review row 32). The other groups come from the placement of the brick
+annotation: its descriptor queue and control registers were placed east of the hub
+(x 385 to 450 um, in the east channel) and its beat registers along the channel
+(x 91 to 297 um), while the read port lies in the south-west corner and the walk in the
+strip. The descriptor count then crosses the die to the walk, and the read valid
+crosses it to the beat registers' select.
+
+Two placements of the annotation were tried and dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Result
+   * - Exclusive fence of 792 um2 at the strip's east edge beside the channel mouth
+     - The placer counts the channel's soft blockage (1,920 um2) into the fence's fixed
+       area wherever the fence lies, reports -40% utilization and diverges (GPL-0307).
+       A fence of 2,990 um2 starts, but its overflow oscillates between 0.45 and 0.75
+       and does not converge within 1,000 iterations.
+   * - The annotation's cells drawn into a 22 x 70 um box at the strip's east edge after
+       global placement, keeping their order, then legalized
+     - -363.8 ps. The annotation's paths improve, but the box displaces the walk's
+       cells and its loop from ``brick_b`` through the masks and credits back to
+       ``brick_b`` now misses by 321 ps across a 175 ps wire.
+
+The rebuilt top uses the placement without either, and the annotation's paths are its
+open setup item.

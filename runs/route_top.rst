@@ -114,3 +114,38 @@ The recorded run's verdict was FAIL only because pending rows written before it 
 longer matched. With the rows rewritten by item, the same checks without drc
 (``signoff run signoff/vre_top.toml --only`` every check but drc and record) gave 18
 passes and every miss open, none failed.
+
+Rebuild with clock gates: tree stage
+------------------------------------
+
+The top was rebuilt from the RTL of 934c6fb (53 clock gates, the band test in register
+stages) with the flow of 59a547c, through ``make top-cts``, against timing views
+written from the routed partition before its ECO (``build/pre_views``, the same
+outline and pins as the final views). Placement and repair on 4 threads gave setup
+-343.2 ps at SS, TNS -106.0 ns, 63,400 cells and 21.2% SLVT (``runs/place_top.rst``).
+
+The first tree stage stopped on its constraints. The flow's scan_en multicycle (setup
+10, hold 9) was counted in core cycles also at clk_lite's registers, which put their
+hold requirement at 8.4 ns, and the stage's hold repair inserted 3,888 buffers in
+chains onto scan_en (setup -2,765 ps). Commit 0a6f4a9 states the multicycle for each
+clock, and the stage ran again from the same placement.
+
+.. code-block:: text
+
+   partitions 522.2 ps (view insertion 251.0 ps), clk registers 532.2 ps, clk_lite registers 522.9 ps
+   worst setup slack -370.1 ps, total -119982.6 ps
+   worst hold slack -1109.3 ps, total -644185.0 ps
+   clk latency 238.1 ps (u_slice_pair/u_pair0_even/u_macro/clk) to 708.0 ps
+   (u_annotate/bk_data[216]), skew 469.9 ps; 14,196 hold buffers inserted (RSZ-0064)
+
+The trunk and the clk_lite balance work as intended: the partitions' clock pins, the
+hub and the strip registers arrive at 521 to 535 ps, and clk_lite was brought from 349
+to 526 ps in eight steps. The skew comes from the 53 clock gates, which the stage gives
+trees of their own below the strip and hub taps. Those trees are not balanced against
+the free registers, so gated registers arrive up to 215 ps after them, and the slice
+memories, hung on strip leaves, arrive about 290 ps before them. Hold repair then
+cannot close 470 ps of skew, and setup also loses. The partition met the same problem
+by letting the tree builder balance its gated branches from the clock port
+(``runs/route_partition.rst``); the top's stage needs the same, with the gates as
+sinks of the strip and hub trees and the slice memories' pins balanced to them. The top
+was not routed in this rebuild, and ``signoff/pending`` keeps its figures.

@@ -184,3 +184,47 @@ The records beside this file give the cause and the fix.
      - -
      - -
      - -
+   * - :doc:`place_top`
+     - top
+     - 2d4341b
+     - stand-in placement and repair
+     - -392.9
+     - -155.9
+     - -
+     - -
+     - -
+     - 64,064
+     - -
+   * - :doc:`place_top`
+     - top
+     - 934c6fb
+     - stand-in placement, annotation drawn to the strip, repair
+     - -363.8
+     - -126.7
+     - -
+     - -
+     - -
+     - 64,213
+     - -
+   * - :doc:`place_top`
+     - top
+     - 934c6fb
+     - placement and repair against the routed partition
+     - -343.2
+     - -106.0
+     - -
+     - -
+     - -
+     - 63,400
+     - -
+   * - :doc:`route_top`
+     - top
+     - 934c6fb
+     - clock trees (gated branches unbalanced, skew 470 ps)
+     - -370.1
+     - -120.0
+     - -1,109.3 ps
+     - -
+     - -
+     - -
+     - -
