@@ -57,3 +57,54 @@ one round. A delay cell at those two pins is the next fix. The static drop of 1.
 against 1% lies at a clock buffer between the tops of the east SRAM columns, where the
 SRAMs draw most of the block's power, and the sign-off feeds the grid only at the
 partition's M6 pins.
+
+Rebuild with clock gating
+-------------------------
+
+The partition was rebuilt by ``make raycore-views`` from the RTL of 3e87c13 (72 clock
+gates) with the flow of 0a9d7be, on eight threads for routing. The tree stage places
+each gate that clocks only an SRAM beside the SRAM behind a BUFx12f, since the x1 gate
+alone drove 288 to 290 ps of slew into the SRAM's clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - Clock tree
+     - 7 min 26 s
+     - Registers 273.9 to 344.4 ps at SS (mean 306.8), SRAM clock pins 292.5 to
+       347.0 ps, gated branch means -18.7 to +44.2 ps from the free flops, clock pin
+       slew at most 44.0 ps. After repair SS setup -8.5 ps, FF hold +5.6 ps, 58%
+       utilization, SLVT 22.1%.
+   * - Global route
+     - 9 min 40 s
+     - No overflow (26% of the resources used). After repair SS setup -24.3 ps, FF hold
+       +5.7 ps.
+   * - Detailed route
+     - 56 min 52 s, 21.7 GB
+     - 0 violations after the sixth iteration (18,067, 2,034, 1,135, 18, 4, 4, 0),
+       409.7 mm of wire.
+   * - Fill and extraction
+     - 3 min 12 s
+     - 333,918 fillers. SS setup -4.4 ps, FF hold -3.0 ps, 46 slew, load or fanout
+       violations, 71,493 cells.
+   * - ECO
+     - not finished
+     - Repair adds or resizes 370 cells (97 tie cells split, 272 hold buffers) and
+       reroutes 647 nets. Detailed routing then stops with DRT-1231 (no access point) at
+       ``u_composite/writeback_state[30]`` SI and ``u_locate/echo_fraction[1]`` SI,
+       and in one run also at ``u_fill/port_data[62]`` D.
+
+Three changes to the ECO stage did not stop DRT-1231: routing again the nets of every
+cell within a micron of a changed cell (10,308 more nets, the same two pins), keeping a
+free site on either side of each changed cell (a third pin), and, after the first stop,
+routing again the nets of every cell within two microns of each named pin (the first
+version read the log file before it was flushed and found no pins, and the version that
+reads the router's messages directly had not reached its retry when this record was
+written). The two scan inputs' nets are rerouted by the ECO, since hold repair buffers
+the shift paths, so the cause is likely a wire of an untouched net beside each pin.
+Without the ECO the rebuild has no final database, GDS, views or sign-off run, and the
+top was built against views written from the routed database before the ECO
+(``build/pre_views``).

@@ -228,3 +228,14 @@ The records beside this file give the cause and the fix.
      - -
      - -
      - -
+   * - :doc:`route_partition`
+     - partition
+     - 3e87c13
+     - detailed route, ECO stopped (DRT-1231)
+     - -4.4
+     - -
+     - -3.0 ps FF
+     - 0
+     - 0 router violations
+     - 71,493
+     - 58% utilization
