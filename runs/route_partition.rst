@@ -100,10 +100,11 @@ alone drove 288 to 290 ps of slew into the SRAM's clock pin.
 Three changes to the ECO stage did not stop DRT-1231: routing again the nets of every
 cell within a micron of a changed cell (10,308 more nets, the same two pins), keeping a
 free site on either side of each changed cell (a third pin), and, after the first stop,
-routing again the nets of every cell within two microns of each named pin (the first
-version read the log file before it was flushed and found no pins, and the version that
-reads the router's messages directly had not reached its retry when this record was
-written). The two scan inputs' nets are rerouted by the ECO, since hold repair buffers
+routing again the nets of every cell within two microns of each named pin and routing
+once more. The first version of that retry read the log file before it was flushed and
+found no pins. The version that reads the router's messages found three pins and
+routed 599 nets again, and its second route had not finished when this record was
+written, so its outcome is not known. The two scan inputs' nets are rerouted by the ECO, since hold repair buffers
 the shift paths, so the cause is likely a wire of an untouched net beside each pin.
 Without the ECO the rebuild has no final database, GDS, views or sign-off run, and the
 top was built against views written from the routed database before the ECO
