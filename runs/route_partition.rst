@@ -103,8 +103,9 @@ free site on either side of each changed cell (a third pin), and, after the firs
 routing again the nets of every cell within two microns of each named pin and routing
 once more. The first version of that retry read the log file before it was flushed and
 found no pins. The version that reads the router's messages found three pins and
-routed 599 nets again, and its second route had not finished when this record was
-written, so its outcome is not known. The two scan inputs' nets are rerouted by the ECO, since hold repair buffers
+routed 599 nets again. Its second route stopped again at two pins, and the third, with
+344 more nets routed again, had not finished when this record was written, so the
+retry does not cure the stop. The two scan inputs' nets are rerouted by the ECO, since hold repair buffers
 the shift paths, so the cause is likely a wire of an untouched net beside each pin.
 Without the ECO the rebuild has no final database, GDS, views or sign-off run, and the
 top was built against views written from the routed database before the ECO
