@@ -1,7 +1,10 @@
 # An ECO's detailed route can stop with DRT-1231 at pins whose nets it routes
 # again, where wires of untouched nets beside them cover the only access point.
 # The nets of every cell within two microns of such a pin are then routed again
-# as well, and the route is run once more.
+# as well, and the route is run once more. On the partition (flow of 0a9d7be)
+# that stopped again with DRT-1231, so a third attempt removes
+# every signal wire and routes the block again along its kept guides; the clock
+# nets keep their wires.
 proc route_eco {drc_report} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -14,6 +17,17 @@ proc route_eco {drc_report} {
     }
     if {$attempt == 3 || ![string match *DRT-1231* $message]} {
       error $message
+    }
+    if {$attempt == 2} {
+      set count 0
+      foreach net [$block getNets] {
+        if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr count
+        }
+      }
+      utl::warn FLW 756 "Routing stopped again at pins without an access point; all $count signal nets are routed again along their guides."
+      continue
     }
 
     set pins {}

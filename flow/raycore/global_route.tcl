@@ -15,6 +15,12 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M6 0.25
 
+# One tie cell for each constant load before routing. Left to the ECO stage, the
+# split of 97 shared ties added that many cells to its detailed route.
+repair_ties
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+
 pin_access
 global_route -congestion_report_file $build/logs/congestion.rpt -verbose
 
@@ -24,8 +30,10 @@ check_antennas
 
 # repair from global-route parasitics
 set_placement_padding -global -left 1 -right 1
+# Slew and load carry a margin here: repaired to the limit on global-route
+# parasitics, 46 pins were over it once extracted (flow of 0a9d7be).
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/logs/congestion_repair_design.rpt
@@ -33,7 +41,9 @@ global_route -end_incremental -congestion_report_file $build/logs/congestion_rep
 estimate_parasitics -global_routing
 report_corner_slack
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 6
+# Repaired here to a 6 ps margin, FF hold read -3.0 ps once routed and extracted
+# (flow of 0a9d7be), so the margin is 10 ps.
+repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/logs/congestion_repair_timing.rpt
