@@ -353,3 +353,59 @@ result column names the run that gave it.
      - Every run of the top testbench, pixels and brick reads against the model.
      - runs pass with unchanged figures (934c6fb); timing at the top's placement in
        ``runs/place_top.rst``
+   * - 33
+     - The walk's loop, from the position through the range compares, the credits and
+       the brick start back to the position, also read the descriptor queue's count, and
+       a tile end read the annotation block's idle flag, which the count drives. The
+       queue sits east of the hub, far from the walk, so the placer pulled the brick
+       start and the credit counters toward it and the loop crossed about 175 ps of wire
+       twice (-343 ps at the top's placement of 934c6fb, and -250 ps from the queue's
+       count to ``tile_credit`` and ``next_origin``).
+     - high
+     - The dispatcher keeps its own count of the queue, which takes a push at once and a
+       pop a cycle late through a pop register in the annotation block, and the idle
+       flag is registered beside the walk and read only in ``DRAIN``. A tile end can come
+       a cycle after the block falls idle. The credit returns are still taken from the
+       hub's registers, because a second register on them lowered the throughput frame
+       from 2.8878 to 2.8854 samples a cycle in a trial run.
+     - Assertions ``descriptor_bound`` and ``idle_delay`` in the dispatcher, in every run
+       of the top testbench.
+     - runs pass, throughput frame 2.8876 samples a cycle against 2.8878, ``deep`` and
+       ``diag111`` unchanged; each assertion fails on a scratch copy with the pop taken
+       a cycle early or the idle flag taken from the local count alone; no run fills
+       the queue, so the full-queue clause is not reached; timing not yet rerun
+   * - 34
+     - The compares of the walk position against the four cores' ranges stood in the
+       cycle that checks the credits, starts a brick and moves the position, so that
+       loop held the compares, the mask, the credit check and the position's increment.
+     - medium
+     - The compares are registered like the band measure. The walk reads them only
+       under ``band_fresh``, two cycles after the position last moved, and the footprint
+       results do not change during a walk, so no cycle is added.
+     - Assertion ``range_delay`` in the dispatcher, in every run of the top testbench.
+     - runs pass with the same figures as row 33; the assertion fails on a scratch copy
+       with ``band_fresh`` held at 1; timing not yet rerun
+   * - 35
+     - Each step of the bit-serial band products selected a 24-bit term, formed it as a
+       difference and added it to the doubled sum in one cycle, two 48-bit carry chains
+       in series behind a mux (-326 ps from ``band_tile_c`` to ``band_centre`` at the
+       top's placement of 934c6fb).
+     - high
+     - The term is registered before it is summed, and the sums and their captures
+       follow ``band_first`` and ``band_last`` a cycle later. The extent now settles
+       within 43 cycles of a super-tile start, and the walk first reads its keep bit in
+       cycle 76, two cycles after the super-tile's first position in cycle 74.
+     - Every run of the top testbench, pixels and brick reads against the model.
+     - runs pass with every brick read figure unchanged; timing not yet rerun
+   * - 36
+     - The brick read valid, formed in the memory manager at the south-west corner,
+       selects between the R data and the local data of each beat register of the
+       annotation block along the channel (-176 ps on 165 endpoints at the top's
+       placement of 934c6fb).
+     - medium
+     - Not changed. A register on the valid would add a cycle to the brick beat path.
+       A select on the local send instead would take the valid off the data, but it
+       needs a proof that a local send never meets a brick beat, also after a stop,
+       which has not been made.
+     - Latency testbench, worst 5 edges against the bound of 6.
+     - open

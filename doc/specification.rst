@@ -175,14 +175,22 @@ by ``(|r_b| + |r_c|)`` times the brick's half width of 7 voxels, ``MARGIN`` and 
 voxel, and the brick is kept when the measure of its centre ``(14 n_b + 7, 14 n_c + 7)``
 lies inside. The products are exact integers in the dispatcher and the reference model.
 The products are formed bit-serially from local copies of ``RATIO_B``, ``RATIO_C`` and
-``MARGIN`` and taken every 18 cycles, and the extent is then summed in four register
-stages, so that it settles within 42 cycles of a
-super-tile start, before its first footprint of 70 cycles. The measure of each walk
-position is registered, and its keep bit a cycle later, so that the two products and the
-48-bit compares each have a cycle (in one cycle they missed the clock by 567 ps at the
-top's placement). The walk therefore spends three cycles on a position, and a position
-whose mask is empty is passed over. The walk of a super-tile ends after the slab that holds its rays' last
-samples.
+``MARGIN``, one bit a cycle, and taken every 18 cycles. The term of each bit is
+registered before it is added to the running sum, so that each cycle holds one carry
+chain, and the sums are taken one cycle after the last bit. The extent is then summed in
+four register stages. Counted from the cycle of the tile end that loads a new super-tile
+origin (cycle 0), the last product run that can mix the old and the new origin starts in
+cycle 1, the next run is taken at the end of cycle 37, the limits hold from cycle 42 and
+the keep bit from cycle 43. The walk's first position of the super-tile holds from cycle
+74, after the footprint of 70 cycles, and its keep bit is first read in cycle 76.
+
+The measure of each walk position is registered, and its keep bit a cycle later, so that
+the two products and the 48-bit compares each have a cycle (in one cycle they missed the
+clock by 567 ps at the top's placement). The compares of the position against the four
+cores' ranges are registered in the same way, which takes them out of the cycle that
+decides a brick start and moves the position. The walk therefore spends three cycles on a
+position, and a position whose mask is empty is passed over. The walk of a super-tile
+ends after the slab that holds its rays' last samples.
 
 A brick is issued when every core of its mask has a free slot. Its echo rows and then
 its shadow rows are requested one AR a cycle, and its R beats are broadcast to the cores
@@ -195,6 +203,37 @@ registered ready and results equal the engine's of the cycle before. ``stop`` do
 gate the updates of the super-tile origins, which keeps it off the path to
 ``tile_origin``. A frame start loads every origin again, so an update in the cycle of a
 stop has no effect.
+
+The descriptor queue is in the annotation block, which is placed east of the hub and far
+from the walk, so the walk does not read the queue's count or the block's idle flag
+directly. The dispatcher keeps its own count of the queue, which rises with a brick start
+in the same cycle and falls a cycle after each pop, through a pop register in the
+annotation block. The local count therefore equals the queue's count plus the pop of the
+cycle before, it is never below the queue's count, and no brick is started into a full
+queue. A late pop can hold a brick start back by one cycle only when the queue is full.
+The idle flag is registered beside the walk and read only in ``DRAIN``. Every cycle in
+``DRAIN`` follows a cycle without a brick start, and an idle annotation block stays idle
+until a descriptor is pushed, so the registered flag never reads 1 while the block is
+busy there. A tile end can thus come one cycle after the block falls idle. The credit
+and tile returns are taken from the hub's registers without a second register, which
+would delay every credit by a cycle and cost throughput (see :doc:`design_review`).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Checked in every cycle after reset
+   * - ``footprint_delay``
+     - The registered ready and results equal the engine's of the cycle before.
+   * - ``range_delay``
+     - In ``WALK`` under ``band_fresh``, the registered range hits equal those of the
+       current position.
+   * - ``descriptor_bound``
+     - The local count equals the queue's count plus the registered pop, and no push
+       meets a full queue.
+   * - ``idle_delay``
+     - In ``DRAIN``, a registered idle flag of 1 is matched by the annotation block's
+       own idle flag.
 
 The band test takes the throughput frame's walk from 359,936 beats to 266,688, of which
 205,568 belong to bricks where a core takes samples. The walk has two known weaknesses.

@@ -7,6 +7,7 @@ module vre_annotate (
   input  logic [14:0]   descriptor_brick,
   input  logic [3:0]    descriptor_mask,
   output logic [3:0]    descriptor_count,
+  output logic          descriptor_pop,
   output logic          idle,
 
   input  logic          r_valid,
@@ -96,6 +97,15 @@ module vre_annotate (
       active <= 1'b1;
     end else if (brick_done) begin
       active <= 1'b0;
+    end
+  end
+
+  // the dispatcher's count of the queue takes pops from this register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      descriptor_pop <= 1'b0;
+    end else begin
+      descriptor_pop <= head_pop;
     end
   end
 

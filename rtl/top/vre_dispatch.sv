@@ -22,6 +22,7 @@ module vre_dispatch (
   input  logic [3:0]    credit_return,
   input  logic [3:0]    tile_return,
   input  logic          annotate_idle,
+  input  logic          descriptor_pop,
   input  logic [3:0]    descriptor_count,
 
   output logic          ar_valid,
@@ -101,6 +102,8 @@ module vre_dispatch (
   logic [4:0]  union_high_b;
   logic [4:0]  union_low_c;
   logic [4:0]  union_high_c;
+  logic [3:0]  range_hit;
+  logic [3:0]  range_mask;
   logic [3:0]  mask;
   logic signed [23:0] band_tile_b;
   logic signed [23:0] band_tile_c;
@@ -135,6 +138,12 @@ module vre_dispatch (
   logic signed [47:0] band_high_far;
   logic signed [35:0] band_low_limit;
   logic signed [35:0] band_high_limit;
+  logic signed [24:0] band_term_tile;
+  logic signed [24:0] band_term_across;
+  logic signed [24:0] band_term_down;
+  logic        [18:0] band_term_radius;
+  logic               band_first_term;
+  logic               band_last_term;
   logic signed [47:0] band_sum_tile;
   logic signed [47:0] band_sum_across;
   logic signed [47:0] band_sum_down;
@@ -155,6 +164,8 @@ module vre_dispatch (
   logic               position_load;
   logic               position_step;
   logic [1:0]  credit [4];
+  logic [3:0]  descriptor_level;
+  logic        annotate_was_idle;
   logic [3:0]  credit_ready;
   logic [3:0]  tile_credit;
   logic        brick_start;
@@ -357,17 +368,22 @@ module vre_dispatch (
   end
 
   // The products run bit-serially from the ratios' top bits, which shift out of local
-  // registers loaded at the last step, and are taken every 18 cycles, so the extent settles
-  // within 42 cycles of a super-tile start, before its first footprint.
+  // registers loaded at the last step. Each step's term is registered before it is summed,
+  // so the sums and their captures run one cycle behind band_first and band_last, and the
+  // extent settles within 43 cycles of a super-tile start, before its first footprint.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      band_step  <= 5'd0;
-      band_first <= 1'b1;
-      band_last  <= 1'b0;
+      band_step       <= 5'd0;
+      band_first      <= 1'b1;
+      band_last       <= 1'b0;
+      band_first_term <= 1'b0;
+      band_last_term  <= 1'b0;
     end else begin
-      band_step  <= band_last ? 5'd0 : band_step + 5'd1;
-      band_first <= band_last;
-      band_last  <= (band_step == 5'd16);
+      band_step       <= band_last ? 5'd0 : band_step + 5'd1;
+      band_first      <= band_last;
+      band_last       <= (band_step == 5'd16);
+      band_first_term <= band_first;
+      band_last_term  <= band_last;
     end
   end
 
@@ -383,18 +399,25 @@ module vre_dispatch (
     end
   end
 
-  assign band_next_tile   = band_partial(band_sum_tile, band_tile_b, band_tile_c);
-  assign band_next_across = band_partial(band_sum_across, band_across_b, band_across_c);
-  assign band_next_down   = band_partial(band_sum_down, band_down_b, band_down_c);
-  assign band_next_radius = (band_first ? 37'd0 : band_sum_radius << 1)
-                            + (band_bits_scale[17] ? 37'(band_drift) : 37'd0);
+  // one adder a cycle, the term and then the sum
+  always_ff @(posedge clk) begin
+    band_term_tile   <= band_term(band_tile_b, band_tile_c);
+    band_term_across <= band_term(band_across_b, band_across_c);
+    band_term_down   <= band_term(band_down_b, band_down_c);
+    band_term_radius <= band_bits_scale[17] ? band_drift : 19'd0;
+  end
+
+  assign band_next_tile   = (band_first_term ? 48'sd0 : band_sum_tile <<< 1) + 48'(band_term_tile);
+  assign band_next_across = (band_first_term ? 48'sd0 : band_sum_across <<< 1) + 48'(band_term_across);
+  assign band_next_down   = (band_first_term ? 48'sd0 : band_sum_down <<< 1) + 48'(band_term_down);
+  assign band_next_radius = (band_first_term ? 37'd0 : band_sum_radius << 1) + 37'(band_term_radius);
 
   always_ff @(posedge clk) begin
     band_sum_tile   <= band_next_tile;
     band_sum_across <= band_next_across;
     band_sum_down   <= band_next_down;
     band_sum_radius <= band_next_radius;
-    if (band_last) begin
+    if (band_last_term) begin
       band_centre <= band_next_tile;
       band_across <= band_next_across;
       band_down   <= band_next_down;
@@ -425,15 +448,13 @@ module vre_dispatch (
   end
 
   // one step of ratio_b * along_c - ratio_c * along_b, the ratios' bit 17 weighing -2^17
-  function automatic logic signed [47:0] band_partial(input logic signed [47:0] sum,
-                                                      input logic signed [23:0] along_b,
-                                                      input logic signed [23:0] along_c);
-    logic signed [47:0] term;
-    term = (band_bits_b[17] ? 48'(along_c) : 48'sd0) - (band_bits_c[17] ? 48'(along_b) : 48'sd0);
-    if (band_first) begin
-      return -term;
-    end
-    return (sum <<< 1) + term;
+  function automatic logic signed [24:0] band_term(input logic signed [23:0] along_b,
+                                                   input logic signed [23:0] along_c);
+    logic signed [24:0] part_b;
+    logic signed [24:0] part_c;
+    part_b = band_bits_c[17] ? 25'(along_b) : 25'sd0;
+    part_c = band_bits_b[17] ? 25'(along_c) : 25'sd0;
+    return (band_first ? part_b : part_c) - (band_first ? part_c : part_b);
   endfunction
 
   function automatic logic [17:0] drift_size(input logic [17:0] ratio);
@@ -459,21 +480,60 @@ module vre_dispatch (
     band_fresh   <= band_settle & ~(position_load | position_step);
   end
 
+  // The range compares are registered like the band measure. A position is read only under
+  // band_fresh, two cycles after it last moved, and the footprint results do not change
+  // during a walk, so the registered hits are those of the current position.
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      range_hit[q] = (brick_b >= low_b[5*q +: 5]) & (brick_b <= high_b[5*q +: 5]) &
+                     (brick_c >= low_c[5*q +: 5]) & (brick_c <= high_c[5*q +: 5]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    range_mask <= range_hit;
+  end
+
+  range_delay: assert property (@(posedge clk) disable iff (!rst_n)
+    (state == WALK) && band_fresh |-> range_mask == range_hit);
+
   // core mask and credits
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      mask[q] = (brick_b >= low_b[5*q +: 5]) & (brick_b <= high_b[5*q +: 5]) &
-                (brick_c >= low_c[5*q +: 5]) & (brick_c <= high_c[5*q +: 5]) & band_keep;
+      mask[q]         = range_mask[q] & band_keep;
       credit_ready[q] = ~mask[q] | (credit[q] != 2'd0);
     end
   end
 
+  // The descriptor queue is placed far from the walk, so its occupancy is kept here as a
+  // local count that takes the pushes at once and the queue's pops a cycle late. The count
+  // is therefore never below the queue's own, and a full queue is never pushed.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      descriptor_level  <= 4'd0;
+      annotate_was_idle <= 1'b0;
+    end else begin
+      descriptor_level  <= descriptor_level + {3'b000, descriptor_push} - {3'b000, descriptor_pop};
+      annotate_was_idle <= annotate_idle;
+    end
+  end
+
+  descriptor_bound: assert property (@(posedge clk) disable iff (!rst_n)
+    descriptor_level == descriptor_count + {3'b000, descriptor_pop}
+    && !(descriptor_push && descriptor_count >= 4'd8));
+
   assign brick_start = (state == WALK) & band_fresh & (mask != 4'h0) & (&credit_ready) &
-                       (descriptor_count < 4'd8) & ~stop;
+                       ~descriptor_level[3] & ~stop;
   assign advance     = ((state == WALK) & band_fresh & (mask == 4'h0)) |
                        ((state == ISSUE) & ~generating & ~ar_valid);
-  assign tile_advance = (state == DRAIN) & annotate_idle & (&tile_credit);
+
+  // The idle flag is read a cycle late, which is safe in DRAIN. Every cycle in DRAIN follows
+  // one without a push, and an annotation block that was idle stays idle until a push.
+  assign tile_advance = (state == DRAIN) & annotate_was_idle & (&tile_credit);
   assign tile_end     = tile_advance & ~stop;
+
+  idle_delay: assert property (@(posedge clk) disable iff (!rst_n)
+    (state == DRAIN) && annotate_was_idle |-> annotate_idle);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

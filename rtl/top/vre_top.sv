@@ -169,6 +169,7 @@ module vre_top #(
   logic          stranded;
   logic          annotate_idle;
   logic [3:0]    descriptor_count;
+  logic          descriptor_pop;
   logic          descriptor_push;
   logic [14:0]   descriptor_brick;
   logic [3:0]    descriptor_mask;
@@ -449,6 +450,7 @@ module vre_top #(
     .credit_return    (credit_return),
     .tile_return      (tile_return),
     .annotate_idle    (annotate_idle),
+    .descriptor_pop   (descriptor_pop),
     .descriptor_count (descriptor_count),
     .ar_valid         (brick_ar_valid),
     .ar_addr          (brick_ar_addr),
@@ -471,6 +473,7 @@ module vre_top #(
     .descriptor_brick (descriptor_brick),
     .descriptor_mask  (descriptor_mask),
     .descriptor_count (descriptor_count),
+    .descriptor_pop   (descriptor_pop),
     .idle             (annotate_idle),
     .r_valid          (brick_r_valid),
     .r_data           (r_data),
