@@ -97,7 +97,10 @@ Both sign-off testbenches are self-checking against the case files and print
    * - ``resets``, ``stop``
      - Each reset alone and both together, in mid-traffic and in both phases of
        ``clk_lite``, an access in the first cycle after each reset, commands during
-       reset, stop and drain (see Resets below)
+       reset, stop and drain (see Resets below). ``stop`` also stops a refresh in
+       each of the 80 cycles after its first write address, in 160 trials, so that a
+       stop meets the cycle in which the next address is taken, and checks that every
+       address taken gets its four data beats and that the engine falls idle
    * - ``one_ray``
      - Frames in which every pixel has the same ray, entering the volume exactly on a
        step through a face with a step of 1/256 voxel (see Mutants below)
@@ -207,26 +210,56 @@ c88ddc6, ``one_ray`` catches the entry estimate's ``x3`` bit 3, which reaches a 
 first sample only when the entry falls exactly on a step through a face with an
 exponent of 8 or more. Its frames give every pixel the same ray, so all pixels must
 agree and ``PERF_SAMPLES`` is 1024 times the ray's span from the entry and exit rule,
-without the model. The other four are not reached by any legal sequence that was found.
+without the model.
+
+On commit 026341b the check catches 25 of the 30, one short of its bar of 26, and the
+control draw passes. The five survivors below change no output that the specification
+fixes. Each change, applied to a copy of the RTL (the ray map's in all four cores, also
+with the bit inverted instead of stuck), leaves every run passing with the same printed
+pixel, sample, cycle and brick-read figures as the RTL. The bench already has twelve
+runs, the most that sign-off allows, so a new test would have to share a run.
 
 .. list-table::
    :header-rows: 1
 
    * - Survivor
      - Why no test sees it
+   * - Ray map ``marked_ray`` bit 1 stuck at 1 in ``u_core1``
+     - The bypass covers the cycle after a visit issue, before the busy lookup holds
+       the mark. A visit never shares a cycle with a scan step, and its ray comes from
+       the other slot, because a slot holds hit bits only behind the scan pointer and is
+       refilled only when none is left. The other slot's hit lookup, registered in the
+       issue cycle, still holds that ray's bit and blocks the scan, and a cycle later
+       the busy lookup holds the mark. A lost bypass therefore never lets a busy ray
+       through, and a false one (ray ``R`` taken as ``R + 2``) holds the scan for one
+       cycle at most. Not even ``PERF_CYCLES`` changes in any run.
+   * - Footprint ``base_c`` bit 2 stuck at 0
+     - It lowers a slab's faces by 4/65536 voxel where the bit is set, at most 76/65536
+       over the 19 slabs of a super-tile, since each super-tile starts from 0. Lower
+       bounds only fall. Upper bounds clear the exact footprint by ``MARGIN`` rounded up
+       to 1/16 voxel, and ``MARGIN`` is not 0 whenever ``RATIO_C`` is not, because it
+       must be at least ``|STEP_c|``. No brick with samples leaves a mask, so pixels,
+       samples and ``stranded`` cannot change. Only sample-free bricks at a range's edge
+       can, and the specification leaves those to the rounding (the walk reads up to
+       10% more beats than the model's exact walk), so a check of them would test the
+       RTL against itself.
    * - Pixel merge ``frame_active`` kept high after the last tile
-     - Only a beat after the last tile and before the next start would count, and none
-       is sent. ``tiles_sent`` wraps only beyond 511 tiles, and ``TILES`` allows 256.
+     - It gates only the count of tile ends. No beat comes between the last tile end
+       of a frame and the next ``start_frame``, which clears the count: every core has
+       sent its last super-tile, and after ``stop`` a start needs a core reset, which
+       clears both. A stray tile end would still need 511 more, as ``tiles_sent`` is 9
+       bits wide and equals the frame's tiles after ``frame_done``.
    * - Propagation ``beat_index`` not restarted by ``start``
-     - A refresh always ends on a fourth beat, and after ``stop`` the next start needs a
-       core reset, which restarts the index itself.
-   * - Footprint ``base_c`` bit 2 cleared
-     - It moves a slab face by 4/65536 voxel, inside the rounding slack of the masks
-       (1/16 voxel below, 4/16 above), so it can change only bricks without samples.
-       The brick walk is not checked beat for beat.
-   * - Ray map ``marked_ray`` bit 1 in ``u_core1``
-     - In the bench the bypass acts only for ray 0 when the scan starts a slot, where
-       the stale hit lookup of the other slot blocks the scan in the same cycle.
+     - It counts ID 1 beats modulo 4. A refresh reads in blocks of four one-beat
+       bursts and ends only after the means of its last row, so the index is 0 at every
+       accepted ``start_refresh``. Only ``stop`` can leave it inside a block, and every
+       start after ``stop`` is dropped until a core reset, which clears it.
+   * - Write-address skid ``spare_data`` bit 37 inverted
+     - The spare stage fills only when the output stage holds an address not yet taken
+       and the propagation unit offers the next one. The next address is offered after
+       the current burst's fourth beat is read, which needs its first three W beats
+       taken, and W beats pass only after that burst's AW handshake, which empties the
+       output stage. An ``awready`` stall delays both alike.
 
 The fixed-latency testbench (``tests/latency/run.sh``) binds probes into the macro
 models of ``vre_top`` and checks both fixed latencies on RTL. It has not yet run on a

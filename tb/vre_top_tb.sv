@@ -1029,6 +1029,7 @@ module vre_top_tb;
     clear_sticky();
     memory_shape(8, 40, 10, 90, 20);
     clean_small_frame("after stop and core reset");
+    stop_window();
   endtask
 
   task automatic test_lite();
@@ -1162,7 +1163,7 @@ module vre_top_tb;
       seed = 1;
     void'($urandom(seed));
     case (test)
-      "workload", "deep", "diag111", "resets": watchdog_cycles = 1500000;
+      "workload", "deep", "diag111", "resets", "stop": watchdog_cycles = 1500000;
       "lite": watchdog_cycles = 50000;
       default: watchdog_cycles = 600000;
     endcase

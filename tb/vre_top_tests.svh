@@ -457,3 +457,30 @@
     both_resets_minimum();
     resets_across_transfers();
   endtask
+
+  // A stop in each of the first 80 cycles after a refresh's first write address, so that
+  // one lands in the cycle where the next address is taken. Every address taken must get
+  // its four data beats and the engine must fall idle.
+  task automatic stop_window();
+    logic [31:0] status;
+    for (int trial = 0; trial < 160; trial++) begin
+      memory_shape(12 + trial % 2, 12 + trial % 2, 0, 100, 4);
+      load_case("refresh_z", 1'b0);
+      write_case_registers();
+      clear_sticky();
+      reg_write(CTRL, START_REFRESH);
+      while (!(m_axi_awvalid && m_axi_awready))
+        @(posedge clk);
+      repeat (trial / 2) @(posedge clk);
+      reg_write(CTRL, STOP);
+      wait_status(IDLE | STOP_DONE, 20000, $sformatf("stop window trial %0d, idle after stop", trial), status);
+      if (memory.write_data_log.size() != 4 * memory.write_address_log.size())
+        fail($sformatf("stop window trial %0d: %0d write addresses and %0d data beats", trial,
+                       memory.write_address_log.size(), memory.write_data_log.size()));
+      core_reset(16, 1'b1);
+      repeat (24) @(posedge clk);
+      memory.clear_record();
+      clear_sticky();
+    end
+    $display("stop window: 160 trials idle after stop");
+  endtask

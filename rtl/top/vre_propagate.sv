@@ -586,13 +586,14 @@ module vre_propagate #(
             drain_state <= DRAIN_ADDR;
           end
         end
+        // an address taken in the cycle of a stop still gets its data beats
         DRAIN_ADDR: begin
-          if (stop) begin
-            aw_valid    <= 1'b0;
-            drain_state <= DRAIN_IDLE;
-          end else if (aw_take) begin
+          if (aw_take) begin
             aw_valid    <= 1'b0;
             drain_state <= DRAIN_DATA;
+          end else if (stop) begin
+            aw_valid    <= 1'b0;
+            drain_state <= DRAIN_IDLE;
           end
         end
         default: begin
