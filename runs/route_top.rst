@@ -149,3 +149,110 @@ by letting the tree builder balance its gated branches from the clock port
 (``runs/route_partition.rst``); the top's stage needs the same, with the gates as
 sinks of the strip and hub trees and the slice memories' pins balanced to them. The top
 was not routed in this rebuild, and ``signoff/pending`` keeps its figures.
+
+Tree stage with balanced gated branches
+---------------------------------------
+
+``cts.tcl`` was reworked and run against a stand-in view of the partition's post-tree
+database, RTL 934c6fb netlist (``build/top-cts/stand_in``, placed and repaired on 4
+threads without a new synthesis: setup -292.3 ps, 63,304 cells, 21.3% SLVT). That view
+gives the partition a mean insertion of 317.8 ps at SS and 231.7 ps at FF, against
+251.0 ps from the views of the run above, so the partitions' branch arrives at 588 ps
+before any delay and every other branch is balanced to it. The stand-in rule stops on
+this source: for a post-tree database ``raycore_stand_in.tcl`` returns at the top
+level once its view is written, which openroad refuses outside a procedure, so the
+rule fails after the FF view, and both views were written with the script sourced
+from another one.
+
+The slice memories arrived early because of the builder, not the trunk. For each
+listed region net it puts the clock gates on a shallow tree of their own
+(``CTS-0011 Clock net "clk_strip" for macros has 38 sinks``, beside ``clk_strip_regs``
+for 3,665 registers; 13 gates on the hub, 2 on ``clk_lite``), whose leaves arrive 120
+to 160 ps before the register leaves. The old leaf search took any buffer that drove
+a sink of ``clk``, gates included, so a slice could be hung on a gate leaf. Each
+slice now gets a BUFx12f beside its clock pin, fed from the net above the nearest
+leaf that drives flops, and the four arrive at 602 to 619 ps at SS, with the strip's
+free flops at 609 ps.
+
+Before any move the gated branches lay -99 to +134 ps from the free flops of their
+region (``u_annotate/u_beat_gate``, 293 flops over 240 um, the latest). Each gate's
+clock pin now moves to the clock net whose load nearest the gate, within 60 um,
+arrives early or late by that offset, with 0.2 ps/um for the stub and 5 ps for each
+gate that joined the net in the same round. Gates left early get BUFx4 chains, and
+buffers of the gate trees left without loads are removed. The branch heads take
+their whole chain at once (``clk_lite`` went from 237 to 584 ps in one step, where
+the loop of one buffer a step took eleven), and are balanced again after each
+legalization, which spread the stacked chains and added up to 42 ps. The partitions'
+head is delayed with a trunk buffer: in the first run one BUFx4 on their four pins
+added 102 ps and 259 ps of slew, and that run was stopped in its setup repair.
+
+.. code-block:: text
+
+   [INFO FLW-0725] gated branches 53, -98.9 to +133.5 ps from the free flops of their region
+   [INFO FLW-0725] gated branches 53, -11.3 to +76.7 ps from the free flops of their region
+   [INFO FLW-0726] 55 clock gate moves, 0 of them behind a buffer off a trunk, 49 delay buffers on gated branches.
+   [INFO FLW-0721] clock branches (ps): partitions 611.1 strip 609.3 hub 607.0 lite 626.8
+   clk slow: latency 527.7 to 707.8 ps, spread 180.1 ps
+   clock pin slew at most 128.2 ps (u_core0/clk)
+
+After the post-tree repair (``build/top-cts/stand_in/reports/cts.rpt``):
+
+.. code-block:: text
+
+   clk slow: latency 526.7 to 705.2 ps, spread 178.4 ps
+   clk slow slice macros: 4 pins, min 600.4 (u_slice_pair/u_pair1_even/u_macro/clk) mean 607.6 max 616.6 ps
+   gated branches 53, -22.3 to +75.0 ps from the free flops of their region (free flops strip 607.1, hub 605.3, lite 625.8 ps)
+   clock pin slew at most 108.7 ps (u_annotate/bk_data[169]$_DFF_P_/CLK)
+   worst setup slack -189.6 ps, total -66425.8 ps
+   worst hold slack -1166.3 ps, total -651481.2 ps
+   11708 hold buffers
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS unless named)
+     - Before (views of the routed partition)
+     - After (stand-in of its post-tree database)
+   * - clk latency, top registers and slice memories
+     - 238.1 to 708.0 ps
+     - 526.7 to 705.2 ps
+   * - slice memories
+     - down to 238.1 ps
+     - 600.4 to 616.6 ps
+   * - gated branches against the free flops
+     - up to 215 ps late
+     - -22.3 to +75.0 ps
+   * - branch means (partitions, strip, hub, clk_lite)
+     - 521 to 535 ps
+     - 605 to 626 ps
+   * - worst setup slack
+     - -370.1 ps
+     - -189.6 ps
+   * - worst hold slack
+     - -1,109.3 ps
+     - -1,166.3 ps
+   * - hold buffers
+     - 14,196
+     - 11,708
+
+The gated branches no longer set the skew. What remains is the strip's own register
+tree: its free flops alone range from 526.7 to 705.2 ps, every gated branch's mean
+lies inside that range, and the latest register (``u_dispatch/band_point_q[25]``) is
+one of those free flops. The latest gated branches are
+``u_annotate/u_descriptors`` (+75 ps, 19 flops each in the vertical channel): moved up
+the hub tree with 60 um stubs, they were predicted within 6 ps and came about 70 ps
+late, since the stub's slew slows the x1 gate itself, which the 0.2 ps/um estimate
+leaves out. ``clk_lite`` ends 20 ps after ``clk``, from its chain's spreading at the
+last legalization. The worst hold slack is a scan_en path to a clk_lite register's
+scan-enable pin (``u_lite_regs/opacity[3]``, required at the clk_lite edge of
+3,748 ps), so the multicycle there still needs a look; between registers the worst
+hold is -29.0 ps, and from the other inputs -48.8 ps. The clock pin slew of 108.7 ps
+at a flop of ``u_annotate/u_beat_gate`` is over the 60 ps limit, and the partitions'
+clock pins had 128 ps before the repair (101 to 108 ps in a trial of the unchanged
+stage, from the last trunk buffer).
+Mean insertion is 609 ps with this stand-in, over the 595 ps limit, because its view
+gives the partition 67 ps more than the routed views did.
+
+Not checked: the flat clock latency (``make clock-latency``), routing, sign-off, and
+the stage against the routed partition's views. The strip tree's spread, the
+descriptor gates and the clock pin slew are open.

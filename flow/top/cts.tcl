@@ -31,21 +31,28 @@ proc add_clock_buffer {name master input output x y} {
   return $buffer
 }
 
-# A delay buffer goes between a branch's head pins and their net, and its
-# input becomes the new head of the branch.
-proc delay_branch {head name master} {
+# A chain of delay buffers goes between a branch's head pins and their net,
+# and the input of its first buffer becomes the new head of the branch.
+proc delay_branch {head prefix master count} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set net [[lindex $head 0] getNet]
-  set delayed [odb::dbNet_create $block $name]
-  $delayed setSigType CLOCK
   lassign [pin_centre [lindex $head 0]] x y
-  foreach iterm $head {
-    $iterm disconnect
-    $iterm connect $delayed
+  set index 0
+  for {set added 0} {$added < $count} {incr added} {
+    while {[$block findInst ${prefix}_$index] ne "NULL"} {
+      incr index
+    }
+    set name ${prefix}_$index
+    set net [[lindex $head 0] getNet]
+    set delayed [odb::dbNet_create $block $name]
+    $delayed setSigType CLOCK
+    foreach iterm $head {
+      $iterm disconnect
+      $iterm connect $delayed
+    }
+    set buffer [add_clock_buffer $name $master $net $delayed $x $y]
+    set head [list [$buffer findITerm A]]
   }
-  set buffer [add_clock_buffer $name $master $net $delayed $x $y]
-  return [list [$buffer findITerm A]]
+  return $head
 }
 
 # mean latency of rising edges at the given timing pins, in ps, taking the
@@ -60,15 +67,48 @@ proc mean_latency {pins} {
   return [expr {$sum / [llength $pins] * 1e12}]
 }
 
-# clock pins of the top's own registers, macros aside
-proc register_clock_pins {clock} {
+proc db_pin {iterm} {
+  return [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# nets of the tree below a net, found by walking down through its buffers
+proc clock_tree_nets {root_net} {
+  set nets [list $root_net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {![$iterm isInputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+      set output [[$iterm getInst] findITerm Y]
+      if {[$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+# clock pins of the flops below a net, through the buffers of its tree but not through a clock gate
+proc tree_flop_pins {net} {
   set pins {}
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
-      lappend pins $pin
+  foreach tree_net [clock_tree_nets $net] {
+    foreach iterm [$tree_net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend pins [db_pin $iterm]
+      }
     }
   }
   return $pins
+}
+
+proc clock_gates_below {net} {
+  set gates {}
+  foreach tree_net [clock_tree_nets $net] {
+    foreach iterm [$tree_net getITerms] {
+      if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        lappend gates [$iterm getInst]
+      }
+    }
+  }
+  return $gates
 }
 
 # points along a path of waypoints, one every spacing um
@@ -107,6 +147,7 @@ proc view_insertion {library} {
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 set partition_insertion [view_insertion $::env(RAYCORE_LIB_SLOW)]
+set fast_insertion [view_insertion $::env(RAYCORE_LIB_FAST)]
 
 # clk sinks
 set clock_net [[$block findBTerm clk] getNet]
@@ -289,99 +330,352 @@ clock_tree_synthesis -clk_nets [concat $tree_nets $lite_tree_net $gated_nets] -r
   -sink_clustering_enable -balance_levels
 set_propagated_clock [all_clocks]
 
-# slice macros onto the nearest leaves
-set clocked [dict create]
-foreach iterm $register_pins {
-  dict set clocked [[$iterm getInst] getName] 1
-}
-foreach iterm $slice_pins {
-  lassign [pin_centre $iterm] x y
-  set best ""
-  set nearest inf
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $tree_buffer || ![string match clkbuf* [$inst getName]]} continue
-    set net [[$inst findITerm Y] getNet]
-    set leaf 0
-    foreach load [$net getITerms] {
-      if {[dict exists $clocked [[$load getInst] getName]]} {
-        set leaf 1
+# slice macros
+# Each slice macro gets a buffer beside its clock pin, fed from the net above
+# the nearest register leaf, so that it is clocked with the flops around it.
+# Only leaves that drive flops count. The builder puts the clock gates on a
+# shallow tree of their own (the "for macros" net of CTS-0011), whose leaves
+# arrive 120 to 160 ps ahead of the register leaves, and a slice hung on one
+# of them was the top's earliest clock pin, at 238 ps.
+set leaves {}
+foreach region_net $tree_nets {
+  foreach net [clock_tree_nets [$block findNet $region_net]] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend leaves [$driver getInst]
         break
       }
     }
-    if {!$leaf} continue
-    lassign [$inst getLocation] u v
-    set distance [expr {abs($u / double($dbu) - $x) + abs($v / double($dbu) - $y)}]
-    if {$distance < $nearest} {
+  }
+}
+set macro_buffer [[ord::get_db] findMaster $tree_buffer]
+set macro_nets {}
+foreach iterm $slice_pins {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $nearest} {
+      set best $leaf
       set nearest $distance
-      set best $net
     }
   }
-  $iterm connect $best
-  utl::info FLW 720 "[[$iterm getInst] getName] clocked from [$best getName], [format %.1f $nearest] um away."
+  set macro [$iterm getInst]
+  set name clkbuf_macro_[regsub -all {[^A-Za-z0-9]+} [$macro getName] _]
+  set buffer [odb::dbInst_create $block $macro_buffer $name]
+  set x [expr {$pin_x - [$macro_buffer getWidth] - $dbu}]
+  if {[$macro getOrient] eq "MY"} {
+    set x [expr {$pin_x + $dbu}]
+  }
+  $buffer setLocation $x [expr {$pin_y - [$macro_buffer getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  lappend macro_nets $net
+  utl::info FLW 720 "[$macro getName] clocked beside its pin from the net above [$best getName],\
+    [format %.1f [expr {$nearest / double($dbu)}]] um away."
 }
 estimate_parasitics -placement
 
-# latency balance
-# A partition's registers see the hub latency plus the insertion that its
-# view gives. Each branch (partitions, strip tree, hub tree) is delayed at its
-# head until it is within half a delay buffer (12 ps) of the branch that was
-# latest at the start.
-set partition_clocks [get_pins u_core*/clk]
-set branch_pins [dict create]
-foreach pin [register_clock_pins clk] {
-  lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
-  dict lappend branch_pins [expr {$x / double($dbu) < $array_west ? "strip" : "hub"}] $pin
-}
-set target ""
-for {set round 0} {$round < 24} {incr round} {
-  set latencies [dict create partitions [expr {[mean_latency $partition_clocks] + $partition_insertion}]]
-  dict for {region pins} $branch_pins {
-    dict set latencies $region [mean_latency $pins]
-  }
-  utl::info FLW 721 "clk branches (ps): [dict map {branch latency} $latencies {format %.1f $latency}]"
-  if {$target eq ""} {
-    set target [tcl::mathfunc::max {*}[dict values $latencies]]
-  }
-  set delayed 0
-  dict for {branch latency} $latencies {
-    if {$target - $latency >= 12.0} {
-      dict set branches $branch [delay_branch [dict get $branches $branch] clk_${branch}_delay_$round $delay_buffer]
-      incr delayed
+# Each branch is delayed at its head until its mean lies within half a delay
+# buffer of the target. A gap gets its whole chain at once, counted from the
+# delay that the last buffers of the branch gave, and rounded down the first
+# time, since a branch that ends late cannot be taken back.
+proc balance_branches {branches target} {
+  set steps [dict map {name branch} $branches { expr 24.0 }]
+  set added {}
+  for {set round 0} {$round < 6} {incr round} {
+    set latencies [dict map {name branch} $branches {
+      expr {[mean_latency [dict get $branch pins]] + [dict get $branch offset]}
+    }]
+    utl::info FLW 721 "clock branches (ps): [dict map {name latency} $latencies {format %.1f $latency}]"
+    dict for {name record} $added {
+      lassign $record before count
+      set step [expr {([dict get $latencies $name] - $before) / $count}]
+      if {$step > 4.0} {
+        dict set steps $name $step
+      }
     }
+    set added {}
+    dict for {name latency} $latencies {
+      set gap [expr {$target - $latency}]
+      if {$gap < 12.0} continue
+      set count [expr {max(1, $round ? round($gap / [dict get $steps $name]) : int($gap / [dict get $steps $name]))}]
+      dict set branches $name head [delay_branch [dict get $branches $name head] [dict get $branches $name prefix] \
+        [dict get $branches $name master] $count]
+      dict set added $name [list $latency $count]
+    }
+    if {![dict size $added]} break
+    estimate_parasitics -placement
   }
-  if {!$delayed} break
-  estimate_parasitics -placement
+  return $branches
 }
 
-# clk_lite
-# The control registers exchange commands and status with clk registers, so
-# the clk_lite tree is delayed at its root to the mean clk latency.
+# latency balance
+# A partition's registers see the hub latency plus the insertion that its
+# view gives. The clk branches are balanced to the latest of them, and the
+# clk_lite tree, whose control registers exchange commands and status with
+# clk registers, to the same target at its root.
 set lite_head {}
 foreach iterm [[$block findNet $lite_tree_net] getITerms] {
   if {[$iterm isInputSignal]} {
     lappend lite_head $iterm
   }
 }
-set lite_pins [register_clock_pins clk_lite]
-set clock_pins [register_clock_pins clk]
-for {set round 0} {$round < 24} {incr round} {
-  set lite_latency [mean_latency $lite_pins]
-  set register_latency [mean_latency $clock_pins]
-  utl::info FLW 722 [format "clk_lite %.1f ps, clk registers %.1f ps" $lite_latency $register_latency]
-  if {$register_latency - $lite_latency < 12.0} break
-  set lite_head [delay_branch $lite_head clk_lite_delay_$round $delay_buffer]
+# The partitions' pins are delayed with a trunk buffer: a BUFx4 driving the
+# four pins added 102 ps and 259 ps of slew there.
+set branches [dict create \
+  partitions [dict create head $partition_pins pins [get_pins u_core*/clk] offset $partition_insertion \
+    prefix clk_partitions_delay master $trunk_buffer] \
+  strip [dict create head [dict get $branches strip] pins [tree_flop_pins [$block findNet clk_strip]] offset 0.0 \
+    prefix clk_strip_delay master $delay_buffer] \
+  hub [dict create head [dict get $branches hub] pins [tree_flop_pins [$block findNet clk_hub]] offset 0.0 \
+    prefix clk_hub_delay master $delay_buffer] \
+  lite [dict create head $lite_head pins [tree_flop_pins [$block findNet $lite_tree_net]] offset 0.0 \
+    prefix clk_lite_delay master $delay_buffer]]
+proc latest_branch {branches} {
+  set latest 0.0
+  foreach name {partitions strip hub} {
+    set latest [expr {max($latest, [mean_latency [dict get $branches $name pins]] + [dict get $branches $name offset])}]
+  }
+  utl::info FLW 722 [format "clock branches balanced to %.1f ps" $latest]
+  return $latest
+}
+set branches [balance_branches $branches [latest_branch $branches]]
+
+# The delay chains are stacked at their heads until legalized, and spread
+# they add delay (42 ps on the fifteen of clk_lite), so the branches are
+# balanced again after each placement.
+detailed_placement
+estimate_parasitics -placement
+set branches [balance_branches $branches [latest_branch $branches]]
+
+# gated branches
+# Listed as nets of their own, the gated trees are not balanced against the
+# free flops: a gate sits on the builder's gate tree and its flops see the
+# gate and their own tree on top. Each gate's clock pin moves to the clock net
+# whose arrival, with 0.2 ps/um for the wire, is early or late by the gated
+# branch's offset from the free flops of its region, and a chain of delay
+# buffers takes up what remains early beyond 12 ps. The candidates are the
+# nets of the gate's clock whose nearest load lies within 60 um, with the
+# arrival at that load and 5 ps for each gate that joined the net in the same
+# round. A gate taken to a trunk net gets a BUFx12f of its own beside it:
+# eight gates on the last trunk net, each behind a delay chain, raised the
+# partitions' clock pin slew from 108 to 154 ps.
+set regions [dict create strip clk_strip hub clk_hub lite $lite_tree_net]
+set gate_region [dict create]
+set gate_heads [dict create]
+dict for {region net_name} $regions {
+  foreach gate [clock_gates_below [$block findNet $net_name]] {
+    dict set gate_region [$gate getName] $region
+    dict set gate_heads [$gate getName] [$gate findITerm CLK]
+  }
+}
+set candidate_roots [dict create strip $clock_net hub $clock_net lite $lite_port_net]
+set moved 0
+set delayed 0
+set feeds 0
+for {set round 0} {$round < 6} {incr round} {
+  set free [dict map {region net_name} $regions { mean_latency [tree_flop_pins [$block findNet $net_name]] }]
+  set offsets [dict create]
+  dict for {name region} $gate_region {
+    set gate [$block findInst $name]
+    set pins [tree_flop_pins [[$gate findITerm GCLK] getNet]]
+    if {![llength $pins]} continue
+    dict set offsets $name [expr {[mean_latency $pins] - [dict get $free $region]}]
+  }
+  set values [dict values $offsets]
+  utl::info FLW 725 [format "gated branches %d, %+.1f to %+.1f ps from the free flops of their region" \
+    [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  if {[tcl::mathfunc::max {*}[lmap value $values { expr {abs($value)} }]] < 12.0} break
+  if {$round == 5} break
+
+  set taps [dict create]
+  foreach root [lsort -unique [dict values $candidate_roots]] {
+    set candidates {}
+    foreach net [clock_tree_nets $root] {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || $net in $macro_nets} continue
+      set driver_name [[$driver getInst] getName]
+      if {[string match clk_gate_* $driver_name]} continue
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $x $y [mean_latency [list [db_pin $iterm]]]]
+      }
+      lappend candidates [list $net [regexp {^clk_(lite_)?trunk} $driver_name] $loads]
+    }
+    dict set taps [$root getName] $candidates
+  }
+  set joined [dict create]
+  dict for {name offset} $offsets {
+    set head [dict get $gate_heads $name]
+    if {abs($offset) < 12.0} continue
+    if {$offset > 0 || $round == 0} {
+      set wanted [expr {[mean_latency [list [db_pin $head]]] - $offset}]
+      lassign [$head getAvgXY] found gate_x gate_y
+      set best ""
+      foreach tap [dict get $taps [[dict get $candidate_roots [dict get $gate_region $name]] getName]] {
+        lassign $tap net trunk loads
+        set distance inf
+        foreach load $loads {
+          lassign $load x y load_arrival
+          set span [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+          if {$span < $distance} {
+            set distance $span
+            set arrival $load_arrival
+          }
+        }
+        if {$distance > 60.0} continue
+        set arrival [expr {$arrival + 0.2 * $distance + ($trunk ? 20.0 : 0.0)}]
+        if {[dict exists $joined [$net getName]]} {
+          set arrival [expr {$arrival + 5.0 * [dict get $joined [$net getName]]}]
+        }
+        if {$arrival > $wanted + 6.0} continue
+        set score [expr {$wanted - $arrival + 0.1 * $distance}]
+        if {$best eq "" || $score < $best_score} {
+          set best $net
+          set best_score $score
+          set best_arrival $arrival
+          set best_trunk $trunk
+        }
+      }
+      if {$best ne "" && $best ne [$head getNet] && abs($wanted - $best_arrival) <= abs($offset) - 12.0} {
+        puts [format "gate %s %+.1f ps: from %s to %s, %+.1f ps expected" $name $offset [[$head getNet] getName] \
+          [$best getName] [expr {$best_arrival - $wanted}]]
+        if {$best_trunk} {
+          set feed_name clk_gate_feed_$feeds
+          set feed_net [odb::dbNet_create $block $feed_name]
+          $feed_net setSigType CLOCK
+          add_clock_buffer $feed_name $tree_buffer $best $feed_net [expr {$gate_x / double($dbu)}] \
+            [expr {$gate_y / double($dbu)}]
+          set best $feed_net
+          incr feeds
+        }
+        $head disconnect
+        $head connect $best
+        dict incr joined [$best getName]
+        incr moved
+        continue
+      }
+    }
+    if {$offset < 0 && $round > 0} {
+      set count [expr {round(-$offset / 24.0)}]
+      dict set gate_heads $name [lindex [delay_branch [list $head] clk_gate_delay $delay_buffer $count] 0]
+      incr delayed $count
+    }
+  }
   estimate_parasitics -placement
 }
+utl::info FLW 726 "$moved clock gate moves, $feeds of them behind a buffer off a trunk, $delayed delay buffers on gated branches."
+
+# The gates' own tree is left without loads once they have moved.
+set removed 0
+for {set found 1} {$found} {} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(clkbuf|clk_gate_feed)} [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] > 1} continue
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+    set found 1
+  }
+}
+utl::info FLW 727 "$removed clock buffers left without loads removed."
 
 detailed_placement
 estimate_parasitics -placement
+set branches [balance_branches $branches [latest_branch $branches]]
+
+detailed_placement
+estimate_parasitics -placement
+
+# latency of every clock sink by group at each corner, the gated branches
+# against the free flops and the worst clock pin slew
+proc tree_summary {} {
+  global block partition_insertion fast_insertion regions gate_region
+  sta::worst_slack_cmd max
+  set groups [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+    if {[$master getName] eq "vre_raycore"} {
+      set group partitions
+    } elseif {[$master isBlock]} {
+      set group "slice macros"
+    } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
+      set group registers
+    } else {
+      continue
+    }
+    dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+      dict for {corner time} $corners {
+        set insertion [expr {$corner eq "slow" ? $partition_insertion : $fast_insertion}]
+        set time [expr {$time * 1e12 + ($group eq "partitions" ? $insertion : 0.0)}]
+        dict lappend groups [list $clock $corner $group] [list $time [get_full_name $pin]]
+      }
+    }
+  }
+  set lines {}
+  foreach clock {clk clk_lite} {
+    foreach corner {slow fast} {
+      set all {}
+      foreach group {registers "slice macros" partitions} {
+        if {![dict exists $groups [list $clock $corner $group]]} continue
+        set entries [lsort -real -index 0 [dict get $groups [list $clock $corner $group]]]
+        lappend all {*}$entries
+        set mean [expr {[tcl::mathop::+ {*}[lmap entry $entries { lindex $entry 0 }]] / [llength $entries]}]
+        lappend lines [format "%s %s %s: %d pins, min %.1f (%s) mean %.1f max %.1f ps (%s)" $clock $corner $group \
+          [llength $entries] [lindex $entries 0 0] [lindex $entries 0 1] $mean [lindex $entries end 0] [lindex $entries end 1]]
+      }
+      set all [lsort -real -index 0 $all]
+      lappend lines [format "%s %s: latency %.1f to %.1f ps, spread %.1f ps" $clock $corner \
+        [lindex $all 0 0] [lindex $all end 0] [expr {[lindex $all end 0] - [lindex $all 0 0]}]]
+    }
+  }
+  set free [dict map {region net_name} $regions { mean_latency [tree_flop_pins [$block findNet $net_name]] }]
+  set offsets {}
+  dict for {name region} $gate_region {
+    set pins [tree_flop_pins [[[$block findInst $name] findITerm GCLK] getNet]]
+    if {[llength $pins]} {
+      lappend offsets [expr {[mean_latency $pins] - [dict get $free $region]}]
+    }
+  }
+  lappend lines [format "gated branches %d, %+.1f to %+.1f ps from the free flops of their region (free flops %s ps)" \
+    [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] \
+    [join [dict values [dict map {region latency} $free { format "$region %.1f" $latency }]] ", "]]
+  set worst 0.0
+  set worst_pin ""
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  lappend lines [format "clock pin slew at most %.1f ps (%s)" $worst $worst_pin]
+  return $lines
+}
+puts [join [tree_summary] "\n"]
 
 # setup and hold against the tree
 set ::clock_tree_built 1
 read_tree_constraints
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -repair_tns 100
+set cells [llength [$block getInsts]]
 repair_timing -hold -hold_margin 10
+set hold_buffers [expr {[llength [$block getInsts]] - $cells}]
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -389,13 +683,13 @@ estimate_parasitics -placement
 
 file mkdir $::env(TOP_BUILD)/reports
 set report [open $::env(TOP_BUILD)/reports/cts.rpt w]
-puts $report [format "partitions %.1f ps (view insertion %.1f ps), clk registers %.1f ps, clk_lite registers %.1f ps" \
-  [expr {[mean_latency [get_pins u_core*/clk]] + $partition_insertion}] $partition_insertion \
-  [mean_latency [register_clock_pins clk]] [mean_latency [register_clock_pins clk_lite]]]
+puts $report [join [tree_summary] "\n"]
 puts $report [format "worst setup slack %.1f ps, total %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
 puts $report [format "worst hold slack %.1f ps, total %.1f ps" [sta::worst_slack -min] [sta::total_negative_slack -min]]
+puts $report "$hold_buffers hold buffers"
 close $report
-report_clock_skew >> $::env(TOP_BUILD)/reports/cts.rpt
+report_clock_skew -setup -digits 1 >> $::env(TOP_BUILD)/reports/cts.rpt
+report_clock_skew -hold -digits 1 >> $::env(TOP_BUILD)/reports/cts.rpt
 report_clock_latency >> $::env(TOP_BUILD)/reports/cts.rpt
 report_checks -path_delay max -group_path_count 5 >> $::env(TOP_BUILD)/reports/cts.rpt
 report_checks -path_delay min -group_path_count 5 >> $::env(TOP_BUILD)/reports/cts.rpt

@@ -20,7 +20,7 @@ global_route -congestion_iterations 50 -congestion_report_file $::env(TOP_BUILD)
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {100 100}
 global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/reports/congestion_repair_design.rpt
 
 # Setup is repaired after the tree and again on the extracted layout in the
@@ -31,7 +31,7 @@ global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/reports/
 estimate_parasitics -placement
 global_route -start_incremental
 repair_timing -hold -hold_margin 5
-detailed_placement
+detailed_placement -max_displacement {100 100}
 global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/reports/congestion_repair_timing.rpt
 check_placement -verbose
 estimate_parasitics -global_routing

@@ -14,10 +14,13 @@ proc read_constraints {} {
   # core cycles, five of clk_lite, and its hold at the launching edge. Counted
   # in core cycles at clk_lite's registers, the hold moved to 8.4 ns and the
   # tree's hold repair inserted 3,888 buffers, strung in chains onto scan_en.
+  # A hold multicycle counts launch cycles unless told otherwise, and scan_en is
+  # launched by clk, so clk_lite's hold needs -end to reach the launching edge
+  # (without it the check stood at 3,748 ps, with -1,166 ps of slack).
   set_multicycle_path -setup 10 -from [get_ports scan_en] -to [get_clocks clk]
   set_multicycle_path -hold 9 -from [get_ports scan_en] -to [get_clocks clk]
   set_multicycle_path -setup 5 -from [get_ports scan_en] -to [get_clocks clk_lite]
-  set_multicycle_path -hold 4 -from [get_ports scan_en] -to [get_clocks clk_lite]
+  set_multicycle_path -hold 4 -end -from [get_ports scan_en] -to [get_clocks clk_lite]
   source $kit_platform/setRC.tcl
 }
 

@@ -18,8 +18,9 @@ write_timing_model -library_name vre_raycore_$corner -cell_name vre_raycore $lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $::env(TOP_STAND_IN)/vre_raycore.lef
 }
+# openroad refuses a return outside a procedure in its main script
 if {$clock_sinks < 100} {
-  return
+  exit
 }
 
 # Before its tree the partition's clock port drives every register. That net

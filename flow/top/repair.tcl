@@ -8,7 +8,10 @@ buffer_ports
 repair_design
 
 repair_timing -setup -setup_margin 10 -repair_tns 100
-detailed_placement
+
+# A repair buffer on a net across a partition is put at its Steiner point over the
+# block, up to 71 um from the nearest row, beyond the legalizer's default search.
+detailed_placement -max_displacement {100 100}
 check_placement -verbose
 estimate_parasitics -placement
 
