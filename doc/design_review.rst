@@ -409,3 +409,92 @@ result column names the run that gave it.
        which has not been made.
      - Latency testbench, worst 5 edges against the bound of 6.
      - open
+   * - 37
+     - The top's synchronous reset leaves ``u_core_reset`` at the south-west corner and
+       fans out over the whole die, so it reached the dispatcher's state register late
+       (-124 ps from ``u_core_reset`` to ``state`` at the top's placement of 026341b).
+     - high
+     - The dispatcher takes the reset through a register of its own, ``dispatch_rst_n``,
+       and enters and leaves reset one cycle after the rest of the top. At the edge by
+       which it lags in assertion its last address, push and local send meet blocks in
+       reset, and at the release every input that it ignores is a reset value, so
+       ``rst_n`` needs 2 cycles for this alone and still 3 in all.
+     - Assertions ``dispatch_release`` and ``dispatch_entry`` in ``vre_top``, the
+       ``resets`` run at 3 cycles.
+     - runs pass with unchanged figures; ``dispatch_entry`` fails on a scratch copy
+       whose dispatcher register is taken from the first stage of ``u_core_reset``, and
+       ``dispatch_release`` on one whose stop flag outlives a core reset; timing not yet
+       rerun
+   * - 38
+     - The walk's decision ran from the keep bit through the mask, the credit check and
+       the brick start to the position step, and from there to the enables and next
+       values of the position, the slab, its near face and the state, and through the
+       brick start to the row registers, on which ``stop`` also acted (-78 ps on 26
+       endpoints of ``slab_near``, -73 ps to ``brick_b``, -16 ps from ``stop`` to the
+       row registers at the top's placement of 026341b).
+     - high
+     - The keep bit enters only the last gates of the brick start and the step, the range
+       check's empty flag and the position's end compares are registered, the next near
+       face is registered beside ``slab_near``, the row registers load from the walk
+       position whenever no brick is generated, and ``stop`` no longer gates the row
+       load. No cycle is added to the walk.
+     - Assertions ``range_delay`` and ``position_delay`` in the dispatcher; every run of
+       the top testbench, brick reads against the model.
+     - runs pass, and every frame takes the same samples in the same cycles as
+       before; ``position_delay`` fails on a scratch copy whose end compares are taken
+       only at a slab's first position; timing not yet rerun
+   * - 39
+     - ``PERF_SAMPLES`` added the hub's four sample flags to its count in the cycle after
+       the hub, across the wire from the hub (-42 ps on 12 endpoints).
+     - low
+     - The flags are registered in the counter block before they are counted. Both
+       counters run a cycle late, ``PERF_CYCLES`` is unchanged, and the count is final
+       two edges after the last sample, long before ``frame_done``.
+     - ``PERF_SAMPLES`` and ``PERF_CYCLES`` against the model in every frame of the top
+       testbench, and their values after each reset.
+     - runs pass with every ``PERF_SAMPLES`` and ``PERF_CYCLES`` value unchanged;
+       timing not yet rerun
+   * - 40
+     - The kind and row of a local beat, registered in the dispatcher, selected the local
+       data of the annotation block's beat register across the die (-37 ps on 15
+       endpoints from ``local_row``, -23 ps from ``local_kind``).
+     - medium
+     - The annotation block registers the kind and row itself, at the same edge as the
+       dispatcher's ``local_send``, from a decode of the sending state.
+     - Header and tile end beats against the model in every run of the top testbench.
+     - runs pass; timing not yet rerun
+   * - 41
+     - The memory manager's read room was a compare of its 10-bit open burst count that
+       gated both read address takes, and the takes reached the propagation unit's fetch
+       counters and the dispatcher's address register (-36 ps on 6 endpoints of
+       ``fetch_left``, -21 ps to ``ar_addr``, -8 ps around the count).
+     - medium
+     - The room flag is registered from the count of the cycle before and set below
+       1,022 open bursts. The count rises by at most one a cycle, so it still never
+       passes 1,023, and the flag equals the old compare below 1,021 open bursts, far
+       above any run.
+     - Assertion ``read_bound`` in the memory manager.
+     - runs pass; the assertion fails on a scratch copy with the old compare
+       registered as it was and the count reset to 1,021; timing not yet rerun
+   * - 42
+     - The frame's axis from the control block selected the descriptor's brick index
+       (-10 ps on 24 endpoints of the descriptor queue), the low band limit added its
+       rounding constant in a 48-bit adder (-18 ps), and the band terms' selects came
+       from the ratio bit and ``band_first`` through a mux (-17 ps).
+     - low
+     - The walk reads its own copies of the axis and the direction signs, first in
+       ``SLAB_WAIT``. The rounding constant is taken off the radius in the extent's first
+       stage. The term selects are registered a cycle ahead. The extent still settles in
+       cycle 43.
+     - Assertions ``index_copy`` and ``band_select`` in the dispatcher; brick reads
+       against the model.
+     - runs pass with every brick read figure unchanged; ``index_copy`` fails on a
+       scratch copy whose copies skip the start cycle, and ``band_select`` on one whose
+       select reads the current ratio bit; timing not yet rerun
+   * - 43
+     - The propagation unit's slice pair select drives the read data mux of the row
+       windows (-27 ps from ``pair`` to ``u_window_middle/texel``).
+     - low
+     - Not changed.
+     - Latency testbench, worst slice word 8 cycles against the bound of 9.
+     - open

@@ -90,6 +90,15 @@ memory latency below. Two more figures are kept beside it: a single super-tile o
 same view with early ray termination (``samples_per_cycle_deep``) and the diagonal
 view along (1, 1, 1) (``samples_per_cycle_diag111``).
 
+The performance counters register the hub's sample flags before they count them, which
+takes the wire from the hub off the counters' adder. Both counters therefore run one
+cycle later than the flags, which leaves ``PERF_CYCLES`` unchanged, and ``PERF_SAMPLES``
+holds the frame's last sample two edges after the hub has registered it. Software reads
+the counters after ``frame_done``, which follows the frame's last pixel beat, and a core
+sends its last pixels only after its last sample has passed its compositor, so the value
+read is exact. No sample falls in the cycle of a ``start_frame``, which clears both
+counters, because a frame starts only after the previous one is done.
+
 Rays are given to cores by pixel parity inside each 32 x 32 super-tile (core ``q`` takes
 the pixels with ``u mod 2 = q & 1`` and ``v mod 2 = q >> 1``). The four cores' rays are
 then never more than a pixel apart, so their path lengths in every super-tile are
@@ -178,11 +187,14 @@ The products are formed bit-serially from local copies of ``RATIO_B``, ``RATIO_C
 ``MARGIN``, one bit a cycle, and taken every 18 cycles. The term of each bit is
 registered before it is added to the running sum, so that each cycle holds one carry
 chain, and the sums are taken one cycle after the last bit. The extent is then summed in
-four register stages. Counted from the cycle of the tile end that loads a new super-tile
-origin (cycle 0), the last product run that can mix the old and the new origin starts in
-cycle 1, the next run is taken at the end of cycle 37, the limits hold from cycle 42 and
-the keep bit from cycle 43. The walk's first position of the super-tile holds from cycle
-74, after the footprint of 70 cycles, and its keep bit is first read in cycle 76.
+four register stages, and the rounding constant of the low limit is taken off the radius
+in the first of them, so that the last stage only shifts. The selects of each bit's term
+are registered a cycle ahead from the next ratio bits. Counted from the cycle of the
+tile end that loads a new super-tile origin (cycle 0), the last product run that can mix
+the old and the new origin starts in cycle 1, the next run is taken at the end of cycle
+37, the limits hold from cycle 42 and the keep bit from cycle 43. The walk's first
+position of the super-tile holds from cycle 74, after the footprint of 70 cycles, and
+its keep bit is first read in cycle 76.
 
 The measure of each walk position is registered, and its keep bit a cycle later, so that
 the two products and the 48-bit compares each have a cycle (in one cycle they missed the
@@ -191,6 +203,20 @@ cores' ranges are registered in the same way, which takes them out of the cycle 
 decides a brick start and moves the position. The walk therefore spends three cycles on a
 position, and a position whose mask is empty is passed over. The walk of a super-tile
 ends after the slab that holds its rays' last samples.
+
+The cycle that decides a brick start reads the keep bit only in its last gates. A brick
+start needs the keep bit and a range hit, and only a position without one of them is
+passed over, so a brick start and a step of the position never fall in the same cycle.
+The compares of the position against its last ``b`` and ``c`` are registered like the
+range compares, and the next slab's near face, ``slab_near + 57344``, is registered
+beside ``slab_near``, so a step only selects between registers. Both are read under
+``band_fresh`` or in ``ISSUE``, at least two cycles after the position or the slab last
+moved. The echo and shadow row registers are loaded from the walk position in every
+cycle without a generated brick, not under the brick start, since they are read only
+while a brick is generated, and ``stop`` clears the generator and the address valid
+without gating the row registers. The walk reads its own copies of the axis and the
+direction signs, which follow the frame registers a cycle late and are first read in
+``SLAB_WAIT``. None of this adds a cycle to the walk.
 
 A brick is issued when every core of its mask has a free slot. Its echo rows and then
 its shadow rows are requested one AR a cycle, and its R beats are broadcast to the cores
@@ -217,6 +243,8 @@ until a descriptor is pushed, so the registered flag never reads 1 while the blo
 busy there. A tile end can thus come one cycle after the block falls idle. The credit
 and tile returns are taken from the hub's registers without a second register, which
 would delay every credit by a cycle and cost throughput (see :doc:`design_review`).
+The kind and row of a header or tile end beat are registered in the annotation block,
+beside the beat select, from the state that sets ``local_send``, so they arrive with it.
 
 .. list-table::
    :header-rows: 1
@@ -226,8 +254,17 @@ would delay every credit by a cycle and cost throughput (see :doc:`design_review
    * - ``footprint_delay``
      - The registered ready and results equal the engine's of the cycle before.
    * - ``range_delay``
-     - In ``WALK`` under ``band_fresh``, the registered range hits equal those of the
-       current position.
+     - In ``WALK`` under ``band_fresh``, the registered range hits and their empty flag
+       equal those of the current position.
+   * - ``position_delay``
+     - At every advance, the registered end compares and next near face equal those of
+       the current position and slab.
+   * - ``index_copy``
+     - Outside ``IDLE``, the walk's copies of the axis and the direction signs equal the
+       frame registers.
+   * - ``band_select``
+     - The registered term selects equal the ones formed from ``band_first`` and the
+       ratio bits.
    * - ``descriptor_bound``
      - The local count equals the queue's count plus the registered pop, and no push
        meets a full queue.
@@ -326,7 +363,9 @@ gated branches.
 
 Both resets are synchronous and active low. ``rst_n`` passes three registers
 (``u_core_reset``) before it reaches the top's ``clk`` logic, and each ray core adds two
-of its own, so a core enters and leaves reset two cycles after the top.
+of its own, so a core enters and leaves reset two cycles after the top. The dispatcher is
+placed far from ``u_core_reset`` and takes the reset through one more register of its own
+(``dispatch_rst_n``), so it enters and leaves reset one cycle after the rest of the top.
 ``s_axil_aresetn`` passes two registers (``u_lite_reset``). No flip-flop has an
 asynchronous reset, because ASAP7 has no scan flip-flop with one.
 
@@ -362,6 +401,11 @@ is the least that meets every row below.
        release meets an idle bus.
      - 1 cycle of ``clk``
    * - ``rst_n``
+     - The dispatcher still runs at edge ``D``, and the address, descriptor push and
+       local send that it sets there reach the memory manager and the annotation block
+       at edge ``D + 1``, which must still lie in the top's reset.
+     - 2 cycles of ``clk``
+   * - ``rst_n``
      - A command lasts one ``clk_lite`` cycle and is dropped while ``STATUS.core_reset``
        (the gate) shows the domain in reset, and an event is held for two ``clk``
        cycles, so a reset of any length keeps or loses a transfer whole.
@@ -375,6 +419,19 @@ is the least that meets every row below.
        lite logic enters reset two cycles after the fall, so no reset cuts a command
        short.
      - 1 cycle of ``clk_lite``
+
+The dispatcher is in reset at edges ``D + 1`` to ``L + D``, and it exchanges nothing
+with its neighbours at the two edges by which it lags. At edge ``D`` it takes inputs
+that were set at edge ``D - 1`` in normal operation. The address, descriptor push and
+local send that it sets there meet the memory manager and the annotation block in reset
+at edge ``D + 1``, where the dispatcher clears them. At edge ``L + D``, the top's first
+edge out of reset, the dispatcher is still in reset, and every input that it would take
+there comes from a register that was in reset at the edge before. These are
+``start_frame`` and ``stop`` from the control block, the credit and tile returns from
+the hub and the pop from the annotation block. A start needs a command event registered
+at edge ``L + D`` or later, so it reaches the dispatcher at edge ``L + D + 2`` at the
+earliest. The assertions ``dispatch_release`` and ``dispatch_entry`` in ``vre_top``
+check both edges.
 
 ``rst_n`` therefore needs 3 cycles of ``clk`` and ``s_axil_aresetn`` 2 cycles of
 ``clk_lite``. One cycle less reopens a gate for one cycle while the logic behind it is

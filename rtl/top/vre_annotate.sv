@@ -14,8 +14,8 @@ module vre_annotate (
   input  logic [255:0]  r_data,
 
   input  logic          local_send,
-  input  logic [1:0]    local_kind,
-  input  logic          local_row,
+  input  logic [1:0]    send_kind,
+  input  logic          send_row,
   input  logic [71:0]   frame_origin,
   input  logic [71:0]   frame_pixel_u,
   input  logic [71:0]   frame_pixel_v,
@@ -62,6 +62,8 @@ module vre_annotate (
   logic [4:0]   head_z;
   logic [4:0]   head_echo_shift;
   logic [4:0]   head_shadow_shift;
+  logic [1:0]   local_kind;
+  logic         local_row;
   logic [255:0] local_data;
 
   vre_fifo #(.WIDTH(19), .DEPTH(8)) u_descriptors (
@@ -143,6 +145,12 @@ module vre_annotate (
         end
       end
     end
+  end
+
+  // The dispatcher sets local_send at the same edge as these, and they are read only beside it.
+  always_ff @(posedge clk) begin
+    local_kind <= send_kind;
+    local_row  <= send_row;
   end
 
   // frame header and tile end contents

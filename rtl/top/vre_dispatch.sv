@@ -35,8 +35,8 @@ module vre_dispatch (
   output logic [3:0]    descriptor_mask,
 
   output logic          local_send,
-  output logic [1:0]    local_kind,
-  output logic          local_row,
+  output logic [1:0]    send_kind,
+  output logic          send_row,
   output logic [71:0]   next_origin
 );
 
@@ -80,6 +80,7 @@ module vre_dispatch (
   logic signed [23:0] origin_a;
   logic signed [25:0] near_first;
   logic signed [25:0] slab_near;
+  logic signed [25:0] slab_near_step;
   logic [9:0]         reach_count;
   logic [26:0]        reach_addend;
   logic [26:0]        reach_product;
@@ -104,6 +105,7 @@ module vre_dispatch (
   logic [4:0]  union_high_c;
   logic [3:0]  range_hit;
   logic [3:0]  range_mask;
+  logic        range_empty;
   logic [3:0]  mask;
   logic signed [23:0] band_tile_b;
   logic signed [23:0] band_tile_c;
@@ -132,6 +134,7 @@ module vre_dispatch (
   logic signed [47:0] band_high_down;
   logic signed [47:0] band_centre_q;
   logic        [36:0] band_radius_q;
+  logic signed [47:0] band_radius_round;
   logic signed [47:0] band_low_near;
   logic signed [47:0] band_low_far;
   logic signed [47:0] band_high_near;
@@ -143,6 +146,10 @@ module vre_dispatch (
   logic signed [24:0] band_term_down;
   logic        [18:0] band_term_radius;
   logic               band_first_term;
+  logic               band_plus_b;
+  logic               band_plus_c;
+  logic               band_minus_b;
+  logic               band_minus_c;
   logic               band_last_term;
   logic signed [47:0] band_sum_tile;
   logic signed [47:0] band_sum_across;
@@ -163,6 +170,10 @@ module vre_dispatch (
   logic        [17:0] band_ratio_c;
   logic               position_load;
   logic               position_step;
+  logic               position_last_b;
+  logic               position_last_c;
+  logic               walk_ready;
+  logic               issue_done;
   logic [1:0]  credit [4];
   logic [3:0]  descriptor_level;
   logic        annotate_was_idle;
@@ -172,6 +183,8 @@ module vre_dispatch (
   logic        advance;
   logic        tile_advance;
   logic        tile_end;
+  logic [1:0]  index_axis;
+  logic [2:0]  index_negative;
   logic [4:0]  brick_x;
   logic [4:0]  brick_y;
   logic [4:0]  brick_z;
@@ -257,15 +270,27 @@ module vre_dispatch (
   end
 
   always_ff @(posedge clk) begin
-    reach_limit <= 26'(reach_product[26:4]) + 26'(margin);
-    next_beyond <= slab_near + 26'sd57344 > reach_limit;
+    reach_limit    <= 26'(reach_product[26:4]) + 26'(margin);
+    next_beyond    <= slab_near + 26'sd57344 > reach_limit;
+    slab_near_step <= slab_near + 26'sd57344;
   end
 
-  assign brick_a = negative_a ? 5'd18 - slab : slab;
-  assign first_b = negative_b ? union_high_b : union_low_b;
-  assign final_b = negative_b ? union_low_b : union_high_b;
-  assign first_c = negative_c ? union_high_c : union_low_c;
-  assign final_c = negative_c ? union_low_c : union_high_c;
+  // The walk reads its own copies of the axis and the directions, because the frame registers
+  // sit with the control block. The copies follow the frame a cycle late, and the walk first
+  // reads them in SLAB_WAIT.
+  always_ff @(posedge clk) begin
+    index_axis     <= axis;
+    index_negative <= {negative_c, negative_b, negative_a};
+  end
+
+  index_copy: assert property (@(posedge clk) disable iff (!rst_n)
+    state != IDLE |-> index_axis == axis && index_negative == {negative_c, negative_b, negative_a});
+
+  assign brick_a = index_negative[0] ? 5'd18 - slab : slab;
+  assign first_b = index_negative[1] ? union_high_b : union_low_b;
+  assign final_b = index_negative[1] ? union_low_b : union_high_b;
+  assign first_c = index_negative[2] ? union_high_c : union_low_c;
+  assign final_c = index_negative[2] ? union_low_c : union_high_c;
 
   vre_footprint u_footprint (
     .clk             (clk),
@@ -387,6 +412,20 @@ module vre_dispatch (
     end
   end
 
+  // The operand selects of each term are registered a step ahead, from the bits that shift
+  // into bit 17 and from band_first's next value.
+  always_ff @(posedge clk) begin
+    band_plus_b  <= (~rst_n | band_last) & (band_last ? band_ratio_c[17] : band_bits_c[16]);
+    band_plus_c  <= ~(~rst_n | band_last) & (band_last ? band_ratio_b[17] : band_bits_b[16]);
+    band_minus_b <= ~(~rst_n | band_last) & (band_last ? band_ratio_c[17] : band_bits_c[16]);
+    band_minus_c <= (~rst_n | band_last) & (band_last ? band_ratio_b[17] : band_bits_b[16]);
+  end
+
+  band_select: assert property (@(posedge clk) disable iff (!rst_n)
+    {band_plus_b, band_plus_c, band_minus_b, band_minus_c}
+    == {band_first & band_bits_c[17], ~band_first & band_bits_b[17],
+        ~band_first & band_bits_c[17], band_first & band_bits_b[17]});
+
   always_ff @(posedge clk) begin
     if (band_last) begin
       band_bits_b     <= band_ratio_b;
@@ -433,28 +472,30 @@ module vre_dispatch (
     band_high_down   <= thirty_one(band_down > 0 ? band_down : 48'sd0);
     band_centre_q    <= band_centre;
     band_radius_q    <= band_radius;
+    band_radius_round <= 48'(band_radius) - 48'sd4095;
 
     band_low_near    <= band_centre_q + band_low_across;
-    band_low_far     <= band_low_down - 48'(band_radius_q);
+    band_low_far     <= band_low_down - band_radius_round;
     band_high_near   <= band_centre_q + band_high_across;
     band_high_far    <= band_high_down + 48'(band_radius_q);
 
     band_low         <= band_low_near + band_low_far;
     band_high        <= band_high_near + band_high_far;
 
-    // the measure is a multiple of 4096 against the extent, so the limits are rounded inward
-    band_low_limit   <= 36'((band_low + 48'sd4095) >>> 12);
+    // The measure is a multiple of 4096 against the extent, so the limits are rounded inward.
+    // The low limit's 4095 is taken off the radius in the first stage, so band_low holds it.
+    band_low_limit   <= 36'(band_low >>> 12);
     band_high_limit  <= 36'(band_high >>> 12);
   end
 
   // one step of ratio_b * along_c - ratio_c * along_b, the ratios' bit 17 weighing -2^17
   function automatic logic signed [24:0] band_term(input logic signed [23:0] along_b,
                                                    input logic signed [23:0] along_c);
-    logic signed [24:0] part_b;
-    logic signed [24:0] part_c;
-    part_b = band_bits_c[17] ? 25'(along_b) : 25'sd0;
-    part_c = band_bits_b[17] ? 25'(along_c) : 25'sd0;
-    return (band_first ? part_b : part_c) - (band_first ? part_c : part_b);
+    logic signed [24:0] plus;
+    logic signed [24:0] minus;
+    plus  = (band_plus_b ? 25'(along_b) : 25'sd0) | (band_plus_c ? 25'(along_c) : 25'sd0);
+    minus = (band_minus_b ? 25'(along_b) : 25'sd0) | (band_minus_c ? 25'(along_c) : 25'sd0);
+    return plus - minus;
   endfunction
 
   function automatic logic [17:0] drift_size(input logic [17:0] ratio);
@@ -471,7 +512,6 @@ module vre_dispatch (
   assign band_point = 28'(band_r14_b * signed'({1'b0, brick_c}))
                       - 28'(band_r14_c * signed'({1'b0, brick_b})) + 28'(band_r7);
   assign position_load = slab_ready & (state == SLAB_WAIT);
-  assign position_step = advance & ~brick_start & ((state == WALK) | (state == ISSUE));
 
   always_ff @(posedge clk) begin
     band_point_q <= band_point;
@@ -491,17 +531,29 @@ module vre_dispatch (
   end
 
   always_ff @(posedge clk) begin
-    range_mask <= range_hit;
+    range_mask  <= range_hit;
+    range_empty <= range_hit == 4'h0;
   end
 
   range_delay: assert property (@(posedge clk) disable iff (!rst_n)
-    (state == WALK) && band_fresh |-> range_mask == range_hit);
+    (state == WALK) && band_fresh |-> range_mask == range_hit && range_empty == (range_hit == 4'h0));
 
-  // core mask and credits
+  // The end compares of the position are registered too. The position steps only under
+  // band_fresh or in ISSUE, which follows a cycle under band_fresh without a move.
+  always_ff @(posedge clk) begin
+    position_last_b <= brick_b == final_b;
+    position_last_c <= brick_c == final_c;
+  end
+
+  position_delay: assert property (@(posedge clk) disable iff (!rst_n)
+    advance |-> position_last_b == (brick_b == final_b) && position_last_c == (brick_c == final_c)
+                && slab_near_step == slab_near + 26'sd57344);
+
+  // core mask and credits, a credit checked on the range alone since band_keep gates the start
   always_comb begin
     for (int q = 0; q < 4; q++) begin
       mask[q]         = range_mask[q] & band_keep;
-      credit_ready[q] = ~mask[q] | (credit[q] != 2'd0);
+      credit_ready[q] = ~range_mask[q] | (credit[q] != 2'd0);
     end
   end
 
@@ -522,10 +574,14 @@ module vre_dispatch (
     descriptor_level == descriptor_count + {3'b000, descriptor_pop}
     && !(descriptor_push && descriptor_count >= 4'd8));
 
-  assign brick_start = (state == WALK) & band_fresh & (mask != 4'h0) & (&credit_ready) &
-                       ~descriptor_level[3] & ~stop;
-  assign advance     = ((state == WALK) & band_fresh & (mask == 4'h0)) |
-                       ((state == ISSUE) & ~generating & ~ar_valid);
+  // The keep bit is read last, so its register drives only the final gates of the decision.
+  // A brick start and an advance never meet, so every advance steps the position.
+  assign walk_ready    = (state == WALK) & band_fresh;
+  assign issue_done    = (state == ISSUE) & ~generating & ~ar_valid;
+  assign brick_start   = walk_ready & band_keep & ~range_empty & (&credit_ready) &
+                         ~descriptor_level[3] & ~stop;
+  assign advance       = (walk_ready & (~band_keep | range_empty)) | issue_done;
+  assign position_step = advance;
 
   // The idle flag is read a cycle late, which is safe in DRAIN. Every cycle in DRAIN follows
   // one without a push, and an annotation block that was idle stays idle until a push.
@@ -543,7 +599,7 @@ module vre_dispatch (
       tile_credit <= 4'hf;
     end else begin
       for (int q = 0; q < 4; q++) begin
-        credit[q] <= credit[q] + {1'b0, credit_return[q]} - {1'b0, brick_start & mask[q]};
+        credit[q] <= credit[q] + {1'b0, credit_return[q]} - {1'b0, brick_start & range_mask[q]};
       end
       tile_credit <= (tile_credit & ~{4{tile_end}}) | tile_return;
     end
@@ -551,7 +607,7 @@ module vre_dispatch (
 
   // brick index by axis
   always_comb begin
-    case (axis)
+    case (index_axis)
       2'd1: begin
         brick_y = brick_a;
         brick_z = brick_b;
@@ -574,13 +630,16 @@ module vre_dispatch (
   assign descriptor_brick = {brick_z, brick_y, brick_x};
   assign descriptor_mask  = mask;
 
+  // The kind and row of a local send are registered in the annotation block, beside the beat
+  // select that they drive, from the state that sends.
+  assign send_kind = (state == DRAIN) ? 2'd3 : 2'd2;
+  assign send_row  = (state == HEADER1);
+
   // walk sequence
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state      <= IDLE;
       local_send <= 1'b0;
-      local_kind <= 2'd0;
-      local_row  <= 1'b0;
     end else begin
       local_send <= 1'b0;
       if (stop) begin
@@ -594,14 +653,10 @@ module vre_dispatch (
           end
           HEADER0: begin
             local_send <= 1'b1;
-            local_kind <= 2'd2;
-            local_row  <= 1'b0;
             state      <= HEADER1;
           end
           HEADER1: begin
             local_send <= 1'b1;
-            local_kind <= 2'd2;
-            local_row  <= 1'b1;
             state      <= SLAB_START;
           end
           SLAB_START: begin
@@ -616,9 +671,7 @@ module vre_dispatch (
             if (brick_start) begin
               state <= ISSUE;
             end else if (advance) begin
-              if (brick_c != final_c) begin
-                state <= WALK;
-              end else if (brick_b != final_b) begin
+              if (!position_last_c || !position_last_b) begin
                 state <= WALK;
               end else if (slab != 5'd18 && !next_beyond) begin
                 state <= SLAB_START;
@@ -630,8 +683,6 @@ module vre_dispatch (
           DRAIN: begin
             if (tile_end) begin
               local_send <= 1'b1;
-              local_kind <= 2'd3;
-              local_row  <= 1'b0;
               state      <= (last_across && last_down) ? IDLE : SLAB_START;
             end
           end
@@ -671,15 +722,15 @@ module vre_dispatch (
       brick_c <= first_c;
     end
     if (position_step) begin
-      if (brick_c != final_c) begin
-        brick_c <= negative_c ? brick_c - 1'b1 : brick_c + 1'b1;
+      if (!position_last_c) begin
+        brick_c <= index_negative[2] ? brick_c - 1'b1 : brick_c + 1'b1;
       end else begin
         brick_c <= first_c;
-        if (brick_b != final_b) begin
-          brick_b <= negative_b ? brick_b - 1'b1 : brick_b + 1'b1;
+        if (!position_last_b) begin
+          brick_b <= index_negative[1] ? brick_b - 1'b1 : brick_b + 1'b1;
         end else begin
           slab      <= slab + 1'b1;
-          slab_near <= slab_near + 26'sd57344;
+          slab_near <= slab_near_step;
         end
       end
     end
@@ -688,7 +739,8 @@ module vre_dispatch (
   // row generator, echo rows then shadow rows, z outer and y inner
   assign last_row_y = shadow_phase ? (local_y[2:0] == shadow_last_y) : (local_y == echo_last_y);
   assign last_row_z = shadow_phase ? (local_z[2:0] == shadow_last_z) : (local_z == echo_last_z);
-  assign row_load   = generating & (~ar_valid | ar_take) & ~stop;
+  // stop clears generating and ar_valid itself, so the row registers may still move under it
+  assign row_load   = generating & (~ar_valid | ar_take);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -702,8 +754,11 @@ module vre_dispatch (
     end
   end
 
+  // The row registers follow the walk position while no brick is generated, so that a brick
+  // start finds them loaded without its decision on their enables. Only a generating brick
+  // reads them.
   always_ff @(posedge clk) begin
-    if (brick_start) begin
+    if (!generating) begin
       echo_x0       <= ({3'b000, brick_x} << 4) - ({3'b000, brick_x} << 1);
       echo_y0       <= ({3'b000, brick_y} << 4) - ({3'b000, brick_y} << 1);
       shadow_x0     <= ({2'b00, brick_x} << 3) - {2'b00, brick_x};

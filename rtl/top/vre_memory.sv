@@ -82,7 +82,6 @@ module vre_memory (
   logic [1:0]  b_resp;
 
   // read address arbitration, brick reads first
-  assign read_room     = ~&reads_open;
   assign brick_ar_take = brick_ar_valid & ar_space & read_room;
   assign prop_ar_take  = prop_ar_valid & ~brick_ar_valid & ar_space & read_room;
   assign ar_push       = brick_ar_take | prop_ar_take;
@@ -189,18 +188,26 @@ module vre_memory (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reads_open  <= '0;
+      read_room   <= 1'b1;
       writes_open <= '0;
       rd_error    <= 1'b0;
       wr_error    <= 1'b0;
       drained     <= 1'b0;
     end else begin
       reads_open  <= reads_open + {9'h000, ar_push} - {9'h000, r_done};
+      read_room   <= reads_open < 10'd1022;
       writes_open <= writes_open + {9'h000, prop_aw_take} - {9'h000, b_valid};
       rd_error    <= r_valid & (r_resp != 2'b00);
       wr_error    <= b_valid & (b_resp != 2'b00);
       drained     <= (reads_open == '0) & (writes_open == '0) & ~prop_write_open & ~prop_w_valid;
     end
   end
+
+  // The room flag is registered from the count of the cycle before, with the limit lowered
+  // by one, since the count rises by at most one a cycle. Below 1,021 open bursts it equals
+  // the compare that it replaces.
+  read_bound: assert property (@(posedge clk) disable iff (!rst_n)
+    !(ar_push && &reads_open) && (reads_open >= 10'd1021 || read_room));
 
   assign writes_pending = writes_open != '0;
 

@@ -11,11 +11,23 @@ module vre_perf (
   logic        counting;
   logic [31:0] elapsed;
   logic [31:0] elapsed_next;
+  logic [3:0]  sample_held;
   logic [2:0]  sample_count;
   logic        any_sample;
 
-  assign any_sample   = |sample;
-  assign sample_count = {2'b00, sample[0]} + {2'b00, sample[1]} + {2'b00, sample[2]} + {2'b00, sample[3]};
+  // The hub's sample flags are registered here, away from the hub, before they are counted.
+  // Both counters then run a cycle late, which leaves PERF_CYCLES unchanged.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sample_held <= 4'h0;
+    end else begin
+      sample_held <= sample;
+    end
+  end
+
+  assign any_sample   = |sample_held;
+  assign sample_count = {2'b00, sample_held[0]} + {2'b00, sample_held[1]} + {2'b00, sample_held[2]}
+                        + {2'b00, sample_held[3]};
   assign elapsed_next = elapsed + 1'b1;
 
   always_ff @(posedge clk) begin

@@ -71,6 +71,7 @@ module vre_top #(
   // resets
   logic          core_rst_n;
   logic          core_open;
+  logic          dispatch_rst_n;
   logic          lite_rst_n;
   logic          lite_open;
 
@@ -174,8 +175,8 @@ module vre_top #(
   logic [14:0]   descriptor_brick;
   logic [3:0]    descriptor_mask;
   logic          local_send;
-  logic [1:0]    local_kind;
-  logic          local_row;
+  logic [1:0]    send_kind;
+  logic          send_row;
   logic [71:0]   next_origin;
 
   // brick bus, annotation stage and hub stage
@@ -232,6 +233,21 @@ module vre_top #(
     .rst_out_n (lite_rst_n),
     .port_open (lite_open)
   );
+
+  // The dispatcher takes its reset through a register of its own, placed beside the walk,
+  // and so enters and leaves reset one cycle after the rest of the top.
+  always_ff @(posedge clk) begin
+    dispatch_rst_n <= core_rst_n;
+  end
+
+  // At the release its inputs carry no event, and at the assertion its last outputs meet
+  // neighbours that are already in reset.
+  dispatch_release: assert property (@(posedge clk) disable iff (!rst_n)
+    core_rst_n && !dispatch_rst_n |-> !start_frame && !stop && credit_return == 4'h0 && tile_return == 4'h0
+                                      && !descriptor_pop);
+
+  dispatch_entry: assert property (@(posedge clk) disable iff (!rst_n)
+    !core_rst_n && dispatch_rst_n |=> !core_rst_n);
 
   vre_lite_regs #(.LANES(LANES)) u_lite_regs (
     .clk_lite        (clk_lite),
@@ -430,7 +446,7 @@ module vre_top #(
 
   vre_dispatch u_dispatch (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (dispatch_rst_n),
     .start_frame      (start_frame),
     .stop             (stop),
     .echo_base        (frame_echo_base),
@@ -460,8 +476,8 @@ module vre_top #(
     .descriptor_brick (descriptor_brick),
     .descriptor_mask  (descriptor_mask),
     .local_send       (local_send),
-    .local_kind       (local_kind),
-    .local_row        (local_row),
+    .send_kind        (send_kind),
+    .send_row         (send_row),
     .next_origin      (next_origin)
   );
 
@@ -478,8 +494,8 @@ module vre_top #(
     .r_valid          (brick_r_valid),
     .r_data           (r_data),
     .local_send       (local_send),
-    .local_kind       (local_kind),
-    .local_row        (local_row),
+    .send_kind        (send_kind),
+    .send_row         (send_row),
     .frame_origin     (frame_origin),
     .frame_pixel_u    (frame_pixel_u),
     .frame_pixel_v    (frame_pixel_v),
