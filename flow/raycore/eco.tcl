@@ -20,12 +20,18 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 set setup [worst_corner_slack max]
 set hold [worst_corner_slack min]
 set electrical [electrical_violations]
+write_def $build/routed.def
+
+proc keep_routed {build} {
+  file copy -force $build/routed.odb $build/final.odb
+  file copy -force $build/routed.def $build/final.def
+  file copy -force $build/routed.spef $build/final.spef
+  exit
+}
+
 if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
   utl::info FLW 750 "Nothing to repair (setup $setup ps, hold $hold ps, no slew, load or fanout violation), so the routed design is written unchanged."
-  write_db $build/final.odb
-  write_def $build/final.def
-  file copy -force $build/routed.spef $build/final.spef
-  return
+  keep_routed $build
 }
 utl::info FLW 753 "Setup $setup ps, hold $hold ps, $electrical slew, load or fanout violations."
 
@@ -49,10 +55,18 @@ place_changed_cells $changed
 utl::info FLW 751 "[llength $changed] cells added or resized, [unroute_changed $changed $before_nets] nets to route again."
 global_route -end_incremental -congestion_report_file $build/logs/congestion_eco.rpt
 
-route_eco $build/logs/eco_route_drc.rpt
+# An ECO whose route does not come out clean is dropped, and the routed design
+# goes on with the misses that the repair was for. With the flow of f1015b0 the
+# route stopped twice with DRT-1231, and the reroute of every signal net then left
+# 444 violations, 390 of them between kept clock wires and the rails.
+if {[catch {route_eco $build/logs/eco_route_drc.rpt} message]} {
+  utl::warn FLW 757 "ECO routing failed ($message), so the routed design is written unchanged."
+  keep_routed $build
+}
 set violations [detailed_route_num_drvs]
 if {$violations} {
-  utl::warn FLW 752 "ECO routing left $violations violations, listed in $build/logs/eco_route_drc.rpt."
+  utl::warn FLW 752 "ECO routing left $violations violations, listed in $build/logs/eco_route_drc.rpt, so the routed design is written unchanged."
+  keep_routed $build
 }
 
 place_kit_fillers
