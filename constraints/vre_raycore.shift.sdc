@@ -26,7 +26,8 @@ set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 5000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
-# the earliest arrivals do not depend on the period, so the ports whose functional minimum lies below zero keep it
+# the earliest arrivals do not depend on the period, so the ports whose functional minimum is not zero keep it
+set_input_delay {*}$outside -min 220 [get_ports {rst_n core_id[*]}]
 set_input_delay {*}$outside -min -22 [get_ports bk_* -filter "direction == input"]
 set_input_delay {*}$outside -min -9 [get_ports scan_in[*]]
 set_output_delay {*}$outside -min -51 [get_ports {bk_ready st_tile_done st_sample st_stranded}]

@@ -110,3 +110,63 @@ the shift paths, so the cause is likely a wire of an untouched net beside each p
 Without the ECO the rebuild has no final database, GDS, views or sign-off run, and the
 top was built against views written from the routed database before the ECO
 (``build/pre_views``).
+
+Rebuild with routing margins
+----------------------------
+
+The partition was rebuilt from an empty build folder by ``make raycore-views`` with
+the RTL of 3e87c13 and the flow of f1015b0, which splits the shared tie cells before
+global routing and repairs slew and load with a 20 ps margin and hold with a 10 ps
+margin on global-route parasitics. Synthesis, placement and the tree stage gave the
+same figures as the run above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - Clock tree
+     - 6 min 34 s
+     - SS setup -8.5 ps, FF hold +5.6 ps after repair, gated branch means -18.7 to
+       +44.2 ps from the free flops, clock pin slew at most 44.0 ps.
+   * - Global route
+     - 14 min 6 s
+     - 97 tie cells split before routing, no overflow (M2 45.8%, M3 40.5%). After repair
+       SS setup -24.5 ps, FF hold +9.5 ps (1,577 hold buffers), 72,901 cells, 58%
+       utilization, SLVT 22.6%.
+   * - Detailed route
+     - 52 min 28 s, 22.1 GB
+     - 0 violations after the seventh iteration (18,468, 2,023, 1,058, 30, 4, 4, 2, 0),
+       413.2 mm of wire.
+   * - Fill and extraction
+     - 3 min 2 s
+     - 330,420 fillers. SS setup -9.4 ps, FF hold +0.8 ps, no slew, load or fanout
+       violation.
+   * - ECO
+     - 2 h 7 min, 25.7 GB
+     - Dropped. Repair split no tie, added 68 hold buffers and changed 166 cells in
+       all, and rerouted 250 nets. The route stopped with DRT-1231 at
+       ``u_composite/store[238]`` SI and ``u_composite/context_k_out[2]`` SI, and after
+       362 more nets were rerouted at ``u_sweep/u_queue/entries[424]`` D, each time at
+       the start of the second optimization iteration. The third attempt rerouted all
+       72,356 signal nets along their guides and stopped after 64 iterations with 444
+       violations, 390 of them spacing between clock wires kept from the first route
+       and the rails on M1 and M2. Its extracted slack was SS setup -3.6 ps and FF hold
+       +4.1 ps.
+
+The margins did what they were for. Against the run above, the routed database has
+no slew, load or fanout violation (46 before) and meets FF hold (-3.0 ps before), and
+the ECO had no tie cells to split. Setup at SS is 5 ps worse (-9.4 against -4.4 ps).
+
+The ECO's route fails in a way that rerouting the named pins' neighbours does not
+cure. The stops come in the second optimization iteration, when the router rips up
+nets that the ECO left alone, at pins of flip-flops beside new hold buffers, so the
+pin access of the unchanged cells next to changed ones is the likely cause, not the
+rerouted nets' wires. Once every signal net was rerouted, the clock wires that were
+kept could not be fixed against the rails. Commit 8d164d5 makes the stage keep the
+routed design when its route fails or leaves violations, and the final database,
+GDS and views of this run are the routed design (``final.odb`` equals
+``routed.odb``). A clean ECO is open; the next attempts are a pin-access pass over
+every cell before the ECO's route, and an ECO with only the setup repair, since hold
+now meets without it.
