@@ -256,3 +256,115 @@ gives the partition 67 ps more than the routed views did.
 Not checked: the flat clock latency (``make clock-latency``), routing, sign-off, and
 the stage against the routed partition's views. The strip tree's spread, the
 descriptor gates and the clock pin slew are open.
+
+Tree stage with the strip split around the slice memories
+---------------------------------------------------------
+
+The stage was run on the placed top of RTL 026341b, against a stand-in view of the
+partition's post-tree database (``build/top-rtl/repair.odb``, copied to
+``build/top-cts2`` and run directly on 4 threads). Unchanged (run 1), the stage gives
+clk latencies of 511.2 to 717.4 ps at SS, and the strip's free flops alone 511.2 to
+679.9 ps. The hold check from scan_en is gone: the worst hold slack is +2.0 ps.
+
+The strip's spread comes from the builder's tree over it. The slice memories fill the
+middle of the strip, and the builder moves the branch points that fall on them: in
+run 1 the 15 buffers of the tree's first four levels all stand within x 51 to 172 um
+and y 139 to 168 um, about the gap between the slice rows and the channel east of it,
+and the 16 nets of the last level run up to 180 um to their leaves, with up to 100 ps
+of slew. The leaves then arrive by their distance from that knot: those beside it at
+510 to 585 ps, those in the strip's north-west corner at 593 to 678 ps. Neither the
+tap nor the chains at the branch head cause it, since the builder moves the tree's
+root to the middle of the strip wherever the tap stands, and a chain at the head
+delays every leaf alike. ``cts.tcl`` now splits the strip's flops into the free areas
+around the memories (south 804, east 578, middle 257 and north 2,113), each with a
+tree of its own that is reached from the strip tap by BUFx12f repeaters every 60 um
+and balanced as a branch of its own. The strip's 38 clock gates get one more tree from
+the strip tap, ahead of the parts' delay chains. The partitions' pins (17 fF each in
+this view) had 82 to 99 ps of slew from one buffer; each now has a trunk buffer of its
+own outside the partition's edge. A flop that the builder's clusters put more than
+40 um from its leaf moves to the nearest leaf of its tree (24 flops).
+
+.. code-block:: text
+
+   [INFO FLW-0728] 804 strip sinks in the south part, 2 repeaters from the strip tap.
+   [INFO FLW-0721] clock branches (ps): partitions 598.8 strip_east 603.3 strip_south 592.9 strip_north 599.0 strip_middle 596.3 hub 601.8 lite 613.7
+
+After the post-tree repair of run 5 (``build/top-cts2/reports/cts.rpt``):
+
+.. code-block:: text
+
+   clk slow: latency 527.9 to 705.7 ps, spread 177.8 ps
+   clk_lite slow: latency 600.6 to 719.5 ps, spread 119.0 ps
+   gated branches 53, -13.8 to +96.6 ps from the free flops of their region (free flops strip 595.1, hub 600.1, lite 612.4 ps)
+   clock pin slew at most 307.4 ps (u_propagate/u_means/entry[825]$_DFF_P_/CLK)
+   worst setup slack -199.9 ps, total -9612.2 ps
+   worst hold slack 3.1 ps, total 0.0 ps
+
+Three runs failed on the way. Run 2 also turned off the builder's obstruction
+handling, and the gates, free to join any net, went onto the BUFx4 chains at the
+parts' heads, ten to a net; that held back whole parts by up to 150 ps, and the last
+balance raised every branch to 739 ps. The parts' repeaters, the chains and the
+partitions' nets now take no gate, and the obstruction handling is back. Run 3 added
+``repair_clock_nets`` for the far flops below, and those went to 893 ps. In run 4 the
+strip's gates still hung on the parts' trees, behind their repeaters and chains:
+clocked at 555 ps, the u_means, window and write gates' branches came 110 to 164 ps
+after the free flops, which moving a gate cannot mend. Runs 2 and 3 were stopped in
+their repair.
+
+Two causes remain. Some u_means entries stand 180 um north of their gate's other
+flops, with no leaf of their gate's tree near them: ``entry[825]`` is the latest clock
+pin and has 307 ps of slew. That wants the placement to keep those entries beside their
+gate. And with the chains closed to gates, ``u_lite_regs/u_control_gate`` stays
++97 ps late (in run 1 it moved onto ``clk_lite_delay_2``), and clk_lite's registers
+spread 119 ps against 42; a chain net could take a single gate behind a buffer of its
+own. Without it the strip's and hub's gated branches lie -13.8 to +49.1 ps from their
+free flops, the latest being ``u_annotate/u_beat_gate``. The descriptor gates' +75 ps
+did not recur on this placement: in run 1 their branches lie -9.5 to +0.8 ps from the
+hub's free flops without a move. A gate taken more than 20 um from its net's nearest
+load now gets a BUFx12f beside it (11 of the 16 moves in run 5), but no descriptor gate
+needed a move, so that case stays untested.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS after the repair, unless named)
+     - Run 1, stage unchanged
+     - Run 5, strip split
+   * - clk latency, top registers and slice memories
+     - 511.2 to 717.4 ps
+     - 527.9 to 705.7 ps
+   * - strip's free flops
+     - 511.2 to 679.9 ps
+     - 573.3 to 612.6 ps
+   * - clk registers' mean
+     - 611.3 ps
+     - 596.4 ps
+   * - slice memories
+     - 583.3 to 630.4 ps
+     - 595.7 to 608.7 ps
+   * - gated branches against the free flops
+     - -14.8 to +33.8 ps
+     - -13.8 to +96.6 ps
+   * - clk_lite latency
+     - 598.5 to 640.2 ps
+     - 600.6 to 719.5 ps
+   * - clock pin slew, worst flop
+     - 355.2 ps
+     - 307.4 ps
+   * - partitions' clock pin slew
+     - 82 to 99 ps
+     - 23 ps
+   * - worst setup slack (total)
+     - -182.3 ps (-12,506 ps)
+     - -199.9 ps (-9,612 ps)
+   * - worst hold slack
+     - +2.0 ps
+     - +3.1 ps
+   * - hold buffers
+     - 13,398
+     - 11,331
+
+Not checked: the flat clock latency (``make clock-latency``), routing, sign-off, the
+stage against the routed partition's views, and the fast corner beyond the report's
+latencies (clk 326.1 to 453.8 ps in run 5, against 319.7 to 480.4 ps). The clock pin
+slew, clk_lite's control gate and the skew from the far u_means entries are open.

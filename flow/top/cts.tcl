@@ -216,8 +216,30 @@ foreach stop $stops {
   set input $output
   incr index
 }
+
+# Each partition's pin gets a trunk buffer of its own just outside the
+# partition's edge. With the four pins on one buffer the pins had 108 ps of
+# slew, against the limit of 60.
+set partition_heads {}
 foreach iterm $partition_pins {
-  $iterm connect $input
+  lassign [pin_centre $iterm] x y
+  set box [[$iterm getInst] getBBox]
+  set edges [dict create \
+    west [expr {$x - [$box xMin] / double($dbu)}] east [expr {[$box xMax] / double($dbu) - $x}] \
+    south [expr {$y - [$box yMin] / double($dbu)}] north [expr {[$box yMax] / double($dbu) - $y}]]
+  set side [lindex [lsort -real -stride 2 -index 1 $edges] 0]
+  switch $side {
+    west { set x [expr {[$box xMin] / double($dbu) - 2.0}] }
+    east { set x [expr {[$box xMax] / double($dbu) + 1.0}] }
+    south { set y [expr {[$box yMin] / double($dbu) - 1.0}] }
+    north { set y [expr {[$box yMax] / double($dbu) + 0.5}] }
+  }
+  set name clk_partition_[llength $partition_heads]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  set buffer [add_clock_buffer $name $trunk_buffer $input $net $x $y]
+  $iterm connect $net
+  lappend partition_heads [$buffer findITerm A]
 }
 
 # register taps
@@ -230,7 +252,7 @@ foreach iterm $register_pins {
   dict lappend regions [expr {$x < $array_west ? "strip" : "hub"}] $iterm
 }
 set tree_nets {}
-set branches [dict create partitions $partition_pins]
+set region_heads [dict create]
 dict for {region iterms} $regions {
   if {![llength $iterms]} continue
   set sum_x 0.0
@@ -260,9 +282,108 @@ dict for {region iterms} $regions {
   }
   lassign [lindex $stops $tap] x y
   set buffer [add_clock_buffer clk_${region}_tap $tree_buffer [lindex $trunk_nets $tap] $net $x [expr {$y + 2.0}]]
-  dict set branches $region [list [$buffer findITerm A]]
+  dict set region_heads $region [list [$buffer findITerm A]]
   lappend tree_nets clk_$region
   utl::info FLW 719 "[llength $iterms] $region registers tapped from trunk buffer $tap."
+}
+
+# strip parts
+# The slice macros fill the middle of the strip. Over the whole strip the
+# builder pushed its branch points off the macros into a knot east of them,
+# from which its last level ran up to 175 um to the leaves, so the flops
+# arrived from 527 to 705 ps by their distance from the knot. The strip's
+# sinks are split into the free areas around the macros, each with a tree of
+# its own, and repeaters every 60 um take clk_strip to each tree's root.
+# The strip's clock gates get a tree of their own, ahead of the parts' delay
+# chains: behind the south part's repeaters and chain the u_means gates were
+# clocked at 555 ps and their flops came 110 to 164 ps after the free flops,
+# and a late gated branch can only be moved, an early one also delayed.
+set slice_west inf
+set slice_east -inf
+set slice_south inf
+set slice_north -inf
+set column_edges {}
+set row_edges {}
+foreach iterm $slice_pins {
+  set box [[$iterm getInst] getBBox]
+  set west [expr {[$box xMin] / double($dbu)}]
+  set east [expr {[$box xMax] / double($dbu)}]
+  set south [expr {[$box yMin] / double($dbu)}]
+  set north [expr {[$box yMax] / double($dbu)}]
+  set slice_west [expr {min($slice_west, $west)}]
+  set slice_east [expr {max($slice_east, $east)}]
+  set slice_south [expr {min($slice_south, $south)}]
+  set slice_north [expr {max($slice_north, $north)}]
+  lappend column_edges $west $east
+  lappend row_edges $south $north
+}
+set column_edges [lsort -real -unique $column_edges]
+set row_edges [lsort -real -unique $row_edges]
+set gap_x [expr {([lindex $column_edges 1] + [lindex $column_edges 2]) / 2}]
+set gap_y [expr {([lindex $row_edges 1] + [lindex $row_edges 2]) / 2}]
+
+set strip_net [$block findNet clk_strip]
+lassign [pin_centre [[$block findInst clk_strip_tap] findITerm A]] tap_x tap_y
+set parts [dict create]
+foreach iterm [$strip_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  lassign [pin_centre $iterm] x y
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    dict lappend parts gates $iterm
+  } elseif {$y < $slice_south} {
+    dict lappend parts south $iterm
+  } elseif {$y > $slice_north} {
+    dict lappend parts north $iterm
+  } elseif {$x > $slice_east} {
+    dict lappend parts east $iterm
+  } elseif {$x < $slice_west} {
+    dict lappend parts west $iterm
+  } else {
+    dict lappend parts middle $iterm
+  }
+}
+set tree_nets [lsearch -all -inline -not -exact $tree_nets clk_strip]
+set strip_heads [dict create]
+dict for {part iterms} $parts {
+  set west inf
+  set east -inf
+  set south inf
+  set north -inf
+  foreach iterm $iterms {
+    lassign [pin_centre $iterm] x y
+    set west [expr {min($west, $x)}]
+    set east [expr {max($east, $x)}]
+    set south [expr {min($south, $y)}]
+    set north [expr {max($north, $y)}]
+  }
+  set centre_x [expr {($west + $east) / 2}]
+  set centre_y [expr {($south + $north) / 2}]
+  # the tap stands in the free column east of the macros, and the middle is
+  # reached through the gap between the slice rows
+  if {$part in {middle west}} {
+    set waypoints [list [list $tap_x $tap_y] [list $tap_x $gap_y] [list $centre_x $gap_y] [list $centre_x $centre_y]]
+  } else {
+    set waypoints [list [list $tap_x $tap_y] [list $tap_x $centre_y] [list $centre_x $centre_y]]
+  }
+  set input $strip_net
+  set index 0
+  foreach stop [trunk_stops $waypoints 60.0] {
+    set output [odb::dbNet_create $block clk_strip_trunk_${part}_$index]
+    $output setSigType CLOCK
+    add_clock_buffer clk_strip_trunk_${part}_$index $tree_buffer $input $output {*}$stop
+    set input $output
+    incr index
+  }
+  set net [odb::dbNet_create $block clk_strip_$part]
+  $net setSigType CLOCK
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set buffer [add_clock_buffer clk_strip_${part}_tap $tree_buffer $input $net $centre_x $centre_y]
+  dict set strip_heads $part [list [$buffer findITerm A]]
+  lappend tree_nets clk_strip_$part
+  utl::info FLW 728 "[llength $iterms] strip sinks in the $part part, $index repeaters from the strip tap."
 }
 
 # clk_lite trunk
@@ -281,13 +402,6 @@ foreach iterm $lite_sinks {
 }
 set lite_x [expr {$sum_x / [llength $lite_sinks]}]
 set lite_y [expr {$sum_y / [llength $lite_sinks]}]
-set column_edges {}
-foreach iterm $slice_pins {
-  set box [[$iterm getInst] getBBox]
-  lappend column_edges [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
-}
-set column_edges [lsort -real -unique $column_edges]
-set gap_x [expr {([lindex $column_edges 1] + [lindex $column_edges 2]) / 2}]
 set lite_box [[$block findBTerm clk_lite] getBBox]
 set lite_port_x [expr {[$lite_box xMin] / double($dbu)}]
 set lite_stops [trunk_stops [list [list $lite_port_x $leg_y] [list $gap_x $leg_y] [list $gap_x $lite_y] \
@@ -329,6 +443,52 @@ utl::info FLW 724 "[llength $gated_nets] clock gates get trees of their own."
 clock_tree_synthesis -clk_nets [concat $tree_nets $lite_tree_net $gated_nets] -root_buf $tree_buffer -buf_list $tree_buffer \
   -sink_clustering_enable -balance_levels
 set_propagated_clock [all_clocks]
+
+# stray flops
+# The builder's clusters now and then take in a flop from far off: one flop
+# 112 um from its leaf had 109 ps of clock slew. A flop more than 40 um from
+# its leaf buffer moves to the nearest leaf of the same tree, if that is at
+# least 20 um nearer.
+set strays 0
+foreach root [concat $tree_nets $lite_tree_net $gated_nets] {
+  set leaves {}
+  foreach net [clock_tree_nets [$block findNet $root]] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set flops {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend flops $iterm
+      }
+    }
+    if {[llength $flops]} {
+      lappend leaves [list $net {*}[pin_centre $driver] $flops]
+    }
+  }
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y flops
+    foreach iterm $flops {
+      lassign [pin_centre $iterm] x y
+      set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+      if {$distance <= 40.0} continue
+      set best $net
+      set nearest $distance
+      foreach other $leaves {
+        lassign $other other_net other_x other_y
+        set span [expr {abs($x - $other_x) + abs($y - $other_y)}]
+        if {$span < $nearest} {
+          set best $other_net
+          set nearest $span
+        }
+      }
+      if {$nearest > $distance - 20.0} continue
+      $iterm disconnect
+      $iterm connect $best
+      incr strays
+    }
+  }
+}
+utl::info FLW 729 "$strays stray flops moved to a nearer leaf of their tree."
 
 # slice macros
 # Each slice macro gets a buffer beside its clock pin, fed from the net above
@@ -428,20 +588,24 @@ foreach iterm [[$block findNet $lite_tree_net] getITerms] {
     lappend lite_head $iterm
   }
 }
-# The partitions' pins are delayed with a trunk buffer: a BUFx4 driving the
-# four pins added 102 ps and 259 ps of slew there.
+# The partitions' buffers are delayed with a trunk buffer: a BUFx4 driving the
+# four partition pins added 102 ps and 259 ps of slew there.
 set branches [dict create \
-  partitions [dict create head $partition_pins pins [get_pins u_core*/clk] offset $partition_insertion \
-    prefix clk_partitions_delay master $trunk_buffer] \
-  strip [dict create head [dict get $branches strip] pins [tree_flop_pins [$block findNet clk_strip]] offset 0.0 \
-    prefix clk_strip_delay master $delay_buffer] \
-  hub [dict create head [dict get $branches hub] pins [tree_flop_pins [$block findNet clk_hub]] offset 0.0 \
-    prefix clk_hub_delay master $delay_buffer] \
-  lite [dict create head $lite_head pins [tree_flop_pins [$block findNet $lite_tree_net]] offset 0.0 \
-    prefix clk_lite_delay master $delay_buffer]]
+  partitions [dict create head $partition_heads pins [get_pins u_core*/clk] offset $partition_insertion \
+    prefix clk_partitions_delay master $trunk_buffer]]
+dict for {part head} $strip_heads {
+  if {$part eq "gates"} continue
+  dict set branches strip_$part [dict create head $head pins [tree_flop_pins [$block findNet clk_strip_$part]] \
+    offset 0.0 prefix clk_strip_${part}_delay master $delay_buffer]
+}
+dict set branches hub [dict create head [dict get $region_heads hub] pins [tree_flop_pins [$block findNet clk_hub]] \
+  offset 0.0 prefix clk_hub_delay master $delay_buffer]
+dict set branches lite [dict create head $lite_head pins [tree_flop_pins [$block findNet $lite_tree_net]] offset 0.0 \
+  prefix clk_lite_delay master $delay_buffer]
 proc latest_branch {branches} {
   set latest 0.0
-  foreach name {partitions strip hub} {
+  foreach name [dict keys $branches] {
+    if {$name eq "lite"} continue
     set latest [expr {max($latest, [mean_latency [dict get $branches $name pins]] + [dict get $branches $name offset])}]
   }
   utl::info FLW 722 [format "clock branches balanced to %.1f ps" $latest]
@@ -467,7 +631,12 @@ set branches [balance_branches $branches [latest_branch $branches]]
 # arrival at that load and 5 ps for each gate that joined the net in the same
 # round. A gate taken to a trunk net gets a BUFx12f of its own beside it:
 # eight gates on the last trunk net, each behind a delay chain, raised the
-# partitions' clock pin slew from 108 to 154 ps.
+# partitions' clock pin slew from 108 to 154 ps. So does a gate whose nearest
+# load on the net lies over 20 um away: the descriptor gates came 70 ps later
+# than predicted on 60 um stubs, whose slew slows the x1 gate itself. The
+# partitions' nets, the strip parts' repeaters and the branches' delay chains
+# take no gate: on the BUFx4 chains ten gates each held back whole strip parts
+# by up to 150 ps, and the balance then raised every branch to 739 ps.
 set regions [dict create strip clk_strip hub clk_hub lite $lite_tree_net]
 set gate_region [dict create]
 set gate_heads [dict create]
@@ -503,14 +672,14 @@ for {set round 0} {$round < 6} {incr round} {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL" || $net in $macro_nets} continue
       set driver_name [[$driver getInst] getName]
-      if {[string match clk_gate_* $driver_name]} continue
+      if {[regexp {^clk_(gate_|partition|strip_trunk|strip_tap)|_delay_[0-9]+$} $driver_name]} continue
       set loads {}
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         lassign [$iterm getAvgXY] found x y
         lappend loads [list $x $y [mean_latency [list [db_pin $iterm]]]]
       }
-      lappend candidates [list $net [regexp {^clk_(lite_)?trunk} $driver_name] $loads]
+      lappend candidates [list $net [regexp {^clk_(lite_|strip_)?trunk} $driver_name] $loads]
     }
     dict set taps [$root getName] $candidates
   }
@@ -534,7 +703,8 @@ for {set round 0} {$round < 6} {incr round} {
           }
         }
         if {$distance > 60.0} continue
-        set arrival [expr {$arrival + 0.2 * $distance + ($trunk ? 20.0 : 0.0)}]
+        set feed [expr {$trunk || $distance > 20.0}]
+        set arrival [expr {$arrival + 0.2 * $distance + ($feed ? 20.0 : 0.0)}]
         if {[dict exists $joined [$net getName]]} {
           set arrival [expr {$arrival + 5.0 * [dict get $joined [$net getName]]}]
         }
@@ -544,13 +714,13 @@ for {set round 0} {$round < 6} {incr round} {
           set best $net
           set best_score $score
           set best_arrival $arrival
-          set best_trunk $trunk
+          set best_feed $feed
         }
       }
       if {$best ne "" && $best ne [$head getNet] && abs($wanted - $best_arrival) <= abs($offset) - 12.0} {
         puts [format "gate %s %+.1f ps: from %s to %s, %+.1f ps expected" $name $offset [[$head getNet] getName] \
           [$best getName] [expr {$best_arrival - $wanted}]]
-        if {$best_trunk} {
+        if {$best_feed} {
           set feed_name clk_gate_feed_$feeds
           set feed_net [odb::dbNet_create $block $feed_name]
           $feed_net setSigType CLOCK
@@ -574,7 +744,7 @@ for {set round 0} {$round < 6} {incr round} {
   }
   estimate_parasitics -placement
 }
-utl::info FLW 726 "$moved clock gate moves, $feeds of them behind a buffer off a trunk, $delayed delay buffers on gated branches."
+utl::info FLW 726 "$moved clock gate moves, $feeds of them behind a buffer of their own, $delayed delay buffers on gated branches."
 
 # The gates' own tree is left without loads once they have moved.
 set removed 0
