@@ -498,3 +498,53 @@ result column names the run that gave it.
      - Not changed.
      - Latency testbench, worst slice word 8 cycles against the bound of 9.
      - open
+   * - 44
+     - The walk's measure was formed in one cycle from the position, two 23 x 6-bit
+       products and a three-operand sum into ``band_point_q`` (-90 ps on 8 endpoints
+       from ``brick_b`` at the top's placement of 402b94e).
+     - high
+     - The measure is kept by differences. Each move registers the difference of its
+       kind, a step of ``c``, a return of ``c`` with or without a step of ``b``, and a
+       step across the index's wrap from 31 to 0 in an empty union, and the measure adds
+       it at the next edge. A position load takes the sum of the first position's
+       products, which are registered at every edge from the footprint results. The
+       measure changes at the same edges as before, and no cycle is added to the walk.
+     - Assertion ``band_track`` in the dispatcher, the wrap flags in ``position_delay``;
+       brick reads against the model.
+     - runs pass with every figure unchanged; the assertion fails on a scratch copy
+       whose return of ``c`` leaves out the step of ``b``, and it failed in the
+       ``rowmiss`` run before the step across the wrap was added; ``position_delay``
+       fails on a scratch copy whose wrap flag ignores the direction; timing not yet
+       rerun
+   * - 45
+     - ``m_axis_tvalid`` was gated by ``u_core_reset``'s gate register at the south-west
+       corner, far from the pixel port (-71 ps to the output port).
+     - medium
+     - The pixel merge reads a copy of the gate, ``pixel_open``, with the same next
+       value, so the port's cycle behaviour is unchanged. Both gate registers carry a
+       keep attribute, since synthesis merges registers with the same next value.
+     - Assertion ``pixel_gate`` in ``vre_top``; the ``resets`` run.
+     - runs pass; the assertion fails on a scratch copy whose gate copy takes the
+       dispatcher's reset stage; the copy is a separate flip-flop after a flat
+       synthesis of the top; timing not yet rerun
+   * - 46
+     - ``stop``, the control block's sticky ``stopped`` register, reached the brick start
+       across the die (-60 ps to ``descriptor_level``, -55 ps to the dispatcher's state).
+     - high
+     - The control block keeps a second register, ``walk_stop``, fed by the same next
+       value, and the dispatcher reads only that. A copy one cycle late would let one
+       more brick start or row address follow a stop. Both registers carry a keep
+       attribute.
+     - Assertion ``stop_copy`` in the control block; the ``stop`` run.
+     - runs pass; the assertion fails on a scratch copy whose copy is loaded from
+       ``stopped`` a cycle late; the copy is a separate flip-flop after a flat
+       synthesis of the top; timing not yet rerun
+   * - 47
+     - The read beat's valid passed the ID compare before it selected the annotation
+       block's 256-bit beat register (-6 ps on 4 endpoints of ``bk_data``).
+     - low
+     - The memory manager decodes the ID before the register and keeps a valid register
+       for each client.
+     - Assertion ``beat_split`` in the memory manager; every run of the top testbench.
+     - runs pass; the assertion fails on a scratch copy whose brick valid skips the ID;
+       timing not yet rerun

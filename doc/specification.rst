@@ -197,7 +197,7 @@ position of the super-tile holds from cycle 74, after the footprint of 70 cycles
 its keep bit is first read in cycle 76.
 
 The measure of each walk position is registered, and its keep bit a cycle later, so that
-the two products and the 48-bit compares each have a cycle (in one cycle they missed the
+the measure and the 48-bit compares each have a cycle (in one cycle they missed the
 clock by 567 ps at the top's placement). The compares of the position against the four
 cores' ranges are registered in the same way, which takes them out of the cycle that
 decides a brick start and moves the position. The walk therefore spends three cycles on a
@@ -217,6 +217,30 @@ while a brick is generated, and ``stop`` clears the generator and the address va
 without gating the row registers. The walk reads its own copies of the axis and the
 direction signs, which follow the frame registers a cycle late and are first read in
 ``SLAB_WAIT``. None of this adds a cycle to the walk.
+
+The measure is kept by differences and not formed from the position, because the two
+products and their sum still missed the clock by 90 ps in one cycle at the top's
+placement. Each move of the position registers its difference, and the measure adds it
+at the next edge, the same edge at which the direct formula was registered. A step of
+``c`` by one brick changes the measure by ``14 r_b``. A return of ``c`` to the slab's
+first ``c`` adds ``14 r_b`` times the first less the last ``c``, and a step of ``b`` in
+the same move adds ``14 r_c`` with the opposite sign. An empty union runs through the
+index's wrap between 31 and 0, and since the position wraps in 5 bits, a step across it
+changes the measure by 31 steps the other way. The end compares of the position are
+registered with a flag for each axis that marks the brick before the wrap. A position
+load takes the measure of the slab's first position. The products of the first and last
+positions are registered at every edge from the registered footprint results, which
+hold through the walk, so the load finds them ready, and the differences formed from
+them hold two edges after the load, one edge before the first move can register one. The sums wrap at 28
+bits like the direct formula, so the two agree exactly.
+
+The walk reads ``stop`` from a copy of the control block's ``stopped`` register,
+``walk_stop``, which loads the same next value and equals ``stopped`` in every cycle. The
+control block lies across the die from the brick start, and its register reached the
+dispatcher's state and descriptor count 60 ps late. A copy one cycle late would let one
+more brick start or row address follow a stop, which the stop command does not allow, so
+the copy is exact. Synthesis merges registers with the same next value, so both
+registers carry a keep attribute.
 
 A brick is issued when every core of its mask has a free slot. Its echo rows and then
 its shadow rows are requested one AR a cycle, and its R beats are broadcast to the cores
@@ -245,6 +269,10 @@ and tile returns are taken from the hub's registers without a second register, w
 would delay every credit by a cycle and cost throughput (see :doc:`design_review`).
 The kind and row of a header or tile end beat are registered in the annotation block,
 beside the beat select, from the state that sets ``local_send``, so they arrive with it.
+The memory manager decodes the ID of a read beat before its valid register and keeps a
+valid register for each client, so the annotation block's beat select is driven by a
+register without the ID compare. The assertion ``beat_split`` checks that each client's
+valid equals the shared valid with that client's ID.
 
 .. list-table::
    :header-rows: 1
@@ -257,8 +285,13 @@ beside the beat select, from the state that sets ``local_send``, so they arrive 
      - In ``WALK`` under ``band_fresh``, the registered range hits and their empty flag
        equal those of the current position.
    * - ``position_delay``
-     - At every advance, the registered end compares and next near face equal those of
-       the current position and slab.
+     - At every advance, the registered end compares, wrap flags and next near face equal
+       those of the current position and slab.
+   * - ``band_track``
+     - In ``WALK`` and ``ISSUE``, in a cycle that follows one without a move and has no
+       move of its own, the measure equals the direct formula at the current position.
+   * - ``stop_copy``
+     - In the control block, ``walk_stop`` equals ``stopped``.
    * - ``index_copy``
      - Outside ``IDLE``, the walk's copies of the axis and the direction signs equal the
        frame registers.
@@ -374,6 +407,11 @@ in reset clears it. The data registers behind a valid, the six stages of the bri
 broadcast among them, are not reset and need no flushing. Each domain's ports are
 gated by a register beside its pipeline. The gate closes at the first edge that samples
 the reset input low and opens one edge after the pipeline has passed the release on.
+The pixel port takes its gate from a copy of ``u_core_reset``'s gate register placed
+beside the port, ``pixel_open``, which loads the same next value, so that the far
+register is off the path to ``m_axis_tvalid``. Both registers carry a keep attribute,
+so that synthesis does not merge them, and the assertion ``pixel_gate`` in ``vre_top``
+checks that they are equal after reset.
 Counting the first edge that samples the input low as edge 0, a reset of ``L`` cycles
 keeps the logic in reset at edges ``D`` to ``L + D - 1``, where ``D`` is the pipeline's
 depth, and the gate closes the ports at edges 1 to ``L`` through its input term and at

@@ -14,6 +14,7 @@ module vre_control (
   output logic          start_frame,
   output logic          start_refresh,
   output logic          stop,
+  output logic          walk_stop,
   output logic          frame_busy,
   output logic          refresh_busy,
   output logic          idle,
@@ -74,6 +75,7 @@ module vre_control (
   logic [2:0] command_seen;
   logic [2:0] command_event;
   logic       stopped;
+  logic       stopped_copy;
   logic       stop_settled;
   logic       frame_accept;
   logic       refresh_accept;
@@ -102,7 +104,6 @@ module vre_control (
     if (!rst_n) begin
       start_frame   <= 1'b0;
       start_refresh <= 1'b0;
-      stopped       <= 1'b0;
       stop_settled  <= 1'b0;
       frame_busy    <= 1'b0;
       refresh_busy  <= 1'b0;
@@ -112,7 +113,6 @@ module vre_control (
       start_frame   <= frame_accept;
       start_refresh <= refresh_accept;
       dropped       <= (command_event[0] & ~frame_accept) | (command_event[1] & ~refresh_accept);
-      stopped       <= stopped | command_event[2];
       stop_settled  <= stopped;
       if (frame_accept) begin
         frame_busy <= 1'b1;
@@ -130,7 +130,31 @@ module vre_control (
     end
   end
 
-  assign stop = stopped;
+  // The walk takes its stop from a copy of stopped that can be placed beside it, since a stop
+  // one cycle late would let one more brick start. Both registers carry keep, because
+  // synthesis merges registers with the same next value.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stopped <= 1'b0;
+    end else begin
+      stopped <= stopped | command_event[2];
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stopped_copy <= 1'b0;
+    end else begin
+      stopped_copy <= stopped | command_event[2];
+    end
+  end
+
+  assign stop      = stopped;
+  assign walk_stop = stopped_copy;
+
+  stop_copy: assert property (@(posedge clk) disable iff (!rst_n) stopped_copy == stopped);
 
   // events towards the lite domain, each held for two cycles
   assign event_now = {stop_reached, stranded, dropped, wr_error, rd_error, refresh_done, frame_done};

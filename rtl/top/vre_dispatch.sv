@@ -163,6 +163,19 @@ module vre_dispatch (
   logic signed [47:0] band_high;
   logic signed [27:0] band_point;
   logic signed [27:0] band_point_q;
+  logic signed [27:0] band_first_b_term;
+  logic signed [27:0] band_first_c_term;
+  logic signed [27:0] band_final_c_term;
+  logic signed [27:0] band_step_c;
+  logic signed [27:0] band_step_b;
+  logic signed [27:0] band_cross_c;
+  logic signed [27:0] band_cross_b;
+  logic signed [27:0] band_wrap;
+  logic signed [27:0] band_wrap_b;
+  logic signed [27:0] band_wrap_cross_b;
+  logic signed [27:0] band_delta;
+  logic               band_loaded;
+  logic               band_moved;
   logic               band_keep;
   logic               band_settle;
   logic               band_fresh;
@@ -172,6 +185,8 @@ module vre_dispatch (
   logic               position_step;
   logic               position_last_b;
   logic               position_last_c;
+  logic               position_edge_b;
+  logic               position_edge_c;
   logic               walk_ready;
   logic               issue_done;
   logic [1:0]  credit [4];
@@ -506,19 +521,62 @@ module vre_dispatch (
     return (value <<< 5) - value;
   endfunction
 
-  // The measure of a new walk position is registered one cycle after the position and its
-  // keep bit one cycle later, so that the two products and the 48-bit compares take a cycle
-  // each; band_fresh rises when neither of the last two cycles moved the position.
+  // The measure of a walk position is registered one cycle after the position and its keep
+  // bit one cycle later, and band_fresh rises when neither of the last two cycles moved the
+  // position. The measure is kept by differences, so no product lies between the position and
+  // band_point_q. Each move registers its difference, and the measure takes it a cycle later.
   assign band_point = 28'(band_r14_b * signed'({1'b0, brick_c}))
                       - 28'(band_r14_c * signed'({1'b0, brick_b})) + 28'(band_r7);
   assign position_load = slab_ready & (state == SLAB_WAIT);
 
+  // The products of the slab's first and last positions are registered at every edge. The
+  // footprint holds its results through the walk, so they are ready at the position load.
   always_ff @(posedge clk) begin
-    band_point_q <= band_point;
-    band_keep    <= (band_low_limit <= 36'(band_point_q)) & (36'(band_point_q) <= band_high_limit);
-    band_settle  <= ~(position_load | position_step);
-    band_fresh   <= band_settle & ~(position_load | position_step);
+    band_first_b_term <= 28'(band_r14_c * signed'({1'b0, first_b}));
+    band_first_c_term <= 28'(band_r14_b * signed'({1'b0, first_c}));
+    band_final_c_term <= 28'(band_r14_b * signed'({1'b0, final_c}));
+    band_step_c       <= index_negative[2] ? -28'(band_r14_b) : 28'(band_r14_b);
+    band_step_b       <= index_negative[1] ? 28'(band_r14_c) : -28'(band_r14_c);
+    band_cross_c      <= index_negative[2] ? thirty_one_terms(band_r14_b) : -thirty_one_terms(band_r14_b);
+    band_cross_b      <= index_negative[1] ? -thirty_one_terms(band_r14_c) : thirty_one_terms(band_r14_c);
+    band_wrap         <= band_first_c_term - band_final_c_term;
+    band_wrap_b       <= band_wrap + band_step_b;
+    band_wrap_cross_b <= band_wrap + band_cross_b;
   end
+
+  // An empty union runs through the index's wrap between 31 and 0, where a step moves the
+  // position by 31 the other way.
+  function automatic logic signed [27:0] thirty_one_terms(input logic signed [22:0] term);
+    return (28'(term) <<< 5) - 28'(term);
+  endfunction
+
+  // difference of each move
+  always_ff @(posedge clk) begin
+    band_loaded <= position_load;
+    band_moved  <= position_step;
+    if (!position_last_c) begin
+      band_delta <= position_edge_c ? band_cross_c : band_step_c;
+    end else if (!position_last_b) begin
+      band_delta <= position_edge_b ? band_wrap_cross_b : band_wrap_b;
+    end else begin
+      band_delta <= band_wrap;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (band_loaded) begin
+      band_point_q <= band_first_c_term - band_first_b_term + 28'(band_r7);
+    end else if (band_moved) begin
+      band_point_q <= band_point_q + band_delta;
+    end
+    band_keep   <= (band_low_limit <= 36'(band_point_q)) & (36'(band_point_q) <= band_high_limit);
+    band_settle <= ~(position_load | position_step);
+    band_fresh  <= band_settle & ~(position_load | position_step);
+  end
+
+  band_track: assert property (@(posedge clk) disable iff (!rst_n)
+    (state == WALK || state == ISSUE) && band_settle && !(position_load || position_step)
+    |-> band_point_q == band_point);
 
   // The range compares are registered like the band measure. A position is read only under
   // band_fresh, two cycles after it last moved, and the footprint results do not change
@@ -543,10 +601,14 @@ module vre_dispatch (
   always_ff @(posedge clk) begin
     position_last_b <= brick_b == final_b;
     position_last_c <= brick_c == final_c;
+    position_edge_b <= brick_b == (index_negative[1] ? 5'd0 : 5'd31);
+    position_edge_c <= brick_c == (index_negative[2] ? 5'd0 : 5'd31);
   end
 
   position_delay: assert property (@(posedge clk) disable iff (!rst_n)
     advance |-> position_last_b == (brick_b == final_b) && position_last_c == (brick_c == final_c)
+                && position_edge_b == (brick_b == (index_negative[1] ? 5'd0 : 5'd31))
+                && position_edge_c == (brick_c == (index_negative[2] ? 5'd0 : 5'd31))
                 && slab_near_step == slab_near + 26'sd57344);
 
   // core mask and credits, a credit checked on the range alone since band_keep gates the start

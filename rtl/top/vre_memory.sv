@@ -151,13 +151,22 @@ module vre_memory (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      r_valid <= 1'b0;
-      b_valid <= 1'b0;
+      r_valid       <= 1'b0;
+      brick_r_valid <= 1'b0;
+      prop_r_valid  <= 1'b0;
+      b_valid       <= 1'b0;
     end else begin
-      r_valid <= m_axi_rvalid & port_open;
-      b_valid <= m_axi_bvalid & port_open & (m_axi_bid == 4'd1);
+      r_valid       <= m_axi_rvalid & port_open;
+      brick_r_valid <= m_axi_rvalid & port_open & (m_axi_rid == 4'd0);
+      prop_r_valid  <= m_axi_rvalid & port_open & (m_axi_rid == 4'd1);
+      b_valid       <= m_axi_bvalid & port_open & (m_axi_bid == 4'd1);
     end
   end
+
+  // The beat flags are decoded before the register, which keeps the ID compare off the
+  // annotation block's beat select.
+  beat_split: assert property (@(posedge clk) disable iff (!rst_n)
+    brick_r_valid == (r_valid && r_id == 4'd0) && prop_r_valid == (r_valid && r_id == 4'd1));
 
   // the read beat is held between beats, because it is read only beside r_valid
   logic beat_clock;
@@ -180,8 +189,6 @@ module vre_memory (
     b_resp <= m_axi_bresp;
   end
 
-  assign brick_r_valid = r_valid & (r_id == 4'd0);
-  assign prop_r_valid  = r_valid & (r_id == 4'd1);
   assign r_done        = (brick_r_valid | prop_r_valid) & r_last;
 
   // outstanding bursts

@@ -16,6 +16,7 @@ module vre_reset_pipe #(
   assign rst_out_n = stage[STAGES-1];
 
   // closes the ports at the first edge with the reset input low, before the pipeline has passed it on
+  (* keep *)
   always_ff @(posedge clk) begin
     port_open <= rst_in_n & stage[STAGES-1];
   end

@@ -71,6 +71,7 @@ module vre_top #(
   // resets
   logic          core_rst_n;
   logic          core_open;
+  logic          pixel_open;
   logic          dispatch_rst_n;
   logic          lite_rst_n;
   logic          lite_open;
@@ -80,6 +81,7 @@ module vre_top #(
   logic          start_frame;
   logic          start_refresh;
   logic          stop;
+  logic          walk_stop;
   logic          frame_busy;
   logic          refresh_busy;
   logic          idle;
@@ -243,11 +245,20 @@ module vre_top #(
   // At the release its inputs carry no event, and at the assertion its last outputs meet
   // neighbours that are already in reset.
   dispatch_release: assert property (@(posedge clk) disable iff (!rst_n)
-    core_rst_n && !dispatch_rst_n |-> !start_frame && !stop && credit_return == 4'h0 && tile_return == 4'h0
+    core_rst_n && !dispatch_rst_n |-> !start_frame && !walk_stop && credit_return == 4'h0 && tile_return == 4'h0
                                       && !descriptor_pop);
 
   dispatch_entry: assert property (@(posedge clk) disable iff (!rst_n)
     !core_rst_n && dispatch_rst_n |=> !core_rst_n);
+
+  // The pixel port is gated by a copy of the core gate, placed beside the port, with the
+  // same next state. Both registers carry keep, so that synthesis does not merge them.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    pixel_open <= rst_n & core_rst_n;
+  end
+
+  pixel_gate: assert property (@(posedge clk) disable iff (!rst_n) pixel_open == core_open);
 
   vre_lite_regs #(.LANES(LANES)) u_lite_regs (
     .clk_lite        (clk_lite),
@@ -322,6 +333,7 @@ module vre_top #(
     .start_frame         (start_frame),
     .start_refresh       (start_refresh),
     .stop                (stop),
+    .walk_stop           (walk_stop),
     .frame_busy          (frame_busy),
     .refresh_busy        (refresh_busy),
     .idle                (idle),
@@ -448,7 +460,7 @@ module vre_top #(
     .clk              (clk),
     .rst_n            (dispatch_rst_n),
     .start_frame      (start_frame),
-    .stop             (stop),
+    .stop             (walk_stop),
     .echo_base        (frame_echo_base),
     .shadow_base      (frame_shadow_base),
     .tiles_across     (frame_tiles_across),
@@ -595,7 +607,7 @@ module vre_top #(
     .clk           (clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
-    .port_open     (core_open),
+    .port_open     (pixel_open),
     .start_frame   (start_frame),
     .frame_tiles   (frame_tiles),
     .px_valid      (core_px_valid),
