@@ -170,3 +170,29 @@ GDS and views of this run are the routed design (``final.odb`` equals
 ``routed.odb``). A clean ECO is open; the next attempts are a pin-access pass over
 every cell before the ECO's route, and an ECO with only the setup repair, since hold
 now meets without it.
+
+Sign-off of this rebuild
+------------------------
+
+``signoff run signoff/vre_raycore.toml --record -j 8`` on the final database of the
+run above (the routed design, ECO dropped). A first run failed on three items: two
+pending rows that no longer failed (slew and IR), and hold in shift mode at ``rst_n``
+(-27 to -29 ps at SS, TT and FF on 3 endpoints), because the shift constraints took
+every input's minimum arrival as 0 while the functional ones hold ``rst_n`` and
+``core_id`` at 220 ps from the top's reset register. That arrival does not depend on
+the mode, so the shift constraints keep it (e725820), and the views were written
+again. The second run:
+
+.. code-block:: text
+
+   OPEN  slack        35 of 36 items passed
+         fail setup/func/SS: -0.009418 ns (at least 0), u_sweep/fresh_line[8]$_DFF_P_/QN
+         to u_sweep/step_high9[67]$_DFF_P_/D; 7 of 18260 endpoints miss, by 0.02327 ns in all
+   PASS  ir           VDD 0.36%, VSS 0.50%
+   figures: synth_cells=64301 die_area_um2=25098 cell_area_um2=9503.9
+   wire_length_um=4.1317e+05 power_mw=68.687 setup_slack_ns=-0.009418 hold_slack_ns=0.000843
+   SIGNOFF OPEN vre_raycore (not signed off): 27 passed; open: slack
+
+Routing, DRC, LVS, electrical, clocks, equivalence, RTL match, gate-level simulation,
+bench, coverage and mutants pass. Power is 68.7 mW against 126.9 mW before clock
+gating, and the static drop 0.36% against 1.0004% before the M5 channel straps.

@@ -5,7 +5,7 @@ vre_raycore,core_area_um2,24400.9
 vre_raycore,die_area_um2,25098
 vre_raycore,excepted_endpoints,0
 vre_raycore,exceptions,2
-vre_raycore,hold_slack_ns,-0.029028
+vre_raycore,hold_slack_ns,0.000843
 vre_raycore,period_ns,0.937
 vre_raycore,power_mw,68.6871
 vre_raycore,setup_slack_ns,-0.009418
