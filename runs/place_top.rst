@@ -127,3 +127,66 @@ Two placements of the annotation were tried and dropped.
 
 The rebuilt top uses the placement without either, and the annotation's paths are its
 open setup item.
+
+Placement after the timing changes of the RTL freeze
+----------------------------------------------------
+
+Each RTL change below came from the endpoint groups of the placement before it. Every
+run placed and repaired the top on 4 threads (``make top-repair`` into a build folder
+of its own) against a stand-in view written from the partition's post-tree database of
+the rebuild with the flow of f1015b0 (``RAYCORE_STAND_IN_SOURCE=build/raycore/cts.odb``).
+That view gives the partition about 67 ps more clock insertion than the routed views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - WNS (ps)
+     - TNS (ns)
+     - Cells
+     - SLVT
+     - Worst groups
+   * - 934c6fb
+     - -292.3
+     - -92.6
+     - 63,304
+     - 21.3%
+     - band terms to ``band_centre``, the walk's loop through the descriptor count
+   * - 026341b
+     - -124.2
+     - -4.1
+     - 65,143
+     - 20.5%
+     - die-wide reset to the dispatcher's state (-124), ``band_keep`` to the walk's
+       registers (-78 to -14), sample flags to ``u_perf`` (-42), beat select (-37),
+       read count (-36)
+   * - 402b94e
+     - -89.8
+     - -1.0
+     - 63,523
+     - 19.4%
+     - ``brick_b`` to the band measure (-90), ``port_open`` to ``m_axis_tvalid`` (-71),
+       ``stop`` to the dispatcher (-60)
+   * - 688b4e9
+     - -22.8
+     - -0.04
+     - 64,857
+     - 19.5%
+     - ``brick_r_valid`` to the descriptor pop register (-23), ``frame_axis`` to the
+       footprint engine (-8, -6)
+
+.. code-block:: text
+
+   cells 64857, SLVT 12665 (19.5%)
+   worst setup slack -22.8 ps
+   total negative slack -41.2 ps
+   -22.8   1  u_memory/brick_r_valid -> u_annotate/descriptor_pop
+    -8.1   2  u_control/frame_axis[*] -> u_dispatch/u_footprint/far_b[*]
+    -5.6   1  u_control/frame_axis[*] -> u_dispatch/u_footprint/far_c[*]
+
+The first placement of 026341b stopped in its repair stage with DPL-0036: a repair
+buffer on a net across a partition was put at its Steiner point over the block, beyond
+the legalizer's default search of 500 sites and 100 rows, so the repair and
+global-route stages now legalize with a 100 um search (fffba93). None of these
+placements is against the routed partition's views, and none was taken through the
+tree stage with the committed ``cts.tcl`` or routed.

@@ -239,3 +239,80 @@ The records beside this file give the cause and the fix.
      - 0 router violations
      - 71,493
      - 58% utilization
+   * - :doc:`route_partition`
+     - partition
+     - 3e87c13
+     - detailed route with routing margins (f1015b0), ECO dropped (8d164d5)
+     - -9.4
+     - -0.02
+     - +0.8 ps FF
+     - 0
+     - 0 router violations
+     - 72,901
+     - 58% utilization
+   * - :doc:`route_partition`
+     - partition
+     - 3e87c13
+     - ``signoff run --record``, OPEN on setup alone (e725820)
+     - -9.4
+     - -0.02
+     - +0.8 ps
+     - 0
+     - drc and lvs pass
+     - 72,901
+     - 9,503.9 um2
+   * - :doc:`route_top`
+     - top
+     - 934c6fb
+     - clock trees, gated branches moved (fffba93), stand-in partition
+     - -189.6
+     - -66.4
+     - -1,166.3 ps (scan_en multicycle)
+     - -
+     - -
+     - -
+     - -
+   * - :doc:`route_top`
+     - top
+     - 026341b
+     - clock trees, strip split around the slice memories (e9290ff), stand-in partition
+     - -199.9
+     - -9.6
+     - +3.1 ps
+     - -
+     - -
+     - -
+     - -
+   * - :doc:`place_top`
+     - top
+     - 026341b
+     - placement and repair, stand-in partition
+     - -124.2
+     - -4.1
+     - -
+     - -
+     - -
+     - 65,143
+     - -
+   * - :doc:`place_top`
+     - top
+     - 402b94e
+     - placement and repair, stand-in partition
+     - -89.8
+     - -1.0
+     - -
+     - -
+     - -
+     - 63,523
+     - -
+   * - :doc:`place_top`
+     - top
+     - 688b4e9
+     - placement and repair, stand-in partition
+     - -22.8
+     - -0.04
+     - -
+     - -
+     - -
+     - 64,857
+     - 120,965 um2 design area
