@@ -190,3 +190,20 @@ the legalizer's default search of 500 sites and 100 rows, so the repair and
 global-route stages now legalize with a 100 um search (fffba93). None of these
 placements is against the routed partition's views, and none was taken through the
 tree stage with the committed ``cts.tcl`` or routed.
+
+Against the routed partition's views, ``make top-repair`` (688b4e9, the default
+``RAYCORE_VIEWS`` of the partition rebuilt with the flow of 8d164d5) gave:
+
+.. code-block:: text
+
+   cells 64900, SLVT 12759 (19.7%)
+   worst setup slack -19.8 ps
+   total negative slack -61.5 ps
+   -19.8   2  u_core_reset/stage[*] -> u_perf/sample_held[*]
+   -16.1   1  u_control/frame_axis[*] -> u_dispatch/u_footprint/far_c[*]
+   -11.5   1  u_control/frame_axis[*] -> u_dispatch/u_footprint/far_b[*]
+
+The reset pipeline's fan-out to the sample counter's new registers and the frame axis
+to the footprint engine are the last misses. Both lie within the specification's
+placement limit of -47 ps.
+

@@ -316,3 +316,14 @@ The records beside this file give the cause and the fix.
      - -
      - 64,857
      - 120,965 um2 design area
+   * - :doc:`place_top`
+     - top
+     - 688b4e9
+     - placement and repair against the routed partition (8d164d5)
+     - -19.8
+     - -0.06
+     - -
+     - -
+     - -
+     - 64,900
+     - -
