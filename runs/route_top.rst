@@ -368,3 +368,31 @@ Not checked: the flat clock latency (``make clock-latency``), routing, sign-off,
 stage against the routed partition's views, and the fast corner beyond the report's
 latencies (clk 326.1 to 453.8 ps in run 5, against 319.7 to 480.4 ps). The clock pin
 slew, clk_lite's control gate and the skew from the far u_means entries are open.
+
+Tree stage against the routed partition
+---------------------------------------
+
+``make top-cts`` at 688b4e9 ran the tree stage of e9290ff on the top placed against
+the routed partition's views (``runs/place_top.rst``, -19.8 ps). The figures below
+are those the stage prints after the tree and its balancing, before its setup and
+hold repair. The repair had not finished when this record was written, so the
+stage's slack and hold buffer count are not recorded.
+
+.. code-block:: text
+
+   [INFO FLW-0726] 40 clock gate moves, 22 of them behind a buffer of their own, 87 delay buffers on gated branches.
+   clk slow registers: 9654 pins, min 509.1 mean 542.2 max 564.4 ps
+   clk slow slice macros: 4 pins, min 555.2 mean 560.8 max 563.5 ps
+   clk slow partitions: 4 pins, min 543.0 mean 544.3 max 545.5 ps
+   clk slow: latency 509.1 to 564.4 ps, spread 55.3 ps
+   clk_lite slow registers: 709 pins, min 548.9 mean 662.7 max 673.8 ps
+   gated branches 53, -12.5 to +118.1 ps from the free flops of their region
+   clock pin slew at most 63.2 ps (u_control/refresh_blur[6]$_DFF_P_/CLK)
+
+On this placement ``clk`` spreads 55.3 ps at SS and 55.6 ps at FF, inside the 100 ps
+limit, with the slice memories and the partitions among the registers. The far
+``u_means`` flops of the stand-in placement are not among the latest here. Two items
+remain. ``clk_lite``'s gated registers arrive about 120 ps after its free ones and
+after ``clk`` (mean 662.7 ps), which is the control gate's delay that the stage no
+longer balances (the regression named in the section above). One clock pin is 3 ps
+over the 60 ps slew limit.
