@@ -375,8 +375,7 @@ Tree stage against the routed partition
 ``make top-cts`` at 688b4e9 ran the tree stage of e9290ff on the top placed against
 the routed partition's views (``runs/place_top.rst``, -19.8 ps). The figures below
 are those the stage prints after the tree and its balancing, before its setup and
-hold repair. The repair had not finished when this record was written, so the
-stage's slack and hold buffer count are not recorded.
+hold repair, and then its final report (``build/top/reports/cts.rpt``).
 
 .. code-block:: text
 
@@ -389,10 +388,24 @@ stage's slack and hold buffer count are not recorded.
    gated branches 53, -12.5 to +118.1 ps from the free flops of their region
    clock pin slew at most 63.2 ps (u_control/refresh_blur[6]$_DFF_P_/CLK)
 
+After the stage's repair:
+
+.. code-block:: text
+
+   clk slow: latency 505.8 to 562.2 ps, spread 56.4 ps
+   clk_lite slow: latency 548.0 to 671.6 ps, spread 123.6 ps
+   gated branches 53, -15.7 to +116.6 ps from the free flops of their region
+   clock pin slew at most 63.0 ps (u_control/refresh_blur[6]$_DFF_P_/CLK)
+   worst setup slack -69.1 ps, total -1048.2 ps
+   worst hold slack 6.3 ps, total 0.0 ps
+   8118 hold buffers
+
 On this placement ``clk`` spreads 55.3 ps at SS and 55.6 ps at FF, inside the 100 ps
 limit, with the slice memories and the partitions among the registers. The far
 ``u_means`` flops of the stand-in placement are not among the latest here. Two items
 remain. ``clk_lite``'s gated registers arrive about 120 ps after its free ones and
 after ``clk`` (mean 662.7 ps), which is the control gate's delay that the stage no
 longer balances (the regression named in the section above). One clock pin is 3 ps
-over the 60 ps slew limit.
+over the 60 ps slew limit. Setup after the stage is -69.1 ps against -19.8 ps after
+placement, and hold meets with 8,118 hold buffers. The paths were not read before
+this record.
