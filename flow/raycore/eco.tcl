@@ -2,6 +2,7 @@ source flow/common/kit.tcl
 source flow/common/checks.tcl
 source flow/common/backend.tcl
 source flow/common/eco_route.tcl
+source flow/common/vt_swap.tcl
 set build $::env(RAYCORE_BUILD)
 
 set_thread_count 8
@@ -27,6 +28,32 @@ proc keep_routed {build} {
   file copy -force $build/routed.def $build/final.def
   file copy -force $build/routed.spef $build/final.spef
   exit
+}
+
+# the design as it stands, with its own extraction
+proc write_final {build} {
+  write_db $build/final.odb
+  write_def $build/final.def
+  extract_parasitics -ext_model_file $::kit_platform/rcx_patterns.rules
+  write_spef $build/final.spef
+  read_spef -corner SS $build/final.spef
+  read_spef -corner FF $build/final.spef
+  report_corner_slack
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_vt_share
+}
+
+# threshold swaps first, which move no wire
+if {$setup < 0 && $hold >= 0 && $electrical == 0} {
+  set swapped [swap_setup_paths 8]
+  set setup [worst_corner_slack max]
+  set hold [worst_corner_slack min]
+  utl::info FLW 758 "[llength $swapped] cells swapped to their SLVT twin: setup $setup ps, hold $hold ps."
+  if {$setup >= 0 && $hold >= 0} {
+    utl::info FLW 761 "The threshold swaps repair the routed design, which is written with no wire changed."
+    write_final $build
+    exit
+  }
 }
 
 if {$setup >= 0 && $hold >= 0 && $electrical == 0} {

@@ -92,7 +92,7 @@ $(RAYCORE_BUILD)/routed.odb: $(RAYCORE_BUILD)/detail_route.odb \
 
 # the ECO writes final.odb, final.def and final.spef, unchanged when nothing fails
 $(RAYCORE_BUILD)/final.odb: $(RAYCORE_BUILD)/routed.odb \
-  $(call content,$(RAYCORE_BACKEND) flow/common/eco_route.tcl $(RAYCORE_SCRIPTS)/eco.tcl)
+  $(call content,$(RAYCORE_BACKEND) flow/common/eco_route.tcl flow/common/vt_swap.tcl $(RAYCORE_SCRIPTS)/eco.tcl)
 	$(RAYCORE_TIME) $(RAYCORE_BUILD)/logs/eco.time \
 	  env $(RAYCORE_OPENROAD_WIDE) -log $(RAYCORE_BUILD)/logs/eco.log $(RAYCORE_SCRIPTS)/eco.tcl
 

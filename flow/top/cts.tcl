@@ -636,7 +636,11 @@ set branches [balance_branches $branches [latest_branch $branches]]
 # than predicted on 60 um stubs, whose slew slows the x1 gate itself. The
 # partitions' nets, the strip parts' repeaters and the branches' delay chains
 # take no gate: on the BUFx4 chains ten gates each held back whole strip parts
-# by up to 150 ps, and the balance then raised every branch to 739 ps.
+# by up to 150 ps, and the balance then raised every branch to 739 ps. The one
+# exception is the clk_lite chain, which carries two gates only, each behind a
+# buffer of its own: clk_lite has no earlier net near its gates, and the
+# control gate's 658 registers came 116 ps after the free lite registers, with
+# its clock pin on a leaf of the lite tree (make top-cts at 688b4e9).
 set regions [dict create strip clk_strip hub clk_hub lite $lite_tree_net]
 set gate_region [dict create]
 set gate_heads [dict create]
@@ -672,14 +676,15 @@ for {set round 0} {$round < 6} {incr round} {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL" || $net in $macro_nets} continue
       set driver_name [[$driver getInst] getName]
-      if {[regexp {^clk_(gate_|partition|strip_trunk|strip_tap)|_delay_[0-9]+$} $driver_name]} continue
+      if {[regexp {^clk_(gate_|partition|strip_trunk|strip_tap)|_delay_[0-9]+$} $driver_name] &&
+          ![string match clk_lite_delay_* $driver_name]} continue
       set loads {}
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         lassign [$iterm getAvgXY] found x y
         lappend loads [list $x $y [mean_latency [list [db_pin $iterm]]]]
       }
-      lappend candidates [list $net [regexp {^clk_(lite_|strip_)?trunk} $driver_name] $loads]
+      lappend candidates [list $net [regexp {^clk_(lite_|strip_)?trunk|^clk_lite_delay_} $driver_name] $loads]
     }
     dict set taps [$root getName] $candidates
   }

@@ -1,6 +1,7 @@
 source $::env(TOP_ROOT)/flow/top/corners.tcl
 source $::env(TOP_ROOT)/flow/common/backend.tcl
 source $::env(TOP_ROOT)/flow/common/eco_route.tcl
+source $::env(TOP_ROOT)/flow/common/vt_swap.tcl
 load_tree_stage $::env(TOP_BUILD)/route.odb
 set_dont_use $::env(TOP_DONT_USE)
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -23,6 +24,14 @@ set electrical [electrical_violations]
 set summary [open $reports/eco.rpt w]
 puts $summary [format "extracted: setup %.1f ps, hold %.1f ps, %d slew, load or fanout violations" \
   $setup $hold $electrical]
+
+# Threshold swaps first, which move no wire; what they leave goes to the repair below.
+if {$setup < 0} {
+  set swapped [swap_setup_paths 8]
+  set setup [worst_corner_slack max]
+  set hold [worst_corner_slack min]
+  puts $summary [format "after %d threshold swaps: setup %.1f ps, hold %.1f ps" [llength $swapped] $setup $hold]
+}
 
 # Slew and load first, since their buffers change the paths that timing repair
 # sees; then setup, then hold with a margin for the reroute. Only the cells that

@@ -14,6 +14,11 @@ RAYCORE_LEF ?= $(RAYCORE_VIEWS)/vre_raycore.lef
 RAYCORE_LIB_SLOW ?= $(RAYCORE_VIEWS)/vre_raycore_SS.lib
 RAYCORE_LIB_FAST ?= $(RAYCORE_VIEWS)/vre_raycore_FF.lib
 TOP_BLOCK_VIEWS = $(RAYCORE_LEF) $(RAYCORE_LIB_SLOW)
+
+# The top's stages follow the content of the partition's views, since an ECO
+# inside the partition rewrites them unchanged at its boundary. Each view is
+# brought up to date before its digest is taken.
+$(call content,$(TOP_BLOCK_VIEWS) $(RAYCORE_LIB_FAST)): $(CONTENT_DIR)/%.md5: | %
 TOP_ORFS_RESULTS = $(TOP_BUILD)/orfs/results/asap7/vre_top/base
 
 # DFFHQx4 has no scan twin, and the platform resets DONT_USE_CELLS unless it comes from the command line
@@ -55,8 +60,8 @@ $(TOP_BUILD)/synth.v: \
 	cp $(TOP_BUILD)/orfs/reports/asap7/vre_top/base/synth_stat.txt $(TOP_BUILD)/logs/synth_stat.txt
 	cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $@
 
-$(TOP_BUILD)/floorplan.odb: $(TOP_NETLIST) $(TOP_BLOCK_VIEWS) \
-  $(call content,$(TOP_COMMON) $(TOP_SCRIPTS)/floorplan.tcl)
+$(TOP_BUILD)/floorplan.odb: $(TOP_NETLIST) \
+  $(call content,$(TOP_BLOCK_VIEWS) $(TOP_COMMON) $(TOP_SCRIPTS)/floorplan.tcl)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/floorplan.log $(TOP_SCRIPTS)/floorplan.tcl
 
 $(TOP_BUILD)/pins.odb: $(TOP_BUILD)/floorplan.odb \
@@ -89,15 +94,15 @@ $(TOP_BUILD)/repair.odb: $(TOP_BUILD)/detail_place.odb \
 
 TOP_TREE_COMMON = $(TOP_COMMON) $(TOP_SCRIPTS)/corners.tcl
 
-$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/repair.odb $(RAYCORE_LIB_FAST) \
-  $(call content,$(TOP_TREE_COMMON) $(TOP_SCRIPTS)/cts.tcl)
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/repair.odb \
+  $(call content,$(RAYCORE_LIB_FAST) $(TOP_TREE_COMMON) $(TOP_SCRIPTS)/cts.tcl)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/cts.log $(TOP_SCRIPTS)/cts.tcl
 
 $(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/cts.odb \
   $(call content,$(TOP_TREE_COMMON) $(TOP_SCRIPTS)/global_route.tcl)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/global_route.log $(TOP_SCRIPTS)/global_route.tcl
 
-TOP_ROUTE_THREADS ?= 8
+TOP_ROUTE_THREADS ?= 12
 
 $(TOP_BUILD)/route.odb: private TOP_THREADS = $(TOP_ROUTE_THREADS)
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/global_route.odb \
@@ -109,7 +114,7 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/global_route.odb \
 TOP_SKIP_ECO ?= 0
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb \
-  $(call content,$(TOP_TREE_COMMON) flow/common/eco_route.tcl $(TOP_SCRIPTS)/eco.tcl)
+  $(call content,$(TOP_TREE_COMMON) flow/common/eco_route.tcl flow/common/vt_swap.tcl $(TOP_SCRIPTS)/eco.tcl)
 ifeq ($(TOP_SKIP_ECO),1)
 	cp $(TOP_BUILD)/route.odb $@
 else
