@@ -196,3 +196,50 @@ again. The second run:
 Routing, DRC, LVS, electrical, clocks, equivalence, RTL match, gate-level simulation,
 bench, coverage and mutants pass. Power is 68.7 mW against 126.9 mW before clock
 gating, and the static drop 0.36% against 1.0004% before the M5 channel straps.
+
+Threshold-swap ECO and sign-off (5d4307f)
+-----------------------------------------
+
+The ECO stage now tries threshold swaps before any repair that moves a wire
+(``flow/common/vt_swap.tcl``): each LVT or RVT cell on a failing setup path takes its
+SLVT twin, which the script accepts only if its size and every pin and obstruction
+shape on the routing and cut layers are equal. In the kit's LEF the twins differ only
+in the FOREIGN name and the implant layer. Swaps on paths that then fail hold are
+taken back. On the routed design of the run above (``make raycore-views``, flow of
+5d4307f, 8 threads):
+
+.. code-block:: text
+
+   corner SS  setup   -9.4 ps  hold   20.0 ps      (extracted routed design)
+   corner FF  setup  129.3 ps  hold    0.8 ps
+   threshold swap round 0: 7 failing setup endpoints, 10 cells swapped
+   threshold swap round 1: 1 failing setup endpoints, 1 cells swapped
+   threshold swap round 2: 0 failing setup endpoints, 0 cells swapped
+   11 cells keep their SLVT twin, 0 swaps taken back on failing hold paths.
+   The threshold swaps repair the routed design, which is written with no wire changed.
+   corner SS  setup    2.5 ps  hold   20.0 ps      (extracted again)
+   corner FF  setup  129.3 ps  hold    0.8 ps
+
+Ten of the eleven cells are flip-flops (``fresh_line[8]``, the ``step_high9`` and
+``step_low9`` endpoints, ``state8[9]``); the logic on those paths was already SLVT. The
+views were written again: the LEF and the SS and FF Liberty files came out
+byte-identical, since no swapped cell lies on a boundary path.
+
+``signoff run signoff/vre_raycore.toml --record -j 4`` on this final database, after
+the pending row for setup was removed (a first run failed only because that row no
+longer failed):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+         setup/func/SS: 0.002523 ns, u_sweep/hit_any[1]$_SDFF_PN0_/QN to u_sweep/across1[71]$_DFF_P_/D
+         hold/func/TT: 0.008196 ns
+   PASS  ir           VDD 0.35743 %, VSS 0.50043 % (at most 1)
+   PASS  drc          3 of 3 items passed (54 of 270 windows)
+   figures: synth_cells=64301 die_area_um2=25098 cell_area_um2=9503.9
+   wire_length_um=4.1317e+05 power_mw=68.688 setup_slack_ns=0.002523 hold_slack_ns=0.000843
+   SIGNOFF PASS vre_raycore: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The partition is signed off at this database. Its setup margin is 2.5 ps at SS, and
+the flat timing of the top can read hold inside a block a few ps worse than the block
+alone.

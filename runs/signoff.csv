@@ -7,8 +7,8 @@ vre_raycore,excepted_endpoints,0
 vre_raycore,exceptions,2
 vre_raycore,hold_slack_ns,0.000843
 vre_raycore,period_ns,0.937
-vre_raycore,power_mw,68.6871
-vre_raycore,setup_slack_ns,-0.009418
+vre_raycore,power_mw,68.6879
+vre_raycore,setup_slack_ns,0.002523
 vre_raycore,synth_cells,64301
 vre_raycore,timed_endpoints,36600
 vre_raycore,wire_length_um,413173
