@@ -4,8 +4,9 @@
 # as well, and the route is run once more. On the partition (flow of 0a9d7be)
 # that stopped again with DRT-1231, so a third attempt removes
 # every signal wire and routes the block again along its kept guides; the clock
-# nets keep their wires.
-proc route_eco {drc_report} {
+# nets keep their wires. With attempts at 2 the route gives up after the
+# neighbours' reroute instead.
+proc route_eco {drc_report {attempts 3}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   for {set attempt 1} {1} {incr attempt} {
@@ -15,7 +16,7 @@ proc route_eco {drc_report} {
     if {!$failed} {
       return
     }
-    if {$attempt == 3 || ![string match *DRT-1231* $message]} {
+    if {$attempt >= $attempts || ![string match *DRT-1231* $message]} {
       error $message
     }
     if {$attempt == 2} {

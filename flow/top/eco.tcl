@@ -32,6 +32,8 @@ if {$setup < 0} {
   set hold [worst_corner_slack min]
   puts $summary [format "after %d threshold swaps: setup %.1f ps, hold %.1f ps" [llength $swapped] $setup $hold]
 }
+# The swapped design moves no wire, so it stands if the repair's route fails.
+write_db $::env(TOP_BUILD)/eco_swaps.odb
 
 # Slew and load first, since their buffers change the paths that timing repair
 # sees; then setup, then hold with a margin for the reroute. Only the cells that
@@ -54,10 +56,17 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
   utl::info FLW 751 "[llength $changed] cells added or resized, [unroute_changed $changed $before_nets] nets to route again."
   global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
-  route_eco $reports/eco_drc.rpt
-  set violations [detailed_route_num_drvs]
-  if {$violations} {
-    utl::warn FLW 752 "ECO routing left $violations violations, listed in $reports/eco_drc.rpt."
+  # Two attempts only: on the partition the third, a reroute of every signal
+  # net, left 444 violations after two hours (runs/route_partition.rst).
+  set failed [catch {route_eco $reports/eco_drc.rpt 2} message]
+  set violations [expr {$failed ? -1 : [detailed_route_num_drvs]}]
+  if {$failed || $violations} {
+    set reason [expr {$failed ? "failed ($message)" : "left $violations violations, listed in $reports/eco_drc.rpt"}]
+    utl::warn FLW 752 "ECO routing $reason, so the routed design with only the threshold swaps goes on."
+    puts $summary "ECO routing $reason; eco.odb is the routed design with only the threshold swaps"
+    close $summary
+    file copy -force $::env(TOP_BUILD)/eco_swaps.odb $::env(TOP_BUILD)/eco.odb
+    exit
   }
 
   extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules

@@ -16,6 +16,26 @@ set channel_west [[$south_west getBBox] xMin]
 set channel_east [expr {[[$south_west getBBox] xMax] - 20 * [$block getDbUnitsPerMicron]}]
 [odb::dbBlockage_create $block $channel_west $channel_south $channel_east $channel_north] setSoft
 
+# The top has no horizontal layer over a partition (they hold M1 to M6, and M7
+# runs north-south), so a cell in a vertical channel that talks to the strip
+# is reached only through the horizontal channel. The placer, which counts
+# straight wires, put the annotation unit's brick-data registers in the south
+# vertical channel level with the memory unit's read data, and 300 other nets
+# from the strip ended there and in the north one: global routing then took
+# 50 extra iterations to clear 40,000 overflows inside the west partitions
+# (make top-route at 688b4e9). Every partition pin lies at the hub, so soft
+# blockages keep both vertical channels, beyond 10 um of the horizontal
+# channel, for repeaters only.
+set south_east [$block findInst u_core1]
+set north_east [$block findInst u_core3]
+set margin [expr {10 * [$block getDbUnitsPerMicron]}]
+set column_west [[$south_west getBBox] xMax]
+set column_east [[$south_east getBBox] xMin]
+[odb::dbBlockage_create $block $column_west [[$south_west getBBox] yMin] $column_east \
+  [expr {$channel_south - $margin}]] setSoft
+[odb::dbBlockage_create $block $column_west [expr {$channel_north + $margin}] $column_east \
+  [[$north_west getBBox] yMax]] setSoft
+
 # With the default bins, under 1 um on this outline, the placer diverged near
 # 15% overflow; bins of about 2 um converge. Routability-driven placement
 # spreads the logic at the west mouth of the horizontal channel, where the
