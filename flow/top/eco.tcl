@@ -43,7 +43,7 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
   set before_nets [net_pins]
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin 0 -skip_buffer_removal -repair_tns 100
+  repair_timing -setup -setup_margin 0 -skip_buffer_removal -repair_tns 100 -skip_gate_cloning
   repair_timing -hold -hold_margin 6 -skip_buffer_removal
   set changed [changed_cells $before_cells]
   # Each added or resized cell keeps a site clear on either side. Abutted against a

@@ -11,6 +11,67 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.10
 file mkdir $::env(TOP_BUILD)/reports
 
+# gate clones
+# The tree stage's setup repair can clone a clock gate after its tree is built:
+# at 688b4e9 it split u_annotate/u_beat_gate, whose clone drove 38 registers
+# with no tree, at 607 ps of clock slew. Each clone's loads go back to the
+# nearest leaf of the original gate's tree, and the clone is removed. The
+# repairs from here on clone no gate.
+proc merge_gate_clones {} {
+  set block [ord::get_db_block]
+  set merged 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] ||
+        ![regexp {^clone_[0-9]+_(.*)$} [$inst getName] -> original_name]} continue
+    set original [$block findInst $original_name]
+    if {$original eq "NULL"} {
+      error "clock gate clone [$inst getName] has no original $original_name"
+    }
+    set leaves {}
+    set nets [list [[$original findITerm GCLK] getNet]]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+      set net [lindex $nets $index]
+      set driver [$net getFirstOutput]
+      set has_flops 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[string match BUF* $master]} {
+          lappend nets [[[$iterm getInst] findITerm Y] getNet]
+        } elseif {[regexp {^(SDF|DFF)} $master]} {
+          set has_flops 1
+        }
+      }
+      if {$has_flops} {
+        lassign [$driver getAvgXY] found x y
+        lappend leaves [list $net $x $y]
+      }
+    }
+    set clone_net [[$inst findITerm GCLK] getNet]
+    foreach iterm [$clone_net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      set best ""
+      foreach leaf $leaves {
+        lassign $leaf net leaf_x leaf_y
+        set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+        if {$best eq "" || $distance < $nearest} {
+          set best $net
+          set nearest $distance
+        }
+      }
+      $iterm disconnect
+      $iterm connect $best
+    }
+    utl::info FLW 743 "clock gate clone [$inst getName] merged back into the tree of $original_name."
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $clone_net
+    incr merged
+  }
+  return $merged
+}
+merge_gate_clones
+
 # useful skew
 # After the tree stage's repair the worst setup paths (frame_axis to the
 # footprint engine's far_b and far_c, -69 ps at 688b4e9) lose about 90 ps to
@@ -102,7 +163,7 @@ foreach round {1 2} {
 }
 utl::info FLW 742 [format "after useful skew: setup %.1f ps, total %.1f ps, hold %.1f ps" [sta::worst_slack -max] \
   [sta::total_negative_slack -max] [sta::worst_slack -min]]
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_gate_cloning
 
 # Without pin access points the router's overflow iterations stalled at the
 # 16th, with them it converged in 12.
