@@ -12,65 +12,28 @@ set_global_routing_layer_adjustment M2-M7 0.10
 file mkdir $::env(TOP_BUILD)/reports
 
 # gate clones
-# The tree stage's setup repair can clone a clock gate after its tree is built:
-# at 688b4e9 it split u_annotate/u_beat_gate, whose clone drove 38 registers
-# with no tree, at 607 ps of clock slew. Each clone's loads go back to the
-# nearest leaf of the original gate's tree, and the clone is removed. The
-# repairs from here on clone no gate.
-proc merge_gate_clones {} {
-  set block [ord::get_db_block]
-  set merged 0
-  foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]] ||
-        ![regexp {^clone_[0-9]+_(.*)$} [$inst getName] -> original_name]} continue
-    set original [$block findInst $original_name]
-    if {$original eq "NULL"} {
-      error "clock gate clone [$inst getName] has no original $original_name"
-    }
-    set leaves {}
-    set nets [list [[$original findITerm GCLK] getNet]]
-    for {set index 0} {$index < [llength $nets]} {incr index} {
-      set net [lindex $nets $index]
-      set driver [$net getFirstOutput]
-      set has_flops 0
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set master [[[$iterm getInst] getMaster] getName]
-        if {[string match BUF* $master]} {
-          lappend nets [[[$iterm getInst] findITerm Y] getNet]
-        } elseif {[regexp {^(SDF|DFF)} $master]} {
-          set has_flops 1
-        }
-      }
-      if {$has_flops} {
-        lassign [$driver getAvgXY] found x y
-        lappend leaves [list $net $x $y]
-      }
-    }
-    set clone_net [[$inst findITerm GCLK] getNet]
-    foreach iterm [$clone_net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      lassign [$iterm getAvgXY] found x y
-      set best ""
-      foreach leaf $leaves {
-        lassign $leaf net leaf_x leaf_y
-        set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
-        if {$best eq "" || $distance < $nearest} {
-          set best $net
-          set nearest $distance
-        }
-      }
-      $iterm disconnect
-      $iterm connect $best
-    }
-    utl::info FLW 743 "clock gate clone [$inst getName] merged back into the tree of $original_name."
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $clone_net
-    incr merged
+# The tree stage's setup repair can clone a clock gate after the trees are
+# built: at 688b4e9 it split u_annotate/u_beat_gate, whose clone drove 38
+# registers in the channel east of the hub with no tree, at 607 ps of clock
+# slew. Hung on the nearest leaf of the original gate's tree instead, they were
+# clocked 450 ps late. Each clone's net gets a tree of its own here, built as
+# the tree stage builds the gates' trees, and the repairs from here on clone
+# no gate. Dummy loads are left out, since placing one here crashed the builder
+# (placeDummyCell).
+set clone_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [string match clone_* [$inst getName]]} {
+    set net [[$inst findITerm GCLK] getNet]
+    $net setSigType CLOCK
+    lappend clone_nets [$net getName]
   }
-  return $merged
 }
-merge_gate_clones
+if {[llength $clone_nets]} {
+  clock_tree_synthesis -clk_nets $clone_nets -root_buf BUFx12f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L \
+    -sink_clustering_enable -balance_levels -dont_use_dummy_load
+  detailed_placement -max_displacement {100 100}
+  utl::info FLW 743 "[llength $clone_nets] clock gate clones given trees of their own: $clone_nets"
+}
 
 # useful skew
 # After the tree stage's repair the worst setup paths (frame_axis to the
