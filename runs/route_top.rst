@@ -409,3 +409,63 @@ longer balances (the regression named in the section above). One clock pin is 3 
 over the 60 ps slew limit. Setup after the stage is -69.1 ps against -19.8 ps after
 placement, and hold meets with 8,118 hold buffers. The paths were not read before
 this record.
+
+clk_lite gates on their delay chain (5d4307f)
+---------------------------------------------
+
+The control gate's 658 registers came late because its clock pin sat on a leaf of
+the lite tree, and no earlier net lay near it: the chain that delays the lite tree to
+the target was barred to gates. The stage now lets a late clk_lite gate tap that chain
+behind a buffer of its own. ``make top-cts`` on the same placement:
+
+.. code-block:: text
+
+   gate u_lite_regs/u_read_gate/u_cell +56.4 ps: from clknet_1_1__leaf_clk_lite_trunk_4 to clk_lite_delay_1, +4.2 ps expected
+   gate u_lite_regs/u_control_gate/u_cell +118.1 ps: from clknet_1_0__leaf_clk_lite_trunk_4 to clk_lite_delay_3, +3.7 ps expected
+   clk_lite slow: latency 552.6 to 569.7 ps, spread 17.1 ps
+   gated branches 53, -15.7 to +18.6 ps from the free flops of their region
+   worst setup slack -69.1 ps, total -1043.7 ps
+   worst hold slack 6.3 ps, total 0.0 ps
+   8545 hold buffers
+
+The worst setup path (``u_control/frame_axis[1]`` to ``u_dispatch/u_footprint/far_c[25]``)
+has 889 ps of logic and wire and loses 90 ps to clock skew: the launch clock arrives at
+588.9 ps and the capture clock at 498.8 ps at SS, with 22.2 ps of reconvergence
+credit, since the 5% late and early derates count on 540 ps of insertion.
+
+Global route of that database (stopped)
+---------------------------------------
+
+``make top-route`` on this database needed 50 extra iterations to reach zero overflow.
+A probe with three iterations read 40,199 overflows, 13,293 of them inside the west
+partitions at capacity 0: nets from the strip to cells in the vertical channels, which
+the top can cross only through the horizontal channel, since the partitions hold M1
+to M6 and M7 runs north-south. The worst were the memory unit's read data into the
+annotation unit's ``bk_data`` registers, placed at x = 294 to 297 um in the south
+vertical channel, level with the memory unit at x = 111 um. The run was stopped at its
+repair after the route (usage 23.9% against 18.5% after three iterations).
+
+Rebuild with the vertical channels kept (fab5b3c to e079756)
+------------------------------------------------------------
+
+Global placement now has soft blockages over both vertical channels beyond 10 um of
+the horizontal channel (every partition pin lies at the hub). ``make top-cts`` from
+global placement:
+
+.. code-block:: text
+
+   placement and repair: worst setup -13.1 ps, TNS -35.7 ps, 65,249 cells, 19.5% SLVT
+   clk slow: latency 506.3 to 617.2 ps, spread 110.9 ps
+   clk_lite slow: latency 531.3 to 547.1 ps, spread 15.9 ps
+   gated branches 54, -27.8 to +67.9 ps from the free flops of their region
+   clock pin slew at most 607.8 ps (u_annotate/bk_brick[13]$_SDFF_PN0_/CLK)
+   worst setup slack -27.4 ps, total -189.5 ps
+   worst hold slack 2.4 ps, total 0.0 ps
+   9587 hold buffers
+
+The 607.8 ps clock slew and the top of the clk spread come from a clock gate that the
+stage's setup repair cloned after the trees were built: ``clone_1_u_annotate/u_beat_gate``
+drove 37 registers in the channel east of the hub with no tree. The 54th gate is a
+clone that the placement repair made before the tree, which got a tree of its own.
+The global-route stage now gives each late clone a tree of its own (e079756), and
+its repairs and the ECO's clone no gate; the tree stage itself was not run again.
