@@ -13,7 +13,23 @@ set north_west [$block findInst u_core2]
 set channel_south [[$south_west getBBox] yMax]
 set channel_north [[$north_west getBBox] yMin]
 set channel_west [[$south_west getBBox] xMin]
-set channel_east [expr {[[$south_west getBBox] xMax] - 20 * [$block getDbUnitsPerMicron]}]
+# The blockage ends 2 um west of the west partitions' pins, which face the
+# channel along their last 53 um: ended 20 um from the hub, it kept the west legs'
+# brick-bus registers off those pins, east of them, so that each of their 586
+# outputs ran back west along the channel beside the bus itself, and global
+# routing overflowed there (14,060 overflows after three iterations, 82% of
+# them in the partitions beside x = 240 to 300 um, and no convergence in 100
+# extra iterations at e079756).
+set pins_west [[$south_west getBBox] xMax]
+foreach core [list $south_west $north_west] {
+  foreach iterm [$core getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+    set pins_west [expr {min($pins_west, [[$iterm getBBox] xMin])}]
+  }
+}
+set channel_east [expr {$pins_west - 2 * [$block getDbUnitsPerMicron]}]
+utl::info FLW 744 [format "soft blockage over the west channel ends at x = %.2f um" \
+  [expr {$channel_east / double([$block getDbUnitsPerMicron])}]]
 [odb::dbBlockage_create $block $channel_west $channel_south $channel_east $channel_north] setSoft
 
 # The top has no horizontal layer over a partition (they hold M1 to M6, and M7

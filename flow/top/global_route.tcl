@@ -134,9 +134,60 @@ pin_access
 global_route -congestion_iterations 50 -congestion_report_file $::env(TOP_BUILD)/reports/congestion.rpt -verbose
 
 # repair on global-route parasitics
+# repair_design puts a buffer on a long net at its Steiner point, which over a
+# partition can lie beyond the legalizer's reach from every row: once the west channel's
+# blockage ended at the partitions' pins, 11 wire buffers stopped detailed
+# placement (DPL-0036). Each cell whose centre lies over a partition is first
+# moved just outside the nearest edge of that partition.
+proc pull_off_partitions {} {
+  set block [ord::get_db_block]
+  set margin [expr {[$block getDbUnitsPerMicron] / 2}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+      set width [$master getWidth]
+      set height [$master getHeight]
+      set left [expr {$x - $x0}]
+      set right [expr {$x1 - $x}]
+      set down [expr {$y - $y0}]
+      set up [expr {$y1 - $y}]
+      set nearest [expr {min($left, $right, $down, $up)}]
+      lassign [$inst getLocation] new_x new_y
+      if {$nearest == $left} {
+        set new_x [expr {$x0 - $width - $margin}]
+      } elseif {$nearest == $right} {
+        set new_x [expr {$x1 + $margin}]
+      } elseif {$nearest == $down} {
+        set new_y [expr {$y0 - $height - $margin}]
+      } else {
+        set new_y [expr {$y1 + $margin}]
+      }
+      $inst setLocation $new_x $new_y
+      incr moved
+      break
+    }
+  }
+  utl::info FLW 745 "$moved cells moved off the partitions before legalization."
+}
+
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
+pull_off_partitions
 detailed_placement -max_displacement {100 100}
 global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/reports/congestion_repair_design.rpt
 
@@ -148,6 +199,7 @@ global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/reports/
 estimate_parasitics -placement
 global_route -start_incremental
 repair_timing -hold -hold_margin 5
+pull_off_partitions
 detailed_placement -max_displacement {100 100}
 global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/reports/congestion_repair_timing.rpt
 check_placement -verbose
