@@ -243,3 +243,18 @@ longer failed):
 The partition is signed off at this database. Its setup margin is 2.5 ps at SS, and
 the flat timing of the top can read hold inside a block a few ps worse than the block
 alone.
+
+Rebuild from a clean build folder (c70e385)
+-------------------------------------------
+
+``make raycore-views`` from an empty ``build/`` on the commit c70e385 (RTL 3e87c13,
+flow of 5d4307f) took 1 h 18 min (detailed route 39 min 51 s on eight threads). The
+tree stage gave the same figures as before (SS setup -8.5 ps, FF hold +5.6 ps), the
+route ended with 0 violations and 413.2 mm of wire, and the ECO swapped the same 11
+cells. ``final.odb`` is byte for byte the database of the recorded sign-off of 5d4307f
+(SHA-256 a773b79d...). ``signoff run signoff/vre_raycore.toml --record -j 4`` on it:
+
+.. code-block:: text
+
+   figures: ... power_mw=68.688 period_ns=0.937 setup_slack_ns=0.002523 hold_slack_ns=0.000843 ...
+   SIGNOFF PASS vre_raycore: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record

@@ -469,3 +469,38 @@ drove 37 registers in the channel east of the hub with no tree. The 54th gate is
 clone that the placement repair made before the tree, which got a tree of its own.
 The global-route stage now gives each late clone a tree of its own (e079756), and
 its repairs and the ECO's clone no gate; the tree stage itself was not run again.
+
+Global route that did not converge, and its cause (c70e385 to 78c6ed9)
+----------------------------------------------------------------------
+
+The top of c70e385, rebuilt from an empty ``build/`` against the partition above,
+repeated the earlier figures exactly: placement and repair -13.1 ps, TNS -35.7 ps,
+65,249 cells; tree stage setup -27.4 ps, hold +2.4 ps, 9,587 hold buffers; useful skew
+-34.0 ps. Its global route did not converge: after 50 extra iterations the router took
+the non-default rule off ``clk_hub`` (GRT-0273) and began 50 more, after 100 off
+``clk_hub_regs``, and it was stopped in its fourth round of 50 after about 2 h 40 min.
+
+A probe of three iterations on the tree stage's database (``global_route
+-allow_congestion``, kept outside the flow) read 14,060 overflows, 7,580 on M2, and
+11,460 of them at capacity 0, that is inside a partition. They lay in the 20 um bins of
+x = 240 to 300 um and y = 100 to 180 um: around the hub corners of the two west
+partitions, whose 342 pins face the horizontal channel along their last 57 um
+(x = 238.7 to 296 um). The soft blockage that keeps the west channel for the brick bus
+ended 20 um west of the hub, at x = 276 um, so it also lay over those pins. Global
+placement therefore put 1,110 of the hub's 2,399 cells (the per-leg brick-bus
+registers among them) at x = 280 to 320 um and only 239 at x = 240 to 280 um: the west
+legs' registers sat east of their pins, and each of their 586 outputs ran back west
+along the channel beside the 293-bit bus that feeds them.
+
+The blockage now ends 2 um west of the west partitions' first pin, found from their
+pins (x = 236.7 um, ``FLW-0744``). Global placement then puts 700 hub cells at x = 240
+to 280 um. Placement and repair gave -13.1 ps, TNS -30.9 ps, 64,911 cells, 19.6% SLVT;
+the tree stage -59.6 ps (clk 480.3 to 596.9 ps at SS, clock pin slew at most 84.4 ps at
+``u_control/refresh_ramp[5]``, hold +6.4 ps with 9,305 hold buffers), and useful skew
+took setup to -6.8 ps (45 and 8 registers, 32 buffers). Global route then converged in
+34 extra iterations and 13 min, with no overflow and 20.5% usage. The stage then
+stopped in legalization after ``repair_design`` (DPL-0036 on 11 ``wire*`` buffers):
+it puts a buffer on a long net at its Steiner point, over a partition and beyond the
+legalizer's reach of about 27 um. Such cells are now moved just outside the nearest
+edge of their partition before each legalization (``pull_off_partitions``,
+``FLW-0745``), and the stage ran again from the tree stage's database.
