@@ -2,6 +2,7 @@ source $::env(TOP_ROOT)/flow/top/corners.tcl
 source $::env(TOP_ROOT)/flow/common/backend.tcl
 source $::env(TOP_ROOT)/flow/common/eco_route.tcl
 source $::env(TOP_ROOT)/flow/common/vt_swap.tcl
+source $::env(TOP_ROOT)/flow/top/clock_leaves.tcl
 load_tree_stage $::env(TOP_BUILD)/route.odb
 set_dont_use $::env(TOP_DONT_USE)
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -37,10 +38,17 @@ write_db $::env(TOP_BUILD)/eco_swaps.odb
 
 # Slew and load first, since their buffers change the paths that timing repair
 # sees; then setup, then hold with a margin for the reroute. Only the cells that
-# the repair added or resized are legalized, and only their nets rerouted.
-if {$setup < 0 || $hold < 0 || $electrical > 0} {
-  set before_cells [cell_masters]
-  set before_nets [net_pins]
+# the repair added or resized are legalized, and only their nets rerouted. Slow
+# clock leaves are split ahead of them all.
+set before_cells [cell_masters]
+set before_nets [net_pins]
+set split [split_slow_clock_leaves 50.0 20.0]
+if {$split} {
+  set setup [worst_corner_slack max]
+  set hold [worst_corner_slack min]
+  puts $summary [format "after %d clock leaves split: setup %.1f ps, hold %.1f ps" $split $setup $hold]
+}
+if {$setup < 0 || $hold < 0 || $electrical > 0 || $split} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin 0 -skip_buffer_removal -repair_tns 100 -skip_gate_cloning

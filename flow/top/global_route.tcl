@@ -1,14 +1,22 @@
 source $::env(TOP_ROOT)/flow/top/corners.tcl
+source $::env(TOP_ROOT)/flow/top/clock_leaves.tcl
 load_tree_stage $::env(TOP_BUILD)/cts.odb
 set_dont_use $::env(TOP_DONT_USE)
 
 # Partitions hold M1 to M6 under their abstracts, so the top crosses them on
 # M7 only and keeps its lower layers for the strip, the channels and the hub.
 set_routing_layers -signal M2-M7 -clock M4-M7
-# The channels have only M2, M4 and M6 for the east-west buses, and the
-# platform's 0.25 left 7,600 overflows at the channel's west mouth, so 10% is
-# reserved.
-set_global_routing_layer_adjustment M2-M7 0.10
+# The channels have only M2, M4 and M6 for the east-west buses. The platform's
+# 0.25 left 7,600 overflows at the channel's west mouth (f7adc7b). With the
+# hub's four brick-bus leg registers a bit (c88ff50), 531 nets cross the hub's
+# meridian inside the 12 um channel, and the 0.10 that routed f7adc7b (a
+# reduction of 14.9% on M2) made the router reach zero overflow only by
+# detouring them around the partitions: 34 extra iterations, 992 mm of route
+# and -4.7 ns of setup on global-route parasitics (78c6ed9 with the repairs of
+# this stage moved ahead of it). With no reduction, it converged in 12
+# iterations at 882 mm and -43.2 ps on the same database. Congestion is left
+# to the detailed router, which sees the real pin access.
+set_global_routing_layer_adjustment M2-M7 0.0
 file mkdir $::env(TOP_BUILD)/reports
 
 # gate clones
@@ -114,6 +122,10 @@ proc delay_capture_clocks {} {
   }
   utl::info FLW 740 "useful skew: $registers capturing registers delayed by $buffers buffers in $chains chains."
 }
+# clock leaves over 50 ps of clock pin slew, before the skew and timing repairs
+estimate_parasitics -placement
+split_slow_clock_leaves 50.0 20.0
+detailed_placement -max_displacement {100 100}
 estimate_parasitics -placement
 utl::info FLW 741 [format "before useful skew: setup %.1f ps, total %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
 # A second round takes the endpoints that the first left failing: on the
@@ -128,17 +140,11 @@ utl::info FLW 742 [format "after useful skew: setup %.1f ps, total %.1f ps, hold
   [sta::total_negative_slack -max] [sta::worst_slack -min]]
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_gate_cloning
 
-# Without pin access points the router's overflow iterations stalled at the
-# 16th, with them it converged in 12.
-pin_access
-global_route -congestion_iterations 50 -congestion_report_file $::env(TOP_BUILD)/reports/congestion.rpt -verbose
-
-# repair on global-route parasitics
+# repair buffers off the partitions
 # repair_design puts a buffer on a long net at its Steiner point, which over a
-# partition can lie beyond the legalizer's reach from every row: once the west channel's
-# blockage ended at the partitions' pins, 11 wire buffers stopped detailed
-# placement (DPL-0036). Each cell whose centre lies over a partition is first
-# moved just outside the nearest edge of that partition.
+# partition can lie beyond the legalizer's reach from every row. Each cell
+# whose centre lies over a partition is moved just outside the nearest edge of
+# that partition before legalization.
 proc pull_off_partitions {} {
   set block [ord::get_db_block]
   set margin [expr {[$block getDbUnitsPerMicron] / 2}]
@@ -184,25 +190,25 @@ proc pull_off_partitions {} {
   utl::info FLW 745 "$moved cells moved off the partitions before legalization."
 }
 
-estimate_parasitics -global_routing
-repair_design
-global_route -start_incremental
-pull_off_partitions
-detailed_placement -max_displacement {100 100}
-global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/reports/congestion_repair_design.rpt
-
-# Setup is repaired after the tree and again on the extracted layout in the
-# ECO stage. On global-route parasitics each buffer reroutes its nets, so a
-# setup repair of 344 endpoints made no pass in 14 min and a hold repair of
-# 287 was unfinished after 20. Hold buffers are therefore sized on placement
-# parasitics and routed once at the end.
+# Slew, load and hold are repaired on placement parasitics, ahead of a single
+# global route. With global-route parasitics, repair_design legalizes its own
+# buffers as it goes: after the west channel's blockage was moved to the
+# partitions' pins (78c6ed9) it put 11 wire buffers over the west partitions,
+# beyond the legalizer's reach, and stopped (DPL-0036) before they could be
+# moved. On global-route parasitics each buffer also reroutes its nets, so a
+# hold repair of 287 endpoints there was unfinished after 20 min. What detours
+# add to slew and load is repaired in the ECO stage on the extracted layout.
 estimate_parasitics -placement
-global_route -start_incremental
+repair_design
 repair_timing -hold -hold_margin 5
 pull_off_partitions
 detailed_placement -max_displacement {100 100}
-global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/reports/congestion_repair_timing.rpt
 check_placement -verbose
+
+# Without pin access points the router's overflow iterations stalled at the
+# 16th, with them it converged in 12.
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $::env(TOP_BUILD)/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 
 set report [open $::env(TOP_BUILD)/reports/global_route.rpt w]

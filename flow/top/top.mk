@@ -99,7 +99,7 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/repair.odb \
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/cts.log $(TOP_SCRIPTS)/cts.tcl
 
 $(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/cts.odb \
-  $(call content,$(TOP_TREE_COMMON) $(TOP_SCRIPTS)/global_route.tcl)
+  $(call content,$(TOP_TREE_COMMON) $(TOP_SCRIPTS)/clock_leaves.tcl $(TOP_SCRIPTS)/global_route.tcl)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/global_route.log $(TOP_SCRIPTS)/global_route.tcl
 
 TOP_ROUTE_THREADS ?= 12
@@ -114,7 +114,7 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/global_route.odb \
 TOP_SKIP_ECO ?= 0
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb \
-  $(call content,$(TOP_TREE_COMMON) flow/common/eco_route.tcl flow/common/vt_swap.tcl $(TOP_SCRIPTS)/eco.tcl)
+  $(call content,$(TOP_TREE_COMMON) $(TOP_SCRIPTS)/clock_leaves.tcl flow/common/eco_route.tcl flow/common/vt_swap.tcl $(TOP_SCRIPTS)/eco.tcl)
 ifeq ($(TOP_SKIP_ECO),1)
 	cp $(TOP_BUILD)/route.odb $@
 else
