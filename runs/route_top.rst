@@ -504,3 +504,72 @@ it puts a buffer on a long net at its Steiner point, over a partition and beyond
 legalizer's reach of about 27 um. Such cells are now moved just outside the nearest
 edge of their partition before each legalization (``pull_off_partitions``,
 ``FLW-0745``), and the stage ran again from the tree stage's database.
+
+Global route with the repairs ahead of it, and without the layer reduction (3e0b114)
+-----------------------------------------------------------------------------------
+
+The rerun from the tree stage's database of 78c6ed9 stopped again with DPL-0036 on the
+same 11 ``wire*`` buffers, in the ``repair_design`` call itself: on global-route
+parasitics it legalizes its own buffers as it inserts them, before
+``pull_off_partitions`` can move them. Slew, load and hold are now repaired on
+placement parasitics, the cells over a partition moved off it, and the design legalized
+before the only global route of the stage (4 slew buffers in 8 nets, 32 hold buffers,
+3 cells moved off the partitions, no placement failure).
+
+That global route reached zero overflow after 34 extra iterations (14 min 43 s), but
+by detours: 992 mm of route, 20.4% of the resources, and on its parasitics setup read
+-4,703 ps at ``u_pixel_merge/px_ready``, whose nets in the channel took 1 mm of route
+between cells 90 um apart. The guides of 551 nets were over 100 um longer than their
+half-perimeter, all of them nets of the channel between x = 235 and 395 um, y = 148 and
+156 um: the hub's brick-bus nets, each feeding the four leg registers of one bit (two
+near the west partitions' pins at x = 250 to 260 um, two near the east ones at 345 to
+365 um), and the pixel merge's. A count of the nets whose pins lie on both sides of a
+vertical line through the channel gave 329 at x = 200 um, 559 at x = 280 um, 531 at
+x = 300 um and 204 at x = 400 um. The 0.10 layer reduction took 14.9% off M2 and 16.4%
+off M4, and the router then found room for those nets only around the partitions.
+
+Two probes routed the same database (``build/tmp``, outside the flow) with other
+reductions. With none on any layer the router converged after 12 extra iterations in
+2 min 46 s, at 882 mm and 15.4% usage, with setup -43.2 ps on its parasitics; with
+0.10 kept on M2 alone it was still iterating after 17 and was stopped. The stage now
+sets no reduction (3e0b114), and its run gave the same figures as the probe:
+
+.. code-block:: text
+
+   useful skew: 48 capturing registers delayed by 30 buffers in 18 chains, then 1 by 1
+   after useful skew: setup -6.7 ps, total -30.3 ps, hold -33.3 ps (placement parasitics)
+   Total 8320469 1283240 15.42% 0 / 0 / 0      (12 extra iterations, 3 min 0 s)
+   Total wirelength: 881576 um
+   worst setup slack -43.2 ps, total -2544.1 ps (global-route parasitics, SS)
+   worst hold slack -8.0 ps, total -25.0 ps
+
+The worst setup path is ``u_control/frame_axis[0]`` to ``u_dispatch/slab_near[16]``
+(launch clock 609.9 ps, a 40-load buffer and a chain of eight OR gates in the
+dispatcher), left to the ECO stage on the extracted layout. The stage also splits
+clock leaves whose clock pin slew exceeds 50 ps: 3 leaves, 35 loads, worst clock pin
+slew 81.3 ps to 47.2 ps on placement parasitics (``u_control/refresh_ramp[5]``).
+
+Detailed route that stalled (3e0b114)
+-------------------------------------
+
+``make top-route`` on that global route ran on twelve threads (peak 27.9 GB). The
+violations after each iteration were:
+
+.. code-block:: text
+
+   iteration   0      1     2     3     4    5    6    7    8    9   10
+   violations  39785  9766  7745  1835  1117 847  757  705  688  677  557
+
+The first pass took 17 min 37 s, and from the sixth iteration on each took about
+10 min while the count fell by 10 to 120. The f7adc7b route fell from 23,222 to 5 in
+as many iterations. The run was stopped after 1 h 53 min, at the start of iteration 11,
+since it could not reach an ECO stage and a sign-off run within the session; it wrote no
+database and no violation report. The stage now writes the router's report after every
+iteration (``-drc_report_iter_step 1``), and was started again from the same global
+route to show where the remaining violations lie. Not yet known: their layers and
+places. The likeliest cause is the hub's stretch of the horizontal channel, where the
+global route now uses M2, M4 and M6 with no reserve; that is to be read from the
+reports, not assumed.
+
+CI on a clean clone of 3e0b114 passed (``.ci/run``, EXIT 0) in 26 min 51 s, beside
+this detailed route on twelve threads.
