@@ -562,7 +562,7 @@ violations after each iteration were:
 
 The first pass took 17 min 37 s, and from the sixth iteration on each took about
 10 min while the count fell by 10 to 120. The f7adc7b route fell from 23,222 to 5 in
-as many iterations. The run was stopped after 1 h 53 min, at the start of iteration 11,
+six iterations. The run was stopped after 1 h 53 min, at the start of iteration 11,
 since it could not reach an ECO stage and a sign-off run within the session; it wrote no
 database and no violation report. The stage now writes the router's report after every
 iteration (``-drc_report_iter_step 1``), and was started again from the same global
