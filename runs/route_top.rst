@@ -566,10 +566,47 @@ six iterations. The run was stopped after 1 h 53 min, at the start of iteration 
 since it could not reach an ECO stage and a sign-off run within the session; it wrote no
 database and no violation report. The stage now writes the router's report after every
 iteration (``-drc_report_iter_step 1``), and was started again from the same global
-route to show where the remaining violations lie. Not yet known: their layers and
-places. The likeliest cause is the hub's stretch of the horizontal channel, where the
-global route now uses M2, M4 and M6 with no reserve; that is to be read from the
-reports, not assumed.
+route to show where the remaining violations lie. The rerun repeated the counts exactly (39,785, 9,766, 7,745 and 1,835 after
+iterations 0 to 3, twelve threads).
 
 CI on a clean clone of 3e0b114 passed (``.ci/run``, EXIT 0) in 26 min 51 s, beside
 this detailed route on twelve threads.
+
+Where the violations lie (3eed3fa)
+----------------------------------
+
+The rerun's report after iteration 3 (``build/top/reports/route_drc.rpt-3.rpt``, read
+with a probe script kept outside the flow) holds 1,835 violations. By kind: end-of-line
+keep-out 642 (M4 278, M2 243, M3 121), shorts 501 (M2 205, M4 174, M3 122), metal
+spacing 254, end-of-line spacing 151, cut spacing on V3 64, and 88 to be checked again.
+VDD or VSS is named as a source 241 times, at the cells' rails and pins.
+
+By place, in 20 um bins:
+
+.. code-block:: text
+
+   x 280-300, y 140-160   1,026   the hub corner of the horizontal channel
+   x 260-280, y 140-160     195
+   x 240-260, y 140-160      41
+   x  40- 60, y 120-140     231   between the slice memory columns
+   x  40- 60, y 140-160      76
+   x  60- 80, y 240-260      72   control registers under the north edge
+   everything else          194
+
+In 5 um bins at least 1,146 of them lie at x = 270 to 295 um, y = 145 to 160 um, and
+x = 270 to 300 um, y = 140 to 165 um holds 452 on M4, 441 on M2 and 191 on M3: the end of the horizontal channel beside the west partitions'
+north-east and south-east corners, where their last pins (to x = 296 um) meet the hub's
+leg registers and every bus of the channel turns into the vertical channel. After
+iteration 1 that corner held 1,187 of 9,766 and the slice memories' gap 1,327; the gap
+mostly cleared and the corner did not. The global route, with no reduction on any layer,
+filled that corner's M2 and M4 to their capacity, and the detailed router cannot fit the
+wires beside the cells' pins there.
+
+A fix at that cause, not yet run: keep the global reduction off the channel as a whole,
+where 0.10 forced detours, and reserve tracks only at the hub corner and in the slice
+memories' gap (``set_global_routing_region_adjustment`` on those boxes), and lower the
+cell density at the hub corner (a partial placement blockage over x = 270 to 303 um of
+the channel), so that the leg registers and the pixel merge spread east and west of the
+corner. Each is judged at global route by the router's overflow and by the iteration-3
+report, before a full detailed route. The run was stopped at iteration 4 to leave the
+session's remaining time to the records; it wrote no database.
