@@ -607,6 +607,14 @@ where 0.10 forced detours, and reserve tracks only at the hub corner and in the 
 memories' gap (``set_global_routing_region_adjustment`` on those boxes), and lower the
 cell density at the hub corner (a partial placement blockage over x = 270 to 303 um of
 the channel), so that the leg registers and the pixel merge spread east and west of the
-corner. Each is judged at global route by the router's overflow and by the iteration-3
-report, before a full detailed route. The run was stopped at iteration 4 to leave the
-session's remaining time to the records; it wrote no database.
+corner. Each is judged at global route by the router's overflow and by an early iteration's
+report, before a full detailed route.
+
+The rerun went on to 1,117, 847, 757 and 705 after iterations 4 to 7, again equal to the
+first route, and was then stopped; it wrote no database. After iteration 7, 686 of the
+705 violations lie in the bin x = 280 to 300 um, y = 140 to 160 um, and only 19
+elsewhere (11 at x = 260 to 280 um, 8 in the slice memories' gap and beside it). They
+are M4 end-of-line keep-out 139, M2 shorts 136, M4 shorts 90, M2 end-of-line keep-out
+69 and fewer of other kinds; the nets named most often are the hub's brick-bus legs
+(``bk_data``, ``bk_brick``, ``bk_row``), repair buffers' nets of the channel, and the
+partition ``u_core0`` itself, that is its pins at that corner.
