@@ -327,3 +327,58 @@ The records beside this file give the cause and the fix.
      - -
      - 64,900
      - -
+   * - :doc:`route_top`
+     - top
+     - 688b4e9
+     - placement and repair against the routed partition, flow of 78c6ed9
+     - -13.1
+     - -0.03
+     - -
+     - -
+     - -
+     - 64,911
+     - -
+   * - :doc:`route_top`
+     - top
+     - 688b4e9
+     - clock trees, flow of 78c6ed9
+     - -59.6
+     - -1.23
+     - +6.4 ps
+     - -
+     - -
+     - -
+     - -
+   * - :doc:`route_top`
+     - top
+     - 688b4e9
+     - global route with a 0.10 layer reduction, flow of 78c6ed9 and repairs ahead of it
+     - -4,703.4
+     - -621.7
+     - -41.0 ps
+     - 0 after 34 iterations, 992 mm
+     - -
+     - -
+     - -
+   * - :doc:`route_top`
+     - top
+     - 688b4e9
+     - global route without a layer reduction, flow of 3e0b114
+     - -43.2
+     - -2.54
+     - -8.0 ps
+     - 0 after 12 iterations, 882 mm
+     - -
+     - -
+     - 122,002 um2 design area
+   * - :doc:`route_top`
+     - top
+     - 688b4e9
+     - detailed route of 3e0b114, stopped after iteration 10 (and a rerun after 7)
+     - -
+     - -
+     - -
+     - -
+     - 557 (705 in the rerun, 686 at the hub corner)
+     - -
+     - -
