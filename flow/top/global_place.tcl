@@ -13,13 +13,19 @@ set north_west [$block findInst u_core2]
 set channel_south [[$south_west getBBox] yMax]
 set channel_north [[$north_west getBBox] yMin]
 set channel_west [[$south_west getBBox] xMin]
-# The blockage ends 2 um west of the west partitions' pins, which face the
+# The blockage ends 20 um west of the west partitions' pins, which face the
 # channel along their last 53 um: ended 20 um from the hub, it kept the west legs'
 # brick-bus registers off those pins, east of them, so that each of their 586
 # outputs ran back west along the channel beside the bus itself, and global
 # routing overflowed there (14,060 overflows after three iterations, 82% of
 # them in the partitions beside x = 240 to 300 um, and no convergence in 100
-# extra iterations at e079756).
+# extra iterations at e079756). Ended 2 um west of the pins (78c6ed9), it left
+# the rows beside the pins 60% to 78% full, and 150 of the west legs'
+# registers and their output inverters went east of their pins, into the hub
+# corner: 150 of the 590 nets that cross x = 286 um in the channel ran back
+# west from there, the corner's M2, M4 and M6 were filled to capacity, and the
+# detailed route stalled there (3e0b114). The 20 um before the pins give the
+# legs room beside their own pins.
 set pins_west [[$south_west getBBox] xMax]
 foreach core [list $south_west $north_west] {
   foreach iterm [$core getITerms] {
@@ -27,7 +33,7 @@ foreach core [list $south_west $north_west] {
     set pins_west [expr {min($pins_west, [[$iterm getBBox] xMin])}]
   }
 }
-set channel_east [expr {$pins_west - 2 * [$block getDbUnitsPerMicron]}]
+set channel_east [expr {$pins_west - 20 * [$block getDbUnitsPerMicron]}]
 utl::info FLW 744 [format "soft blockage over the west channel ends at x = %.2f um" \
   [expr {$channel_east / double([$block getDbUnitsPerMicron])}]]
 [odb::dbBlockage_create $block $channel_west $channel_south $channel_east $channel_north] setSoft
@@ -58,5 +64,101 @@ set column_east [[$south_east getBBox] xMin]
 # brick bus and the frame settings enter the 12 um channel and global routing
 # overflowed.
 global_placement -density 0.6 -timing_driven -routability_driven -pad_left 1 -pad_right 1 -bin_grid_count 256
+
+# hub leg registers at their pins
+# Each partition's brick-bus input is driven by a hub leg register, through its
+# output inverter, and each partition's pins face the horizontal channel next to
+# the hub. A leg register placed beyond its pin, toward the hub, sends its
+# output back along the channel through the hub corner, where every bus of the
+# channel turns into the vertical channel. On the first placement of 78c6ed9,
+# 378 of the west legs' 588 registers ended more than 4 um beyond their pins,
+# 80 of them more than 16 um. After the first placement, each register more than
+# 2 um beyond its pin is moved with its inverter to stop at the pin (west
+# partitions: the inverter's east edge at the pin; east partitions: the
+# inverter's west edge at it), keeping its row, and the detailed placement
+# legalizes them among their neighbours. A second global placement around the
+# moved registers, held in place, was tried instead: it spread the brick-bus
+# source registers of u_annotate from x = 40 to 470 um, and the tree of their
+# clock gate then reached one of them 195.6 ps after the other registers, with
+# 12,610 hold buffers and -274 ps of hold at the tree stage.
+proc hub_leg_cells {} {
+  set block [ord::get_db_block]
+  set hub_x {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "vre_raycore"} {
+      set box [$inst getBBox]
+      lappend hub_x [$box xMin] [$box xMax]
+    }
+  }
+  set hub_x [expr {([tcl::mathfunc::min {*}$hub_x] + [tcl::mathfunc::max {*}$hub_x]) / 2}]
+  set chains {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "vre_raycore"} continue
+    set box [$inst getBBox]
+    set west [expr {[$box xMax] < $hub_x}]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set cells {}
+      set cell [$driver getInst]
+      # through at most two single-load inverters or buffers to the register
+      for {set depth 0} {$depth < 3} {incr depth} {
+        set name [[$cell getMaster] getName]
+        if {[regexp {^(SDF|DFF)} $name]} {
+          lappend cells $cell
+          break
+        }
+        if {![regexp {^(INV|BUF)} $name] || [llength [[[$cell findITerm Y] getNet] getITerms]] != 2} {
+          set cells {}
+          break
+        }
+        lappend cells $cell
+        set input [[$cell findITerm A] getNet]
+        if {$input eq "NULL" || [$input getFirstOutput] eq "NULL"} {
+          set cells {}
+          break
+        }
+        set cell [[$input getFirstOutput] getInst]
+      }
+      if {[llength $cells] < 1 || ![string match u_hub/* [[lindex $cells end] getName]]} continue
+      if {![regexp {^(SDF|DFF)} [[[lindex $cells end] getMaster] getName]]} continue
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      lappend chains [list $west $pin_x $cells]
+    }
+  }
+  return $chains
+}
+
+proc move_leg_registers_to_pins {} {
+  set tolerance [expr {2 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set chains [hub_leg_cells]
+  set moved 0
+  foreach chain $chains {
+    lassign $chain west pin_x cells
+    # cells from the pin outward: inverters first, the register last
+    set width 0
+    foreach cell $cells {
+      incr width [[$cell getMaster] getWidth]
+    }
+    lassign [[lindex $cells end] getLocation] x y
+    set beyond 0
+    foreach cell $cells {
+      set box [$cell getBBox]
+      set beyond [expr {max($beyond, $west ? [$box xMax] - $pin_x : $pin_x - [$box xMin])}]
+    }
+    if {$beyond <= $tolerance} continue
+    set edge [expr {$west ? $pin_x - $width : $pin_x}]
+    # from west to east: at a west partition the register, then its inverters up
+    # to the pin; at an east partition the inverters from the pin, then the register
+    foreach cell [expr {$west ? [lreverse $cells] : $cells}] {
+      $cell setLocation [expr {int($edge)}] $y
+      set edge [expr {$edge + [[$cell getMaster] getWidth]}]
+    }
+    incr moved
+  }
+  utl::info FLW 746 "$moved of [llength $chains] hub leg registers moved back to their partition pins."
+}
+move_leg_registers_to_pins
 
 write_db $::env(TOP_BUILD)/global_place.odb
