@@ -618,3 +618,50 @@ are M4 end-of-line keep-out 139, M2 shorts 136, M4 shorts 90, M2 end-of-line kee
 69 and fewer of other kinds; the nets named most often are the hub's brick-bus legs
 (``bk_data``, ``bk_brick``, ``bk_row``), repair buffers' nets of the channel, and the
 partition ``u_core0`` itself, that is its pins at that corner.
+
+Hub leg registers at their pins (3dec909)
+-----------------------------------------
+
+A probe of the global route of 3e0b114 (route guides read from its database, scripts kept
+outside the flow) counted 590 nets crossing x = 286 um inside the horizontal channel, with
+guides for 303 nets on M2, 249 on M4 and 167 on M6 there: the channel's horizontal tracks
+at that corner were full. 150 of the 590 were the outputs of the west legs' brick-bus
+registers (their output inverters) running back west to their pins. On the first global
+placement of that flow, 378 of the west legs' 588 registers lay more than 4 um east of
+their partition pins, 80 of them more than 16 um: the rows beside the west partitions' pins
+were 60% to 78% full and the channel's soft blockage ended 2 um before the first pin, so
+they spilled into the hub corner. Of the cells at x = 278 to 294 um in the channel, 133
+were scan flops of the hub legs, 133 their output inverters and 116 hold buffers, most of
+those on the flops' scan inputs.
+
+The global placement stage now moves every hub leg register that lies more than 2 um
+beyond its pin, with its output inverter, to stop at the pin (451 of 1,176), and the
+detailed placement legalizes them among their neighbours (largest move 37.2 um, average
+0.3 um); the west channel's soft blockage ends 20 um before the pins. A second global
+placement around the moved registers, held in place, was tried first: it took 83 other leg
+registers and some of u_annotate's brick-bus source registers to the far side of the hub
+(sources up to x = 470 um), the tree of their clock gate then reached one of them 195.6 ps
+after the other registers, and the tree stage inserted 12,610 hold buffers and left -274.3
+ps of hold. It was stopped at its global route.
+
+Figures of the flow of 3dec909 (four threads):
+
+.. code-block:: text
+
+   stage          setup (ps)  TNS (ns)  hold (ps)  other
+   repair             -5.0     -0.009       -      64,805 cells, SLVT 19.5%
+   tree              -48.2     -0.626      +5.7    clk 513.5-591.8 ps at SS (78.3 ps), 9,996 hold buffers
+   global route      -65.5     -2.103     -22.1    0 overflow after 12 extra iterations, 877.6 mm
+
+   nets crossing the channel at x = 286 um   506 (was 590); guides M2 260, M4 188, M6 144
+   nets crossing the channel at x = 270 um   554; guides M2 298, M4 255, M6 166
+
+The legs now sit at x = 230 to 290 um (west) and 300 to 440 um (east), and the hub corner
+(x = 285 to 295 um in the channel's rows) is 6% to 38% full. The busiest crossing has moved
+west to x = 270 um, beside the densest rows (86% to 92% at x = 255 to 270 um), where the
+brick bus to the east legs and the west legs' own wiring share the channel; that crossing
+carries as many guides as the corner did.
+
+Its detailed route (twelve threads) ended iteration 0 with 38,355 violations, against
+39,785 in the flow of 3e0b114, and was cut off in iteration 1 when the machine stopped;
+the build folder did not survive, so both levels are rebuilt from these scripts.
