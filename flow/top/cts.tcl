@@ -849,7 +849,7 @@ read_tree_constraints
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -repair_tns 100
 set cells [llength [$block getInsts]]
-repair_timing -hold -hold_margin 10
+repair_hold 10
 set hold_buffers [expr {[llength [$block getInsts]] - $cells}]
 detailed_placement
 optimize_mirroring

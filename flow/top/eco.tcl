@@ -52,7 +52,7 @@ if {$setup < 0 || $hold < 0 || $electrical > 0 || $split} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin 0 -skip_buffer_removal -repair_tns 100 -skip_gate_cloning
-  repair_timing -hold -hold_margin 6 -skip_buffer_removal
+  repair_hold 6 -skip_buffer_removal
   set changed [changed_cells $before_cells]
   # Each added or resized cell keeps a site clear on either side. Abutted against a
   # flop, a new hold buffer took the only access point of its scan input, and the

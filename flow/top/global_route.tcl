@@ -200,7 +200,7 @@ proc pull_off_partitions {} {
 # add to slew and load is repaired in the ECO stage on the extracted layout.
 estimate_parasitics -placement
 repair_design
-repair_timing -hold -hold_margin 5
+repair_hold 5
 pull_off_partitions
 detailed_placement -max_displacement {100 100}
 check_placement -verbose

@@ -29,3 +29,19 @@ proc load_stage {odb} {
   read_db $odb
   read_constraints
 }
+
+# Hold repair takes the kit's delay cells (HB1xp67 to HB4xp67, RVT) as well as
+# its buffers. The platform bars them with its other weak cells, but a delay
+# cell gives more delay for its area than a buffer: the tree stage of 3dec909
+# put 9,996 hold buffers into the top, most of them on the hub legs' scan
+# inputs in the horizontal channel, where they were 116 of the 382 cells at the
+# hub corner that the detailed route could not clear. On the stand-in partition
+# of the same flow the tree stage's hold repair stopped at 14,633 buffers
+# (RSZ-0060) with the buffers alone, and met hold (+4.0 ps) with 6,093 cells
+# when the delay cells were allowed.
+proc repair_hold {margin args} {
+  set delay_cells [get_lib_cells */HB?xp67_ASAP7_75t_R]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $margin {*}$args
+  set_dont_use $delay_cells
+}
