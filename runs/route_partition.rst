@@ -258,3 +258,20 @@ cells. ``final.odb`` is byte for byte the database of the recorded sign-off of 5
 
    figures: ... power_mw=68.688 period_ns=0.937 setup_slack_ns=0.002523 hold_slack_ns=0.000843 ...
    SIGNOFF PASS vre_raycore: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Rebuild from a clean build folder (8a2f6b4)
+-------------------------------------------
+
+``make raycore-views`` from an empty ``build/`` on the commit 8a2f6b4 (RTL 3e87c13, flow
+of 5d4307f, no partition script changed since) took 1 h 20 min, from 23:41 to 01:01 on
+the machine's clock, while the top was synthesized and a CI run went on beside it; its
+detailed route took 42 min 26 s on eight threads (peak 22.4 GB). ``final.odb`` is again
+byte for byte the database of the recorded sign-off of 5d4307f (SHA-256 a773b79d...), so
+that sign-off and its figures in ``runs/signoff.csv`` stand for this rebuild.
+``signoff run signoff/vre_raycore.toml -j 4`` (signoff 1.6d) on that database, at 8a2f6b4,
+took 25 min 39 s beside the top's placement:
+
+.. code-block:: text
+
+   figures: ... power_mw=68.688 period_ns=0.937 setup_slack_ns=0.002523 hold_slack_ns=0.000843 ...
+   SIGNOFF PASS vre_raycore: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
