@@ -665,3 +665,38 @@ carries as many guides as the corner did.
 Its detailed route (twelve threads) ended iteration 0 with 38,355 violations, against
 39,785 in the flow of 3e0b114, and was cut off in iteration 1 when the machine stopped;
 the build folder did not survive, so both levels are rebuilt from these scripts.
+
+Delay cells for hold (b4961e2)
+------------------------------
+
+The tree stage's hold repair (margin 10 ps) and the global-route stage's (margin 5 ps)
+now take the kit's RVT delay cells HB1xp67 to HB4xp67 as well as its buffers; the
+platform bars every ``xp`` cell, these too. Both flows were first run side by side on the
+stand-in partition written from the partition's placed database (``make
+top-stand-in-...``, outside the build folder of record): with buffers alone the tree
+stage's hold repair stopped at 14,633 buffers with RSZ-0060 (maximum buffer count) and
+the stage failed; with the delay cells it met hold (+4.0 ps) with 6,093 cells. On that
+stand-in the global route then crossed x = 270 um in the channel with guides for 214
+nets on M2, 239 on M4 and 135 on M6.
+
+The top was then rebuilt from an empty build folder against the routed partition's
+views (the byte-identical rebuild above), with four threads to global route:
+
+.. code-block:: text
+
+   stage          setup (ps)  TNS (ns)  hold (ps)  other
+   repair             -5.0     -0.009       -      64,805 cells (placement identical to 3dec909)
+   tree              -49.1     -0.722      +6.9    5,070 hold cells (9,996 buffers at 3dec909)
+                                                   clk 513.6-591.8 ps at SS (78.2 ps), partitions 535.9-538.2
+   useful skew       -40.1     -0.101     -13.6    32 registers, 22 buffers in 17 chains
+   global route      -57.9     -2.456     -19.4    0 overflow after 12 extra iterations, 868.3 mm
+
+   route guides crossing the channel (nets per layer)
+   x = 270 um   M2 209  M4 209  M6 159   (3dec909: M2 298, M4 255, M6 166)
+   x = 286 um   M2 188  M4 189  M6 147   (3dec909: M2 260, M4 188, M6 144)
+
+The global-routed database holds 4,327 cells named as hold repair's, all HB4xp67. The rows of the
+channel at x = 255 to 275 um are 57% to 62% full over the channel's whole height after
+the tree stage (area of cells over the bin's area, a probe of the tree stage's
+database), of which the hold cells take 4.0% to 6.4% of the area, in 23 to 37 cells a
+5 um bin.
