@@ -700,3 +700,26 @@ channel at x = 255 to 275 um are 57% to 62% full over the channel's whole height
 the tree stage (area of cells over the bin's area, a probe of the tree stage's
 database), of which the hold cells take 4.0% to 6.4% of the area, in 23 to 37 cells a
 5 um bin.
+
+Its detailed route (twelve threads, started at 01:50 on the machine's clock) reported
+37,801; 8,619; 7,393; 2,042; 1,626; 1,468; 1,273; 1,240; 1,210 and 1,116 violations
+after iterations 0 to 9, against 38,355 and 39,785 after iteration 0 and 1,835 after iteration 3
+in the earlier flows. Every violation after iteration 8 lies in the horizontal channel
+between x = 230 and 350 um: 997 at x = 260 to 270 um, 180 at x = 300 to 310 um
+(``route_drc.rpt-8.rpt``), M4 and M2 end-of-line keep-out and shorts first, on the
+brick-bus repeaters' nets, the hub legs' register-to-inverter nets (``u_hub/_N_``) and
+their inverter-to-pin nets (top-level ``bk_data[N]``). The busiest guide count is at
+x = 267 um: of the 590 nets whose M2, M4 or M6 guides cross it, 317 are driven by top-level
+repeaters and hold cells, 69 are leg register-to-inverter nets, 53 leg inverter-to-pin
+nets (legs that the legalizer moved along the channel away from their pins), 66 the
+west partitions' pixel buffers' nets and 44 the annotation unit's ``note_data``.
+
+The violations also follow the top grid's M5 straps: 627 of the 1,210 lie within 0.9 um
+of a VDD-VSS strap pair, a third of the channel's length. Each strap drops a via stack
+(VIA23, VIA34, VIA45, with an M3 pad) onto every rail of its net, and the VSS strap
+stood 0.192 um from the VDD strap, so at each pair every rail of the channel, one every
+0.27 um, had an M4 pad 0.046 um tall within 0.2 um in x: each pad lies between two M4
+tracks (pitch 0.048 um) and overlaps both. At a strap pair 36% of the channel's 248 M4
+tracks are blocked (159 left), while the global route, which sees the pads only as a
+share of a routing cell's capacity, put 209 nets on M4 across x = 267 um. This route was
+stopped in iteration 10, at 1 h 39 min, to give the machine to the run below.
