@@ -382,3 +382,58 @@ The records beside this file give the cause and the fix.
      - 557 (705 in the rerun, 686 at the hub corner)
      - -
      - -
+   * - :doc:`route_top`
+     - top
+     - 688b4e9
+     - global route, flow of 3dec909 (hub legs at their pins)
+     - -65.5
+     - -2.10
+     - -22.1 ps
+     - 0 after 12 iterations, 878 mm
+     - 38,355 after iteration 0, cut off in iteration 1
+     - -
+     - -
+   * - :doc:`route_partition`
+     - partition
+     - 3e87c13
+     - clean rebuild to views (8a2f6b4), signed off again
+     - +2.5
+     - 0
+     - +0.8 ps
+     - -
+     - 0
+     - -
+     - byte-identical to 5d4307f
+   * - :doc:`route_top`
+     - top
+     - 688b4e9
+     - clock trees, flow of b4961e2 (delay cells for hold)
+     - -49.1
+     - -0.72
+     - +6.9 ps, 5,070 hold cells
+     - -
+     - -
+     - -
+     - -
+   * - :doc:`route_top`
+     - top
+     - 688b4e9
+     - global route, flow of b4961e2
+     - -57.9
+     - -2.46
+     - -19.4 ps
+     - 0 after 12 iterations, 868 mm
+     - -
+     - -
+     - -
+   * - :doc:`route_top`
+     - top
+     - 688b4e9
+     - detailed route of b4961e2, stopped in iteration 10
+     - -
+     - -
+     - -
+     - -
+     - 1,116 after iteration 9, all in the hub channel
+     - -
+     - -
