@@ -548,3 +548,22 @@ result column names the run that gave it.
      - Assertion ``beat_split`` in the memory manager; every run of the top testbench.
      - runs pass; the assertion fails on a scratch copy whose brick valid skips the ID;
        timing not yet rerun
+   * - 48
+     - The top's detailed route stalled at the hub corner of the horizontal channel:
+       150 of the 590 nets across x = 286 um were west hub legs' register outputs
+       running back west to their pins, since the legs lay east of their pins.
+     - high
+     - After global placement each hub leg register more than 2 um beyond its
+       partition pin moves with its output inverter to stop at the pin (3dec909), and
+       the west channel's blockage ends 20 um before the pins.
+     - Global route of 3dec909 and b4961e2, ``runs/route_top.rst``.
+     - 451 of 1,176 registers moved; 506 nets across x = 286 um; the detailed route
+       then stalled 20 um further west (row 50)
+   * - 49
+     - Hold repair filled the channel's rows: 9,996 hold buffers at the tree stage,
+       116 of the 382 cells at the hub corner, most on the legs' scan inputs.
+     - medium
+     - Hold repair takes the kit's RVT delay cells HB1xp67 to HB4xp67 (b4961e2).
+     - Tree stage of b4961e2; on the stand-in partition, both variants side by side.
+     - 5,070 hold cells and +6.9 ps of hold at the tree stage; on the stand-in,
+       buffers alone stopped at 14,633 (RSZ-0060)
