@@ -38,7 +38,18 @@ set bump_y 12.5
 define_pdn_grid -name top -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The VSS strap on M5 stands half a pitch from the VDD strap (2.688 um, 56 M5
+# tracks), not beside it. Each M5 strap drops a via stack to every rail of its
+# net, and each stack's M4 pad overlaps the two M4 tracks beside its rail. With
+# the two straps 0.192 um apart, every rail of the 12 um channel had a pad at
+# each strap pair, which left 159 of the channel's 248 M4 tracks there, and the
+# detailed route of b4961e2 stalled at 1,210 violations in the hub's channel,
+# 52% of them within 0.9 um of a strap pair (a third of the channel's length).
+# Apart, each strap blocks the tracks of half the rails (203 tracks left), and
+# every rail is still fed every 5.4 um. On the same placement and trees, the
+# detailed route's violations after iteration 3 fell from 2,042 to 1,793, and at
+# x = 260 to 270 um from 1,195 to 1,063.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.568 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.768 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.525 -pitch 6.25 \
