@@ -567,3 +567,13 @@ result column names the run that gave it.
      - Tree stage of b4961e2; on the stand-in partition, both variants side by side.
      - 5,070 hold cells and +6.9 ps of hold at the tree stage; on the stand-in,
        buffers alone stopped at 14,633 (RSZ-0060)
+   * - 50
+     - The top's detailed route stalled at 1,116 violations in the hub's channel
+       (x = 260 to 270 and 300 to 310 um), half of them within 0.9 um of the grid's M5
+       strap pairs, whose via stacks put an M4 pad on every rail there.
+     - high
+     - The VSS strap on M5 stands half a pitch from the VDD strap (358673f).
+     - Global and detailed route of the tree-stage database of b4961e2 with the new
+       grid, ``runs/route_top.rst``.
+     - violations after iteration 3 fell from 2,042 to 1,793; the hub slice keeps 1,063,
+       so the route is still not closed; IR drop of the new grid not measured

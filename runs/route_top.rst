@@ -723,3 +723,38 @@ tracks (pitch 0.048 um) and overlaps both. At a strap pair 36% of the channel's 
 tracks are blocked (159 left), while the global route, which sees the pads only as a
 share of a routing cell's capacity, put 209 nets on M4 across x = 267 um. This route was
 stopped in iteration 10, at 1 h 39 min, to give the machine to the run below.
+
+VSS straps half a pitch from the VDD straps (358673f)
+-----------------------------------------------------
+
+The top grid's M5 VSS strap now stands 2.688 um from the VDD strap (56 M5 tracks, half
+the 5.4 um pitch) instead of 0.192 um. Each strap then blocks the M4 tracks of half the
+channel's rails, 203 of 248 tracks left, and every rail is still fed every 5.4 um. To
+judge it within the session, the grid of the tree-stage database of b4961e2 was removed
+and rebuilt by the new ``pdn.tcl`` (a scratch folder outside the build folder of record;
+the placement and the trees do not read the M5 straps), and the global-route and
+detailed-route stages were run on it with the committed scripts at the same thread
+counts:
+
+.. code-block:: text
+
+   detailed route after iteration      0        1       2       3
+   grid of b4961e2                 37,801    8,619   7,393   2,042
+   VSS strap apart                 37,001    8,444   6,775   1,793
+
+   after iteration 3 in the horizontal channel, x = 230 to 350 um
+   grid of b4961e2    1,770, of which 1,195 at x = 260 to 270 and 376 at 300 to 310
+   VSS strap apart    1,581, of which 1,063 at x = 260 to 270 and 337 at 300 to 310
+
+   global route       0 overflow after 13 extra iterations; setup -40.5 ps, hold -19.9 ps
+
+The change takes 12% of the violations after iteration 3, but the hub's slice at x = 260
+to 270 um still holds two thirds of them: the grid's pads are not the main cause. That
+slice holds the west partitions' ``bk_data`` pins 77 to 139, and there the channel's rows
+are 57% to 62% full over its whole height, the fullest of the channel; across x = 267 um
+the global route has 590 nets on M2, M4 and M6, 122 of them hub legs' own nets that the
+legalizer moved along the channel away from their pins (``u_hub/_N_`` and top-level
+``bk_data[N]``), and 44 more repeaters and wire buffers of the brick bus stand in that
+7 um. Fewer cells there (the bus repeaters and the west pixel buffers placed west of
+x = 240 um) and legs spread over a longer stretch of the channel are the next changes to
+judge; the IR drop of the new grid has not been measured.
