@@ -750,11 +750,12 @@ counts:
 
 The change takes 12% of the violations after iteration 3, but the hub's slice at x = 260
 to 270 um still holds two thirds of them: the grid's pads are not the main cause. That
-slice holds the west partitions' ``bk_data`` pins 77 to 139, and there the channel's rows
-are 57% to 62% full over its whole height, the fullest of the channel; across x = 267 um
-the global route has 590 nets on M2, M4 and M6, 122 of them hub legs' own nets that the
-legalizer moved along the channel away from their pins (``u_hub/_N_`` and top-level
-``bk_data[N]``), and 40 buffers of the placement's timing repair and wire repair stand
-in that 7 um, beside 110 leg inverters and 49 hold cells. Fewer cells there (the bus repeaters and the west pixel buffers placed west of
-x = 240 um) and legs spread over a longer stretch of the channel are the next changes to
-judge; the IR drop of the new grid has not been measured.
+slice holds the west partitions' ``bk_data`` pins 77 to 139, and there the channel's
+rows are 57% to 62% full over its whole height, the fullest of the channel; across x =
+267 um the global route has 590 nets on M2, M4 and M6, 122 of them hub legs' own nets
+that the legalizer moved along the channel away from their pins (``u_hub/_N_`` and
+top-level ``bk_data[N]``), and 40 buffers of the placement's timing repair and wire
+repair stand in that 7 um, beside 110 leg inverters and 49 hold cells. Fewer cells there
+(the bus repeaters and the west pixel buffers placed west of x = 240 um) and legs spread
+over a longer stretch of the channel are the next changes to judge; the IR drop of the
+new grid has not been measured.
