@@ -748,6 +748,10 @@ counts:
 
    global route       0 overflow after 13 extra iterations; setup -40.5 ps, hold -19.9 ps
 
+   after iterations 4 to 9
+   grid of b4961e2    1,626  1,468  1,273  1,240  1,210  1,116
+   VSS strap apart    1,340  1,247  1,140  1,090  1,015    901
+
 The change takes 12% of the violations after iteration 3, but the hub's slice at x = 260
 to 270 um still holds two thirds of them: the grid's pads are not the main cause. That
 slice holds the west partitions' ``bk_data`` pins 77 to 139, and there the channel's
