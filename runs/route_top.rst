@@ -763,3 +763,6 @@ repair stand in that 7 um, beside 110 leg inverters and 49 hold cells. Fewer cel
 (the bus repeaters and the west pixel buffers placed west of x = 240 um) and legs spread
 over a longer stretch of the channel are the next changes to judge; the IR drop of the
 new grid has not been measured.
+
+That route, in the scratch folder, was not run to its end: the session's time ran out
+after iteration 9, with 901 violations left and about 100 fewer an iteration.
