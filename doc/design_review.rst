@@ -575,5 +575,6 @@ result column names the run that gave it.
      - The VSS strap on M5 stands half a pitch from the VDD strap (358673f).
      - Global and detailed route of the tree-stage database of b4961e2 with the new
        grid, ``runs/route_top.rst``.
-     - violations after iteration 3 fell from 2,042 to 1,793; the hub slice keeps 1,063,
-       so the route is still not closed; IR drop of the new grid not measured
+     - violations after iteration 3 fell from 2,042 to 1,793, after iteration 9 from
+       1,116 to 901, and 535 were left after iteration 12, when that route was
+       stopped; not routed to the end; IR drop of the new grid not measured

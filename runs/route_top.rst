@@ -748,21 +748,24 @@ counts:
 
    global route       0 overflow after 13 extra iterations; setup -40.5 ps, hold -19.9 ps
 
-   after iterations 4 to 9
-   grid of b4961e2    1,626  1,468  1,273  1,240  1,210  1,116
-   VSS strap apart    1,340  1,247  1,140  1,090  1,015    901
+   after iterations 4 to 12
+   grid of b4961e2    1,626  1,468  1,273  1,240  1,210  1,116  (stopped)
+   VSS strap apart    1,340  1,247  1,140  1,090  1,015    901    713    638    535
 
-The change takes 12% of the violations after iteration 3, but the hub's slice at x = 260
-to 270 um still holds two thirds of them: the grid's pads are not the main cause. That
-slice holds the west partitions' ``bk_data`` pins 77 to 139, and there the channel's
-rows are 57% to 62% full over its whole height, the fullest of the channel; across x =
-267 um the global route has 590 nets on M2, M4 and M6, 122 of them hub legs' own nets
-that the legalizer moved along the channel away from their pins (``u_hub/_N_`` and
-top-level ``bk_data[N]``), and 40 buffers of the placement's timing repair and wire
-repair stand in that 7 um, beside 110 leg inverters and 49 hold cells. Fewer cells there
-(the bus repeaters and the west pixel buffers placed west of x = 240 um) and legs spread
-over a longer stretch of the channel are the next changes to judge; the IR drop of the
-new grid has not been measured.
+The change takes 12% of the violations after iteration 3, and the hub's slice at x = 260
+to 270 um still holds two thirds of them then; later iterations (below) fall by about
+100 each where the grid of b4961e2 stalled, so the pads were one cause, and that slice
+stays the hardest place. It holds the west partitions' ``bk_data`` pins 77 to 139, and
+there the channel's rows are 57% to 62% full over its whole height, the fullest of the
+channel; across x = 267 um the global route has 590 nets on M2, M4 and M6, 122 of them
+hub legs' own nets that the legalizer moved along the channel away from their pins
+(``u_hub/_N_`` and top-level ``bk_data[N]``), and 40 buffers of the placement's timing
+repair and wire repair stand in that 7 um, beside 110 leg inverters and 49 hold cells.
+Fewer cells there (the bus repeaters and the west pixel buffers placed west of x = 240
+um) and legs spread over a longer stretch of the channel are the next changes to judge;
+the IR drop of the new grid has not been measured.
 
-That route, in the scratch folder, was not run to its end: the session's time ran out
-after iteration 9, with 901 violations left and about 100 fewer an iteration.
+That route, in the scratch folder, was stopped after iteration 12 to land this work,
+with 713, 638 and 535 violations after iterations 10 to 12: about 100 fewer an
+iteration, where the grid of b4961e2 had stalled near 1,100. It has not been taken to
+its end, and the top's flow of record has not been rerun with the new grid.
