@@ -437,3 +437,15 @@ The records beside this file give the cause and the fix.
      - 1,116 after iteration 9, all in the hub channel
      - -
      - -
+   * - :doc:`route_top`
+     - top
+     - 688b4e9
+     - global and detailed route of the trees of b4961e2 with the split M5 straps
+       (358673f), scratch folder, stopped after iteration 12
+     - -40.5
+     - -1.76
+     - -19.9 ps
+     - 0 after 13 iterations
+     - 535 after iteration 12 (1,793 after iteration 3)
+     - -
+     - -
