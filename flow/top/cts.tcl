@@ -1,4 +1,5 @@
 source $::env(TOP_ROOT)/flow/top/corners.tcl
+source $::env(TOP_ROOT)/flow/top/scan_reorder.tcl
 read_corner_views
 read_db $::env(TOP_BUILD)/repair.odb
 read_tree_constraints
@@ -842,6 +843,9 @@ proc tree_summary {} {
   return $lines
 }
 puts [join [tree_summary] "\n"]
+
+# scan chains in clock-leaf order, ahead of the hold repair (scan_reorder.tcl)
+scan_reorder_chains {8 9 10} 32
 
 # setup and hold against the tree
 set ::clock_tree_built 1
