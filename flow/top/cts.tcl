@@ -845,7 +845,7 @@ proc tree_summary {} {
 puts [join [tree_summary] "\n"]
 
 # scan chains in clock-leaf order, ahead of the hold repair (scan_reorder.tcl)
-scan_reorder_chains {8 9 10} 32
+scan_reorder_chains {8 9 10} 512 3.0
 
 # setup and hold against the tree
 set ::clock_tree_built 1

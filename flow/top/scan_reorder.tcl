@@ -14,10 +14,16 @@
 # Each chain keeps its flops, its ports and its length, so its inversion count
 # is unchanged, and only the order inside a window of consecutive flops moves:
 # the chain still runs out from its port and back as it was stitched. Inside a
-# window, the flops of one leaf follow each other, nearest first, and the
-# leaves run from the latest clock arrival to the earliest, so that a shift
-# path between two leaves launches no earlier than it captures. Only the first
-# flop of each window can follow a flop on an earlier leaf.
+# window the chain is a nearest-first path that counts a step to a flop whose
+# clock arrives later as longer, by lambda um a ps, so that shift paths mostly
+# stay on one leaf or launch from a later one. On the trees of 358673f, chain
+# 8 (4,827 flops) had 27.2 mm of flop-to-flop distance, and 601 shift paths
+# captured more than 5 ps after they launched, by 12,017 ps in all. Windows of
+# 512 at 3 um a ps gave 23.7 mm, 95 paths and 1,180 ps. A first version that
+# grouped each window of 32 by leaf, latest leaf first, gave 141 paths but
+# 56.6 mm: the chain crossed its window once a leaf, and the top's wire grew
+# from 664.9 to 717.8 mm (placement estimate), with 43,521 violations after the
+# first pass of the detailed route against 37,949.
 
 # the flop whose scan input a net reaches, through buffers only, or the chain's
 # output buffer
@@ -82,45 +88,44 @@ proc scan_clock_arrival {inst} {
   return [expr {[tcl::mathfunc::max {*}[dict values [lindex [dict values $times] 0]]] * 1e12}]
 }
 
-proc scan_reorder_window {flops x y} {
-  set leaves [dict create]
+# The window's flops in a nearest-first path from (x, y), where a flop whose
+# clock arrives more than 2 ps after the current flop's counts as farther by
+# lambda um a ps. The path therefore stays on a leaf, or steps to an earlier
+# one, unless a later leaf is much nearer.
+proc scan_reorder_window {flops x y arrival lambda} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set left {}
   foreach inst $flops {
-    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+    lassign [$inst getLocation] fx fy
+    lappend left [list $inst [scan_clock_arrival $inst] [expr {$fx / double($dbu)}] [expr {$fy / double($dbu)}]]
   }
-  set keyed {}
-  dict for {leaf members} $leaves {
-    set sum 0.0
-    foreach inst $members {
-      set sum [expr {$sum + [scan_clock_arrival $inst]}]
-    }
-    lappend keyed [list [expr {$sum / [llength $members]}] $members]
-  }
+  set x [expr {$x / double($dbu)}]
+  set y [expr {$y / double($dbu)}]
   set ordered {}
-  foreach entry [lsort -real -decreasing -index 0 $keyed] {
-    set left [lindex $entry 1]
-    while {[llength $left]} {
-      set best 0
-      set nearest inf
-      set i 0
-      foreach inst $left {
-        lassign [$inst getLocation] fx fy
-        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-        if {$distance < $nearest} {
-          set nearest $distance
-          set best $i
-        }
-        incr i
+  while {[llength $left]} {
+    set best 0
+    set lowest inf
+    set i 0
+    foreach entry $left {
+      lassign $entry inst time fx fy
+      set cost [expr {abs($fx - $x) + abs($fy - $y)}]
+      if {$arrival ne ""} {
+        set cost [expr {$cost + $lambda * max(0.0, $time - $arrival - 2.0)}]
       }
-      set inst [lindex $left $best]
-      set left [lreplace $left $best $best]
-      lappend ordered $inst
-      lassign [$inst getLocation] x y
+      if {$cost < $lowest} {
+        set lowest $cost
+        set best $i
+      }
+      incr i
     }
+    lassign [lindex $left $best] inst arrival x y
+    set left [lreplace $left $best $best]
+    lappend ordered $inst
   }
   return $ordered
 }
 
-proc scan_reorder_chains {chains window} {
+proc scan_reorder_chains {chains window lambda} {
   set block [ord::get_db_block]
   sta::worst_slack_cmd max
   set ::scan_path_buffers {}
@@ -132,11 +137,13 @@ proc scan_reorder_chains {chains window} {
     set in_buffer [$block findInst scan_in_${index}_buffer]
     set out_buffer [$block findInst scan_out_${index}_buffer]
     lassign [$in_buffer getLocation] x y
+    set arrival ""
     set order {}
     for {set first 0} {$first < [llength $flops]} {incr first $window} {
-      set part [scan_reorder_window [lrange $flops $first [expr {$first + $window - 1}]] $x $y]
+      set part [scan_reorder_window [lrange $flops $first [expr {$first + $window - 1}]] $x $y $arrival $lambda]
       lappend order {*}$part
       lassign [[lindex $part end] getLocation] x y
+      set arrival [scan_clock_arrival [lindex $part end]]
     }
     if {[llength [lsort -unique $order]] != [llength $flops]} {
       error "scan chain $index: reordering lost flops"
@@ -187,6 +194,6 @@ proc scan_reorder_chains {chains window} {
       error "scan chain $index changed its length"
     }
   }
-  utl::info FLW 760 "scan chains $chains reordered by clock leaf in windows of $window: $moved of $total flops\
-    moved, $removed shift-path buffers removed."
+  utl::info FLW 760 "scan chains $chains reordered in windows of $window, $lambda um a ps of later clock:\
+    $moved of $total flops moved, $removed shift-path buffers removed."
 }
