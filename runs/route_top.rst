@@ -769,3 +769,98 @@ That route, in the scratch folder, was stopped after iteration 12 to land this w
 with 713, 638 and 535 violations after iterations 10 to 12: about 100 fewer an
 iteration, where the grid of b4961e2 had stalled near 1,100. It has not been taken to
 its end, and the top's flow of record has not been rerun with the new grid.
+
+Flow of record with the split straps (358673f)
+----------------------------------------------
+
+``make top-views`` reran the top from the grid stage with the flow of 358673f (four
+threads to the global route, twelve for the detailed route). The grid changes the
+global placement's congestion estimate, so the placement differs from that of
+b4961e2:
+
+.. code-block:: text
+
+   repair            setup -22.9 ps, TNS -68.6 ps, 64,846 cells, SLVT 19.7%
+   tree stage        4,969 hold cells, hold +2.5 ps, setup -55.0 ps
+                     clk registers 516.7 to 610.5 ps at SS, partitions 535.6 to 537.9 ps,
+                     slice memories 546.8 to 555.2 ps, clk_lite 551.3 to 570.2 ps
+   global route      0 overflow after 13 extra iterations, 865.2 mm;
+                     setup -36.8 ps, hold -20.4 ps on its parasitics
+   detailed route    37,949; 9,419; 7,553; 2,848; 2,477; 2,344; 2,294; 2,234; 2,213
+                     (iterations 0 to 8, stopped)
+
+After iteration 3, 2,393 of the 2,848 violations lay in x = 260 to 280, y = 140 to
+160 um, most of them at x = 264 to 274 um and y = 146 to 156 um. The route stalled
+there, at about 50 fewer an iteration.
+
+In that slice (x = 262 to 276 um of the channel) 115 of the 598 cells were HB4xp67
+hold cells, and every one drove a hub leg register's scan input from another leg
+register. The chains are stitched by location after global placement
+(``scan_stitch.tcl``), before any tree exists, so neighbours in a chain hang on
+different leaves; one such shift path, ``u_hub/bk_data[75]`` (leaf 6, 325.7 ps at FF)
+to ``u_hub/bk_data[588]`` (leaf 21, 379.9 ps), had no slack without its HB4xp67 (+45.5
+ps with it, on placement parasitics). Over the whole top, 3,686 of the 4,320 hold
+cells after the global-route stage drove scan inputs (888 on ``u_propagate/u_means``,
+454 on the hub legs). Across x = 267 um the global route put 242, 251 and 163 nets on
+M2, M4 and M6 of the channel; the brick bus from ``u_annotate`` to the legs (294 nets)
+is the largest share, and the channel is the only way from the strip to the east
+partitions.
+
+Scan chains reordered after the trees (cc35b3c, 4bfb975)
+--------------------------------------------------------
+
+``flow/top/scan_reorder.tcl`` reorders each top chain (8, 9 and 10) after the trees
+are built and before the tree stage's hold repair. A chain keeps its flops, ports and
+length (so its inversion count), and only the order inside windows of consecutive
+flops changes. Each chain is traced again afterwards and must keep its length.
+
+The first version (cc35b3c) grouped each window of 32 flops by leaf, latest leaf
+first. Run on the repaired placement above, with the same scripts otherwise:
+
+.. code-block:: text
+
+   tree stage        3,031 hold cells (4,969), hold +4.0 ps, setup -69.5 ps
+                     24 hold cells and 505 cells at x = 262 to 276 um of the channel
+   placement wire    717.8 mm estimated after the stage (664.9 mm)
+   global route      922.6 mm (865.2 mm); setup -81.1 ps, hold -24.1 ps
+   detailed route    43,521; 11,859; 9,752; 3,741; 3,164 (iterations 0 to 4, stopped)
+
+It took the hold cells out of the hub slice, but the chains crossed each window once
+a leaf: chain 8's flop-to-flop distance went from 27.2 to 56.6 mm, and the violations
+spread from the hub slice over x = 260 to 320 um (1,030, 1,060 and 1,112 in the 20 um
+bins at 260, 280 and 300 after iteration 3).
+
+The second version (4bfb975) makes each window a nearest-first path in which a flop
+whose clock comes more than 2 ps after the current one counts as 3 um farther a ps.
+Judged on the trees of the flow of 358673f (``scan_reorder_window`` on each chain as
+traced, no change written), chain 8 gave:
+
+.. code-block:: text
+
+   order                        distance   shift paths capturing > 5 ps late   sum
+   as stitched                   27.2 mm    601                                  12,017 ps
+   windows of 32 by leaf         56.6 mm    141
+   path, windows of 32, 1 um/ps  28.2 mm    297                                   4,744 ps
+   path, windows of 64, 3 um/ps  31.5 mm    191                                   2,972 ps
+   path, windows of 256, 3 um/ps 25.5 mm    116                                   1,605 ps
+   path, windows of 512, 3 um/ps 23.7 mm     95                                   1,180 ps
+
+and chain 9 the same within 5%. The flow of record takes windows of 512 at 3 um a ps.
+
+The flow of record with it (4bfb975), from the tree stage on the same repaired
+placement:
+
+.. code-block:: text
+
+   tree stage        3,652 hold cells (4,969 as stitched, 3,031 by leaf), hold +5.4 ps,
+                     setup -58.1 ps; placement wire 653.1 mm after the stage (664.9 mm)
+   global route      0 overflow after 12 extra iterations, 849.5 mm (865.2 mm);
+                     setup -54.7 ps, TNS -1.45 ns, hold -20.9 ps on its parasitics
+   hold cells        2,835 after the global-route stage, 2,195 of them on scan inputs
+                     (4,320 and 3,686 as stitched)
+   x = 262 to 276 um 536 cells, 55 of them hold cells (598 and 115 as stitched)
+
+   nets whose M2 / M4 / M6 guides cross x in the channel
+   x (um)                 262              267              272              280
+   as stitched      179/213/146      242/251/163      217/239/160      185/189/148
+   path of 512      156/194/144      194/209/146      164/203/151      177/197/148

@@ -449,3 +449,37 @@ The records beside this file give the cause and the fix.
      - 535 after iteration 12 (1,793 after iteration 3)
      - -
      - -
+   * - :doc:`route_top`
+     - top
+     - 688b4e9
+     - flow of 358673f from the grid stage: repair, tree, global route
+     - -36.8
+     - -0.93
+     - -20.4 ps (4,969 hold cells at the tree stage)
+     - 0 after 13 iterations, 865 mm
+     - -
+     - 64,846 after repair
+     - -
+   * - :doc:`route_top`
+     - top
+     - 688b4e9
+     - detailed route of the flow of 358673f, stopped after iteration 8
+     - -
+     - -
+     - -
+     - -
+     - 2,213 after iteration 8 (2,848 after iteration 3)
+     - -
+     - -
+   * - :doc:`route_top`
+     - top
+     - 688b4e9
+     - scan chains grouped by leaf in windows of 32 (cc35b3c), tree stage to
+       detailed route, stopped after iteration 4
+     - -81.1
+     - -1.09
+     - -24.1 ps (3,031 hold cells at the tree stage)
+     - 0 after 12 iterations, 923 mm
+     - 3,164 after iteration 4 (3,741 after iteration 3)
+     - -
+     - -
