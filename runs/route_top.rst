@@ -864,3 +864,8 @@ placement:
    x (um)                 262              267              272              280
    as stitched      179/213/146      242/251/163      217/239/160      185/189/148
    path of 512      156/194/144      194/209/146      164/203/151      177/197/148
+
+The reorder fails the stage on a chain that it cannot trace: with the scan input of
+the 1,001st flop of chain 9 disconnected in a copy of the repaired database, it
+stopped with "scan chain 9 breaks after 1000 flops at net
+u_propagate/u_window_below/_0007_".
