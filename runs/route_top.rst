@@ -869,3 +869,12 @@ The reorder fails the stage on a chain that it cannot trace: with the scan input
 the 1,001st flop of chain 9 disconnected in a copy of the repaired database, it
 stopped with "scan chain 9 breaks after 1000 flops at net
 u_propagate/u_window_below/_0007_".
+
+Its detailed route (twelve threads) was clean after eight iterations:
+
+.. code-block:: text
+
+   detailed route    34,747; 6,642; 5,210; 231; 46; 9; 9; 0 (iterations 0 to 7)
+                     1 h 01 min, peak 28.1 GB; 723.8 mm of wire, 819,012 vias
+   after iteration 2 the 20 um bin at x = 260, y = 140 held 290 violations, against
+   2,393 of the flow of 358673f after iteration 3

@@ -483,3 +483,15 @@ The records beside this file give the cause and the fix.
      - 3,164 after iteration 4 (3,741 after iteration 3)
      - -
      - -
+   * - :doc:`route_top`
+     - top
+     - 688b4e9
+     - scan chains as nearest-first paths with a cost for later clocks (4bfb975), tree
+       stage to detailed route
+     - -54.7
+     - -1.45
+     - -20.9 ps (3,652 hold cells at the tree stage)
+     - 0 after 12 iterations, 850 mm
+     - 0 after iteration 7, 724 mm
+     - -
+     - -
