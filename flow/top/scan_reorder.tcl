@@ -194,6 +194,6 @@ proc scan_reorder_chains {chains window lambda} {
       error "scan chain $index changed its length"
     }
   }
-  utl::info FLW 760 "scan chains $chains reordered in windows of $window, $lambda um a ps of later clock:\
+  utl::info FLW 762 "scan chains $chains reordered in windows of $window, $lambda um a ps of later clock:\
     $moved of $total flops moved, $removed shift-path buffers removed."
 }
