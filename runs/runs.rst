@@ -495,3 +495,15 @@ The records beside this file give the cause and the fix.
      - 0 after iteration 7, 724 mm
      - -
      - -
+   * - :doc:`route_top`
+     - top
+     - 688b4e9
+     - ECO stage on the routed top of 4bfb975: extracted timing, then a crash in its
+       detailed route
+     - -121.5
+     - -3.43
+     - -43.5 ps
+     - -
+     - 0 before the ECO; the ECO's route crashed (exit 139)
+     - -
+     - -
