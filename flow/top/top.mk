@@ -113,12 +113,21 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/global_route.odb \
 # can judge the routed top before the ECO has repaired a large miss.
 TOP_SKIP_ECO ?= 0
 
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb \
-  $(call content,$(TOP_TREE_COMMON) $(TOP_SCRIPTS)/clock_leaves.tcl flow/common/eco_route.tcl flow/common/vt_swap.tcl $(TOP_SCRIPTS)/eco.tcl)
+# The ECO stage in two halves: repairs on the extracted route, legalized
+# (eco_place.odb), then a new route of the whole top (eco.odb) at the route's
+# thread count.
+$(TOP_BUILD)/eco_place.odb: $(TOP_BUILD)/route.odb \
+  $(call content,$(TOP_TREE_COMMON) $(TOP_SCRIPTS)/clock_leaves.tcl flow/common/vt_swap.tcl $(TOP_SCRIPTS)/eco.tcl)
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco.log $(TOP_SCRIPTS)/eco.tcl
+
+$(TOP_BUILD)/eco.odb: private TOP_THREADS = $(TOP_ROUTE_THREADS)
 ifeq ($(TOP_SKIP_ECO),1)
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb
 	cp $(TOP_BUILD)/route.odb $@
 else
-	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco.log $(TOP_SCRIPTS)/eco.tcl
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco_place.odb \
+  $(call content,$(TOP_TREE_COMMON) flow/common/vt_swap.tcl $(TOP_SCRIPTS)/eco_route.tcl)
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco_route.log $(TOP_SCRIPTS)/eco_route.tcl
 endif
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb \
