@@ -66,3 +66,83 @@ proc split_slow_clock_leaves {limit reach} {
   utl::info FLW 757 "$split clock leaves over $limit ps split, $moved loads moved to a buffer of their own."
   return $split
 }
+
+# Useful skew, at the global-route stage and in the ECO stage.
+# After the tree stage's repair the worst setup paths (frame_axis to the
+# footprint engine's far_b and far_c, -69 ps at 688b4e9) lose about 90 ps to
+# clock skew: the launching registers sit at the late end of clk and the
+# capturing ones at the early end, and the 5% derates count on 540 ps of
+# insertion. A capturing register whose own launched paths have room gets a
+# chain of BUFx4 delay buffers on its clock pin, one chain for each leaf net and
+# chain length, up to what its launched paths allow less 15 ps, counted at
+# 24 ps a buffer, to reach EXTRA ps of slack. Hold is repaired after it. The
+# counter ::skew_chain numbers the chains.
+proc delay_capture_clocks {{extra 5.0}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set step 24.0
+  set margin 15.0
+  set plans [dict create]
+  set seen [dict create]
+  # the endpoints are read out first, since a later search frees the paths
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+    set pin [get_property $path endpoint]
+    if {![$pin is_top_level_port]} {
+      lappend ends [list [sta::sta_to_db_inst [$pin instance]] [get_property $path slack]]
+    }
+  }
+  foreach end $ends {
+    lassign $end inst slack
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || [dict exists $seen [$inst getName]]} continue
+    dict set seen [$inst getName] 1
+    set clock_iterm [$inst findITerm CLK]
+    set leaf [$clock_iterm getNet]
+    if {$leaf eq "NULL"} continue
+    set clock_pin [sta::find_pin [$inst getName]/CLK]
+    set room inf
+    foreach out [find_timing_paths -path_delay max -from $clock_pin -group_path_count 1] {
+      set room [get_property $out slack]
+    }
+    set need [expr {-$slack + $extra}]
+    set delay [expr {min($need, $room - $margin)}]
+    set count [expr {int($delay / $step + 0.5)}]
+    if {$count < 1} continue
+    dict lappend plans [list [$leaf getName] $count] $clock_iterm
+  }
+  set buffers 0
+  set registers 0
+  set chains 0
+  dict for {key iterms} $plans {
+    lassign $key leaf_name count
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set x [expr {$x + $pin_x / [llength $iterms]}]
+      set y [expr {$y + $pin_y / [llength $iterms]}]
+    }
+    set input [$block findNet $leaf_name]
+    set index [incr ::skew_chain]
+    for {set stage 0} {$stage < $count} {incr stage} {
+      set name clk_skew_${index}_$stage
+      set buffer [odb::dbInst_create $block $master $name]
+      $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block $name]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $output
+      set input $output
+      incr buffers
+    }
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $input
+      incr registers
+    }
+    incr chains
+  }
+  utl::info FLW 740 "useful skew: $registers capturing registers delayed by $buffers buffers in $chains chains."
+}

@@ -1,12 +1,14 @@
 source $::env(TOP_ROOT)/flow/top/corners.tcl
 source $::env(TOP_ROOT)/flow/common/backend.tcl
 source $::env(TOP_ROOT)/flow/common/vt_swap.tcl
-load_tree_stage $::env(TOP_BUILD)/eco_place.odb
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set tag [expr {$round == 1 ? "eco" : "eco$round"}]
+load_tree_stage $::env(TOP_BUILD)/${tag}_place.odb
 set_dont_use $::env(TOP_DONT_USE)
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.0
 set reports $::env(TOP_BUILD)/reports
-set summary [open $reports/eco.rpt a]
+set summary [open $reports/$tag.rpt a]
 
 # ECO stage, second half: the repaired top is routed again from a new global
 # route, with the settings of the route stages (global_route.tcl,
@@ -28,26 +30,26 @@ foreach net [$block getNets] {
 utl::info FLW 763 "$destroyed routed nets cleared for the ECO's route."
 
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_eco.rpt -verbose
+global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_$tag.rpt -verbose
 # The first route converged in 8 iterations; one that has not converged in 24
 # is stopped and reported.
 set failed [catch {
-  detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 1 -verbose 1 -droute_end_iter 24
+  detailed_route -output_drc $reports/${tag}_drc.rpt -drc_report_iter_step 1 -verbose 1 -droute_end_iter 24
 } message]
 set violations [expr {$failed ? -1 : [detailed_route_num_drvs]}]
 if {$failed || ![design_is_routed]} {
   set reason [expr {$failed ? "failed ($message)" : "left nets unrouted"}]
   utl::warn FLW 752 "ECO routing $reason, so the routed design with only the threshold swaps goes on."
-  puts $summary "ECO routing $reason; eco.odb is the routed design with only the threshold swaps"
+  puts $summary "ECO routing $reason; $tag.odb is the routed design with only the threshold swaps"
   close $summary
-  file copy -force $::env(TOP_BUILD)/eco_swaps.odb $::env(TOP_BUILD)/eco.odb
+  file copy -force $::env(TOP_BUILD)/${tag}_swaps.odb $::env(TOP_BUILD)/$tag.odb
   exit
 }
 if {$violations} {
-  utl::warn FLW 764 "ECO routing left $violations violations, listed in $reports/eco_drc.rpt."
+  utl::warn FLW 764 "ECO routing left $violations violations, listed in $reports/${tag}_drc.rpt."
 }
 
-set spef $::env(TOP_BUILD)/eco.spef
+set spef $::env(TOP_BUILD)/$tag.spef
 define_process_corner -ext_model_index 0 $kit_platform/rcx_patterns.rules
 extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
 write_spef $spef
@@ -65,8 +67,8 @@ if {[worst_corner_slack max] < 0} {
     [worst_corner_slack max] [worst_corner_slack min]]
 }
 close $summary
-report_tns >> $reports/eco.rpt
-report_checks -path_delay max -group_path_count 5 >> $reports/eco.rpt
-report_checks -path_delay min -group_path_count 5 >> $reports/eco.rpt
+report_tns >> $reports/$tag.rpt
+report_checks -path_delay max -group_path_count 5 >> $reports/$tag.rpt
+report_checks -path_delay min -group_path_count 5 >> $reports/$tag.rpt
 
-write_db $::env(TOP_BUILD)/eco.odb
+write_db $::env(TOP_BUILD)/$tag.odb

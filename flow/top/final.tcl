@@ -1,6 +1,6 @@
 source $::env(TOP_ROOT)/flow/top/load.tcl
 read_views
-read_db $::env(TOP_BUILD)/eco.odb
+read_db $::env(TOP_BUILD)/eco2.odb
 
 # Fillers only, since decaps added after routing can break spacing to wires.
 # Each threshold flavour needs its own, to continue the implant of its row.

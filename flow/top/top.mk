@@ -40,7 +40,7 @@ top-place: $(TOP_BUILD)/detail_place.odb
 top-repair: $(TOP_BUILD)/repair.odb
 top-cts: $(TOP_BUILD)/cts.odb
 top-route: $(TOP_BUILD)/route.odb
-top-eco: $(TOP_BUILD)/eco.odb
+top-eco: $(TOP_BUILD)/eco2.odb
 top-final: $(TOP_BUILD)/final.gds
 top-views: $(TOP_BUILD)/views/vre_top.v
 
@@ -113,24 +113,33 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/global_route.odb \
 # can judge the routed top before the ECO has repaired a large miss.
 TOP_SKIP_ECO ?= 0
 
-# The ECO stage in two halves: repairs on the extracted route, legalized
-# (eco_place.odb), then a new route of the whole top (eco.odb) at the route's
-# thread count.
-$(TOP_BUILD)/eco_place.odb: $(TOP_BUILD)/route.odb \
-  $(call content,$(TOP_TREE_COMMON) $(TOP_SCRIPTS)/clock_leaves.tcl flow/common/vt_swap.tcl $(TOP_SCRIPTS)/eco.tcl)
-	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco.log $(TOP_SCRIPTS)/eco.tcl
+# The ECO stage in two halves, each in two rounds: repairs on the extracted
+# route, legalized (eco_place.odb), then a new route of the whole top (eco.odb)
+# at the route's thread count; round 2 repairs and routes that again
+# (eco2_place.odb, eco2.odb) with wider margins.
+TOP_ECO_SCRIPTS = $(TOP_TREE_COMMON) $(TOP_SCRIPTS)/clock_leaves.tcl flow/common/vt_swap.tcl
 
-$(TOP_BUILD)/eco.odb: private TOP_THREADS = $(TOP_ROUTE_THREADS)
+$(TOP_BUILD)/eco_place.odb: $(TOP_BUILD)/route.odb $(call content,$(TOP_ECO_SCRIPTS) $(TOP_SCRIPTS)/eco.tcl)
+	ECO_ROUND=1 $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco.log $(TOP_SCRIPTS)/eco.tcl
+
+$(TOP_BUILD)/eco2_place.odb: $(TOP_BUILD)/eco.odb $(call content,$(TOP_ECO_SCRIPTS) $(TOP_SCRIPTS)/eco.tcl)
+	ECO_ROUND=2 $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco2.log $(TOP_SCRIPTS)/eco.tcl
+
+$(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco2.odb: private TOP_THREADS = $(TOP_ROUTE_THREADS)
 ifeq ($(TOP_SKIP_ECO),1)
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb
 	cp $(TOP_BUILD)/route.odb $@
+$(TOP_BUILD)/eco2.odb: $(TOP_BUILD)/eco.odb
+	cp $(TOP_BUILD)/eco.odb $@
 else
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco_place.odb \
-  $(call content,$(TOP_TREE_COMMON) flow/common/vt_swap.tcl $(TOP_SCRIPTS)/eco_route.tcl)
-	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco_route.log $(TOP_SCRIPTS)/eco_route.tcl
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco_place.odb $(call content,$(TOP_ECO_SCRIPTS) $(TOP_SCRIPTS)/eco_route.tcl)
+	ECO_ROUND=1 $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco_route.log $(TOP_SCRIPTS)/eco_route.tcl
+
+$(TOP_BUILD)/eco2.odb: $(TOP_BUILD)/eco2_place.odb $(call content,$(TOP_ECO_SCRIPTS) $(TOP_SCRIPTS)/eco_route.tcl)
+	ECO_ROUND=2 $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco2_route.log $(TOP_SCRIPTS)/eco_route.tcl
 endif
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb \
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco2.odb \
   $(call content,$(TOP_COMMON) $(TOP_SCRIPTS)/final.tcl)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/final.log $(TOP_SCRIPTS)/final.tcl
 
