@@ -86,7 +86,15 @@ if {$round > 1} {
     }
   }
   delay_capture_clocks $setup_margin
-  puts $summary [format "after useful skew: setup %.1f ps, hold %.1f ps" \
+}
+# Both edit the database directly, after which repair_design stopped with
+# EST-0104 (inconsistent parasitics state): the estimates are made again, and the
+# extracted parasitics read over them. The split and delayed leaves keep their
+# extracted wire to the loads that they handed on, which only adds load.
+if {$split || $round > 1} {
+  estimate_parasitics -placement
+  read_extracted $spef
+  puts $summary [format "after the clock edits: setup %.1f ps, hold %.1f ps" \
     [worst_corner_slack max] [worst_corner_slack min]]
 }
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
