@@ -150,7 +150,12 @@ RAYCORE_GDS ?= $(RAYCORE_VIEWS)/vre_raycore.gds
 KIT_PLATFORM = $(FLOW_HOME)/platforms/asap7
 TOP_GDS_EMPTY = fake.*$(if $(RAYCORE_GDS),,|vre_raycore)
 
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(RAYCORE_GDS) $(call content,$(TOP_SCRIPTS)/top.mk)
+# The DEF is streamed with each point that carries its own wire extension
+# starting a run of its own, so that KLayout draws the wires as the database
+# holds them (flow/common/def_stream_paths.py).
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(RAYCORE_GDS) \
+  $(call content,$(TOP_SCRIPTS)/top.mk flow/common/def_stream_paths.py)
+	python3 flow/common/def_stream_paths.py $(TOP_BUILD)/final.def $(TOP_BUILD)/final_stream.def
 	$${PYTHON_EXE:-python3} $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(KIT_PLATFORM)/KLayout/asap7.lyt --output $(TOP_BUILD)/klayout.lyt \
 	  --lef-files $(KIT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
@@ -158,7 +163,7 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(RAYCORE_GDS) $(call content,$(T
 	    $(KIT_PLATFORM)/lef/fakeram7_256x256.lef $(RAYCORE_LEF) \
 	  --reference-dir $(TOP_BUILD)
 	GDS_ALLOW_EMPTY="$(TOP_GDS_EMPTY)" klayout -zz -rd design_name=vre_top \
-	  -rd in_def=$(TOP_BUILD)/final.def \
+	  -rd in_def=$(TOP_BUILD)/final_stream.def \
 	  -rd in_files="$(foreach vt,L R SL,$(KIT_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(RAYCORE_GDS)" \
 	  -rd seal_file="" -rd layer_map="" -rd out_file=$@ -rd tech_file=$(TOP_BUILD)/klayout.lyt \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/gds.log 2>&1 || (tail -20 $(TOP_BUILD)/logs/gds.log; exit 1)
