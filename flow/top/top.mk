@@ -132,16 +132,14 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb
 $(TOP_BUILD)/eco2.odb: $(TOP_BUILD)/eco.odb
 	cp $(TOP_BUILD)/eco.odb $@
 else
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco_place.odb $(call content,$(TOP_ECO_SCRIPTS) $(TOP_SCRIPTS)/eco_route.tcl)
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco_place.odb $(call content,$(TOP_ECO_SCRIPTS) $(TOP_SCRIPTS)/eco_grt.tcl $(TOP_SCRIPTS)/eco_route.tcl)
 	ECO_ROUND=1 $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco_route.log $(TOP_SCRIPTS)/eco_route.tcl
 
-# Round 2 ends with a fix-up in the same session (eco_route.tcl); should that
-# session stop, its route before the fix-up goes on, and the report says so.
-$(TOP_BUILD)/eco2.odb: $(TOP_BUILD)/eco2_place.odb $(call content,$(TOP_ECO_SCRIPTS) $(TOP_SCRIPTS)/eco_route.tcl)
-	rm -f $(TOP_BUILD)/eco2_routed.odb
-	ECO_ROUND=2 $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco2_route.log $(TOP_SCRIPTS)/eco_route.tcl || \
-	  { test -f $(TOP_BUILD)/eco2_routed.odb && cp $(TOP_BUILD)/eco2_routed.odb $@ && \
-	    echo "fix-up session stopped; eco2.odb is the route before the fix-up" | tee -a $(TOP_BUILD)/reports/eco2.rpt; }
+$(TOP_BUILD)/eco2_grt.odb: $(TOP_BUILD)/eco2_place.odb $(call content,$(TOP_TREE_COMMON) $(TOP_SCRIPTS)/eco_grt.tcl $(TOP_SCRIPTS)/eco_global_route.tcl)
+	ECO_ROUND=2 $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco2_global_route.log $(TOP_SCRIPTS)/eco_global_route.tcl
+
+$(TOP_BUILD)/eco2.odb: $(TOP_BUILD)/eco2_grt.odb $(call content,$(TOP_ECO_SCRIPTS) $(TOP_SCRIPTS)/eco_grt.tcl $(TOP_SCRIPTS)/eco_route.tcl)
+	ECO_ROUND=2 $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco2_route.log $(TOP_SCRIPTS)/eco_route.tcl
 endif
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco2.odb \
