@@ -46,7 +46,7 @@ proc split_slow_clock_leaves {limit reach} {
       continue
     }
     set index 0
-    while {[$block findInst clk_leaf_split_$index] ne "NULL"} {
+    while {[$block findInst clk_leaf_split_$index] ne "NULL" || [$block findNet clk_leaf_split_$index] ne "NULL"} {
       incr index
     }
     set output [odb::dbNet_create $block clk_leaf_split_$index]
@@ -145,4 +145,21 @@ proc delay_capture_clocks {{extra 5.0}} {
     incr chains
   }
   utl::info FLW 740 "useful skew: $registers capturing registers delayed by $buffers buffers in $chains chains."
+}
+
+# A buffer that shares its output net's name makes the netlist illegal Verilog
+# and the SPEF's node names ambiguous: the leaf split and the useful-skew chains
+# name both alike, and the flow's SPEF reader then dropped those clock nets'
+# nodes (STA-1652, "pin clk_leaf_split_3:18 not found"), so that the ECO of
+# f34d637 saw no slew at refresh_ramp[0], where signoff read 88.2 ps at TT.
+# Each such instance takes the suffix _buffer.
+proc rename_net_named_instances {} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$block findNet $name] ne "NULL"} {
+      $inst rename ${name}_buffer
+      utl::info FLW 731 "Renamed instance $name to ${name}_buffer."
+    }
+  }
 }

@@ -16,6 +16,9 @@ file mkdir $reports
 # with only the added and resized cells legalized. The second half
 # (eco_route.tcl) routes the result.
 
+# instances named like their output nets, ahead of the extraction
+rename_net_named_instances
+
 # extracted parasitics of the routed top
 set spef $::env(TOP_BUILD)/[expr {$round == 1 ? "route.spef" : "eco.spef"}]
 define_process_corner -ext_model_index 0 $kit_platform/rcx_patterns.rules
@@ -43,8 +46,6 @@ if {$setup < 0} {
   set hold [worst_corner_slack min]
   puts $summary [format "after %d threshold swaps: setup %.1f ps, hold %.1f ps" [llength $swapped] $setup $hold]
 }
-# The swapped design moves no wire, so it stands if the repair's route fails.
-write_db $::env(TOP_BUILD)/${tag}_swaps.odb
 
 # The resizer estimates each net that it changes. Without an estimate it fell
 # back to wire-load models (EST-0027), which the kit does not have, so the
@@ -114,4 +115,8 @@ puts $summary [format "repair: %d cells added or resized; setup %.1f ps, hold %.
 close $summary
 utl::info FLW 751 "[llength $changed] cells added or resized."
 
+# extract_parasitics rewrites the wires that it reads: written after it, the
+# route stage's clean database (1 violation in a 20 x 15 um window of the hub by
+# the router's checker) held 28,088 there. The route half clears every wire of
+# this database before it routes again, so only its placement is used.
 write_db $::env(TOP_BUILD)/${tag}_place.odb

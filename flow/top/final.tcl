@@ -1,4 +1,5 @@
 source $::env(TOP_ROOT)/flow/top/load.tcl
+source $::env(TOP_ROOT)/flow/top/clock_leaves.tcl
 read_views
 read_db $::env(TOP_BUILD)/eco2.odb
 
@@ -12,16 +13,8 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
-# insert_buffer gives a buffer and its output net the same name, which makes the
-# netlist illegal Verilog and the SPEF's node names ambiguous
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$block findNet $name] ne "NULL"} {
-    $inst rename ${name}_buffer
-    utl::info FLW 731 "Renamed instance $name to ${name}_buffer."
-  }
-}
+# instances named like their output nets (clock_leaves.tcl)
+rename_net_named_instances
 
 write_db $::env(TOP_BUILD)/final.odb
 write_def $::env(TOP_BUILD)/final.def

@@ -132,18 +132,28 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb
 $(TOP_BUILD)/eco2.odb: $(TOP_BUILD)/eco.odb
 	cp $(TOP_BUILD)/eco.odb $@
 else
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco_place.odb $(call content,$(TOP_ECO_SCRIPTS) $(TOP_SCRIPTS)/eco_grt.tcl $(TOP_SCRIPTS)/eco_route.tcl)
-	ECO_ROUND=1 $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco_route.log $(TOP_SCRIPTS)/eco_route.tcl
+# each round: a global route, then the detailed route with its extraction and
+# threshold swaps, then the swaps applied to the routed database
+TOP_ECO_ROUTE_SCRIPTS = $(TOP_ECO_SCRIPTS) $(TOP_SCRIPTS)/eco_route.tcl $(TOP_SCRIPTS)/eco_swaps.tcl
+TOP_ECO_GRT_SCRIPTS = $(TOP_TREE_COMMON) $(TOP_SCRIPTS)/eco_grt.tcl $(TOP_SCRIPTS)/eco_global_route.tcl
 
-$(TOP_BUILD)/eco2_grt.odb: $(TOP_BUILD)/eco2_place.odb $(call content,$(TOP_TREE_COMMON) $(TOP_SCRIPTS)/eco_grt.tcl $(TOP_SCRIPTS)/eco_global_route.tcl)
+$(TOP_BUILD)/eco_grt.odb: $(TOP_BUILD)/eco_place.odb $(call content,$(TOP_ECO_GRT_SCRIPTS))
+	ECO_ROUND=1 $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco_global_route.log $(TOP_SCRIPTS)/eco_global_route.tcl
+
+$(TOP_BUILD)/eco2_grt.odb: $(TOP_BUILD)/eco2_place.odb $(call content,$(TOP_ECO_GRT_SCRIPTS))
 	ECO_ROUND=2 $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco2_global_route.log $(TOP_SCRIPTS)/eco_global_route.tcl
 
-$(TOP_BUILD)/eco2.odb: $(TOP_BUILD)/eco2_grt.odb $(call content,$(TOP_ECO_SCRIPTS) $(TOP_SCRIPTS)/eco_grt.tcl $(TOP_SCRIPTS)/eco_route.tcl)
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco_grt.odb $(call content,$(TOP_ECO_ROUTE_SCRIPTS))
+	ECO_ROUND=1 $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco_route.log $(TOP_SCRIPTS)/eco_route.tcl
+	ECO_ROUND=1 $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco_swaps.log $(TOP_SCRIPTS)/eco_swaps.tcl
+
+$(TOP_BUILD)/eco2.odb: $(TOP_BUILD)/eco2_grt.odb $(call content,$(TOP_ECO_ROUTE_SCRIPTS))
 	ECO_ROUND=2 $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco2_route.log $(TOP_SCRIPTS)/eco_route.tcl
+	ECO_ROUND=2 $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco2_swaps.log $(TOP_SCRIPTS)/eco_swaps.tcl
 endif
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco2.odb \
-  $(call content,$(TOP_COMMON) $(TOP_SCRIPTS)/final.tcl)
+  $(call content,$(TOP_COMMON) $(TOP_SCRIPTS)/clock_leaves.tcl $(TOP_SCRIPTS)/final.tcl)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/final.log $(TOP_SCRIPTS)/final.tcl
 
 # The partitions' layout comes from their own GDS. The kit ships no layout for
