@@ -507,3 +507,28 @@ The records beside this file give the cause and the fix.
      - 0 before the ECO; the ECO's route crashed (exit 139)
      - -
      - -
+   * - :doc:`route_top`
+     - top
+     - 688b4e9
+     - ECO round 1 (f34d637): repair on the extraction, new route of the whole top;
+       signoff without record on its final database
+     - -24.3 (signoff)
+     - -
+     - -4.9 ps FF (signoff)
+     - 0 after 12 iterations, 852 mm
+     - 0 in the router after iteration 7, 725 mm; 38,189 in signoff's check (database
+       written after its extraction)
+     - -
+     - -
+   * - :doc:`route_top`
+     - top
+     - 688b4e9
+     - ECO round 2 (797c8de): useful skew, repair with 15 ps of margin, new route
+     - +0.6 (flow's extraction, after 25 swaps)
+     - 0.00
+     - +1.0 ps FF (flow's extraction)
+     - 0, 853 mm
+     - 0 in the router after iteration 9; database written after its extraction, not
+       taken further
+     - -
+     - -
