@@ -20,9 +20,6 @@ Usage: def_stream_paths.py IN.def OUT.def
 import re
 import sys
 
-POINT = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+(\S+))?\s*\)")
-
-
 def via_layers(lines):
     """Bottom and top metal of each via that the DEF defines, and of the kit's VIAmn."""
     layers = {}
@@ -61,7 +58,7 @@ def other_layer(via, layer, defined):
 
 
 def tokens_of(text):
-    """Points as ('pt', x, y, ext), and words."""
+    """Parenthesised groups as ('grp', [values]), and words."""
     out = []
     position = 0
     while position < len(text):
@@ -69,11 +66,11 @@ def tokens_of(text):
             position += 1
             continue
         if text[position] == "(":
-            match = POINT.match(text, position)
-            if not match:
-                raise ValueError(f"cannot read a point in: {text[position:position + 60]}")
-            out.append(("pt", match.group(1), match.group(2), match.group(3)))
-            position = match.end()
+            end = text.find(")", position)
+            if end < 0:
+                raise ValueError(f"unclosed group in: {text[position:position + 60]}")
+            out.append(("grp", text[position + 1:end].split()))
+            position = end + 1
             continue
         end = position
         while end < len(text) and not text[end].isspace() and text[end] != "(":
@@ -108,8 +105,17 @@ def rewrite_statement(statement, defined):
             previous = None
             after_point = False
             continue
-        if token[0] == "pt":
-            _, x, y, ext = token
+        if token[0] == "grp":
+            values = token[1]
+            if not 2 <= len(values) <= 3 or layer is None:
+                # a connection ( instance pin ) ahead of the routing, kept as it is
+                if layer is not None:
+                    raise ValueError(f"cannot read the point ( {' '.join(values)} )")
+                out.append("( " + " ".join(values) + " )")
+                index += 1
+                continue
+            x, y = values[0], values[1]
+            ext = values[2] if len(values) == 3 else None
             x = previous[0] if x == "*" and previous else x
             y = previous[1] if y == "*" and previous else y
             if ext is not None and after_point and previous is not None:
@@ -118,20 +124,27 @@ def rewrite_statement(statement, defined):
                 if taper:
                     out.append("TAPER")
                 out.append(f"( {previous[0]} {previous[1]} )")
+                out.append(f"( {x} {y} {ext} )")
                 splits += 1
-            text = f"( {token[1]} {token[2]} {ext} )" if ext is not None else f"( {token[1]} {token[2]} )"
-            if ext is not None and after_point and previous is not None:
-                text = f"( {x} {y} {ext} )"
-            out.append(text)
+            else:
+                out.append("( " + " ".join(values) + " )")
             previous = (x, y)
             after_point = True
             index += 1
+            continue
+        if token == ("word", "RECT"):
+            # a patch relative to the last point; the run goes on from that point
+            if index + 1 >= len(tokens) or tokens[index + 1][0] != "grp" or len(tokens[index + 1][1]) != 4:
+                raise ValueError("RECT without its four values")
+            out.append("RECT")
+            out.append("( " + " ".join(tokens[index + 1][1]) + " )")
+            index += 2
             continue
         word = token[1]
         if layer is not None and previous is not None and re.match(r"VIA", word) and not word.startswith("VIRTUAL"):
             layer = other_layer(word, layer, defined)
             after_point = False
-        elif word in ("MASK", "RECT", "VIRTUAL", "STYLE", "TAPERRULE"):
+        elif word in ("MASK", "VIRTUAL", "STYLE", "TAPERRULE"):
             raise ValueError(f"{word} in a routed net is not handled")
         out.append(word)
         index += 1
