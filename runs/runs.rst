@@ -532,3 +532,15 @@ The records beside this file give the cause and the fix.
        taken further
      - -
      - -
+   * - :doc:`route_top`
+     - top
+     - 688b4e9
+     - ECO round 1 with the flow of 44f2f19 (route written before its extraction);
+       signoff --only routing, lvs, slack, electrical, clocks, ir without record
+     - +3.0 (signoff)
+     - 0.00
+     - -2.4 ps FF at 1 endpoint (signoff)
+     - 0, 851 mm
+     - 0 in the router after iteration 7, 725 mm; signoff's routing check and LVS pass
+     - -
+     - -
