@@ -544,3 +544,14 @@ The records beside this file give the cause and the fix.
      - 0 in the router after iteration 7, 725 mm; signoff's routing check and LVS pass
      - -
      - -
+   * - :doc:`route_top`
+     - top
+     - 688b4e9
+     - ECO round 2 with the flow of 44f2f19, on round 1's database
+     - +5.8 (flow's extraction, after 58 swaps)
+     - 0.00
+     - -1.3 ps FF (flow's extraction)
+     - 0, 852 mm
+     - 0 in the router after iteration 6, 725 mm
+     - -
+     - -
