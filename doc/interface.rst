@@ -22,42 +22,49 @@ Clocks and resets
      - AXI4-Lite clock, 1.874 ns. It is the clock generator's divide-by-two of ``clk``,
        and its rising edges coincide with every second rising edge of ``clk`` at the
        ports. The offset that the routed block tolerates is measured in
-       :doc:`integration`.
+       :doc:`integration` (Clocks).
    * - ``rst_n``
      - Core domain reset, synchronous to ``clk``, active low. It is also the ARESETn of
        ``m_axi_*`` and ``m_axis_*``.
    * - ``s_axil_aresetn``
      - Lite domain reset, synchronous to ``clk_lite``, active low.
 
-Both resets are distributed by register pipelines, so each has a minimum length.
+Both resets are distributed by register pipelines, ``rst_n`` through three registers
+at the top (``D`` = 3) and two more inside each ray core, ``s_axil_aresetn`` through
+two (``D`` = 2). The system must hold each reset low for the length in the table. The
+logic needs less, as derived in the specification (Clocks and resets), and the
+testbenches run both resets at that least length and at one cycle less.
 
 .. list-table::
    :header-rows: 1
 
    * - Reset
-     - Minimum length
+     - Length to provide
+     - Least length the logic needs
      - What it clears
    * - ``rst_n``
      - 16 cycles of ``clk``
+     - 3 cycles of ``clk``
      - The memory manager, dispatcher, propagation unit, slice pair control, pixel merge,
        all four ray cores, the command and status transfer registers in the ``clk``
        domain, and the performance counters.
    * - ``s_axil_aresetn``
      - 8 cycles of ``clk_lite``
+     - 2 cycles of ``clk_lite``
      - The AXI4-Lite interface, every control register (to the reset values below), the
        sticky status bits and ``irq``.
 
-The reset pipelines are three registers deep at the top and two more inside each ray
-core, and the longest pipeline that must be flushed is the brick broadcast (six
-stages), so 16 cycles leave a margin of five. A reset shorter than its minimum has no
-defined outcome.
+A reset shorter than the least length has no defined outcome. Registers that only hold
+data behind a valid, the six stages of the brick broadcast among them, are not reset
+and need no flushing.
 
-While ``rst_n`` is low, and for the pipeline's depth after it rises, ``m_axi_arvalid``,
-``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axis_tvalid`` are low and ``m_axi_rready``,
-``m_axi_bready`` are low, so no transfer takes place at the memory or pixel ports. The
-NoC port and the compositor input must be reset with ``rst_n``, because beats that are
-in flight when it falls are lost. Before a core reset alone, software issues the stop
-command and waits for ``STATUS.idle`` (see Stop command below).
+Each domain's ports are closed by a gate register beside its pipeline. Counting the
+first edge that samples the reset low as edge 0, a reset of ``L`` cycles closes the
+ports at edges 1 to ``L + D``. While they are closed, ``m_axi_arvalid``,
+``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axis_tvalid``, ``m_axi_rready`` and
+``m_axi_bready`` are low, so no transfer takes place at the memory or pixel ports.
+Beats that are in flight at these ports when ``rst_n`` falls are lost. The sequence
+that avoids this is given in :doc:`integration` (Resets).
 
 While ``rst_n`` is low the AXI4-Lite port stays fully usable. A command written while
 the core domain is in reset is dropped, and ``STATUS.cmd_dropped`` is set.
@@ -158,8 +165,7 @@ Control port, ``s_axil_*``
 AXI4-Lite subordinate on ``clk_lite``, 32-bit data, 8-bit address: ``awaddr[7:0]``,
 ``awvalid``, ``awready``, ``wdata[31:0]``, ``wstrb[3:0]``, ``wvalid``, ``wready``,
 ``bresp[1:0]``, ``bvalid``, ``bready``, ``araddr[7:0]``, ``arvalid``, ``arready``,
-``rdata[31:0]``, ``rresp[1:0]``, ``rvalid``, ``rready``. ``irq`` is a level on
-``clk_lite``.
+``rdata[31:0]``, ``rresp[1:0]``, ``rvalid``, ``rready``, and ``irq``.
 
 A write is taken when both ``awvalid`` and ``wvalid`` are high and no response is
 waiting: ``awready`` and ``wready`` rise together for one cycle, and ``bvalid`` follows
@@ -336,8 +342,8 @@ start in between is dropped.
 Interrupt
 ~~~~~~~~~
 
-``irq`` is high while any sticky bit of ``STATUS`` is set whose bit in ``IRQ_ENABLE`` is
-set. It is a registered output in the lite domain.
+``irq`` is a level, registered in the lite domain. It is high while any sticky bit of
+``STATUS`` is set whose bit in ``IRQ_ENABLE`` is set.
 
 Throughput counters
 ~~~~~~~~~~~~~~~~~~~
@@ -475,18 +481,69 @@ Partition status, ``st_*``
 Partition ports
 ---------------
 
-``clk``, ``rst_n``, ``core_id[1:0]`` (tied to the instance number at the top), the
-``bk_*`` inputs, ``bk_ready``, the ``px_*`` and ``st_*`` signals, and ``scan_en``,
-``scan_in[1:0]``, ``scan_out[1:0]``.
+Every partition port is timed against ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Use
+   * - ``clk``
+     - input
+     - 1
+     - Core clock
+   * - ``rst_n``
+     - input
+     - 1
+     - Reset from the top's pipeline, active low
+   * - ``core_id``
+     - input
+     - 2
+     - Instance number, tied to a constant at the top
+   * - ``bk_valid`` to ``bk_data``
+     - input
+     - 294
+     - Brick bus, see above
+   * - ``bk_ready``
+     - output
+     - 1
+     - Slot freed
+   * - ``px_valid``, ``px_data``
+     - output
+     - 1, 32
+     - Pixel output
+   * - ``px_ready``
+     - input
+     - 1
+     - Pixel taken
+   * - ``st_tile_done``, ``st_sample``, ``st_stranded``, ``st_idle``
+     - output
+     - 1 each
+     - Partition status
+   * - ``scan_en``
+     - input
+     - 1
+     - Shift enable
+   * - ``scan_in``, ``scan_out``
+     - input, output
+     - 2, 2
+     - Chains 0 and 1 of the core
+
+``core_id`` must be tied to a constant, because the core treats it as static. A
+partition on its own has no port gate, and it needs ``rst_n`` low for at least 3 cycles
+of ``clk`` (the specification, Clocks and resets).
 
 Scan ports
 ----------
 
 ``scan_en`` and ``scan_in[10:0]``, ``scan_out[10:0]`` at the top. Chains 0 to 7 pass
 through the cores (chain ``2 q + n`` is chain ``n`` of core ``q``), chains 8 and 9 hold
-the top's ``clk`` registers and chain 10 its ``clk_lite`` registers. In the ``shift``
-mode both clock ports run at 100 MHz. Chains are inserted after synthesis, and the
-RTL declares the ports, with the top's own ``scan_out`` bits tied low.
+the top's ``clk`` registers and chain 10 its ``clk_lite`` registers. Chains are
+inserted after synthesis, and the RTL declares the ports, with the top's own
+``scan_out`` bits tied low. The shift clock, the chain lengths and the timing of
+``scan_en`` are given in :doc:`integration` (Test).
 
 Fixed latencies
 ---------------
