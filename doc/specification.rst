@@ -846,9 +846,11 @@ metal rules (0.072 um on M7, 1.0 um on M8 and M9 for straps over 1 um wide, wher
 Sign-off draws a hardened block's current at the middle of each of its supply pins,
 with the middles of one rail tied together. The top's grid must therefore bring the
 whole current of a partition to a line down the partition's middle, and every um of
-pin between a middle and the nearest M7 strap adds 1.32 ohm. A partition takes 126.9 mW, which is 181 mA on each rail at 0.7 V. The clock gates
-that are being added to the partition will lower that figure, so the margin is also
-given at 80 mW (114 mA). The top's 2% is 14 mV, or 77 milliohm at 181 mA.
+pin between a middle and the nearest M7 strap adds 1.32 ohm. The grid was derived when
+a partition took 126.9 mW (181 mA on each rail at 0.7 V, routed without clock gates at
+5f695ec), and the margin was also given at 80 mW (114 mA) for the clock gates then
+planned. The routed partition with clock gates takes 68.7 mW (98 mA), in its recorded
+sign-off run at 5d4307f. The top's 2% is 14 mV, or 77 milliohm at 181 mA.
 
 The drop was derived with a resistor model of the straps over the die. M9 and M8
 straps are wires between their crossings, the 13 M7 straps nearest the middle of
