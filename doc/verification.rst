@@ -212,54 +212,75 @@ exponent of 8 or more. Its frames give every pixel the same ray, so all pixels m
 agree and ``PERF_SAMPLES`` is 1024 times the ray's span from the entry and exit rule,
 without the model.
 
-On commit 026341b the check catches 25 of the 30, one short of its bar of 26, and the
-control draw passes. The five survivors below change no output that the specification
-fixes. Each change, applied to a copy of the RTL (the ray map's in all four cores, also
-with the bit inverted instead of stuck), leaves every run passing with the same printed
-pixel, sample, cycle and brick-read figures as the RTL. The bench already has twelve
-runs, the most that sign-off allows, so a new test would have to share a run.
+On commit cfec920 the check catches 25 of the 30, one short of its bar of 26, and the
+control draw passes. The run took 12 minutes on four cores. The five survivors below
+change no output that the specification fixes under any legal sequence at the ports, so
+no test of the top testbench can catch them, and this draw cannot reach its bar through
+the bench. Each change, applied to a copy of the RTL at cfec920 (the ray map's in all
+four cores), leaves all twelve runs passing with the same printed lines as the RTL,
+figures included. A second copy with probes on the conditions that the arguments rest on
+was run through the same twelve runs. The table also names the sequence that was
+examined for each survivor as a new test, and why it cannot show the change.
 
 .. list-table::
    :header-rows: 1
 
    * - Survivor
-     - Why no test sees it
+     - Why no legal sequence shows it
    * - Ray map ``marked_ray`` bit 1 stuck at 1 in ``u_core1``
      - The bypass covers the cycle after a visit issue, before the busy lookup holds
-       the mark. A visit never shares a cycle with a scan step, and its ray comes from
-       the other slot, because a slot holds hit bits only behind the scan pointer and is
-       refilled only when none is left. The other slot's hit lookup, registered in the
-       issue cycle, still holds that ray's bit and blocks the scan, and a cycle later
-       the busy lookup holds the mark. A lost bypass therefore never lets a busy ray
-       through, and a false one (ray ``R`` taken as ``R + 2``) holds the scan for one
-       cycle at most. Not even ``PERF_CYCLES`` changes in any run.
+       the mark. A visit never shares a cycle with a scan step, so the scan pointer has
+       not moved. A visited ray equal to the scan ray came from the slot that the scan is
+       not in, because a slot holds hit bits only behind the scan pointer and is refilled
+       only when none is left. That slot's hit lookup, registered in the issue cycle
+       before the clear, still blocks the scan. A lost bypass therefore never lets a busy
+       ray through, and a false one (ray ``R`` taken as ``R + 2``) delays the scan by one
+       cycle, which changes no output that the specification fixes. In the probe runs the
+       bypass matched only at ray 0, 40 to 82 times a core in the deep and workload runs,
+       and never as the only thing that held the scan. A scan at ``R + 2`` just after a
+       visit of ``R`` never arose.
    * - Footprint ``base_c`` bit 2 stuck at 0
      - It lowers a slab's faces by 4/65536 voxel where the bit is set, at most 76/65536
-       over the 19 slabs of a super-tile, since each super-tile starts from 0. Lower
-       bounds only fall. Upper bounds clear the exact footprint by ``MARGIN`` rounded up
-       to 1/16 voxel, and ``MARGIN`` is not 0 whenever ``RATIO_C`` is not, because it
-       must be at least ``|STEP_c|``. No brick with samples leaves a mask, so pixels,
-       samples and ``stranded`` cannot change. Only sample-free bricks at a range's edge
-       can, and the specification leaves those to the rounding (the walk reads up to
-       10% more beats than the model's exact walk), so a check of them would test the
-       RTL against itself.
+       over the 19 slabs of a super-tile. The reach at the faces enters each bound once,
+       truncated to 1/16 voxel, so a bound falls by 1/16 voxel at most. Lower bounds only
+       fall, which can add a brick at a low edge, and the specification sets no upper
+       limit on the bricks read. An upper bound adds 4/16 voxel for its truncated terms,
+       so it falls below the specification's bound (the corner rays at the faces, widened
+       by ``MARGIN`` and rounded up to 1/16 voxel) only if those terms lose more than 3/16
+       beyond the gain of the spread's rounding. For the core that sets the union's upper edge, the tile
+       origin, the positive pixel steps of its offset and a reach that the mutant moves
+       lose at most 2.93/16 together, found by enumerating the fractions of the pixel
+       steps in each sign case. A random search of 400,000 cases over origins, steps,
+       margins and reaches found no union below the specification's either. No brick
+       that the specification requires leaves the walk. Core 3 alone can lose an edge
+       brick from its mask when both its pixel steps along ``c`` are negative, but that
+       brick holds none of its samples, and masks do not reach the ports.
    * - Pixel merge ``frame_active`` kept high after the last tile
      - It gates only the count of tile ends. No beat comes between the last tile end
        of a frame and the next ``start_frame``, which clears the count: every core has
        sent its last super-tile, and after ``stop`` a start needs a core reset, which
        clears both. A stray tile end would still need 511 more, as ``tiles_sent`` is 9
-       bits wide and equals the frame's tiles after ``frame_done``.
+       bits wide and equals the frame's tiles after ``frame_done``. A status read after
+       the last tile shows ``frame_done`` and ``frame_busy``, which do not depend on it.
+       In the probe runs no beat with ``tlast`` was taken while ``frame_active`` was low.
    * - Propagation ``beat_index`` not restarted by ``start``
      - It counts ID 1 beats modulo 4. A refresh reads in blocks of four one-beat
        bursts and ends only after the means of its last row, so the index is 0 at every
-       accepted ``start_refresh``. Only ``stop`` can leave it inside a block, and every
-       start after ``stop`` is dropped until a core reset, which clears it.
+       accepted ``start_refresh``. Only ``stop`` can leave it inside a block, and a
+       refresh started after ``stop`` is dropped until a core reset, which clears the
+       index. The memory model drops the reads in flight at ``rst_n``, as the interface
+       requires of the NoC. In the stop run 61 core resets met the index inside a block,
+       and every accepted start found it at 0.
    * - Write-address skid ``spare_data`` bit 37 inverted
      - The spare stage fills only when the output stage holds an address not yet taken
        and the propagation unit offers the next one. The next address is offered after
        the current burst's fourth beat is read, which needs its first three W beats
        taken, and W beats pass only after that burst's AW handshake, which empties the
-       output stage. An ``awready`` stall delays both alike.
+       output stage. An ``awready`` stall delays both alike, and so does the gate that
+       closes the port in the first cycles of a core reset. The spare stage never filled
+       in the probe runs.
+
+No test was added, so the twelve runs and their run times are unchanged.
 
 The fixed-latency testbench (``tests/latency/run.sh``) binds probes into the macro
 models of ``vre_top`` and checks both fixed latencies on RTL. It has not yet run on a
