@@ -242,19 +242,20 @@ examined for each survivor as a new test, and why it cannot show the change.
    * - Footprint ``base_c`` bit 2 stuck at 0
      - It lowers a slab's faces by 4/65536 voxel where the bit is set, at most 76/65536
        over the 19 slabs of a super-tile. The reach at the faces enters each bound once,
-       truncated to 1/16 voxel, so a bound falls by 1/16 voxel at most. Lower bounds only
-       fall, which can add a brick at a low edge, and the specification sets no upper
-       limit on the bricks read. An upper bound adds 4/16 voxel for its truncated terms,
-       so it falls below the specification's bound (the corner rays at the faces, widened
-       by ``MARGIN`` and rounded up to 1/16 voxel) only if those terms lose more than 3/16
-       beyond the gain of the spread's rounding. For the core that sets the union's upper edge, the tile
-       origin, the positive pixel steps of its offset and a reach that the mutant moves
-       lose at most 2.93/16 together, found by enumerating the fractions of the pixel
-       steps in each sign case. A random search of 400,000 cases over origins, steps,
-       margins and reaches found no union below the specification's either. No brick
-       that the specification requires leaves the walk. Core 3 alone can lose an edge
-       brick from its mask when both its pixel steps along ``c`` are negative, but that
-       brick holds none of its samples, and masks do not reach the ports.
+       truncated to 1/16 voxel, so a bound falls by 1/16 voxel at most. Lower bounds
+       only fall, which can add a brick at a low edge, and the specification sets no
+       upper limit on the bricks read. An upper bound adds 4/16 voxel for its truncated
+       terms, so it falls below the specification's bound (the corner rays at the faces,
+       widened by ``MARGIN`` and rounded up to 1/16 voxel) only if those terms lose more
+       than 3/16 beyond the gain of the spread's rounding. For the core that sets the
+       union's upper edge, the tile origin, the positive pixel steps of its offset and a
+       reach that the mutant moves lose at most 2.93/16 together, found by enumerating
+       the fractions of the pixel steps in each sign case. A random search of 400,000
+       cases over origins, steps, margins and reaches found no union below the
+       specification's either. No brick that the specification requires leaves the walk.
+       Core 3 alone can lose an edge brick from its mask when both its pixel steps along
+       ``c`` are negative, but that brick holds none of its samples, and masks do not
+       reach the ports.
    * - Pixel merge ``frame_active`` kept high after the last tile
      - It gates only the count of tile ends. No beat comes between the last tile end
        of a frame and the next ``start_frame``, which clears the count: every core has
