@@ -144,6 +144,7 @@ proc buffer_clock_net {net radius spacing} {
     }
   }
   set buffers 0
+  set moved {}
   foreach group [lsort -real -index 0 $far] {
     lassign $group distance x y cluster
     set best ""
@@ -164,13 +165,93 @@ proc buffer_clock_net {net radius spacing} {
     }
     set head [add_repeater $input $x $y]
     incr buffers
-    foreach load $cluster {
-      set iterm [lindex $load 0]
+    set iterms [lmap load $cluster {lindex $load 0}]
+    foreach iterm $iterms {
       $iterm disconnect
       $iterm connect $head
     }
+    lappend ::load_groups [list [$net getName] [$head getName] $iterms]
+    lappend moved {*}$iterms
+  }
+  set near {}
+  foreach iterm $loads {
+    if {$iterm ni $moved} {
+      lappend near $iterm
+    }
+  }
+  if {[llength $near]} {
+    lappend ::load_groups [list [$net getName] [$net getName] $near]
   }
   return $buffers
+}
+
+proc pin_arrival {iterm} {
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set pin [sta::find_pin $name]
+  if {$pin eq ""} {
+    error "no timing pin $name"
+  }
+  return [get_property $pin arrival_max_rise]
+}
+
+proc net_delays {net_name iterms} {
+  set driver [pin_arrival [[[ord::get_db_block] findNet $net_name] getFirstOutput]]
+  return [lmap iterm $iterms {expr {[pin_arrival $iterm] - $driver}}]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]
+}
+
+# The repeaters take out wire delay that the tree stage balanced around: on
+# round 2 the gates behind the strip's gate tree became up to 170 ps earlier,
+# and 3,500 flops with them, from 522 to 649 ps at SS to 444 to 639 ps. Each
+# group of loads that now arrives more than LEAD ps earlier, counted from its
+# net's original driver, gets BUFx4 stages between its buffer and its loads
+# until it arrives within a stage of that, a little earlier than before.
+proc restore_net_delays {lead step} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set added 0
+  set worst 0.0
+  foreach group $::load_groups {
+    lassign $group original driving iterms
+    set before [mean [lmap iterm $iterms {dict get $::old_delays $original $iterm}]]
+    set now [mean [net_delays $original $iterms]]
+    set early [expr {$before - $now - $lead}]
+    set worst [expr {max($worst, $early)}]
+    set count [expr {int($early / $step + 0.5)}]
+    if {$count < 1} continue
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set x [expr {$x + $pin_x / [llength $iterms]}]
+      set y [expr {$y + $pin_y / [llength $iterms]}]
+    }
+    set input [$block findNet $driving]
+    for {set stage 0} {$stage < $count} {incr stage} {
+      set index [next_repeater_name]
+      set buffer [odb::dbInst_create $block $master clk_repeater_$index]
+      $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block clk_repeat_$index]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $output
+      set input $output
+      incr added
+    }
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  set ::load_groups [lmap group $::load_groups {
+    lassign $group original driving iterms
+    list $original [[[lindex $iterms 0] getNet] getName] $iterms
+  }]
+  return [list $added $worst]
 }
 
 # stops every SPACING um on the path down, then across, short of the end
@@ -243,24 +324,51 @@ global_route -start_incremental
 set before_cells [cell_masters]
 set before_pins [net_pins]
 
-# two passes, the second on the estimates of the first's new nets
-set ::repeater_index 0
-set kept_spef $::env(TOP_BUILD)/eco3_kept.spef
-foreach pass {1 2} {
-  set nets [slow_clock_nets 55.0 150.0]
-  set added 0
-  foreach net $nets {
-    incr added [buffer_clock_net $net 20.0 60.0]
-  }
-  utl::info FLW 770 "clock pass $pass: [llength $nets] nets over their slew limits, $added buffers added."
+proc read_estimates {spef kept_spef before_pins} {
   set rewired [rewired_nets $before_pins]
   set left_out [write_spef_without $spef $kept_spef $rewired]
   utl::info FLW 772 "[llength $rewired] rewired nets, $left_out of them left out of the extraction read."
   estimate_parasitics -placement
   read_extracted $kept_spef
+}
+
+# two passes, the second on the estimates of the first's new nets
+set ::repeater_index 0
+set ::load_groups {}
+set ::old_delays [dict create]
+set kept_spef $::env(TOP_BUILD)/eco3_kept.spef
+foreach pass {1 2} {
+  set nets [slow_clock_nets 55.0 150.0]
+  foreach net $nets {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    foreach iterm $loads delay [net_delays [$net getName] $loads] {
+      dict set ::old_delays [$net getName] $iterm $delay
+    }
+  }
+  set added 0
+  foreach net $nets {
+    incr added [buffer_clock_net $net 20.0 60.0]
+  }
+  utl::info FLW 770 "clock pass $pass: [llength $nets] nets over their slew limits, $added buffers added."
+  read_estimates $spef $kept_spef $before_pins
   puts $summary [format "clock pass %d: %d nets buffered with %d cells; setup %.1f ps, hold %.1f ps" $pass \
     [llength $nets] $added [worst_corner_slack max] [worst_corner_slack min]]
   if {!$added} break
+}
+
+# net delays restored, in up to three steps on new estimates
+foreach step {1 2 3} {
+  lassign [restore_net_delays 10.0 20.0] added worst
+  utl::info FLW 773 [format "delay step %d: %d BUFx4 added, load groups up to %.1f ps early" $step $added $worst]
+  if {!$added} break
+  read_estimates $spef $kept_spef $before_pins
+  puts $summary [format "delay step %d: %d BUFx4 added where groups were up to %.1f ps early; setup %.1f ps, hold %.1f ps" \
+    $step $added $worst [worst_corner_slack max] [worst_corner_slack min]]
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
