@@ -194,9 +194,21 @@ proc pin_arrival {iterm} {
   return [get_property $pin arrival_max_rise]
 }
 
+# A load that drives the clock on (a gate or a buffer) is measured at its
+# output, since the slew at its input sets its own delay.
 proc net_delays {net_name iterms} {
   set driver [pin_arrival [[[ord::get_db_block] findNet $net_name] getFirstOutput]]
-  return [lmap iterm $iterms {expr {[pin_arrival $iterm] - $driver}}]
+  set delays {}
+  foreach iterm $iterms {
+    set measured $iterm
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+        set measured $output
+      }
+    }
+    lappend delays [expr {[pin_arrival $measured] - $driver}]
+  }
+  return $delays
 }
 
 proc mean {values} {
@@ -209,6 +221,8 @@ proc mean {values} {
 # group of loads that now arrives more than LEAD ps earlier, counted from its
 # net's original driver, gets BUFx4 stages between its buffer and its loads
 # until it arrives within a stage of that, a little earlier than before.
+# Measured at the loads' inputs, the stages left the flops behind the beat gate
+# 81 ps early, since a sharper clock at a gate's input also shortens the gate.
 proc restore_net_delays {lead step} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
@@ -372,12 +386,13 @@ foreach step {1 2 3} {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# Round 1 routed within 3 ps of what its extraction read on the nets it kept,
-# so the margins are small: what moves is only the rerouted nets around the
-# new cells.
+# The detailed router reroutes far more than the cleared nets: its first pass
+# on this database took 11 minutes, where a route of every net took 13. Hold
+# therefore keeps round 2's margin, which its route brought from +8.1 to
+# -1.3 ps. Setup that the route loses goes to the route half's threshold swaps.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -skip_buffer_removal -repair_tns 100 -skip_gate_cloning
-repair_hold 6 -skip_buffer_removal
+repair_hold 12 -skip_buffer_removal
 set changed [changed_cells $before_cells]
 foreach inst $changed {
   dpl::set_padding_inst $inst 1 1
