@@ -198,7 +198,7 @@ its keep bit is first read in cycle 76.
 
 The measure of each walk position is registered, and its keep bit a cycle later, so that
 the measure and the 48-bit compares each have a cycle (in one cycle they missed the
-clock by 567 ps at the top's placement). The compares of the position against the four
+clock by 567 ps at the top's placement of the band test before 2d4341b). The compares of the position against the four
 cores' ranges are registered in the same way, which takes them out of the cycle that
 decides a brick start and moves the position. The walk therefore spends three cycles on a
 position, and a position whose mask is empty is passed over. The walk of a super-tile
@@ -220,7 +220,7 @@ direction signs, which follow the frame registers a cycle late and are first rea
 
 The measure is kept by differences and not formed from the position, because the two
 products and their sum still missed the clock by 90 ps in one cycle at the top's
-placement. Each move of the position registers its difference, and the measure adds it
+placement of 402b94e. Each move of the position registers its difference, and the measure adds it
 at the next edge, the same edge at which the direct formula was registered. A step of
 ``c`` by one brick changes the measure by ``14 r_b``. A return of ``c`` to the slab's
 first ``c`` adds ``14 r_b`` times the first less the last ``c``, and a step of ``b`` in
@@ -237,7 +237,7 @@ bits like the direct formula, so the two agree exactly.
 The walk reads ``stop`` from a copy of the control block's ``stopped`` register,
 ``walk_stop``, which loads the same next value and equals ``stopped`` in every cycle. The
 control block lies across the die from the brick start, and its register reached the
-dispatcher's state and descriptor count 60 ps late. A copy one cycle late would let one
+dispatcher's state and descriptor count 60 ps late at the top's placement of 402b94e. A copy one cycle late would let one
 more brick start or row address follow a stop, which the stop command does not allow, so
 the copy is exact. Synthesis merges registers with the same next value, so both
 registers carry a keep attribute.
@@ -266,7 +266,7 @@ The idle flag is registered beside the walk and read only in ``DRAIN``. Every cy
 until a descriptor is pushed, so the registered flag never reads 1 while the block is
 busy there. A tile end can thus come one cycle after the block falls idle. The credit
 and tile returns are taken from the hub's registers without a second register, which
-would delay every credit by a cycle and cost throughput (see :doc:`design_review`).
+would delay every credit by a cycle and cost throughput (see :doc:`design_review`, row 33).
 The kind and row of a header or tile end beat are registered in the annotation block,
 beside the beat select, from the state that sets ``local_send``, so they arrive with it.
 The memory manager decodes the ID of a read beat before its valid register and keeps a
@@ -305,14 +305,15 @@ valid equals the shared valid with that client's ID.
      - In ``DRAIN``, a registered idle flag of 1 is matched by the annotation block's
        own idle flag.
 
-The band test takes the throughput frame's walk from 359,936 beats to 266,688, of which
-205,568 belong to bricks where a core takes samples. The walk has two known weaknesses.
+In the reference model's walk at 8d9713f, the band test takes the throughput
+frame's walk from 359,936 beats to 266,688, of which 205,568 belong to bricks where a
+core takes samples. The walk has two known weaknesses.
 The per-core ranges still cover the cores' rectangles inside the band, and with early
 ray termination the walk still sends every brick of the footprint, also after the rays
 in it have finished, so the brick stream bounds the rate. In the single super-tile of
 ``samples_per_cycle_deep`` the rays take 728,459 samples, against 841,786 without
 termination, from the same 230 bricks and 96,540 beats, and the figure is 2.80 samples a
-cycle against 2.89 for the throughput frame.
+cycle against 2.89 for the throughput frame (both at 8d9713f).
 
 Memories
 --------
@@ -355,9 +356,12 @@ Sizes
 The partition is planned at 24,000 cells and the top's own logic at 15,000, so the block
 holds about 111,000 cells as placed. The propagation unit's ``LANES`` (2 to 4) is set
 at the first synthesis to bring the top nearest its planned size, which gave two lanes.
-The design as built is much larger than planned: 68,551 cells in the partition and
-51,780 in the top's own logic, about 326,000 as placed. The counts and their causes
-are in ``runs/``.
+The design as built is much larger than planned: 68,551 cells in the partition (placed,
+RTL 9609df0) and 51,780 in the top's own logic (first synthesis, RTL 67b3d95), about
+326,000 as placed. Later runs give other counts, such as 64,301 synthesized cells in the
+partition's signed-off netlist (5d4307f) and 64,900 placed cells of the top's own logic
+at 688b4e9. The counts and their causes are in the run records First synthesis,
+Partition placement and Top placement.
 
 Clocks and resets
 -----------------
@@ -378,7 +382,8 @@ and the hub. The slice memories' clock pins are taken off the tree builder's mac
 and hung on the nearest register leaf, so that they are clocked with their registers.
 Each branch is delayed at its head with BUFx4 until it lies within 12 ps of the latest,
 where a partition's branch counts the hub's latency plus the partition's own mean
-insertion from its views (220 ps at SS), and the ``clk_lite`` tree is delayed at its
+insertion from its views (220 ps at SS in the views of the partition routed at
+5f695ec), and the ``clk_lite`` tree is delayed at its
 root to the mean of ``clk``. Inside a partition an H-tree of BUFx12f starts at the
 corner pin, and its SRAMs are hung on the register leaves in the same way. The limits
 are 595 ps of insertion delay for ``clk``, 714 ps for ``clk_lite`` and 100 ps of skew,
@@ -600,7 +605,7 @@ enabled, so each macro clock pin is gated by the enable that the macro samples.
 
 A partition thus has 72 gates and 5,478 of its 8,191 flip-flops behind them, and the
 top's own logic has 53 gates and 4,906 of its 8,405 flip-flops behind them, counted in
-the synthesized netlists. The brick hub, the dispatcher and the footprint engine are not
+the synthesized netlists of 3e87c13 (partition) and fba3962 (top). The brick hub, the dispatcher and the footprint engine are not
 gated.
 
 ``test_enable`` is ``scan_en`` at both levels, so every gated flip-flop and SRAM is
@@ -709,8 +714,9 @@ and the routed top (RTL 10ccaec), with the netlists and parasitics that
      - 43
 
 The brick bus was measured with one inverter at the hub driving all four legs, so its
-SS figure holds the inverter and the long wires behind it, and its maximum will be
-loose once each leg has its own register at its partition's pins. Its FF figure is
+SS figure holds the inverter and the long wires behind it, and its maximum may be loose
+now that each leg has its own register at its partition's pins (c88ff50). Flat timing
+has not been run on a top routed with the leg registers. Its FF figure is
 taken at the outputs of the hub's broadcast registers rather than at the pins (28.6 ps),
 because a register at the pins drives them with neither. The hub's clock leaf runs up
 to 14 ps ahead of the partitions' mean at FF, so the earliest bit leaves the hub before
@@ -766,7 +772,8 @@ Floorplan
 
 A partition holds 4,588 um2 of macros (eight 8.36 x 33.6 um, four 8.36 x 28.0 um and
 one 16.72 x 84.0 um). The plan of 144 x 114 um left about 4,280 um2 for standard cells
-at 54% utilization, but the first synthesis gave 8,119 um2 of cells (65,743 cells), so
+at 54% utilization, but the first synthesis (RTL 963835f) gave 8,119 um2 of cells
+(65,743 cells), so
 the outline was grown at the same aspect ratio to 178 x 141 um, where macros and cells
 fill 54.8% of the core at the floorplan. The array is then 2 x 178 + 11.88 = 368 um wide
 and 2 x 141 + 11.88 = 294 um tall, which with a west strip of about 108 um and 5 um
@@ -856,7 +863,8 @@ The drop was derived with a resistor model of the straps over the die. M9 and M8
 straps are wires between their crossings, the 13 M7 straps nearest the middle of
 each partition are wires between the M8 crossings and the pins, each via array
 spans the strap that it crosses, every pin middle is tied to the partition's sink,
-and the bump points are ideal sources. The top's own cells (54 mW) are left out.
+and the bump points are ideal sources. The top's own cells (54 mW in the recorded
+sign-off of f7adc7b) are left out.
 For the worst partition and VDD:
 
 .. list-table::
