@@ -153,8 +153,8 @@ after the release.
      - The two port monitors, in every run
    * - Each reset at its minimum, alone and together, from a random start state
      - ``resets``: ``both_resets_minimum`` and the tests above, from the state that
-       random traffic leaves. Four-state benches at 3 and 2 cycles from all X, which
-       covers every start state (``+core_cycles=3 +lite_cycles=8`` and
+       random traffic leaves. Four-state benches at 3 and 2 cycles from all X, in place
+       of a random start state (``+core_cycles=3 +lite_cycles=8`` and
        ``+core_cycles=16 +lite_cycles=2`` for each alone). The RTL testbench cannot
        start from a random state, because the dispatcher's ``footprint_delay``
        assertion fails at the first edge, before the reset has reached it.
@@ -171,11 +171,16 @@ after the release.
 
 The sign-off's gate-level simulation runs every run of ``designs/vre_top.json`` on the
 synthesized and the final netlist, so it runs all of the top testbench's reset tests
-above, from three random starts and from all ones. It does not run ``+reset_short``
-or the four-state benches, which ``make reset-sim`` runs on RTL and on the synthesized
-netlist at the minimum lengths only.
+above, from three random starts and from all ones. It passed on round 1 of the top's
+ECO stage with the flow of f34d637, in a sign-off run without record that was stopped
+before its drc and mutants items (:doc:`route_top`). It does not run
+``+reset_short`` or the four-state benches, which ``make reset-sim`` runs on RTL and on
+the synthesized netlist at the minimum lengths only.
 
-Results, from the testbench built on commit c88ddc6 with these tests added:
+Results, from the testbench built on commit c88ddc6 with these tests added. The tests
+were committed at ce65f13 (four-state benches), 4629f84 (partition ``reset`` runs) and
+26209df (``resets`` and ``one_ray``), and the messages of the first two give the same
+results.
 
 .. list-table::
    :header-rows: 1
@@ -213,10 +218,11 @@ agree and ``PERF_SAMPLES`` is 1024 times the ray's span from the entry and exit 
 without the model.
 
 On commit cfec920 the check catches 25 of the 30, one short of its bar of 26, and the
-control draw passes. The run took 12 minutes on four cores. The five survivors below
-change no output that the specification fixes under any legal sequence at the ports, so
-no test of the top testbench can catch them, and this draw cannot reach its bar through
-the bench. Each change, applied to a copy of the RTL at cfec920 (the ray map's in all
+control draw passes. The run took 12 minutes on four cores. By the arguments in the
+table below, the five survivors change no output that the specification fixes under any
+legal sequence at the ports, so no test of the top testbench is expected to catch them,
+and this draw is not expected to reach its bar through the bench. The arguments rest on
+the RTL and on the probe runs and the search named in each row. Each change, applied to a copy of the RTL at cfec920 (the ray map's in all
 four cores), leaves all twelve runs passing with the same printed lines as the RTL,
 figures included. A second copy with probes on the conditions that the arguments rest on
 was run through the same twelve runs. The table also names the sequence that was
@@ -284,5 +290,7 @@ examined for each survivor as a new test, and why it cannot show the change.
 No test was added, so the twelve runs and their run times are unchanged.
 
 The fixed-latency testbench (``tests/latency/run.sh``) binds probes into the macro
-models of ``vre_top`` and checks both fixed latencies on RTL. It has not yet run on a
-netlist.
+models of ``vre_top`` and checks both fixed latencies on RTL. Through
+``make latency-netlist`` it passed on the routed netlists of the partition of 5f695ec
+and the top of f7adc7b (brick beat 5 edges, slice word 8 cycles, recorded at e35eb90),
+and it has not run on the netlists of the rebuilt levels.
