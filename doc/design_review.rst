@@ -1,10 +1,13 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by working
-concrete cases through it. Each row is a case that failed on the plan as first written,
-the fix that the specification now carries, and the test or run that covers it. The
-result column names the run that gave it.
+Concrete cases were worked through the plan before design work began, and through the
+design as later runs called for. Each row is a case that failed on the plan as first
+written or on a later state of the design, the fix that the specification now carries,
+and the test or run that covers it. The result column names the run that gave it.
+Where it reads "routed setup met (44f2f19)", the path was timed again in the routed top
+of round 1 of its ECO stage with the flow of 44f2f19, which met setup at SS by 3.0 ps
+in a sign-off run of selected items without record (:doc:`route_top`).
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +39,8 @@ result column names the run that gave it.
      - The outermost loop runs along the largest direction component, and the signs set
        only the loop directions.
      - ``workload`` and ``diag111`` runs of the top testbench.
-     - runs pass; 2.51 and 2.91 samples a cycle (9609df0), goal missed
+     - runs pass; 2.51 and 2.91 samples a cycle (9609df0), 2.89 and 2.92 with the
+       band test (8d9713f), goal missed
    * - 3
      - Two samples a visit on the single-port ray-state memory lose a cycle at every
        odd-length brick segment, 3.1% at (1, 1, 1).
@@ -45,7 +49,8 @@ result column names the run that gave it.
        scheduler and the port, pixel read-out uses free port cycles, fresh-ray bits
        replace initial writes.
      - Partition ``core_diag`` run, top ``workload`` figure.
-     - partition 0.937, top 2.51 samples a cycle (9609df0), goal missed
+     - partition 0.937, top 2.51 samples a cycle (9609df0), top 2.89 with the band test
+       (8d9713f), goal missed
    * - 4
      - A core whose part of a super-tile crosses no brick never sees the tile end, and
        the pixel merge waits forever.
@@ -104,8 +109,9 @@ result column names the run that gave it.
      - medium
      - A symmetric kernel with centre, edge and corner weights, three multiplies a
        texel. ``LANES`` is set from the first synthesis count.
-     - First synthesis cell counts in ``runs/``.
-     - ``LANES`` = 2; top 51,780 cells, size missed
+     - Cell counts of the First synthesis run record.
+     - ``LANES`` = 2; top 51,780 cells (RTL 67b3d95), planned size missed; the cell
+       ceilings were set from the synthesized netlists at 8f89783
    * - 11
      - Brick header beats sent when a brick is issued collide with returning R beats,
        because ``rready`` is never lowered and the bus carries one beat a cycle.
@@ -152,7 +158,7 @@ result column names the run that gave it.
      - high
      - Rays are shared by pixel parity, so the cores' paths differ by a pixel at most.
      - ``diag111`` run figure.
-     - 2.91 samples a cycle (9609df0), goal missed
+     - 2.91 samples a cycle (9609df0), 2.92 with the band test (8d9713f), goal missed
    * - 16
      - Port budgets referred to the clock port leave no room for 595 ps of insertion
        delay: a memory-port output would be due 965 ps after the edge, against 907.
@@ -162,10 +168,13 @@ result column names the run that gave it.
        near that mean.
      - Sign-off timing and clock checks after the tree, ``make flat-timing`` and
        ``make clock-latency``.
-     - open: the routed partition passes its clock checks (port skew 17 ps). Flat, on
-       the top's global-route database, the partitions' port registers are clocked at
-       448 to 475 ps (SS) with 64 ps of skew across groups, but the ``bk_*`` input
-       budget misses by 135 ps and ``scan_in`` by 163 ps
+     - open: the routed partition passes its clock checks (port skew 17 ps, sign-off of
+       5f695ec). Flat, on the top's global-route database (recorded at e9a9d6e), the
+       partitions' port registers are clocked at 448 to 475 ps (SS) with 64 ps of skew
+       across groups, but the ``bk_*`` input budget misses by 135 ps and ``scan_in`` by
+       163 ps. Rows 17 and 18 replace these budgets. On round 1 of the top's ECO stage
+       with the flow of 44f2f19 the port skew is 53.5 ps at SS against 46.9 ps
+       (sign-off without record)
    * - 17
      - One inverter behind each hub register drives the brick bus into all four
        partitions at 290 ps slew (SS), so the bus reaches them 470 ps after the mean
@@ -176,8 +185,9 @@ result column names the run that gave it.
        no extra cycle.
      - Top testbench, latency testbench (brick beat within 6 edges), top synthesis,
        ``make flat-timing`` after the next top route.
-     - pass on RTL, 5 edges, 1,189 hub flops (c88ff50); flat figures open until the
-       top is routed again
+     - pass on RTL, 5 edges, 1,189 hub flops (c88ff50); the top has since been routed
+       with the leg registers (ECO round 1 of 44f2f19), but ``make flat-timing`` has
+       not been run on it
    * - 18
      - The partition's port budgets were estimates with minimums of 0. Flat timing
        finds two inputs past their maximums, the pixel merge needing 436 ps of a
@@ -216,7 +226,7 @@ result column names the run that gave it.
        partition ``reset`` runs at 3 cycles and at 2, four-state benches at the
        minimums and one cycle less.
      - pass at 3 and 2 cycles, and one cycle less fails in all three benches (c88ddc6
-       with the new tests)
+       with the new tests, committed at ce65f13, 4629f84 and 26209df)
    * - 21
      - A ray whose entry falls exactly on a step through a face with a step of 1/256
        voxel or less (``RECIP`` exponent 8 or more) was never rendered, so the entry
@@ -225,7 +235,7 @@ result column names the run that gave it.
      - None needed in the design.
      - ``one_ray`` run: every pixel on one ray, pixels compared with each other and
        ``PERF_SAMPLES`` with the entry and exit rule.
-     - pass on RTL, mutant caught (c88ddc6 with the new tests)
+     - pass on RTL, mutant caught (c88ddc6 with the new tests, committed at 26209df)
    * - 22
      - The pixel merge clears ``frame_active`` after the last tile and the propagation
        unit restarts ``beat_index`` at each start, but no legal sequence needs either:
@@ -234,7 +244,8 @@ result column names the run that gave it.
      - low
      - None. The logic stays, and the top's mutants check keeps both as survivors.
      - Top mutants check.
-     - survivors 17 and 24 (c88ddc6)
+     - survivors 17 and 24 (c88ddc6), both again survivors at cfec920
+       (:doc:`verification`, Mutants)
    * - 23
      - Clearing bit 2 of the footprint's ``base_c`` moves a slab face by 4/65536 voxel,
        well inside the masks' rounding slack, and changes only bricks without samples.
@@ -243,7 +254,8 @@ result column names the run that gave it.
      - low
      - None. The brick read beats against the model's walk are printed for each frame.
      - Top mutants check.
-     - survivor 14 (c88ddc6)
+     - survivor 14 (c88ddc6), again a survivor at cfec920 (:doc:`verification`,
+       Mutants)
    * - 24
      - The ray map's bypass of a busy mark made in the last cycle acts in the top
        testbench only for ray 0 at the start of a slot, where the stale hit lookup of
@@ -253,15 +265,17 @@ result column names the run that gave it.
      - None found. A frame in which a visit and the scan meet on one ray of the same
        slot is still missing.
      - Top mutants check.
-     - survivor 7 (c88ddc6)
+     - survivor 7 (c88ddc6), again a survivor at cfec920 (:doc:`verification`,
+       Mutants)
    * - 25
      - From a random power-up state the dispatcher's ``footprint_delay`` assertion
        fails at the first edge, because it is disabled only by the pipelined core
        reset, which is itself random until three edges have passed. An RTL run from a
        random start therefore stops before the reset can act.
      - low
-     - None in the testbench. A random start is covered by the four-state benches
-       (all X) and by the sign-off's netlist runs, which carry no assertions.
+     - None in the testbench. The four-state benches start from all X in place of a
+       random start, and the sign-off's netlist runs, which carry no assertions, start
+       from three random states and from all ones.
      - ``resets`` run with ``+verilator+rand+reset+2``.
      - fails at 1 ns on the RTL of 4629f84
    * - 26
@@ -271,16 +285,16 @@ result column names the run that gave it.
        bricks where the model's walk has 14).
      - medium
      - Such a core gets an empty range, and the spread is scaled at full precision and
-       rounded once. A fresh review of this change, of rows 28 and 29 and of the band
-       test's register stages worked 21 cases (rows 30 to 32).
+       rounded once. 21 cases were worked on this change, on rows 28 and 29 and on
+       the band test's register stages (rows 30 to 32, 7518088).
      - Brick read figures of the top testbench against the model's walk.
      - roll45 and edge 1.00, rowmiss 1.09, workload 1.01 (55b6914)
    * - 27
      - Every enabled register holds its value through a multiplexer, and every
        flip-flop and SRAM clock pin takes every edge. The routed partition draws
        126.9 mW, 97.2 mW of it in the SRAM views, which draw clock power whether or not
-       the macro is enabled. The top draws 562 mW, and its static IR drop is 7.86%
-       against 2%.
+       the macro is enabled (5f695ec). The top draws 562 mW, and its static IR drop is
+       7.86% against 2% (f7adc7b).
      - high
      - Groups that load on an enable or are read only beside a valid flag, and each
        SRAM clock pin of the partition, are clocked through the kit's ICG behind
@@ -291,20 +305,23 @@ result column names the run that gave it.
        run.
      - pass on RTL (3e87c13, fba3962). Synthesized partition 90.9 mW ungated
        (4d2984e), 85.1 mW with the register gates (7a9eae0), 34 to 39 mW with the SRAM
-       gates (3e87c13). Routed power and IR drop open until the rebuild
+       gates (3e87c13). Routed with the gates, the partition draws 68.7 mW with 0.36%
+       and 0.50% static drop (recorded sign-off of 5d4307f). The top's drop is 1.29%
+       VDD and 1.32% VSS on round 1 of its ECO stage with the flow of 44f2f19 (sign-off
+       without record)
    * - 28
      - The footprint engine's results reach the walk's state and ``slab_near``, and
        ``stop`` reaches ``tile_origin``, each through two long wires in one cycle,
-       because the engine and the walk are placed far apart (-52.7 ps routed, -120 ps
-       at global route).
+       because the engine and the walk are placed far apart (-52.7 ps flat on the
+       routed top of f7adc7b, -120 ps at its global route).
      - high
      - The results and the ready are registered beside the walk, which starts each slab
-       one cycle later, and ``stop`` no longer gates the origin updates. Reviewed
-       with row 26.
+       one cycle later, and ``stop`` no longer gates the origin updates. Cases were
+       worked on it with row 26.
      - Assertion ``footprint_delay`` in the dispatcher, in every run of the top
        testbench.
      - runs pass and the assertion fails when the ready copy is not cleared at a slab
-       start (0461829); timing not yet rerun
+       start (0461829); routed setup met (44f2f19)
    * - 29
      - In an oblique view the per-core ranges form a rectangle in ``b`` and ``c`` around
        the slanted band of a super-tile's rays, and 43% of the throughput frame's beats
@@ -313,10 +330,10 @@ result column names the run that gave it.
      - high
      - Each brick is also tested against the band's extent across the rays' drift, one
        interval a super-tile, with a registered keep bit, so the walk spends two cycles
-       on a position (three since row 32). Reviewed with row 26.
+       on a position (three since row 32). Cases were worked on it with row 26.
      - ``workload``, ``deep`` and the other frames of the top testbench, pixels against
        the model, brick read figures against the model's walk with the same test.
-     - runs pass, 2.89 samples a cycle, goal missed
+     - runs pass, 2.89 samples a cycle (8d9713f), goal missed
    * - 30
      - When every core's footprint lies outside the volume along ``b`` or ``c``, every
        low bound is 31 and the walk runs through the index's wrap over up to 40 empty
@@ -352,7 +369,7 @@ result column names the run that gave it.
        within 42 cycles of a super-tile start, before its first use in cycle 74.
      - Every run of the top testbench, pixels and brick reads against the model.
      - runs pass with unchanged figures (934c6fb); timing at the top's placement in
-       ``runs/place_top.rst``
+       the Top placement run record
    * - 33
      - The walk's loop, from the position through the range compares, the credits and
        the brick start back to the position, also read the descriptor queue's count, and
@@ -373,7 +390,7 @@ result column names the run that gave it.
      - runs pass, throughput frame 2.8876 samples a cycle against 2.8878, ``deep`` and
        ``diag111`` unchanged; each assertion fails on a scratch copy with the pop taken
        a cycle early or the idle flag taken from the local count alone; no run fills
-       the queue, so the full-queue clause is not reached; timing not yet rerun
+       the queue, so the full-queue clause is not reached; RTL of 026341b; routed setup met (44f2f19)
    * - 34
      - The compares of the walk position against the four cores' ranges stood in the
        cycle that checks the credits, starts a brick and moves the position, so that
@@ -384,7 +401,7 @@ result column names the run that gave it.
        results do not change during a walk, so no cycle is added.
      - Assertion ``range_delay`` in the dispatcher, in every run of the top testbench.
      - runs pass with the same figures as row 33; the assertion fails on a scratch copy
-       with ``band_fresh`` held at 1; timing not yet rerun
+       with ``band_fresh`` held at 1; RTL of 026341b; routed setup met (44f2f19)
    * - 35
      - Each step of the bit-serial band products selected a 24-bit term, formed it as a
        difference and added it to the doubled sum in one cycle, two 48-bit carry chains
@@ -396,7 +413,7 @@ result column names the run that gave it.
        within 43 cycles of a super-tile start, and the walk first reads its keep bit in
        cycle 76, two cycles after the super-tile's first position in cycle 74.
      - Every run of the top testbench, pixels and brick reads against the model.
-     - runs pass with every brick read figure unchanged; timing not yet rerun
+     - runs pass with every brick read figure unchanged; RTL of 026341b; routed setup met (44f2f19)
    * - 36
      - The brick read valid, formed in the memory manager at the south-west corner,
        selects between the R data and the local data of each beat register of the
@@ -408,7 +425,7 @@ result column names the run that gave it.
        needs a proof that a local send never meets a brick beat, also after a stop,
        which has not been made.
      - Latency testbench, worst 5 edges against the bound of 6.
-     - open
+     - open in the design; routed setup met (44f2f19)
    * - 37
      - The top's synchronous reset leaves ``u_core_reset`` at the south-west corner and
        fans out over the whole die, so it reached the dispatcher's state register late
@@ -423,8 +440,8 @@ result column names the run that gave it.
        ``resets`` run at 3 cycles.
      - runs pass with unchanged figures; ``dispatch_entry`` fails on a scratch copy
        whose dispatcher register is taken from the first stage of ``u_core_reset``, and
-       ``dispatch_release`` on one whose stop flag outlives a core reset; timing not yet
-       rerun
+       ``dispatch_release`` on one whose stop flag outlives a core reset; RTL of 402b94e;
+       routed setup met (44f2f19)
    * - 38
      - The walk's decision ran from the keep bit through the mask, the credit check and
        the brick start to the position step, and from there to the enables and next
@@ -442,7 +459,7 @@ result column names the run that gave it.
        the top testbench, brick reads against the model.
      - runs pass, and every frame takes the same samples in the same cycles as
        before; ``position_delay`` fails on a scratch copy whose end compares are taken
-       only at a slab's first position; timing not yet rerun
+       only at a slab's first position; RTL of 402b94e; routed setup met (44f2f19)
    * - 39
      - ``PERF_SAMPLES`` added the hub's four sample flags to its count in the cycle after
        the hub, across the wire from the hub (-42 ps on 12 endpoints).
@@ -453,7 +470,7 @@ result column names the run that gave it.
      - ``PERF_SAMPLES`` and ``PERF_CYCLES`` against the model in every frame of the top
        testbench, and their values after each reset.
      - runs pass with every ``PERF_SAMPLES`` and ``PERF_CYCLES`` value unchanged;
-       timing not yet rerun
+       RTL of 402b94e; routed setup met (44f2f19)
    * - 40
      - The kind and row of a local beat, registered in the dispatcher, selected the local
        data of the annotation block's beat register across the die (-37 ps on 15
@@ -462,7 +479,7 @@ result column names the run that gave it.
      - The annotation block registers the kind and row itself, at the same edge as the
        dispatcher's ``local_send``, from a decode of the sending state.
      - Header and tile end beats against the model in every run of the top testbench.
-     - runs pass; timing not yet rerun
+     - runs pass; RTL of 402b94e; routed setup met (44f2f19)
    * - 41
      - The memory manager's read room was a compare of its 10-bit open burst count that
        gated both read address takes, and the takes reached the propagation unit's fetch
@@ -475,7 +492,7 @@ result column names the run that gave it.
        above any run.
      - Assertion ``read_bound`` in the memory manager.
      - runs pass; the assertion fails on a scratch copy with the old compare
-       registered as it was and the count reset to 1,021; timing not yet rerun
+       registered as it was and the count reset to 1,021; RTL of 402b94e; routed setup met (44f2f19)
    * - 42
      - The frame's axis from the control block selected the descriptor's brick index
        (-10 ps on 24 endpoints of the descriptor queue), the low band limit added its
@@ -490,14 +507,14 @@ result column names the run that gave it.
        against the model.
      - runs pass with every brick read figure unchanged; ``index_copy`` fails on a
        scratch copy whose copies skip the start cycle, and ``band_select`` on one whose
-       select reads the current ratio bit; timing not yet rerun
+       select reads the current ratio bit; RTL of 402b94e; routed setup met (44f2f19)
    * - 43
      - The propagation unit's slice pair select drives the read data mux of the row
        windows (-27 ps from ``pair`` to ``u_window_middle/texel``).
      - low
      - Not changed.
      - Latency testbench, worst slice word 8 cycles against the bound of 9.
-     - open
+     - open in the design; routed setup met (44f2f19)
    * - 44
      - The walk's measure was formed in one cycle from the position, two 23 x 6-bit
        products and a three-operand sum into ``band_point_q`` (-90 ps on 8 endpoints
@@ -514,8 +531,8 @@ result column names the run that gave it.
      - runs pass with every figure unchanged; the assertion fails on a scratch copy
        whose return of ``c`` leaves out the step of ``b``, and it failed in the
        ``rowmiss`` run before the step across the wrap was added; ``position_delay``
-       fails on a scratch copy whose wrap flag ignores the direction; timing not yet
-       rerun
+       fails on a scratch copy whose wrap flag ignores the direction; RTL of 688b4e9;
+       routed setup met (44f2f19)
    * - 45
      - ``m_axis_tvalid`` was gated by ``u_core_reset``'s gate register at the south-west
        corner, far from the pixel port (-71 ps to the output port).
@@ -526,7 +543,7 @@ result column names the run that gave it.
      - Assertion ``pixel_gate`` in ``vre_top``; the ``resets`` run.
      - runs pass; the assertion fails on a scratch copy whose gate copy takes the
        dispatcher's reset stage; the copy is a separate flip-flop after a flat
-       synthesis of the top; timing not yet rerun
+       synthesis of the top; RTL of 688b4e9; routed setup met (44f2f19)
    * - 46
      - ``stop``, the control block's sticky ``stopped`` register, reached the brick start
        across the die (-60 ps to ``descriptor_level``, -55 ps to the dispatcher's state).
@@ -538,7 +555,7 @@ result column names the run that gave it.
      - Assertion ``stop_copy`` in the control block; the ``stop`` run.
      - runs pass; the assertion fails on a scratch copy whose copy is loaded from
        ``stopped`` a cycle late; the copy is a separate flip-flop after a flat
-       synthesis of the top; timing not yet rerun
+       synthesis of the top; RTL of 688b4e9; routed setup met (44f2f19)
    * - 47
      - The read beat's valid passed the ID compare before it selected the annotation
        block's 256-bit beat register (-6 ps on 4 endpoints of ``bk_data``).
@@ -547,7 +564,7 @@ result column names the run that gave it.
        for each client.
      - Assertion ``beat_split`` in the memory manager; every run of the top testbench.
      - runs pass; the assertion fails on a scratch copy whose brick valid skips the ID;
-       timing not yet rerun
+       RTL of 688b4e9; routed setup met (44f2f19)
    * - 48
      - The top's detailed route stalled at the hub corner of the horizontal channel:
        150 of the 590 nets across x = 286 um were west hub legs' register outputs
@@ -556,7 +573,7 @@ result column names the run that gave it.
      - After global placement each hub leg register more than 2 um beyond its
        partition pin moves with its output inverter to stop at the pin (3dec909), and
        the west channel's blockage ends 20 um before the pins.
-     - Global route of 3dec909 and b4961e2, ``runs/route_top.rst``.
+     - Global route of 3dec909 and b4961e2, Top routing run record.
      - 451 of 1,176 registers moved; 506 nets across x = 286 um; the detailed route
        then stalled 20 um further west (row 50)
    * - 49
@@ -565,8 +582,8 @@ result column names the run that gave it.
      - medium
      - Hold repair takes the kit's RVT delay cells HB1xp67 to HB4xp67 (b4961e2).
      - Tree stage of b4961e2; on the stand-in partition, both variants side by side.
-     - 5,070 hold cells and +6.9 ps of hold at the tree stage; on the stand-in,
-       buffers alone stopped at 14,633 (RSZ-0060)
+     - 5,070 hold cells and +6.9 ps of hold at the tree stage; on the stand-in of the
+       flow of 3dec909, buffers alone stopped at 14,633 (RSZ-0060)
    * - 50
      - The top's detailed route stalled at 1,116 violations in the hub's channel
        (x = 260 to 270 and 300 to 310 um), half of them within 0.9 um of the grid's M5
@@ -574,7 +591,9 @@ result column names the run that gave it.
      - high
      - The VSS strap on M5 stands half a pitch from the VDD strap (358673f).
      - Global and detailed route of the tree-stage database of b4961e2 with the new
-       grid, ``runs/route_top.rst``.
+       grid, Top routing run record.
      - violations after iteration 3 fell from 2,042 to 1,793, after iteration 9 from
        1,116 to 901, and 535 were left after iteration 12, when that route was
-       stopped; not routed to the end; IR drop of the new grid not measured
+       stopped; not routed to the end. With this grid the top of 4bfb975 later routed to
+       0 violations (e53a66d), and its drop is 1.29% VDD and 1.32% VSS on round 1 of the
+       ECO stage with the flow of 44f2f19 (sign-off without record)
