@@ -4,8 +4,9 @@ Brick bus and partition budgets
 The hub broadcasts each brick beat (``bk_*``, 294 bits) from its last register stage at
 the centre of the array to the four partitions. In the routed top (:doc:`route_top`)
 one INVx3 behind each of those registers drove all four legs, at 290 ps slew at SS
-into each partition's hold buffers. The flat check (``make flat-timing``) found the
-brick bus 170.3 ps past its 300 ps budget and ``scan_in`` 130.7 ps past 469 ps. Every
+into each partition's hold buffers. The flat check (``make flat-timing``, on the routed
+partition of 5f695ec and the routed top of f7adc7b) found the brick bus 170.3 ps past its
+300 ps budget and ``scan_in`` 130.7 ps past 469 ps. Every
 minimum in the partition's constraints was 0, and none of the budgets came from a
 measurement.
 
@@ -177,7 +178,7 @@ of ``u_core0`` arrives at 45.8 ps, which leaves 6.8 ps against a margin of 20.
 Scan enable
 -----------
 
-Timed on the routed partition with the scan_en multicycle taken out (its func
+Timed on the routed partition of 5f695ec with the scan_en multicycle taken out (its func
 constraints with ``SCAN_EN_FREE`` set, netlist and parasitics from ``build/scripts``),
 ``scan_en`` misses setup by 535.6 ps at SS and 179.1 ps at FF, since it reaches the
 farthest of 8,203 scan enables through eight buffers 875 ps after the pin. Hold at the
@@ -190,13 +191,19 @@ period (both chains of 4,095 flops) and stops at 8 ns with
 Open
 ----
 
-The ``bk_*`` figures are those of the shared inverter, since the leg registers have not
-been placed and routed yet. They must be measured again after the next top route, and
-the top's clock check must then hold the leg registers within 30 ps of the mean. The
+The ``bk_*`` figures are those of the shared inverter, since the leg registers had not
+been placed and routed when this record was made. They must be measured again on a top
+routed with the leg registers, and the top's clock check must then hold the leg
+registers within 30 ps of the mean. The top has since been routed with them (ECO round 1
+of 44f2f19, :doc:`route_top`), but ``make flat-timing`` has not been run on it. The
 partition's sign-off configuration (``signoff/vre_raycore.toml``) still states the old
 budgets, so ``signoff run signoff/vre_raycore.toml --only sdc`` passes 18 of 20 items
 and fails ``input_delay/func`` and ``output_delay/func`` wherever a new maximum lies
-below the old one (status, ``scan_out``) or a new minimum above zero. The RTL match and
-equivalence of the new hub were not run, because they need a routed netlist with the
-leg registers. The top's own scan_en exception (a setup false path in its flow) is not
-covered by the assertion, because the top's scan bench holds ``scan_en`` high.
+below the old one (status, ``scan_out``) or a new minimum above zero. The configuration
+took the new budgets at 4aca437. The RTL match and equivalence of the new hub were not
+run here, because they need a routed netlist with the leg registers. Both passed later
+on round 1 of the top's ECO stage with the flow of f34d637, in a sign-off run without
+record (:doc:`route_top`). The top's own scan_en exception (a setup false path in its
+flow) was not covered by the assertion, because the top's scan bench held ``scan_en``
+high. At 0aaf2c5 the top's flow took a ten-cycle multicycle in its place, and its scan
+bench asserts the window.

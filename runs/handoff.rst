@@ -135,4 +135,6 @@ timing. The abstracts are checked for their pins only, not for their obstruction
 against the GDS. The scan netlists are written from the stitched databases and not
 simulated. The static drop is read from the sign-off runs of f7adc7b and 5f695ec and not
 computed again. Every figure here will change when the levels are rebuilt from the new
-RTL, budgets and grid.
+RTL, budgets and grid. The partition has since been rebuilt and signed off at 5d4307f,
+and the top routed again (ECO round 1 of 44f2f19), but ``make handoff`` has not been run
+on them.

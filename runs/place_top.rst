@@ -204,6 +204,7 @@ Against the routed partition's views, ``make top-repair`` (688b4e9, the default
    -11.5   1  u_control/frame_axis[*] -> u_dispatch/u_footprint/far_b[*]
 
 The reset pipeline's fan-out to the sample counter's new registers and the frame axis
-to the footprint engine are the last misses. Both lie within the specification's
-placement limit of -47 ps.
+to the footprint engine are the last misses. Both lie within 5% of the period
+(47 ps), the project's target for setup after placement, which the specification does
+not state.
 

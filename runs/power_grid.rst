@@ -5,9 +5,9 @@ The recorded sign-off missed the static drop at both levels. The top dropped 7.5
 VDD and 7.86% on VSS at ``u_core1`` against 2% (:doc:`route_top`, commit f7adc7b), and
 the partition 1.0004% on VDD against 1% (:doc:`route_partition`, commit 5f695ec).
 Commit 748ab63 changes the top's grid and its bump points, and commit 77f4957 the
-partition's grid. Neither level has been placed and routed again with its new grid,
-so the figures below come from the new grids set into copies of the routed
-databases.
+partition's grid. When this record was made, neither level had been placed and routed
+again with its new grid, so the figures below come from the new grids set into copies
+of the routed databases.
 
 Cause
 -----
@@ -117,13 +117,18 @@ uses.
 Not checked
 -----------
 
-Sign-off's ir check has not run on the new grids, since its databases are the routed
-ones of the old grids, and ``runs/signoff.csv`` keeps the recorded figures. The new
+Sign-off's ir check had not run on the new grids, since its databases were the routed
+ones of the old grids, and ``runs/signoff.csv`` kept the recorded figures. It has run
+since on rebuilt databases: the partition with the new M5 pairs passes at 0.36% VDD and
+0.50% VSS (recorded sign-off of 5d4307f, :doc:`route_partition`), and the top, with
+the M5 straps of 358673f as well, at 1.29% VDD and 1.32% VSS on round 1 of its ECO stage
+with the flow of 44f2f19 (sign-off without record, :doc:`route_top`). The new
 M5 pairs in the partition's channels cross M5 signal wires of the routed partition,
 so the partition must be routed again (and its views written again) before sign-off
 can judge it. The top's stages after the grid have not run on the new grid either.
 The kit's DRC deck was not run on the new straps, and the router's checker (``drt::check_drc`` on the new ``pdn.odb``) gave no usable result: the whole die did not finish in 25 minutes, and a boxed run reported nothing even with a planted M7 spacing error, so it proves nothing. Current density is not judged.
-The 80 mW case is an assumption until the gated RTL has a power figure, and the
+The 80 mW case was an assumption until the gated RTL had a power figure (the routed
+partition with clock gates takes 68.7 mW at 5d4307f), and the
 partition was measured at its present power only (a static drop scales with the
 current, so 80 mW would give about 0.37% and 0.40%). Sign-off's model of the
 partition's current, drawn at the middles of its pins, was taken as given, and the

@@ -3,7 +3,9 @@ First synthesis
 
 Both levels were synthesized at full size with OpenROAD-flow-scripts at the slow
 corner (``CORNER=WC``), with the adder map file empty and ``SYNTH_ARGS = -noabc``
-(``flow/raycore/config.mk``, ``flow/top/config.mk``).
+(``flow/raycore/config.mk``, ``flow/top/config.mk``). The partition's RTL was that of
+commit 963835f and the top's that of commit 67b3d95, with the flows of c6623c4 and
+bfb8e62.
 
 .. list-table::
    :header-rows: 1
@@ -40,5 +42,6 @@ nearer the planned 15,000. A refresh then takes 8,192 cycles a slice.
 Both levels miss their planned sizes, the partition by 2.7 times and the top by 3.5
 times, and the top also exceeds 1.5 times its ceiling, which the sign-off size check
 allows. The partition outline was therefore grown from 144 x 114 um to 178 x 141 um, so
-that the first synthesis sits at 54% utilization. The size misses are listed in
-``signoff/pending``.
+that the first synthesis sits at 54% utilization. The size misses were listed in
+``signoff/pending`` until 8f89783 set the cell ceilings from the synthesized netlists
+(140,000 and 104,000) and removed those rows.

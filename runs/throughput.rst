@@ -252,7 +252,7 @@ prefetch, which stays. A second change was not tried.
 Not checked
 -----------
 
-The runs of the bench now take about 75 s together, where the bench check advises 40 s,
+The runs of the bench at 8d9713f take about 75 s together, where the bench check advises 40 s,
 because the throughput frame alone takes about 22 s. Coverage, mutants, gate-level
 simulation, the flow's synthesis and timing were not run on these commits, so the A3
 paths are not yet measured with the register stage, and the area and timing of the
