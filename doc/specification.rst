@@ -237,8 +237,8 @@ bits like the direct formula, so the two agree exactly.
 The walk reads ``stop`` from a copy of the control block's ``stopped`` register,
 ``walk_stop``, which loads the same next value and equals ``stopped`` in every cycle. The
 control block lies across the die from the brick start, and its register reached the
-dispatcher's state and descriptor count 60 ps late at the top's placement of 402b94e. A copy one cycle late would let one
-more brick start or row address follow a stop, which the stop command does not allow, so
+dispatcher's state and descriptor count 60 ps late at the top's placement of 402b94e. A
+copy one cycle late would let one more brick start or row address follow a stop, which the stop command does not allow, so
 the copy is exact. Synthesis merges registers with the same next value, so both
 registers carry a keep attribute.
 
@@ -361,7 +361,9 @@ RTL 9609df0) and 51,780 in the top's own logic (first synthesis, RTL 67b3d95), a
 326,000 as placed. Later runs give other counts, such as 64,301 synthesized cells in the
 partition's signed-off netlist (5d4307f) and 64,900 placed cells of the top's own logic
 at 688b4e9. The counts and their causes are in the run records First synthesis,
-Partition placement and Top placement.
+Partition placement and Top placement. The plans were then corrected to the synthesized
+netlists, 70,000 cells for the partition and 52,000 for the top's own logic, with
+ceilings of twice that, 140,000 and 104,000 (8f89783).
 
 Clocks and resets
 -----------------
