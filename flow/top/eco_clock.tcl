@@ -5,14 +5,18 @@ source $::env(TOP_ROOT)/flow/top/clock_leaves.tcl
 
 # ECO round 3, on the routed database of round 2: clock nets, which the repairs
 # of rounds 1 and 2 leave alone, then hold and setup on what the clock edits
-# moved. Only the nets of the added and resized cells are routed again, so the
-# other wires keep the parasitics that the repairs read. Round 2's extraction
-# is read, not made: extract_parasitics rewrites the wires that it reads
-# (eco_route.tcl), and round 2's swaps changed no wire.
+# moved. Its placement is routed again like the other rounds'
+# (eco_global_route.tcl, eco_route.tcl). Round 2's extraction is read, not
+# made: extract_parasitics rewrites the wires that it reads (eco_route.tcl), and
+# round 2's swaps changed no wire.
+#
+# A route of only the changed nets on round 2's wires stopped in its third pass
+# with DRT-1231 at an untouched cell's input (u_propagate/u_reduce/_4280_/A),
+# under which three of the new BUFx4 stages had been legalized. The net was
+# routed and not cleared, and the router had ripped it up around a violation.
 load_tree_stage $::env(TOP_BUILD)/eco2.odb
 set_dont_use $::env(TOP_DONT_USE)
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.0
 set reports $::env(TOP_BUILD)/reports
 file mkdir $reports
 set spef $::env(TOP_BUILD)/eco2.spef
@@ -334,7 +338,6 @@ proc rewired_nets {before} {
   return $names
 }
 
-global_route -start_incremental
 set before_cells [cell_masters]
 set before_pins [net_pins]
 
@@ -386,10 +389,9 @@ foreach step {1 2 3} {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# The detailed router reroutes far more than the cleared nets: its first pass
-# on this database took 11 minutes, where a route of every net took 13. Hold
-# therefore keeps round 2's margin, which its route brought from +8.1 to
-# -1.3 ps. Setup that the route loses goes to the route half's threshold swaps.
+# The new route of the whole top moved round 2's hold from +8.1 to -1.3 ps, so
+# hold keeps round 2's margin. Setup that the route loses goes to the route
+# half's threshold swaps.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -skip_buffer_removal -repair_tns 100 -skip_gate_cloning
 repair_hold 12 -skip_buffer_removal
@@ -402,9 +404,5 @@ check_placement -verbose
 puts $summary [format "repair: %d cells added or resized; setup %.1f ps, hold %.1f ps, %d slew, load or fanout violations on estimates of the changed nets" \
   [llength $changed] [worst_corner_slack max] [worst_corner_slack min] [electrical_violations]]
 
-set unrouted [unroute_changed $changed $before_pins]
-utl::info FLW 771 "$unrouted nets cleared for the incremental route."
-global_route -end_incremental -congestion_report_file $reports/congestion_eco3.rpt
-puts $summary "incremental global route: $unrouted nets cleared and routed again"
 close $summary
-write_db $::env(TOP_BUILD)/eco3_grt.odb
+write_db $::env(TOP_BUILD)/eco3_place.odb

@@ -117,7 +117,7 @@ TOP_SKIP_ECO ?= 0
 # route, legalized (eco_place.odb), then a new route of the whole top (eco.odb)
 # at the route's thread count; round 2 repairs and routes that again
 # (eco2_place.odb, eco2.odb) with wider margins. Round 3 (eco_clock.tcl,
-# eco3.odb) buffers the slow clock nets and routes only what it changed.
+# eco3.odb) buffers the slow clock nets and repairs what they move.
 TOP_ECO_SCRIPTS = $(TOP_TREE_COMMON) $(TOP_SCRIPTS)/clock_leaves.tcl flow/common/vt_swap.tcl
 
 $(TOP_BUILD)/eco_place.odb: $(TOP_BUILD)/route.odb $(call content,$(TOP_ECO_SCRIPTS) $(TOP_SCRIPTS)/eco.tcl)
@@ -154,9 +154,12 @@ $(TOP_BUILD)/eco2.odb: $(TOP_BUILD)/eco2_grt.odb $(call content,$(TOP_ECO_ROUTE_
 	ECO_ROUND=2 $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco2_route.log $(TOP_SCRIPTS)/eco_route.tcl
 	ECO_ROUND=2 $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco2_swaps.log $(TOP_SCRIPTS)/eco_swaps.tcl
 
-# round 3: clock nets and what they move, routed incrementally on round 2's wires
-$(TOP_BUILD)/eco3_grt.odb: $(TOP_BUILD)/eco2.odb $(call content,$(TOP_ECO_SCRIPTS) $(TOP_SCRIPTS)/eco_clock.tcl)
+# round 3: clock nets and what they move, then routed like the others
+$(TOP_BUILD)/eco3_place.odb: $(TOP_BUILD)/eco2.odb $(call content,$(TOP_ECO_SCRIPTS) $(TOP_SCRIPTS)/eco_clock.tcl)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco3.log $(TOP_SCRIPTS)/eco_clock.tcl
+
+$(TOP_BUILD)/eco3_grt.odb: $(TOP_BUILD)/eco3_place.odb $(call content,$(TOP_ECO_GRT_SCRIPTS))
+	ECO_ROUND=3 $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco3_global_route.log $(TOP_SCRIPTS)/eco_global_route.tcl
 
 $(TOP_BUILD)/eco3.odb: $(TOP_BUILD)/eco3_grt.odb $(call content,$(TOP_ECO_ROUTE_SCRIPTS))
 	ECO_ROUND=3 $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco3_route.log $(TOP_SCRIPTS)/eco_route.tcl
