@@ -40,7 +40,7 @@ top-place: $(TOP_BUILD)/detail_place.odb
 top-repair: $(TOP_BUILD)/repair.odb
 top-cts: $(TOP_BUILD)/cts.odb
 top-route: $(TOP_BUILD)/route.odb
-top-eco: $(TOP_BUILD)/eco3.odb
+top-eco: $(TOP_BUILD)/eco2.odb
 top-final: $(TOP_BUILD)/final.gds
 top-views: $(TOP_BUILD)/views/vre_top.v
 
@@ -116,8 +116,7 @@ TOP_SKIP_ECO ?= 0
 # The ECO stage in two halves, each in two rounds: repairs on the extracted
 # route, legalized (eco_place.odb), then a new route of the whole top (eco.odb)
 # at the route's thread count; round 2 repairs and routes that again
-# (eco2_place.odb, eco2.odb) with wider margins. Round 3 (eco_clock.tcl,
-# eco3.odb) buffers the slow clock nets and repairs what they move.
+# (eco2_place.odb, eco2.odb) with wider margins.
 TOP_ECO_SCRIPTS = $(TOP_TREE_COMMON) $(TOP_SCRIPTS)/clock_leaves.tcl flow/common/vt_swap.tcl
 
 $(TOP_BUILD)/eco_place.odb: $(TOP_BUILD)/route.odb $(call content,$(TOP_ECO_SCRIPTS) $(TOP_SCRIPTS)/eco.tcl)
@@ -126,14 +125,12 @@ $(TOP_BUILD)/eco_place.odb: $(TOP_BUILD)/route.odb $(call content,$(TOP_ECO_SCRI
 $(TOP_BUILD)/eco2_place.odb: $(TOP_BUILD)/eco.odb $(call content,$(TOP_ECO_SCRIPTS) $(TOP_SCRIPTS)/eco.tcl)
 	ECO_ROUND=2 $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco2.log $(TOP_SCRIPTS)/eco.tcl
 
-$(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco2.odb $(TOP_BUILD)/eco3.odb: private TOP_THREADS = $(TOP_ROUTE_THREADS)
+$(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco2.odb: private TOP_THREADS = $(TOP_ROUTE_THREADS)
 ifeq ($(TOP_SKIP_ECO),1)
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb
 	cp $(TOP_BUILD)/route.odb $@
 $(TOP_BUILD)/eco2.odb: $(TOP_BUILD)/eco.odb
 	cp $(TOP_BUILD)/eco.odb $@
-$(TOP_BUILD)/eco3.odb: $(TOP_BUILD)/eco2.odb
-	cp $(TOP_BUILD)/eco2.odb $@
 else
 # each round: a global route, then the detailed route with its extraction and
 # threshold swaps, then the swaps applied to the routed database
@@ -153,20 +150,9 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco_grt.odb $(call content,$(TOP_ECO_ROUTE_SC
 $(TOP_BUILD)/eco2.odb: $(TOP_BUILD)/eco2_grt.odb $(call content,$(TOP_ECO_ROUTE_SCRIPTS))
 	ECO_ROUND=2 $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco2_route.log $(TOP_SCRIPTS)/eco_route.tcl
 	ECO_ROUND=2 $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco2_swaps.log $(TOP_SCRIPTS)/eco_swaps.tcl
-
-# round 3: clock nets and what they move, then routed like the others
-$(TOP_BUILD)/eco3_place.odb: $(TOP_BUILD)/eco2.odb $(call content,$(TOP_ECO_SCRIPTS) $(TOP_SCRIPTS)/eco_clock.tcl)
-	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco3.log $(TOP_SCRIPTS)/eco_clock.tcl
-
-$(TOP_BUILD)/eco3_grt.odb: $(TOP_BUILD)/eco3_place.odb $(call content,$(TOP_ECO_GRT_SCRIPTS))
-	ECO_ROUND=3 $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco3_global_route.log $(TOP_SCRIPTS)/eco_global_route.tcl
-
-$(TOP_BUILD)/eco3.odb: $(TOP_BUILD)/eco3_grt.odb $(call content,$(TOP_ECO_ROUTE_SCRIPTS))
-	ECO_ROUND=3 $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco3_route.log $(TOP_SCRIPTS)/eco_route.tcl
-	ECO_ROUND=3 $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco3_swaps.log $(TOP_SCRIPTS)/eco_swaps.tcl
 endif
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco3.odb \
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco2.odb \
   $(call content,$(TOP_COMMON) $(TOP_SCRIPTS)/clock_leaves.tcl $(TOP_SCRIPTS)/final.tcl)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/final.log $(TOP_SCRIPTS)/final.tcl
 
