@@ -555,3 +555,27 @@ The records beside this file give the cause and the fix.
      - 0 in the router after iteration 6, 725 mm
      - -
      - -
+   * - :doc:`route_top`
+     - top
+     - 688b4e9
+     - ECO round 2, final database; ``signoff run --record`` at 35ae84f, SIGNOFF FAIL
+       (RTL match and a stale levels row), hold, slew and two clock items open
+     - +5.8 (signoff)
+     - 0.00
+     - -1.3 ps FF at 3 endpoints (signoff)
+     - 0, 852 mm
+     - 0; routing, DRC and LVS pass
+     - 71,307 placed
+     - 10,036 um2
+   * - :doc:`route_top`
+     - top
+     - 688b4e9
+     - ECO round 3 (clock-net buffers and delay stages, flow of d3526ad), routed and
+       dropped
+     - -71.4, then -4.3 after 187 swaps (flow's extraction)
+     - -0.01
+     - -49.4 ps FF (flow's extraction)
+     - 0, 853 mm
+     - 0 in the router after iteration 8
+     - -
+     - -

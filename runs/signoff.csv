@@ -12,26 +12,28 @@ vre_raycore,setup_slack_ns,0.002523
 vre_raycore,synth_cells,64301
 vre_raycore,timed_endpoints,36600
 vre_raycore,wire_length_um,413173
+vre_top,bench_brick_reads_deep,1.0186
 vre_top,bench_brick_reads_diag111,1
-vre_top,bench_brick_reads_edge,1.5115
+vre_top,bench_brick_reads_edge,1
 vre_top,bench_brick_reads_render_refresh,1
-vre_top,bench_brick_reads_roll45,1.8
-vre_top,bench_brick_reads_rowmiss,2.0943
+vre_top,bench_brick_reads_roll45,1
+vre_top,bench_brick_reads_rowmiss,1.0972
 vre_top,bench_brick_reads_small,1
-vre_top,bench_brick_reads_workload,1.1046
+vre_top,bench_brick_reads_workload,1.0048
 vre_top,bench_refresh_cycles_per_slice,8211
-vre_top,bench_samples_per_cycle,2.5148
-vre_top,bench_samples_per_cycle_diag111,2.9064
-vre_top,cell_area_um2,7596.62
+vre_top,bench_samples_per_cycle,2.8876
+vre_top,bench_samples_per_cycle_deep,2.7982
+vre_top,bench_samples_per_cycle_diag111,2.9203
+vre_top,cell_area_um2,10035.9
 vre_top,core_area_um2,139993
 vre_top,die_area_um2,147744
 vre_top,excepted_endpoints,0
 vre_top,exceptions,2
-vre_top,hold_slack_ns,-0.060038
+vre_top,hold_slack_ns,-0.001347
 vre_top,period_ns,0.937
-vre_top,power_mw,562.386
-vre_top,setup_slack_ns,-0.052725
-vre_top,synth_cells,51682
-vre_top,timed_endpoints,35316
-vre_top,volumes_per_s,19.9965
-vre_top,wire_length_um,610948
+vre_top,power_mw,328.267
+vre_top,setup_slack_ns,0.005811
+vre_top,synth_cells,62048
+vre_top,timed_endpoints,47084
+vre_top,volumes_per_s,22.9608
+vre_top,wire_length_um,725289
