@@ -136,5 +136,40 @@ against the GDS. The scan netlists are written from the stitched databases and n
 simulated. The static drop is read from the sign-off runs of f7adc7b and 5f695ec and not
 computed again. Every figure here will change when the levels are rebuilt from the new
 RTL, budgets and grid. The partition has since been rebuilt and signed off at 5d4307f,
-and the top routed again (ECO round 1 of 44f2f19), but ``make handoff`` has not been run
-on them.
+and the top routed again (ECO round 1 of 44f2f19); the section below is the hand-off of
+those rebuilt levels.
+
+Hand-off of the rebuilt levels (02cd4c0)
+----------------------------------------
+
+``make handoff`` then ran on the partition signed off at 5d4307f and the top's final
+database of ECO round 2 (flow of 44f2f19), after the top's recorded sign-off run at
+35ae84f, and ``make integration-tables`` put its nine tables into the Integration
+notes. Every view was written and read back, and each signed-off SDC was found in the
+working tree:
+
+.. code-block:: text
+
+   PASS views: 20 sources present and not older than their databases
+   INFO ir vre_top VDD: 328 mW, 469 mA at 0.70 V, worst drop 9.2 mV (1.31%) at
+        clkbuf_2_2_0_clk_strip_gates (89.96, 195.75), sign-off pass
+   INFO ir vre_top VSS: 328 mW, 469 mA at 0.70 V, worst drop 9.2 mV (1.32%) at
+        clkbuf_2_3_0_clk_strip_gates (89.96, 195.48), sign-off pass
+   PASS lef vre_top: 486.000 x 304.000 um, 940 signal pins
+   PASS liberty vre_top SS: 940 pins (and TT, FF; the partition's 342 pins alike)
+   READBACK PASSED
+   INFO gds build/handoff/vre_top/vre_top.gds: top cells vre_top, 249 cells, 47 layers
+   INFO gds build/handoff/vre_top/vre_top.gds: 4 placements of vre_raycore, which has
+        shapes on 36 layers
+   PASS views: 20 views written to build/handoff/manifest.txt
+   PASS tables: 9 tables written to build/handoff/integration_tables.rst
+
+The flat sessions of the hand-off repeat ``make flat-timing`` and ``make
+clock-latency`` on the same databases (hold -1.3 ps at FF, ``clk`` insertion 604.4 ps
+and skew 116.6 ps at SS). Its budget session measures the top's side of each partition
+budget and finds the status outputs' maximum over by up to 141.0 ps at SS
+(``u_core1``, ``bk_ready`` at 321.0 ps against 180 ps), ``px_ready``'s input maximum by
+33.1 ps, ``px_data``'s output minimum by up to 19.0 ps at FF, ``scan_out``'s maximum by
+13.2 ps at SS and ``rst_n``'s input minimum by up to 2.0 ps at FF. The window of
+``clk_lite``'s offset now holds zero at both corners (-77 to +38 ps at SS, -26 to +10
+ps at FF). The damaged-input runs above were not repeated.

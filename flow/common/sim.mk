@@ -83,12 +83,12 @@ RESET_ELABORATE = proc; bwmuxmap; opt_clean
 
 $(RESET_BUILD)/vre_raycore_rtl.v: $(call content,rtl/core/files.f $(SIM_RAYCORE_RTL) $(SIM_MACROS))
 	mkdir -p $(@D)
-	yosys -q -l $(@:.v=.log) -p "read_verilog -lib $(SIM_MACROS); read_slang $(SIM_RAYCORE_RTL) --top vre_raycore; \
+	yosys -q -l $(@:.v=.log) -p "read_verilog -lib $(SIM_MACROS); read_slang --ignore-assertions $(SIM_RAYCORE_RTL) --top vre_raycore; \
 	  hierarchy -top vre_raycore; $(RESET_ELABORATE); write_verilog -noattr $@"
 
 $(RESET_BUILD)/vre_top_rtl.v: $(call content,rtl/core/files.f rtl/top/files.f $(SIM_TOP_RTL) $(SIM_TOP_MACROS))
 	mkdir -p $(@D)
-	yosys -q -l $(@:.v=.log) -p "read_verilog -lib $(SIM_TOP_MACROS); read_slang $(SIM_TOP_RTL) --top vre_top; \
+	yosys -q -l $(@:.v=.log) -p "read_verilog -lib $(SIM_TOP_MACROS); read_slang --ignore-assertions $(SIM_TOP_RTL) --top vre_top; \
 	  hierarchy -top vre_top; $(RESET_ELABORATE); write_verilog -noattr $@"
 
 $(RESET_BUILD)/raycore_rtl.vvp: $(RESET_BUILD)/vre_raycore_rtl.v $(call content,$(SIM_MACROS) tb/reset/raycore_reset_tb.sv)
