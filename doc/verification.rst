@@ -293,4 +293,6 @@ The fixed-latency testbench (``tests/latency/run.sh``) binds probes into the mac
 models of ``vre_top`` and checks both fixed latencies on RTL. Through
 ``make latency-netlist`` it passed on the routed netlists of the partition of 5f695ec
 and the top of f7adc7b (brick beat 5 edges, slice word 8 cycles, recorded at e35eb90),
-and it has not run on the netlists of the rebuilt levels.
+and again on the final netlists of the rebuilt levels at 4646ef3 (the partition of
+5d4307f and round 2 of the top's ECO stage): 5 edges against the bound of 6, and 8
+cycles against 9.
