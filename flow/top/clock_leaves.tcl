@@ -24,46 +24,79 @@ proc split_slow_clock_leaves {limit reach} {
     }
   }
   set split 0
+  set buffers 0
   set moved 0
   dict for {name net} $nets {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     lassign [$driver getAvgXY] found driver_x driver_y
     set far {}
-    set sum_x 0
-    set sum_y 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       lassign [$iterm getAvgXY] found x y
       if {abs($x - $driver_x) + abs($y - $driver_y) > $reach * $dbu} {
-        lappend far $iterm
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
+        lappend far [list $iterm $x $y]
       }
     }
     if {![llength $far]} {
       utl::warn FLW 758 "Clock leaf $name is over $limit ps but has no load beyond $reach um of its driver."
       continue
     }
-    set index 0
-    while {[$block findInst clk_leaf_split_$index] ne "NULL" || [$block findNet clk_leaf_split_$index] ne "NULL"} {
-      incr index
+
+    # The far loads are grouped around seeds taken from the farthest one on,
+    # each group within the reach of its seed, so that loads on both sides of
+    # the driver do not share a buffer at their centre: on one buffer, the far
+    # loads of a leaf in the ECO of 44f2f19 spread over 43 x 94 um and read
+    # 90.6 ps of clock pin slew at TT.
+    set far [lsort -decreasing -real -index 0 [lmap load $far {
+      lassign $load iterm x y
+      list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y
+    }]]
+    set groups {}
+    foreach load $far {
+      lassign $load distance iterm x y
+      set placed 0
+      for {set group 0} {$group < [llength $groups]} {incr group} {
+        lassign [lindex $groups $group 0] seed_x seed_y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach * $dbu} {
+          lset groups $group 1 [concat [lindex $groups $group 1] [list [list $iterm $x $y]]]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend groups [list [list $x $y] [list [list $iterm $x $y]]]
+      }
     }
-    set output [odb::dbNet_create $block clk_leaf_split_$index]
-    $output setSigType CLOCK
-    foreach iterm $far {
-      $iterm disconnect
-      $iterm connect $output
+
+    foreach group $groups {
+      set loads [lindex $group 1]
+      set index 0
+      while {[$block findInst clk_leaf_split_$index] ne "NULL" || [$block findNet clk_leaf_split_$index] ne "NULL"} {
+        incr index
+      }
+      set output [odb::dbNet_create $block clk_leaf_split_$index]
+      $output setSigType CLOCK
+      set sum_x 0
+      set sum_y 0
+      foreach load $loads {
+        lassign $load iterm x y
+        $iterm disconnect
+        $iterm connect $output
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set buffer [odb::dbInst_create $block $master clk_leaf_split_$index]
+      $buffer setLocation [expr {int($sum_x / [llength $loads])}] [expr {int($sum_y / [llength $loads])}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      incr buffers
+      incr moved [llength $loads]
     }
-    set buffer [odb::dbInst_create $block $master clk_leaf_split_$index]
-    $buffer setLocation [expr {int($sum_x / [llength $far])}] [expr {int($sum_y / [llength $far])}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
     incr split
-    incr moved [llength $far]
   }
-  utl::info FLW 757 "$split clock leaves over $limit ps split, $moved loads moved to a buffer of their own."
+  utl::info FLW 757 "$split clock leaves over $limit ps split, $moved loads moved to $buffers buffers of their own."
   return $split
 }
 

@@ -58,7 +58,11 @@ $(TOP_BUILD)/synth.v: \
 	  DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	  $(CURDIR)/$(TOP_ORFS_RESULTS)/1_2_yosys.v
 	cp $(TOP_BUILD)/orfs/reports/asap7/vre_top/base/synth_stat.txt $(TOP_BUILD)/logs/synth_stat.txt
-	cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $@
+	# the start values that synth_canonicalize.tcl sets on registers without a reset
+	# are not the kit's: the netlist leaves them out
+	sed -e '/^ *(\* init = [^*]* \*)$$/d' $(TOP_ORFS_RESULTS)/1_2_yosys.v > $@.tmp
+	! grep -n 'init =' $@.tmp
+	mv $@.tmp $@
 
 $(TOP_BUILD)/floorplan.odb: $(TOP_NETLIST) \
   $(call content,$(TOP_BLOCK_VIEWS) $(TOP_COMMON) $(TOP_SCRIPTS)/floorplan.tcl)
