@@ -10,12 +10,15 @@
 # new arrival at those registers. On that database's placement parasitics, a
 # limit of 50 ps and a reach of 20 um split 3 leaves and moved 35 loads, and the
 # worst clock pin slew fell to 47.2 ps.
-proc split_slow_clock_leaves {limit reach} {
+proc split_slow_clock_leaves {limit reach {pins {}} {load_pattern *}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  if {![llength $pins]} {
+    set pins [all_registers -clock_pins]
+  }
   set nets [dict create]
-  foreach pin [all_registers -clock_pins] {
+  foreach pin $pins {
     if {[get_property $pin slew_max] > $limit} {
       set net [[sta::sta_to_db_pin $pin] getNet]
       if {$net ne "NULL"} {
@@ -32,7 +35,7 @@ proc split_slow_clock_leaves {limit reach} {
     lassign [$driver getAvgXY] found driver_x driver_y
     set far {}
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
+      if {![$iterm isInputSignal] || ![string match $load_pattern [[[$iterm getInst] getMaster] getName]]} continue
       lassign [$iterm getAvgXY] found x y
       if {abs($x - $driver_x) + abs($y - $driver_y) > $reach * $dbu} {
         lappend far [list $iterm $x $y]

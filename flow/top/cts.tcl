@@ -1,5 +1,6 @@
 source $::env(TOP_ROOT)/flow/top/corners.tcl
 source $::env(TOP_ROOT)/flow/top/scan_reorder.tcl
+source $::env(TOP_ROOT)/flow/top/clock_leaves.tcl
 read_corner_views
 read_db $::env(TOP_BUILD)/repair.odb
 read_tree_constraints
@@ -621,6 +622,23 @@ detailed_placement
 estimate_parasitics -placement
 set branches [balance_branches $branches [latest_branch $branches]]
 
+# gate clock nets
+# The gates' own trees cover the strip with a few long leaves: at 44f2f19 one
+# BUFx12f drove 22 gates over 181 um, and the u_means gates read 432 ps of
+# clock slew here and 481 ps at sign-off. Far gates get buffers of their own,
+# grouped as the slow register leaves are, before the gated branches are
+# balanced.
+estimate_parasitics -placement
+set gate_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gate_clock_pins [sta::find_pin [$inst getName]/CLK]
+  }
+}
+split_slow_clock_leaves 50.0 20.0 $gate_clock_pins ICG*
+detailed_placement
+estimate_parasitics -placement
+
 # gated branches
 # Listed as nets of their own, the gated trees are not balanced against the
 # free flops: a gate sits on the builder's gate tree and its flops see the
@@ -840,6 +858,23 @@ proc tree_summary {} {
     }
   }
   lappend lines [format "clock pin slew at most %.1f ps (%s)" $worst $worst_pin]
+  set worst 0.0
+  set worst_pin ""
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set pin [sta::find_pin [$inst getName]/CLK]
+    } elseif {[string match clk_gate_delay_* [$inst getName]]} {
+      set pin [sta::find_pin [$inst getName]/A]
+    } else {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  lappend lines [format "clock gate and gate delay pin slew at most %.1f ps (%s)" $worst $worst_pin]
   return $lines
 }
 puts [join [tree_summary] "\n"]

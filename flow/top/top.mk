@@ -99,7 +99,8 @@ $(TOP_BUILD)/repair.odb: $(TOP_BUILD)/detail_place.odb \
 TOP_TREE_COMMON = $(TOP_COMMON) $(TOP_SCRIPTS)/corners.tcl
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/repair.odb \
-  $(call content,$(RAYCORE_LIB_FAST) $(TOP_TREE_COMMON) $(TOP_SCRIPTS)/scan_reorder.tcl $(TOP_SCRIPTS)/cts.tcl)
+  $(call content,$(RAYCORE_LIB_FAST) $(TOP_TREE_COMMON) $(TOP_SCRIPTS)/scan_reorder.tcl $(TOP_SCRIPTS)/clock_leaves.tcl \
+  $(TOP_SCRIPTS)/cts.tcl)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/cts.log $(TOP_SCRIPTS)/cts.tcl
 
 $(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/cts.odb \
