@@ -660,6 +660,10 @@ estimate_parasitics -placement
 # buffer of its own: clk_lite has no earlier net near its gates, and the
 # control gate's 658 registers came 116 ps after the free lite registers, with
 # its clock pin on a leaf of the lite tree (make top-cts at 688b4e9).
+# A late gate may also move to a net that is earlier than it needs, since the
+# next round delays an early branch: with no net within 6 ps of its target,
+# u_annotate's beat gate (293 registers) stayed 86 ps late at the hub
+# (make top-cts at 6a28279).
 set regions [dict create strip clk_strip hub clk_hub lite $lite_tree_net]
 set gate_region [dict create]
 set gate_heads [dict create]
@@ -741,7 +745,7 @@ for {set round 0} {$round < 6} {incr round} {
           set best_feed $feed
         }
       }
-      if {$best ne "" && $best ne [$head getNet] && abs($wanted - $best_arrival) <= abs($offset) - 12.0} {
+      if {$best ne "" && $best ne [$head getNet] && ($offset > 0 || abs($wanted - $best_arrival) <= abs($offset) - 12.0)} {
         puts [format "gate %s %+.1f ps: from %s to %s, %+.1f ps expected" $name $offset [[$head getNet] getName] \
           [$best getName] [expr {$best_arrival - $wanted}]]
         if {$best_feed} {
