@@ -663,7 +663,7 @@ estimate_parasitics -placement
 # A late gate may also move to a net that is earlier than it needs, since the
 # next round delays an early branch: with no net within 6 ps of its target,
 # u_annotate's beat gate (293 registers) stayed 86 ps late at the hub
-# (make top-cts at 6a28279).
+# (make top-cts at b99755a).
 set regions [dict create strip clk_strip hub clk_hub lite $lite_tree_net]
 set gate_region [dict create]
 set gate_heads [dict create]
