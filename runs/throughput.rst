@@ -260,3 +260,160 @@ band test are not known. A generic Yosys synthesis of the dispatcher and footpri
 engine alone gives 16,944 cells with the test and 8,890 without it. The partition bench
 was not run, since its cases did not change. The four-state reset simulation of the top
 passed at 0461829 with the assertion in place.
+
+Margin at the faces
+-------------------
+
+The accounting rebuilt at 99332de gives the same split as above, with 21.93% of the core
+cycles spent waiting for brick beats. In the model's walk of the throughput frame 136 of
+the 592 bricks, 61,120 of the 266,688 beats, hold no sample of any core. Such a brick
+takes a slot and a full load, about 530 cycles for its 450 beats at 85%, and with one
+brick of prefetch the load behind it cannot hide behind a march of no samples. Both the
+footprint and the band test widened every brick by ``MARGIN`` on every side, one voxel at
+reset. The margin is there for a sample taken one step late at a face of the volume and
+clamped onto it, which is the only sample that lies off its ray. Inside the volume a
+sample lies on its ray, within the footprint's rounding to 1/16 voxel.
+
+At 72b1427 the footprint forms its ranges from the corner rays without the margin,
+except in the walk's last slab, and still uses the margin to decide whether a range lies
+wholly outside the volume, so a ray that leaves through a side face keeps the face
+brick. The band test keeps the widened extent for bricks with ``n_b`` or ``n_c`` at 0 or
+18 and for the last slab, and elsewhere tests an inner extent whose radius is the drift
+times 28,928 (7 voxels and 1/16), summed in the same four register stages. The reference
+model walks the same rule, which takes the frame's walk to 501 bricks and 225,600 beats.
+At about 530 cycles a brick the 91 bricks left out should save up to some 48,000 cycles a
+core, and the run saved 58,082. A new model test checks that every brick a ray visits is
+in the walk for eight views. None of the model's views needs the margin anywhere, though,
+so the part of the rule at the faces rests on the argument above and not on a case.
+
+Credit to first read
+--------------------
+
+After the margin change a core still waits on memory latency for 1.25% of its cycles and
+on address issue for 0.01%. From a core's slot release to the brick's first AR the path
+was six edges (``bk_ready`` in the core, ``credit_return`` in the hub, the credit count,
+the brick start, the row generator and the AR skid). At 189e14c the dispatcher counts a
+returned credit in the cycle that the hub returns it, and the brick start sends the first
+row address itself, since the row registers already hold it. Two edges on at most 501
+brick starts bound the gain at about 1,000 cycles a core, or 0.15%. The frame took 6
+cycles more instead. Where a core waits, the port is still carrying the previous brick's
+beats when the next AR goes out, and bursts return in order, so an earlier AR does not
+bring the first beat earlier. The change gains nothing on the throughput frame and adds
+the hub's ``credit_return`` to the brick start decision, so it is not worth its timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 99332de
+     - 72b1427
+     - 189e14c
+   * - ``samples_per_cycle``
+     - 2.8876
+     - 3.1386
+     - 3.1386
+   * - ``PERF_CYCLES`` of the workload run
+     - 726,267
+     - 668,185
+     - 668,191
+   * - ``samples_per_cycle_deep``
+     - 2.7982
+     - 2.8851
+     - 2.8871
+   * - ``samples_per_cycle_diag111``
+     - 2.9203
+     - 2.9202
+     - 2.9214
+   * - ``brick_reads_workload``
+     - 1.0048
+     - 1.0111
+     - 1.0111
+   * - ``brick_reads_deep``
+     - 1.0186
+     - 1.0000
+     - 1.0000
+   * - ``brick_reads_rowmiss``
+     - 1.0972
+     - 1.1045
+     - 1.1045
+   * - ``brick_reads`` of the other runs
+     - 1.0000
+     - 1.0000
+     - 1.0000
+   * - Model walk of the workload, bricks and beats
+     - 592, 266,688
+     - 501, 225,600
+     - 501, 225,600
+
+The brick read figures of 72b1427 and 189e14c count against the model's walk with the
+new rule. The cycle accounting splits as follows, in shares of all core cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - 99332de
+     - 72b1427
+     - 189e14c
+   * - Sampling
+     - 72.19%
+     - 78.46%
+     - 78.46%
+   * - Visit change
+     - 2.17%
+     - 1.80%
+     - 1.80%
+   * - Ray-state port
+     - 0.04%
+     - 0.04%
+     - 0.04%
+   * - Pixel read-out
+     - 0.26%
+     - 0.31%
+     - 0.31%
+   * - Brick beats
+     - 21.93%
+     - 17.48%
+     - 17.49%
+   * - Memory latency
+     - 2.00%
+     - 1.25%
+     - 1.24%
+   * - Address issue
+     - 0.02%
+     - 0.01%
+     - 0.01%
+   * - Credit from another core
+     - 1.37%
+     - 0.64%
+     - 0.64%
+   * - Other causes
+     - 0.01%
+     - 0.00%
+     - 0.00%
+
+::
+
+   ACCOUNT brick beats                  120189   119563   113988   113409  17.48%
+   ACCOUNT memory latency                 6713     7973     8972     9683   1.25%
+   FIGURE samples_per_cycle 3.1386
+
+The lines above are from 72b1427. The throughput frame now gives 3.14 samples a cycle,
+25.0 volumes a second, against 3.90 and 31, so the goal is still missed. The cores still
+wait for brick beats in 17.5% of their cycles, mostly in runs of bricks with few samples,
+where the port carries one brick after another and each core marches less than a load.
+In the model's walk at 72b1427, 45 bricks with 20,032 beats still hold no sample.
+
+Both commits were run with ``signoff run signoff/vre_top.toml --only design,bench -j 2``,
+where design and bench pass with every pixel unchanged, and the accounting bench was
+built from each run's command as described at the top. ``python3 -m unittest test_model``
+in ``model`` passes at both. A generic Yosys synthesis of the dispatcher and footprint
+engine alone gives 20,186 cells and 3,120 flip-flops at 99332de, 22,683 and 3,522 at
+72b1427 and 22,750 and 3,522 at 189e14c. The flow's synthesis, timing and layout,
+coverage, mutants, gate-level simulation, the fixed-latency test and the four-state reset
+simulation were not run on either commit, and the partition bench was not run, since the
+partition's RTL and cases did not change. The new paths are therefore unmeasured. At
+72b1427 they are the select of the keep bit between two pairs of 36-bit compares and the
+footprint's spread select, which now reads a local copy of the last-slab flag. At
+189e14c they are the hub's ``credit_return`` into the brick start and the start into the
+enables of the AR address and row registers.
