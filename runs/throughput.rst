@@ -417,3 +417,9 @@ partition's RTL and cases did not change. The new paths are therefore unmeasured
 footprint's spread select, which now reads a local copy of the last-slab flag. At
 189e14c they are the hub's ``credit_return`` into the brick start and the start into the
 enables of the AR address and row registers.
+
+Neither change is in the frozen RTL. Both stand on the branch ``throughput-attempts``
+(72b1427 and 189e14c), and the top's layout and sign-off use the RTL of 688b4e9, whose
+figure stays 2.8876. The margin change would need the review that an architecture
+change takes, a case in which a ray actually needs the margin at a face, and a rebuild
+of the top, so it is left for the next RTL release.
