@@ -597,3 +597,34 @@ in a sign-off run of selected items without record (:doc:`route_top`).
        stopped; not routed to the end. With this grid the top of 4bfb975 later routed to
        0 violations (e53a66d), and its drop is 1.29% VDD and 1.32% VSS on round 1 of the
        ECO stage with the flow of 44f2f19 (sign-off without record)
+   * - 51
+     - RTL match of the routed top failed on 57 registers of ``u_annotate``: the brick
+       row and column bounds (``echo_last_*``, ``shadow_last_*``) have no reset and are
+       loaded only with constants whose low bits are 1, and ``opt_dff`` replaced those
+       bits by constants, which a start state holding 0 tells apart.
+     - medium
+     - Synthesis gives those registers a start value of 0, which keeps their flops, and
+       the netlist leaves the attribute out (6a28279).
+     - ``signoff run --only rtl`` on the floorplan of the new netlist.
+     - registers item passes on the new netlist (6a28279); the routed top is not yet
+       rebuilt from it
+   * - 52
+     - The strip's clock-gate tree drove 22 gates over 181 um from one BUFx12f: the
+       ``u_means`` gates read 432.5 ps of clock slew at the tree stage and 481.5 ps at
+       sign-off (35ae84f).
+     - medium
+     - Slow gate clock nets are split like slow register leaves, ahead of the
+       gated-branch balance (b99755a), and a late gate may move to an earlier net and be
+       delayed (b7481dd).
+     - Tree stage report ``cts.rpt`` of the rebuilt top.
+     - gate and gate-delay clock pin slew at most 104.4 ps on estimates, ``clk`` spread
+       73.2 ps at SS (93.2 ps before), tree stage of b7481dd
+   * - 53
+     - A slow clock leaf's far loads went to one buffer at their centre, so loads on
+       both sides of the driver shared a net of 43 x 94 um, and four flops read
+       90.6 ps of clock pin slew at TT against 60 ps (35ae84f).
+     - low
+     - The far loads are grouped around seeds within the reach, one buffer a group
+       (6a28279).
+     - The split run alone on the tree database of 44f2f19.
+     - worst clock pin slew after the split 43.3 ps against 111.1 ps on estimates

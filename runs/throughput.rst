@@ -420,6 +420,18 @@ enables of the AR address and row registers.
 
 Neither change is in the frozen RTL. Both stand on the branch ``throughput-attempts``
 (72b1427 and 189e14c), and the top's layout and sign-off use the RTL of 688b4e9, whose
-figure stays 2.8876. The margin change would need the review that an architecture
-change takes, a case in which a ray actually needs the margin at a face, and a rebuild
-of the top, so it is left for the next RTL release.
+figure stays 2.8876.
+
+The branch then got cases for the margin (71ed915, with its record in aa97dba). Views
+with a corner ray placed where a sample is clamped onto the faces ``x = 0`` or
+``y = 0``, or where the last slab ends short of the last sample, need the margin, and
+the rule of 72b1427 keeps their bricks while a margin of 0 drops them. A fourth view
+is missed by the rule itself: ``RATIO_B`` is rounded to 1/65536, so a sample on its
+ray lies 2/4096 voxel past the reach of an inner brick, brick (9, 8, 9) of core 0 at
+``STEP`` (12000, 17457, 25000). The model test ``test_walk_covers_rounded_reach`` fails
+on the branch and stays in as a listed miss (``python3 -m unittest test_model`` in
+``model`` at 71ed915, 12 of 13 pass). The dispatcher's outward rounding to 1/16 voxel
+leaves at least 4/4096 voxel in that view, but its worst case found by the same
+arithmetic is below the 8/4096 voxel that the rounding can reach, and no such view was
+simulated. The margin change therefore needs a rounding slack on its inner extent, a
+review and a rebuild of the top, and it is left out of this release.
