@@ -579,3 +579,16 @@ The records beside this file give the cause and the fix.
      - 0 in the router after iteration 8
      - -
      - -
+   * - :doc:`route_top`
+     - top
+     - 688b4e9
+     - rebuild with the flow of b7481dd (bounds kept in synthesis, gate clock nets
+       split): tree stage and global route; detailed route stopped after 40
+       iterations with 5 violations at the hub corner
+     - -38.1 after the tree stage, -26.6 after useful skew (estimates)
+     - -0.26 (tree stage)
+     - +8.2 ps after the tree stage (estimates)
+     - 0, 849 mm
+     - 5 in the router after iteration 40
+     - -
+     - -
