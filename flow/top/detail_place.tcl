@@ -1,7 +1,8 @@
 source $::env(TOP_ROOT)/flow/top/load.tcl
 load_stage $::env(TOP_BUILD)/scan_stitch.odb
+source $::env(TOP_ROOT)/flow/top/hub_padding.tcl
 
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 
