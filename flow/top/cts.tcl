@@ -1,7 +1,6 @@
 source $::env(TOP_ROOT)/flow/top/corners.tcl
 source $::env(TOP_ROOT)/flow/top/scan_reorder.tcl
 source $::env(TOP_ROOT)/flow/top/clock_leaves.tcl
-source $::env(TOP_ROOT)/flow/top/hub_padding.tcl
 read_corner_views
 read_db $::env(TOP_BUILD)/repair.odb
 read_tree_constraints
@@ -619,7 +618,7 @@ set branches [balance_branches $branches [latest_branch $branches]]
 # The delay chains are stacked at their heads until legalized, and spread
 # they add delay (42 ps on the fifteen of clk_lite), so the branches are
 # balanced again after each placement.
-legalize
+detailed_placement
 estimate_parasitics -placement
 set branches [balance_branches $branches [latest_branch $branches]]
 
@@ -637,7 +636,7 @@ foreach inst [$block getInsts] {
   }
 }
 split_slow_clock_leaves 50.0 20.0 $gate_clock_pins ICG*
-legalize
+detailed_placement
 estimate_parasitics -placement
 
 # gated branches
@@ -793,11 +792,11 @@ for {set found 1} {$found} {} {
 }
 utl::info FLW 727 "$removed clock buffers left without loads removed."
 
-legalize
+detailed_placement
 estimate_parasitics -placement
 set branches [balance_branches $branches [latest_branch $branches]]
 
-legalize
+detailed_placement
 estimate_parasitics -placement
 
 # latency of every clock sink by group at each corner, the gated branches
@@ -895,7 +894,7 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 set cells [llength [$block getInsts]]
 repair_hold 10
 set hold_buffers [expr {[llength [$block getInsts]] - $cells}]
-legalize
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,8 +1,7 @@
 source $::env(TOP_ROOT)/flow/top/load.tcl
 load_stage $::env(TOP_BUILD)/scan_stitch.odb
-source $::env(TOP_ROOT)/flow/top/hub_padding.tcl
 
-legalize
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 

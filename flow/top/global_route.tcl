@@ -1,6 +1,5 @@
 source $::env(TOP_ROOT)/flow/top/corners.tcl
 source $::env(TOP_ROOT)/flow/top/clock_leaves.tcl
-source $::env(TOP_ROOT)/flow/top/hub_padding.tcl
 load_tree_stage $::env(TOP_BUILD)/cts.odb
 set_dont_use $::env(TOP_DONT_USE)
 
@@ -40,7 +39,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {[llength $clone_nets]} {
   clock_tree_synthesis -clk_nets $clone_nets -root_buf BUFx12f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L \
     -sink_clustering_enable -balance_levels -dont_use_dummy_load
-  legalize -max_displacement {100 100}
+  detailed_placement -max_displacement {100 100}
   utl::info FLW 743 "[llength $clone_nets] clock gate clones given trees of their own: $clone_nets"
 }
 
@@ -49,7 +48,7 @@ set ::skew_chain 0
 # clock leaves over 50 ps of clock pin slew, before the skew and timing repairs
 estimate_parasitics -placement
 split_slow_clock_leaves 50.0 20.0
-legalize -max_displacement {100 100}
+detailed_placement -max_displacement {100 100}
 estimate_parasitics -placement
 utl::info FLW 741 [format "before useful skew: setup %.1f ps, total %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
 # A second round takes the endpoints that the first left failing: on the
@@ -57,7 +56,7 @@ utl::info FLW 741 [format "before useful skew: setup %.1f ps, total %.1f ps" [st
 # with 30 buffers on 31 registers.
 foreach round {1 2} {
   delay_capture_clocks
-  legalize -max_displacement {100 100}
+  detailed_placement -max_displacement {100 100}
   estimate_parasitics -placement
 }
 utl::info FLW 742 [format "after useful skew: setup %.1f ps, total %.1f ps, hold %.1f ps" [sta::worst_slack -max] \
@@ -126,7 +125,7 @@ estimate_parasitics -placement
 repair_design
 repair_hold 5
 pull_off_partitions
-legalize -max_displacement {100 100}
+detailed_placement -max_displacement {100 100}
 check_placement -verbose
 
 # Without pin access points the router's overflow iterations stalled at the

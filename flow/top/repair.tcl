@@ -1,5 +1,4 @@
 source $::env(TOP_ROOT)/flow/top/load.tcl
-source $::env(TOP_ROOT)/flow/top/hub_padding.tcl
 load_stage $::env(TOP_BUILD)/detail_place.odb
 
 set_dont_use $::env(TOP_DONT_USE)
@@ -12,7 +11,7 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 
 # A repair buffer on a net across a partition is put at its Steiner point over the
 # block, up to 71 um from the nearest row, beyond the legalizer's default search.
-legalize -max_displacement {100 100}
+detailed_placement -max_displacement {100 100}
 check_placement -verbose
 estimate_parasitics -placement
 

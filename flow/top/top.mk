@@ -89,23 +89,22 @@ $(TOP_BUILD)/scan_stitch.odb: $(TOP_BUILD)/global_place.odb \
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/scan_stitch.log $(TOP_SCRIPTS)/scan_stitch.tcl
 
 $(TOP_BUILD)/detail_place.odb: $(TOP_BUILD)/scan_stitch.odb \
-  $(call content,$(TOP_COMMON) $(TOP_SCRIPTS)/hub_padding.tcl $(TOP_SCRIPTS)/detail_place.tcl)
+  $(call content,$(TOP_COMMON) $(TOP_SCRIPTS)/detail_place.tcl)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/detail_place.log $(TOP_SCRIPTS)/detail_place.tcl
 
 $(TOP_BUILD)/repair.odb: $(TOP_BUILD)/detail_place.odb \
-  $(call content,$(TOP_COMMON) $(TOP_SCRIPTS)/hub_padding.tcl $(TOP_SCRIPTS)/repair.tcl)
+  $(call content,$(TOP_COMMON) $(TOP_SCRIPTS)/repair.tcl)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/repair.log $(TOP_SCRIPTS)/repair.tcl
 
 TOP_TREE_COMMON = $(TOP_COMMON) $(TOP_SCRIPTS)/corners.tcl
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/repair.odb \
   $(call content,$(RAYCORE_LIB_FAST) $(TOP_TREE_COMMON) $(TOP_SCRIPTS)/scan_reorder.tcl $(TOP_SCRIPTS)/clock_leaves.tcl \
-  $(TOP_SCRIPTS)/hub_padding.tcl $(TOP_SCRIPTS)/cts.tcl)
+  $(TOP_SCRIPTS)/cts.tcl)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/cts.log $(TOP_SCRIPTS)/cts.tcl
 
 $(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/cts.odb \
-  $(call content,$(TOP_TREE_COMMON) $(TOP_SCRIPTS)/clock_leaves.tcl $(TOP_SCRIPTS)/hub_padding.tcl \
-  $(TOP_SCRIPTS)/global_route.tcl)
+  $(call content,$(TOP_TREE_COMMON) $(TOP_SCRIPTS)/clock_leaves.tcl $(TOP_SCRIPTS)/global_route.tcl)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/global_route.log $(TOP_SCRIPTS)/global_route.tcl
 
 TOP_ROUTE_THREADS ?= 12
