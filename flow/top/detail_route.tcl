@@ -3,14 +3,27 @@ load_tree_stage $::env(TOP_BUILD)/global_route.odb
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 file mkdir $::env(TOP_BUILD)/reports
+file delete {*}[glob -nocomplain $::env(TOP_BUILD)/reports/route_drc.rpt*]
 # A report of the violations after every iteration, so that a route that stalls
 # shows where: the route of 3e0b114 fell from 39,785 violations to 1,835 in four
 # iterations and then by about 20 an iteration, 10 min each, to 557 after eleven.
-detailed_route \
-  -output_drc $::env(TOP_BUILD)/reports/route_drc.rpt -drc_report_iter_step 1 -verbose 1
-
+# This route feeds the ECO stage only its placement and its extracted parasitics,
+# since each ECO round routes the whole top again, so it is stopped after 24
+# iterations as the ECO's routes are: the rebuild of b7481dd still had 5
+# violations at the hub corner after 40, over three hours.
+set failed [catch {
+  detailed_route -output_drc $::env(TOP_BUILD)/reports/route_drc.rpt -drc_report_iter_step 1 -verbose 1 \
+    -droute_end_iter 24
+} message]
+if {$failed} {
+  error "the detailed route failed: $message"
+}
 if {![design_is_routed]} {
   error "detailed routing left nets unrouted"
+}
+set violations [detailed_route_num_drvs]
+if {$violations} {
+  utl::warn FLW 748 "Detailed routing left $violations violations, listed in $::env(TOP_BUILD)/reports/route_drc.rpt; the ECO stage routes again."
 }
 report_design_area
 

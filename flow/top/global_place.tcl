@@ -161,4 +161,114 @@ proc move_leg_registers_to_pins {} {
 }
 move_leg_registers_to_pins
 
+# brick-bus sources at the hub
+# The brick data leave u_annotate's registers through an inverter each and fan
+# out to the four legs' registers, two at the west partitions' pins and two at
+# the east partitions'. In the rebuild of b7481dd global placement put 49 of
+# those source registers with their inverters among the west legs, in the rows
+# next to the partitions' pins (x = 262 to 291 um), where the legs' own
+# registers and inverters already filled the rows to 96%: that window held
+# 5,969 cell pins against 5,634 at 4bfb975, and the detailed route stalled
+# there with 5 violations after 40 iterations, shorts between brick-bus and
+# note-data wires at the pins. Every register that feeds a leg register through
+# at most two inverters or buffers, and those cells, are moved from the legs'
+# bands (from the first partition pin to the partitions' inner edges) to the
+# hub's column between the partitions, where the rows were a fifth full. Padding every cell of the channel was tried instead
+# (1e2a5f2): it pushed the channel's cells apart along x, and the global route
+# then detoured the brick bus around the partitions (1,090.5 mm, 38 extra
+# iterations).
+proc move_leg_sources_to_hub {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set south_west [[$block findInst u_core0] getBBox]
+  set south_east [[$block findInst u_core1] getBBox]
+  set channel_south [$south_west yMax]
+  set channel_north [[[$block findInst u_core2] getBBox] yMin]
+  set hub_west [$south_west xMax]
+  set hub_east [$south_east xMin]
+  set pins_west inf
+  set pins_east -inf
+  foreach name {u_core0 u_core1 u_core2 u_core3} {
+    set core [$block findInst $name]
+    set west [expr {[[$core getBBox] xMax] <= $hub_west}]
+    foreach iterm [$core getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+      if {$west} {
+        set pins_west [expr {min($pins_west, [[$iterm getBBox] xMin])}]
+      } else {
+        set pins_east [expr {max($pins_east, [[$iterm getBBox] xMax])}]
+      }
+    }
+  }
+  set leg_cells [dict create]
+  set leg_registers {}
+  foreach chain [hub_leg_cells] {
+    set cells [lindex $chain 2]
+    foreach cell $cells {
+      dict set leg_cells [$cell getName] 1
+    }
+    lappend leg_registers [lindex $cells end]
+  }
+  # from each leg register's data input back through at most two inverters or
+  # buffers to a register
+  set sources [dict create]
+  foreach register $leg_registers {
+    set net [[$register findITerm D] getNet]
+    set path {}
+    for {set depth 0} {$depth < 3} {incr depth} {
+      if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+        set path {}
+        break
+      }
+      set cell [[$net getFirstOutput] getInst]
+      if {[dict exists $leg_cells [$cell getName]]} {
+        set path {}
+        break
+      }
+      set name [[$cell getMaster] getName]
+      lappend path $cell
+      if {[regexp {^(SDF|DFF)} $name]} break
+      if {![regexp {^(INV|BUF)} $name]} {
+        set path {}
+        break
+      }
+      set net [[$cell findITerm A] getNet]
+    }
+    if {[llength $path] == 0 || ![regexp {^(SDF|DFF)} [[[lindex $path end] getMaster] getName]]} continue
+    foreach cell $path {
+      dict set sources [$cell getName] $cell
+    }
+  }
+  # The moved cells keep their order: the channel's height maps onto the hub's
+  # column from 10 um south of the channel to 10 um north of it, and each band's
+  # width onto its half of the column's width, 1 um inside the partitions' edges.
+  set margin [expr {10 * $dbu}]
+  set inset [expr {1 * $dbu}]
+  set centre [expr {($hub_west + $hub_east) / 2}]
+  set moved 0
+  set area 0.0
+  dict for {name cell} $sources {
+    set box [$cell getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$y < $channel_south || $y > $channel_north} continue
+    if {$x >= $pins_west && $x <= $hub_west} {
+      set to_x [expr {$hub_west + $inset + double($x - $pins_west) / ($hub_west - $pins_west) * ($centre - $hub_west - $inset)}]
+    } elseif {$x >= $hub_east && $x <= $pins_east} {
+      set to_x [expr {$centre + double($x - $hub_east) / ($pins_east - $hub_east) * ($hub_east - $inset - $centre)}]
+    } else {
+      continue
+    }
+    set to_y [expr {$channel_south - $margin + double($y - $channel_south) / ($channel_north - $channel_south) \
+      * ($channel_north - $channel_south + 2 * $margin)}]
+    set master [$cell getMaster]
+    $cell setLocation [expr {int($to_x - [$master getWidth] / 2)}] [expr {int($to_y - [$master getHeight] / 2)}]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    incr moved
+  }
+  utl::info FLW 747 [format "%d of %d cells that feed the hub legs (%.1f um2) moved from the legs' bands to the hub's column." \
+    $moved [dict size $sources] $area]
+}
+move_leg_sources_to_hub
+
 write_db $::env(TOP_BUILD)/global_place.odb
