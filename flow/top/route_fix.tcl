@@ -1,0 +1,86 @@
+# Violations that the detailed router leaves at a crowded window
+# The rebuild of b7481dd left 5 violations after 40 iterations, all within
+# 4 um of each other at the hub corner, between brick-bus and note-data wires
+# at cells whose pins sat a site apart; the router rips up and reroutes such a
+# window again and again with the same pins. Each cell within reach of a
+# violation is legalized again with two free sites on either side, the other
+# cells held, the wires of every net on those cells and of every net that a
+# violation names are removed, and the router runs again from the global
+# route's guides with every other wire kept.
+
+# boxes and net names of the violations in a report of the router
+proc route_violations {report} {
+  if {![file exists $report]} {
+    error "no violation report $report"
+  }
+  set boxes {}
+  set nets {}
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
+      lappend boxes [list $x1 $y1 $x2 $y2]
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[regexp {^net:(.*)$} $source -> name]} {
+          lappend nets [string map {\\ {}} $name]
+        }
+      }
+    } elseif {![regexp {^\s*violation type:|^\s*$} $line]} {
+      close $file
+      error "unparsed line in $report: $line"
+    }
+  }
+  close $file
+  return [list $boxes [lsort -unique $nets]]
+}
+
+proc clear_route_violations {report reach_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [route_violations $report] boxes net_names
+  if {![llength $boxes]} {
+    error "the router reported violations but $report lists none"
+  }
+  set reach [expr {$reach_um * $dbu}]
+  set cells {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || [$inst getPlacementStatus] ne "PLACED"} continue
+    set box [$inst getBBox]
+    foreach violation $boxes {
+      lassign $violation x1 y1 x2 y2
+      if {[$box xMax] >= $x1 * $dbu - $reach && [$box xMin] <= $x2 * $dbu + $reach &&
+          [$box yMax] >= $y1 * $dbu - $reach && [$box yMin] <= $y2 * $dbu + $reach} {
+        lappend cells $inst
+        break
+      }
+    }
+  }
+  foreach inst $cells {
+    dpl::set_padding_inst $inst 2 2
+  }
+  place_changed_cells $cells
+  set nets [dict create]
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach name $net_names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set nets $name $net
+    }
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 749 [format "%d violations: %d cells within %.1f um legalized again with two sites free on either side, %d nets to route again." \
+    [llength $boxes] [llength $cells] $reach_um [dict size $nets]]
+  return [dict size $nets]
+}
