@@ -592,3 +592,27 @@ The records beside this file give the cause and the fix.
      - 5 in the router after iteration 40
      - -
      - -
+   * - :doc:`route_top`
+     - top
+     - 688b4e9
+     - rebuild with the flow of 1e2a5f2 (the hub channel's cells padded by a site on
+       either side): global route, then stopped
+     - -5,379 on the global route's parasitics
+     - -
+     - -
+     - 0 after 38 extra iterations, 1,091 mm
+     - -
+     - -
+     - -
+   * - :doc:`route_top`
+     - top
+     - 688b4e9
+     - rebuild with the flow of d175aed (the legs' source cells moved to the hub's
+       column): global route, then stopped
+     - -1,665 on the global route's parasitics
+     - -
+     - -
+     - 0 after 40 extra iterations, 927 mm
+     - -
+     - -
+     - -

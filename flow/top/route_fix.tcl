@@ -84,3 +84,21 @@ proc clear_route_violations {report reach_um} {
     [llength $boxes] [llength $cells] $reach_um [dict size $nets]]
   return [dict size $nets]
 }
+
+# Up to passes rounds of clear_route_violations, each followed by a detailed
+# route of the reopened nets, starting from the router's report of the route
+# just made; the reports are prefix_1.rpt and on. Returns the violations left.
+proc clear_violations_of_route {report prefix passes reach_um} {
+  lassign [route_violations $report] boxes
+  set left [llength $boxes]
+  for {set pass 1} {$left && $pass <= $passes} {incr pass} {
+    global_route -start_incremental
+    clear_route_violations $report $reach_um
+    global_route -end_incremental
+    set report ${prefix}_$pass.rpt
+    detailed_route -output_drc $report -verbose 1 -droute_end_iter 16
+    set left [detailed_route_num_drvs]
+    utl::info FLW 754 "Clearing pass $pass left $left routing violations."
+  }
+  return $left
+}
