@@ -616,3 +616,15 @@ The records beside this file give the cause and the fix.
      - -
      - -
      - -
+   * - :doc:`route_top`
+     - top
+     - 688b4e9
+     - rebuild with the flow of 52d3ac7 (placement of b7481dd, first route capped at
+       24 iterations), routed; clearing stage stopped with GRT-0183 (618b1a7)
+     - -57.0 on the global route's parasitics
+     - -3.23 (global route)
+     - -5.9 ps (global route)
+     - 0 after 5 extra iterations, 849 mm
+     - 26 in the router after iteration 24, at the hub corner
+     - -
+     - -

@@ -3,9 +3,10 @@
 # 4 um of each other at the hub corner, between brick-bus and note-data wires
 # at cells whose pins sat a site apart; the router rips up and reroutes such a
 # window again and again with the same pins. Each cell within reach of a
-# violation is legalized again with two free sites on either side, the other
-# cells held, the wires of every net on those cells and of every net that a
-# violation names are removed, and the router runs again from the global
+# violation, but for the clock tree's own cells, is legalized again with two
+# free sites on either side, the other cells held, the wires of every net on
+# those cells and of every net that a violation names are removed, but for nets
+# with a non-default rule, and the router runs again from the global
 # route's guides with every other wire kept.
 
 # boxes and net names of the violations in a report of the router
@@ -34,6 +35,16 @@ proc route_violations {report} {
   return [list $boxes [lsort -unique $nets]]
 }
 
+# clock buffers, inverters and gates stay where the tree put them
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc clear_route_violations {report reach_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -46,6 +57,7 @@ proc clear_route_violations {report reach_um} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] ne "CORE" || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[drives_clock $inst]} continue
     set box [$inst getBBox]
     foreach violation $boxes {
       lassign $violation x1 y1 x2 y2
@@ -73,6 +85,14 @@ proc clear_route_violations {report reach_um} {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
       dict set nets $name $net
+    }
+  }
+  # A tree's root nets keep their wires and non-default rule: reopened, the
+  # global router dropped the rule of clknet_0_clk_gated_0 and stopped with
+  # GRT-0183 (heap underflow) on a signal net beside it.
+  dict for {name net} $nets {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      dict unset nets $name
     }
   }
   dict for {name net} $nets {
