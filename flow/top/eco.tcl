@@ -2,11 +2,11 @@ source $::env(TOP_ROOT)/flow/top/corners.tcl
 source $::env(TOP_ROOT)/flow/common/backend.tcl
 source $::env(TOP_ROOT)/flow/common/vt_swap.tcl
 source $::env(TOP_ROOT)/flow/top/clock_leaves.tcl
-# ECO_ROUND 1 repairs the routed top (route_clean.odb), round 2 the result of round 1
+# ECO_ROUND 1 repairs the routed top (route.odb), round 2 the result of round 1
 # (eco.odb), each followed by its own route (eco_route.tcl).
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set tag [expr {$round == 1 ? "eco" : "eco$round"}]
-load_tree_stage $::env(TOP_BUILD)/[expr {$round == 1 ? "route_clean.odb" : "eco.odb"}]
+load_tree_stage $::env(TOP_BUILD)/[expr {$round == 1 ? "route.odb" : "eco.odb"}]
 set_dont_use $::env(TOP_DONT_USE)
 set_routing_layers -signal M2-M7 -clock M4-M7
 set reports $::env(TOP_BUILD)/reports

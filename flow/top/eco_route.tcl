@@ -2,7 +2,6 @@ source $::env(TOP_ROOT)/flow/top/corners.tcl
 source $::env(TOP_ROOT)/flow/common/backend.tcl
 source $::env(TOP_ROOT)/flow/common/vt_swap.tcl
 source $::env(TOP_ROOT)/flow/top/clock_leaves.tcl
-source $::env(TOP_ROOT)/flow/top/route_fix.tcl
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set tag [expr {$round == 1 ? "eco" : "eco$round"}]
 # The global route comes from a session of its own (eco_global_route.tcl), as
@@ -26,13 +25,8 @@ if {![design_is_routed]} {
   error "the ECO's detailed route left nets unrouted"
 }
 set violations [detailed_route_num_drvs]
-# what the capped route leaves at a crowded window is cleared as in the route
-# stage (route_fix.tcl)
 if {$violations} {
-  set violations [clear_violations_of_route $reports/${tag}_drc.rpt $reports/${tag}_clean 2 1.5]
-}
-if {$violations} {
-  utl::warn FLW 764 "ECO routing left $violations violations, listed in $reports/${tag}_clean_2.rpt."
+  utl::warn FLW 764 "ECO routing left $violations violations, listed in $reports/${tag}_drc.rpt."
 }
 # The route is written before it is extracted, since extract_parasitics rewrites
 # the wires that it reads: the databases of round 1 (f34d637) and round 2

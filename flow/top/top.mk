@@ -39,7 +39,7 @@ top-pdn: $(TOP_BUILD)/pdn.odb
 top-place: $(TOP_BUILD)/detail_place.odb
 top-repair: $(TOP_BUILD)/repair.odb
 top-cts: $(TOP_BUILD)/cts.odb
-top-route: $(TOP_BUILD)/route_clean.odb
+top-route: $(TOP_BUILD)/route.odb
 top-eco: $(TOP_BUILD)/eco2.odb
 top-final: $(TOP_BUILD)/final.gds
 top-views: $(TOP_BUILD)/views/vre_top.v
@@ -114,12 +114,6 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/global_route.odb \
   $(call content,$(TOP_TREE_COMMON) $(TOP_SCRIPTS)/detail_route.tcl)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/detail_route.log $(TOP_SCRIPTS)/detail_route.tcl
 
-# what the capped route leaves is cleared in a session of its own (route_fix.tcl)
-$(TOP_BUILD)/route_clean.odb: private TOP_THREADS = $(TOP_ROUTE_THREADS)
-$(TOP_BUILD)/route_clean.odb: $(TOP_BUILD)/route.odb \
-  $(call content,$(TOP_TREE_COMMON) flow/common/backend.tcl $(TOP_SCRIPTS)/route_fix.tcl $(TOP_SCRIPTS)/route_clean.tcl)
-	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/route_clean.log $(TOP_SCRIPTS)/route_clean.tcl
-
 # TOP_SKIP_ECO=1 passes the routed database on unrepaired, so that a sign-off run
 # can judge the routed top before the ECO has repaired a large miss.
 TOP_SKIP_ECO ?= 0
@@ -130,7 +124,7 @@ TOP_SKIP_ECO ?= 0
 # (eco2_place.odb, eco2.odb) with wider margins.
 TOP_ECO_SCRIPTS = $(TOP_TREE_COMMON) $(TOP_SCRIPTS)/clock_leaves.tcl flow/common/vt_swap.tcl
 
-$(TOP_BUILD)/eco_place.odb: $(TOP_BUILD)/route_clean.odb $(call content,$(TOP_ECO_SCRIPTS) $(TOP_SCRIPTS)/eco.tcl)
+$(TOP_BUILD)/eco_place.odb: $(TOP_BUILD)/route.odb $(call content,$(TOP_ECO_SCRIPTS) $(TOP_SCRIPTS)/eco.tcl)
 	ECO_ROUND=1 $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco.log $(TOP_SCRIPTS)/eco.tcl
 
 $(TOP_BUILD)/eco2_place.odb: $(TOP_BUILD)/eco.odb $(call content,$(TOP_ECO_SCRIPTS) $(TOP_SCRIPTS)/eco.tcl)
@@ -138,14 +132,14 @@ $(TOP_BUILD)/eco2_place.odb: $(TOP_BUILD)/eco.odb $(call content,$(TOP_ECO_SCRIP
 
 $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco2.odb: private TOP_THREADS = $(TOP_ROUTE_THREADS)
 ifeq ($(TOP_SKIP_ECO),1)
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route_clean.odb
-	cp $(TOP_BUILD)/route_clean.odb $@
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb
+	cp $(TOP_BUILD)/route.odb $@
 $(TOP_BUILD)/eco2.odb: $(TOP_BUILD)/eco.odb
 	cp $(TOP_BUILD)/eco.odb $@
 else
 # each round: a global route, then the detailed route with its extraction and
 # threshold swaps, then the swaps applied to the routed database
-TOP_ECO_ROUTE_SCRIPTS = $(TOP_ECO_SCRIPTS) $(TOP_SCRIPTS)/route_fix.tcl $(TOP_SCRIPTS)/eco_route.tcl $(TOP_SCRIPTS)/eco_swaps.tcl
+TOP_ECO_ROUTE_SCRIPTS = $(TOP_ECO_SCRIPTS) $(TOP_SCRIPTS)/eco_route.tcl $(TOP_SCRIPTS)/eco_swaps.tcl
 TOP_ECO_GRT_SCRIPTS = $(TOP_TREE_COMMON) $(TOP_SCRIPTS)/eco_grt.tcl $(TOP_SCRIPTS)/eco_global_route.tcl
 
 $(TOP_BUILD)/eco_grt.odb: $(TOP_BUILD)/eco_place.odb $(call content,$(TOP_ECO_GRT_SCRIPTS))
