@@ -620,7 +620,8 @@ The records beside this file give the cause and the fix.
      - top
      - 688b4e9
      - rebuild with the flow of 52d3ac7 (placement of b7481dd, first route capped at
-       24 iterations), routed; clearing stage stopped with GRT-0183 (618b1a7)
+       24 iterations), routed; the clearing stage of 618b1a7 stopped with GRT-0183,
+       and that of 10ed12f rerouted every net and was stopped
      - -57.0 on the global route's parasitics
      - -3.23 (global route)
      - -5.9 ps (global route)
