@@ -629,3 +629,15 @@ The records beside this file give the cause and the fix.
      - 26 in the router after iteration 24, at the hub corner
      - -
      - -
+   * - :doc:`route_top`
+     - top
+     - 688b4e9
+     - judgement of the rebuild's capped route without the ECO stage
+       (``TOP_SKIP_ECO=1``, ``--only logic,layout,timing``, e373e21), not recorded
+     - -96.4 SS (sign-off's extraction)
+     - -
+     - -23.9 ps FF
+     - -
+     - 21 by the routing check, at the hub corner
+     - 70,141 placed
+     - 9,888 um2
