@@ -124,7 +124,7 @@ proc hub_leg_cells {} {
       if {[llength $cells] < 1 || ![string match u_hub/* [[lindex $cells end] getName]]} continue
       if {![regexp {^(SDF|DFF)} [[[lindex $cells end] getMaster] getName]]} continue
       lassign [$iterm getAvgXY] found pin_x pin_y
-      lappend chains [list $west $pin_x $cells]
+      lappend chains [list $west $pin_x $cells $pin_y]
     }
   }
   return $chains
@@ -160,5 +160,65 @@ proc move_leg_registers_to_pins {} {
   utl::info FLW 746 "$moved of [llength $chains] hub leg registers moved back to their partition pins."
 }
 move_leg_registers_to_pins
+
+# hub leg rows
+# Global placement stacks each partition's leg registers and their inverters in
+# the channel rows next to its pins: at b7481dd the rows at y = 148, 149 and
+# 154 um were 92% to 96% full from x = 254 to 290 um, with 575 to 597 signal
+# pins each, against 61% to 80% in the channel's middle rows, and the detailed
+# route stalled there on shorts and spacing between the note-data wires and the
+# legs' pins. Each partition's legs, in the order of their pins along the edge,
+# are dealt in turn to the rows of the channel's half next to that partition,
+# keeping their x, so that neighbouring legs sit in different rows. Only their
+# rows change, so the channel's east-west wires stay as they were: padding the
+# channel's cells (1e2a5f2) and moving the legs' sources to the hub (d175aed)
+# changed where cells sat along the channel, and the global route then detoured
+# the brick bus around the partitions.
+proc spread_leg_rows {} {
+  set block [ord::get_db_block]
+  set channel_south [[[$block findInst u_core0] getBBox] yMax]
+  set channel_north [[[$block findInst u_core2] getBBox] yMin]
+  set middle [expr {($channel_south + $channel_north) / 2}]
+  set south_rows {}
+  set north_rows {}
+  # only rows that run the whole channel: short rows of it lie at the hub's column
+  # and in the west strip, not under the legs
+  set reach [expr {100 * [$block getDbUnitsPerMicron]}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $channel_south || [$box yMax] > $channel_north} continue
+    if {[$box xMax] - [$box xMin] < $reach} continue
+    if {[$box yMax] <= $middle} {
+      lappend south_rows [$box yMin]
+    } elseif {[$box yMin] >= $middle} {
+      lappend north_rows [$box yMin]
+    }
+  }
+  set south_rows [lsort -integer -decreasing -unique $south_rows]
+  set north_rows [lsort -integer -increasing -unique $north_rows]
+  set groups [dict create]
+  foreach chain [hub_leg_cells] {
+    lassign $chain west pin_x cells pin_y
+    set side [expr {$pin_y < $middle ? "south" : "north"}]
+    dict lappend groups "$west $side" [list $pin_x $cells]
+  }
+  set moved 0
+  dict for {key chains} $groups {
+    lassign $key west side
+    set rows [expr {$side eq "south" ? $south_rows : $north_rows}]
+    set index 0
+    foreach chain [lsort -integer -index 0 $chains] {
+      set y [lindex $rows [expr {$index % [llength $rows]}]]
+      foreach cell [lindex $chain 1] {
+        lassign [$cell getLocation] x old_y
+        $cell setLocation $x $y
+      }
+      incr index
+      incr moved
+    }
+  }
+  utl::info FLW 747 "$moved hub leg chains dealt to [llength $south_rows] and [llength $north_rows] rows of the channel's halves."
+}
+spread_leg_rows
 
 write_db $::env(TOP_BUILD)/global_place.odb
