@@ -641,3 +641,15 @@ The records beside this file give the cause and the fix.
      - 21 by the routing check, at the hub corner
      - 70,141 placed
      - 9,888 um2
+   * - :doc:`route_top`
+     - top
+     - 688b4e9
+     - rebuild with the flow of c3749c9 (hub legs dealt to the channel's rows): up to
+       the global route
+     - -40.2 after the tree stage, -47.3 on the global route's parasitics
+     - -0.28 (tree stage)
+     - -10.0 ps (global route)
+     - 0 after 5 extra iterations, 850 mm
+     - -
+     - -
+     - -
