@@ -13,6 +13,7 @@ module vre_core_pixel
   input  logic         readout_grant,
   input  logic         readout_fresh,
   input  logic         readout_pending,
+  input  logic         readout_busy,
   output logic         renew,
   input  logic [15:0]  ram_trans,
   input  logic [2:0][15:0] ram_colour,
@@ -38,7 +39,9 @@ module vre_core_pixel
   logic       pixel_push;
 
   assign in_flight       = 3'(valid[1]) + 3'(valid[2]) + 3'(valid[3]) + 3'(pixel_push);
-  assign can_read        = readout_allowed && !readout_pointer[8]
+  // a slot frees at its last bank read, before its visits reach the ray-state memory,
+  // so each ray also waits until its own last visit has written back
+  assign can_read        = readout_allowed && !readout_pointer[8] && !readout_busy
                            && 4'(queued) + 4'(in_flight) < 4'(DEPTH);
   assign readout_request = can_read && !readout_fresh;
   assign issue           = can_read && (readout_fresh || readout_grant);

@@ -12,6 +12,7 @@ module vre_core_raymap (
   input  logic [7:0] readout_ray,
   output logic       readout_fresh,
   output logic       readout_pending,
+  output logic       readout_busy,
   input  logic       mark_pending,
   input  logic [7:0] pending_ray,
 
@@ -69,6 +70,8 @@ module vre_core_raymap (
   assign visit_fresh[1] = fresh[visit_ray[1]];
   assign readout_fresh   = fresh[readout_ray];
   assign readout_pending = pending[readout_ray];
+  // a ray is read out only once its last visit has written its state back
+  assign readout_busy    = busy[readout_ray];
 
   // map updates, one clock gate for each map
   logic busy_clock;

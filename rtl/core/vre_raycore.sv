@@ -162,6 +162,7 @@ module vre_raycore
   logic [8:0] readout_pointer;
   logic       readout_fresh;
   logic       readout_pending;
+  logic       readout_busy;
   logic       entered;
   logic [7:0] entered_ray;
   logic       renew;
@@ -179,6 +180,7 @@ module vre_raycore
     .readout_ray   (readout_pointer[7:0]),
     .readout_fresh (readout_fresh),
     .readout_pending (readout_pending),
+    .readout_busy  (readout_busy),
     .mark_pending  (entered),
     .pending_ray   (entered_ray),
     .mark_busy     (visit_issue),
@@ -500,6 +502,7 @@ module vre_raycore
     .readout_grant   (readout_grant),
     .readout_fresh   (readout_fresh),
     .readout_pending (readout_pending),
+    .readout_busy    (readout_busy),
     .renew           (renew),
     .ram_trans       (ram_state.trans),
     .ram_colour      (ram_state.colour),
