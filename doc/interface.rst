@@ -114,7 +114,8 @@ and ``awsize`` are 5), and no burst crosses a 4 KB boundary. ``wstrb`` is all on
      - Traffic
    * - 0
      - Brick dispatcher
-     - Reads of echo and shadow brick rows, one or two beats each
+     - Reads of echo and shadow brick rows, one or two beats each. A row read starts at
+       the row's address aligned down to 32 bytes.
    * - 1
      - Propagation unit
      - Reads of echo rows, one beat each; writes of shadow rows, four beats each
@@ -140,7 +141,9 @@ The echo volume is 256 x 256 x 256 bytes at ``ECHO_BASE``, voxel (x, y, z) at by
 (x, y, z) at ``BASE + 16384 z + 128 y + x``. Rendering reads the shadow volume at
 ``SHADOW_RD_BASE`` and a refresh writes the one at ``SHADOW_WR_BASE``, so that software
 can swap the two buffers between frames. Each base must be aligned to 4 KB. Every
-access lies inside these buffers.
+access lies inside these buffers. Where the buffer that a refresh writes overlaps one
+that a running frame reads, the order of the frame's reads and the refresh's writes of
+one address is free.
 
 Pixel port, ``m_axis_*``
 ------------------------
@@ -200,6 +203,9 @@ bits; signed fields are two's complement.
      - 0
      - Read only: bit 0 ``frame_busy``, bit 1 ``refresh_busy``, bit 2 ``idle``
        (stopped and drained), bit 3 ``core_reset`` (the ``clk`` domain is in reset).
+       ``frame_busy`` is set when the start reaches the ``clk`` domain and cleared when
+       ``frame_done`` or ``stop_done`` is raised there, and ``refresh_busy`` likewise
+       with ``refresh_done``.
        Sticky, write 1 to clear: bit 8 ``frame_done``, bit 9 ``refresh_done``,
        bit 10 ``rd_error``, bit 11 ``wr_error``, bit 12 ``cmd_dropped``,
        bit 13 ``stranded``, bit 14 ``stop_done``.
@@ -247,7 +253,8 @@ bits; signed fields are two's complement.
    * - 0x54 to 0x5C
      - ``STEP_X``, ``_Y``, ``_Z``
      - 0
-     - Bits 17:0, signed Q2.16: the sample step ``S`` along the ray (length 0.5 voxel).
+     - Bits 17:0, signed Q2.16: the sample step ``S`` along the ray. ``S`` must have a
+       length of 0.5 voxel, each component rounded to its last bit.
    * - 0x60 to 0x68
      - ``RECIP_X``, ``_Y``, ``_Z``
      - 0
@@ -257,7 +264,8 @@ bits; signed fields are two's complement.
      - ``RATIO_B``, ``RATIO_C``
      - 0
      - Bits 17:0, signed Q2.16: ``S_b / |S_a|`` and ``S_c / |S_a|``, where ``b`` and ``c``
-       are the axes after ``a`` (``b = (a + 1) mod 3``, ``c = (a + 2) mod 3``).
+       are the axes after ``a`` (``b = (a + 1) mod 3``, ``c = (a + 2) mod 3``). Software
+       may round the ``RECIP`` mantissa and the ratios either way to their last bit.
    * - 0x74
      - ``MARGIN``
      - 0x1000
@@ -307,7 +315,7 @@ bits; signed fields are two's complement.
      - ``PERF_CYCLES``
      - 0
      - Read only: ``clk`` cycles from the first sample of the last frame to its last
-       sample, inclusive.
+       sample, inclusive, and 0 after a frame without samples.
 
 The view registers must describe rays that start on the entry face of the major axis:
 ``PIXEL_U_a = PIXEL_V_a = 0``, and ``ORIGIN_a`` is 0 where ``STEP_a`` is positive and
@@ -321,23 +329,29 @@ cycles. At ``start_frame`` or ``start_refresh`` the ``clk`` domain copies the re
 that the job uses, so that later register writes, and a lite reset, do not change a
 running job. A ``start_frame`` while a frame runs, a ``start_refresh`` while a refresh
 runs, either start after ``stop`` and before the next core reset, and any command while
-the core domain is in reset, is dropped and sets ``cmd_dropped``. A frame and a refresh
-can run together.
+the core domain is in reset, is dropped and sets ``cmd_dropped``. Software must not set
+``stop`` and a start bit in one write. A frame and a refresh can run together.
 
 ``frame_done`` is set when the last beat of the frame has been taken at ``m_axis_*``.
 ``refresh_done`` is set when the last write response of the refresh has arrived.
 ``stranded`` is set when a ray core finished a super-tile with a ray that still had
-samples to take, which means a brick that it needed was not sent to it.
+samples to take, which means a brick that it needed was not sent to it. Each sticky bit
+is set within 8 ``clk`` cycles of its event (the last pixel beat, the last write
+response, the beat with an error response).
 
 Stop command
 ~~~~~~~~~~~~
 
-``stop`` ends both jobs. The dispatcher and the propagation unit issue no new read or
-write burst. A write burst whose address was issued is completed with its data beats.
-The memory manager then waits for every outstanding R beat and B response, and sets
-``idle`` and ``stop_done``. Pixels that the cores still send are passed to
-``m_axis_*``. After ``stop`` the engine needs a core reset before the next start; a
-start in between is dropped.
+``stop`` ends both jobs. The dispatcher and the propagation unit issue no new address
+after the cycle in which the stop reaches the ``clk`` domain, and the memory manager
+still presents the addresses that it holds then, at most two a channel. A write burst
+whose address was issued is completed with its data beats. The memory manager then
+waits for every outstanding R beat and B response, and sets ``idle`` and
+``stop_done``. Pixels that the cores still send are passed to ``m_axis_*``, and a frame
+whose last beat is taken after a stop still sets ``frame_done``. After ``stop`` the
+engine needs a core reset before the next start; a start in between is dropped. A core
+reset ends the stopped state and clears ``idle``. A stop while stopped has no effect
+and sets neither ``cmd_dropped`` nor ``stop_done``.
 
 Interrupt
 ~~~~~~~~~
@@ -572,4 +586,5 @@ Requests meet at these shared resources:
 - Brick banks: a slot is written only while it is free, and sampled only once its last
   beat has arrived, so no bank word is read and written in one cycle.
 - Control registers: a write and a read in one cycle (see above). A ``STATUS`` clear and
-  a new event on the same bit in one cycle leave the bit set.
+  a new event on the same bit in one cycle leave the bit set. A ``STATUS`` read and an
+  event in the same cycle meet in either order.
