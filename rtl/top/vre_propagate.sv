@@ -43,7 +43,11 @@ module vre_propagate #(
   localparam int GROUP_BITS   = $clog2(128 / LANES);
   localparam int INWORD_BITS  = $clog2(GROUPS_WORD);
   localparam int ENTRY_BITS   = $clog2(GROUPS_ENTRY);
-  localparam int MEAN_DEPTH   = 8;
+  // The block means cover an echo read round trip of 180 cycles (140 of read latency, the wait behind rvalid
+  // gaps and 7 in the unit) at LANES texels a cycle, and the three entries that a row start needs. The FIFO
+  // wraps at a power of two.
+  localparam int MEAN_DEPTH   = 1 << $clog2(180 * LANES / 16 + 3);
+  localparam int COUNT_BITS   = $clog2(MEAN_DEPTH) + 1;
   localparam int VIEW_BITS    = 8 * (LANES + 2);
 
   // job
@@ -57,7 +61,7 @@ module vre_propagate #(
   logic [6:0]              fetch_row;
   logic [2:0]              fetch_chunk;
   logic [1:0]              fetch_block;
-  logic [3:0]              reserved;
+  logic [COUNT_BITS-1:0]   reserved;
   logic                    fetch_load;
   logic [7:0]              echo_y;
   logic [7:0]              echo_z;
@@ -66,7 +70,7 @@ module vre_propagate #(
   logic                    mean_push;
   logic [127:0]            mean_data;
   logic [127:0]            mean_head;
-  logic [3:0]              mean_count;
+  logic [COUNT_BITS-1:0]   mean_count;
   logic                    mean_pop;
 
   // group sequence
@@ -174,15 +178,16 @@ module vre_propagate #(
   assign echo_y     = axis_y ? {fetch_slice, fetch_block[0]} : {fetch_row, fetch_block[0]};
   assign echo_z     = axis_y ? {fetch_row, fetch_block[1]} : {fetch_slice, fetch_block[1]};
   assign fetch_load = fetch_active & ~stop & (~ar_valid | ar_take) &
-                      ((fetch_block != 2'd0) | ({1'b0, reserved} + {1'b0, mean_count} < 5'(MEAN_DEPTH)));
+                      ((fetch_block != 2'd0) |
+                       ({1'b0, reserved} + {1'b0, mean_count} < (COUNT_BITS + 1)'(MEAN_DEPTH)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_active <= 1'b0;
-      reserved     <= 4'd0;
+      reserved     <= '0;
       ar_valid     <= 1'b0;
     end else begin
-      reserved <= reserved + {3'b000, fetch_load & (fetch_block == 2'd0)} - {3'b000, mean_push};
+      reserved <= reserved + COUNT_BITS'(fetch_load & (fetch_block == 2'd0)) - COUNT_BITS'(mean_push);
       if (stop) begin
         ar_valid <= 1'b0;
       end else if (fetch_load) begin
@@ -273,11 +278,11 @@ module vre_propagate #(
 
   assign row_allowed = working & ~stop & (rows_open < 2'd2);
   // the next row starts in the last two groups of a row, so that rows follow without a gap
-  assign chain_row   = read_rest & last_word & (row != 7'd127) & row_allowed & (mean_count >= 4'd3);
-  assign open_row    = ~running & ~prelude & row_pending & row_allowed & (mean_count >= 4'd2) &
+  assign chain_row   = read_rest & last_word & (row != 7'd127) & row_allowed & (mean_count >= COUNT_BITS'(3));
+  assign open_row    = ~running & ~prelude & row_pending & row_allowed & (mean_count >= COUNT_BITS'(2)) &
                        ((row != 7'd0) | pipe_empty);
   assign start_row   = chain_row | open_row;
-  assign resume      = ~running & ~prelude & ~row_pending & working & ~stop & (mean_count >= 4'd2);
+  assign resume      = ~running & ~prelude & ~row_pending & working & ~stop & (mean_count >= COUNT_BITS'(2));
   assign open_above  = chain_row ? row : row_above;
   assign lead_row    = prelude_chained ? row + 1'b1 : row;
   assign lead_below  = (lead_row == 7'd127) ? 7'd127 : lead_row + 1'b1;
@@ -307,7 +312,7 @@ module vre_propagate #(
       if (prelude || resume) begin
         running <= 1'b1;
       end else if (group_last) begin
-        running <= ~row_last & (mean_count >= 4'd3);
+        running <= ~row_last & (mean_count >= COUNT_BITS'(3));
       end
       if (row_last) begin
         row_pending <= ~prelude_chained & ~((row == 7'd127) & (slice_left == 8'd1));
