@@ -49,6 +49,9 @@ module vre_propagate #(
   localparam int MEAN_DEPTH   = 1 << $clog2(180 * LANES / 16 + 3);
   localparam int COUNT_BITS   = $clog2(MEAN_DEPTH) + 1;
   localparam int VIEW_BITS    = 8 * (LANES + 2);
+  // At four lanes the first lower-row read of a chained slice would meet the last word write of the slice before
+  // in the odd macro, so there a slice starts only after the lanes have emptied.
+  localparam bit CHAIN_SLICES = GROUPS_WORD != 8;
 
   // job
   logic                    active;
@@ -98,6 +101,8 @@ module vre_propagate #(
   logic                    row_last;
   logic                    row_allowed;
   logic                    chain_row;
+  logic                    slice_chain;
+  logic                    slice_lead;
   logic                    open_row;
   logic                    resume;
   logic                    start_row;
@@ -155,6 +160,7 @@ module vre_propagate #(
   logic                    drain_read;
   logic [1:0]              drain_macro;
   logic [3:0]              in_previous;
+  logic [3:0]              in_current;
   logic [3:0]              read_start;
   logic [3:0]              read_lead;
   logic [3:0]              read_upper;
@@ -278,12 +284,15 @@ module vre_propagate #(
 
   assign row_allowed = working & ~stop & (rows_open < 2'd2);
   // the next row starts in the last two groups of a row, so that rows follow without a gap
-  assign chain_row   = read_rest & last_word & (row != 7'd127) & row_allowed & (mean_count >= COUNT_BITS'(3));
+  assign chain_row   = read_rest & last_word & ((row != 7'd127) | (CHAIN_SLICES & (slice_left != 8'd1))) &
+                       row_allowed & (mean_count >= COUNT_BITS'(3));
+  assign slice_chain = chain_row & (row == 7'd127);
+  assign slice_lead  = prelude_chained & (row == 7'd127);
   assign open_row    = ~running & ~prelude & row_pending & row_allowed & (mean_count >= COUNT_BITS'(2)) &
                        ((row != 7'd0) | pipe_empty);
   assign start_row   = chain_row | open_row;
   assign resume      = ~running & ~prelude & ~row_pending & working & ~stop & (mean_count >= COUNT_BITS'(2));
-  assign open_above  = chain_row ? row : row_above;
+  assign open_above  = slice_chain ? 7'd0 : chain_row ? row : row_above;
   assign lead_row    = prelude_chained ? row + 1'b1 : row;
   assign lead_below  = (lead_row == 7'd127) ? 7'd127 : lead_row + 1'b1;
 
@@ -392,7 +401,8 @@ module vre_propagate #(
   end
 
   // the write-back shares the pair select, because it reads only in cycles without a previous-slice read
-  assign source_pair   = drain_wait ? drain_pair : ~pair;
+  // the first row of a chained slice reads the slice just finished, which is still the current pair
+  assign source_pair   = drain_wait ? drain_pair : slice_lead ? pair : ~pair;
   assign previous_even = source_pair ? ram_read_data[767:512] : ram_read_data[255:0];
   assign previous_odd  = source_pair ? ram_read_data[1023:768] : ram_read_data[511:256];
   assign above_word    = above_odd ? previous_odd : previous_even;
@@ -526,8 +536,10 @@ module vre_propagate #(
   always_comb begin
     for (int m = 0; m < 4; m++) begin
       in_previous[m] = (m[1] == ~pair) & ~slice_first;
-      read_start[m]  = in_previous[m] & start_row & (m[0] == open_above[0]);
-      read_lead[m]   = in_previous[m] & prelude & ((m[0] == lead_row[0]) | (m[0] == lead_below[0]));
+      in_current[m]  = m[1] == pair;
+      read_start[m]  = (slice_chain ? in_current[m] : in_previous[m]) & start_row & (m[0] == open_above[0]);
+      read_lead[m]   = (slice_lead ? in_current[m] : in_previous[m]) & prelude &
+                       ((m[0] == lead_row[0]) | (m[0] == lead_below[0]));
       read_upper[m]  = in_previous[m] & read_above & (m[0] == row_above[0]);
       read_middle[m] = in_previous[m] & (last_word ? read_above : read_rest) & (m[0] == row[0]);
       read_lower[m]  = in_previous[m] & read_rest & (m[0] == row_below[0]);
