@@ -67,7 +67,7 @@ signoff:
 	for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
 	done; \
-	$(MAKE) -k flat-timing clock-latency check-targets scan-sim reset-sim latency-netlist || status=1; \
+	$(MAKE) -k flat-timing clock-latency check-targets scan-sim reset-sim latency-netlist refresh-rate || status=1; \
 	exit $$status
 
 # The top's bump points, written by its power grid stage, are committed beside the

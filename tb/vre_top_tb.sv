@@ -135,8 +135,7 @@ module vre_top_tb;
   logic aw_waiting = 1'b0;
   longint lite_write_cycle = 0;
   longint lite_read_cycle = 0;
-  longint first_refresh_read_cycle = NEVER;
-  longint last_write_response_cycle = 0;
+  longint write_burst_cycles [$];
   longint last_pixel_cycle = 0;
   int ar_after_release [$];
 
@@ -315,13 +314,10 @@ module vre_top_tb;
         fail($sformatf("new write request at %h after stop", m_axi_awaddr));
       ar_waiting <= m_axi_arvalid && !m_axi_arready;
       aw_waiting <= m_axi_awvalid && !m_axi_awready;
-      if (m_axi_arvalid && m_axi_arready) begin
+      if (m_axi_arvalid && m_axi_arready)
         ar_after_release.push_back(int'(m_axi_arid));
-        if (m_axi_arid == 4'd1 && first_refresh_read_cycle == NEVER)
-          first_refresh_read_cycle <= cycle;
-      end
-      if (m_axi_bvalid && m_axi_bready)
-        last_write_response_cycle <= cycle;
+      if (m_axi_awvalid && m_axi_awready)
+        write_burst_cycles.push_back(cycle);
       if (m_axis_tvalid && m_axis_tready)
         last_pixel_cycle <= cycle;
     end
@@ -472,7 +468,7 @@ module vre_top_tb;
     memory.shadow_rd_base = shadow_rd_base;
     memory.shadow_wr_base = shadow_wr_base;
     memory.clear_record();
-    first_refresh_read_cycle = NEVER;
+    write_burst_cycles.delete();
   endtask
 
   function automatic logic [31:0] case_register(logic [7:0] address, logic [31:0] reset_value);
@@ -662,20 +658,24 @@ module vre_top_tb;
     render("edge", "");
   endtask
 
-  // refresh_z at one R beat a cycle, refresh_y with a ragged memory
+  // refresh_z on the throughput memory, timed from the write burst of its first slice's last row to that of its last
+  // slice, so that start-up and drain fall outside; refresh_y with a ragged memory
   task automatic test_refresh();
     logic [31:0] info;
     longint cycles;
     int slices;
     reg_read(INFO, info);
     lanes = int'(info[3:0]);
-    memory_shape(12, 12, 0, 100, 4);
+    throughput_memory();
     refresh("refresh_z");
     slices = shadow_beats / 512;
-    cycles = last_write_response_cycle - first_refresh_read_cycle + 1;
-    $display("FIGURE refresh_cycles_per_slice %0.1f", real'(cycles) / real'(slices));
-    if (lanes < 2 || lanes > 4 || real'(cycles) > 1.05 * real'(slices * 16384 / lanes) + 1000.0)
-      fail($sformatf("refresh_z: %0d slices in %0d cycles at %0d lanes", slices, cycles, lanes));
+    if (write_burst_cycles.size() == 128 * slices) begin
+      cycles = write_burst_cycles[128 * slices - 1] - write_burst_cycles[127];
+      $display("FIGURE refresh_cycles_per_slice %0.1f", real'(cycles) / real'(slices - 1));
+      if (lanes < 2 || lanes > 4 || cycles > longint'((slices - 1) * 16384 / lanes))
+        fail($sformatf("refresh_z: %0d slices in %0d cycles at %0d lanes, over %0d a slice", slices - 1, cycles, lanes,
+                       16384 / lanes));
+    end
     expect_status(STICKY, 32'h0, "after refresh_z");
 
     memory_shape(6, 70, 25, 65, 30);

@@ -29,7 +29,7 @@ SIM_LIBERTY = $(foreach vt,L R SL, \
 SIM_VERILATOR = verilator --binary --timing -j $(SIM_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 
-.PHONY: scan-sim reset-sim latency-netlist
+.PHONY: scan-sim reset-sim latency-netlist refresh-rate
 
 # Cell models from the kit's Liberty. Yosys skips the ICG cells, whose function is
 # a state table, so the netlist runs take the clock gate's own model.
@@ -119,3 +119,7 @@ $(LATENCY_BUILD)/sources.f: $(SIM_CELLS) $(SIM_RAYCORE).v $(SIM_TOP).v
 
 latency-netlist: $(LATENCY_BUILD)/sources.f
 	BUILD=$(LATENCY_BUILD) SOURCES=$< THREADS=$(SIM_THREADS) bash tests/latency/run.sh
+
+# refresh rate on RTL at two and four lanes, on the memory of the throughput runs
+refresh-rate:
+	BUILD=$(VERIFY_BUILD)/refresh THREADS=$(SIM_THREADS) bash tests/refresh/run.sh
