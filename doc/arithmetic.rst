@@ -181,9 +181,11 @@ reads.
 Refresh time
 ~~~~~~~~~~~~
 
-A slice takes 128 x 128 / ``LANES`` cycles when the memory returns one R beat a cycle,
-so a 128-slice refresh takes 524,288 cycles at four lanes. Each four texels need eight
-echo bytes, so four lanes need 32 bytes a cycle of reads and 4 of writes. An
-LPDDR5X-8533 x32 channel moves 32 bytes a cycle in all, which bounds a refresh at four
-lanes to at least 589,824 cycles. Brick reads go first, so rendering during a refresh
-slows the refresh, not the frame.
+At two lanes a slice takes 128 x 128 / ``LANES`` cycles, also on the memory of
+:doc:`specification` (Memory latency). At four lanes the first row of a slice starts
+only once the lanes have emptied, so a slice takes 4,105 cycles when the memory returns
+one R beat a cycle. Each texel needs eight echo bytes, so four lanes need 32 bytes a
+cycle of reads and 4 of writes. With R beats on 85% of the cycles a slice then takes at
+least 4,819 cycles, and an LPDDR5X-8533 x32 channel, which moves 32 bytes a cycle in
+all, bounds a refresh at four lanes to at least 589,824 cycles. Brick reads go first, so
+rendering during a refresh slows the refresh, not the frame.

@@ -90,8 +90,9 @@ Both sign-off testbenches are self-checking against the case files and print
      - The last brick on each axis, with a memory model that fails any access outside
        the buffers or across 4 KB
    * - ``refresh``, ``render_refresh``
-     - Refresh along z and y against the model's W beats and its cycle bound, both jobs
-       together with brick reads first
+     - Refresh along z and y against the model's W beats, the z refresh on the memory
+       of the throughput runs with at most 128 x 128 / ``LANES`` cycles a slice (the
+       figure ``refresh_cycles_per_slice``), both jobs together with brick reads first
    * - ``errors``
      - SLVERR and DECERR on reads and writes, status bits, interrupt, clear
    * - ``resets``, ``stop``
@@ -296,3 +297,12 @@ and the top of f7adc7b (brick beat 5 edges, slice word 8 cycles, recorded at e35
 and again on the final netlists of the rebuilt levels at 4646ef3 (the partition of
 5d4307f and round 2 of the top's ECO stage): 5 edges against the bound of 6, and 8
 cycles against 9.
+
+The refresh testbench (``tests/refresh/run.sh``, ``make refresh-rate``) builds
+``vre_top`` at ``LANES`` = 2 and 4, which the sign-off testbench cannot set, and runs
+the registers of ``refresh_z`` over 16 slices from its first on the memory of the
+throughput runs. It checks every write address, the first four slices against
+``refresh_z``'s W beats, and the cycles from the write burst of the first slice's last
+row to that of the last slice's against 128 x 128 / ``LANES`` a slice. The two-lane
+run passes. The four-lane run fails at 4,824 cycles a slice, against the least that R
+beats on 85% of the cycles allow (:doc:`arithmetic`, Refresh time).
