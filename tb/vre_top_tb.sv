@@ -675,6 +675,9 @@ module vre_top_tb;
       if (lanes < 2 || lanes > 4 || cycles > longint'((slices - 1) * 16384 / lanes))
         fail($sformatf("refresh_z: %0d slices in %0d cycles at %0d lanes, over %0d a slice", slices - 1, cycles, lanes,
                        16384 / lanes));
+    end else begin
+      fail($sformatf("refresh_z: %0d write bursts for %0d slices, no rate measured", write_burst_cycles.size(),
+                     slices));
     end
     expect_status(STICKY, 32'h0, "after refresh_z");
 
