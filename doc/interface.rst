@@ -126,7 +126,8 @@ outside reset.
 
 When both clients have a read ready in the same cycle, the dispatcher's read is issued
 first. Write address and write data are issued in order; ``awvalid`` of a burst is never
-later than its first ``wvalid``.
+later than its first ``wvalid``. The data beats of a burst do not wait for its address
+handshake.
 
 A read or write response other than OKAY (``rresp`` or ``bresp`` not 0) changes no beat
 count and no data path: the beat is used as it came. It sets ``STATUS.rd_error`` or

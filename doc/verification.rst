@@ -100,7 +100,12 @@ Both sign-off testbenches are self-checking against the case files and print
        reset, stop and drain (see Resets below). ``stop`` also stops a refresh in
        each of the 80 cycles after its first write address, in 160 trials, so that a
        stop meets the cycle in which the next address is taken, and checks that every
-       address taken gets its four data beats and that the engine falls idle
+       address taken gets its four data beats and that the engine falls idle. Its last
+       phase uses a memory that raises ``awready`` only after a W beat of a burst whose
+       address it has not taken, and then in 3% of cycles (1% in the stop trials): a
+       refresh of two slices against the model, a stop after it, and eight stops just
+       after a burst's data has passed its address. The memory model fails a run when
+       ``awvalid`` waits 1,000 cycles without a W beat of its burst
    * - ``one_ray``
      - Frames in which every pixel has the same ray, entering the volume exactly on a
        step through a face with a step of 1/256 voxel (see Mutants below)
@@ -219,9 +224,9 @@ without the model.
 
 On commit cfec920 the check catches 25 of the 30, one short of its bar of 26, and the
 control draw passes. The run took 12 minutes on four cores. By the arguments in the
-table below, the five survivors change no output that the specification fixes under any
-legal sequence at the ports, so no test of the top testbench is expected to catch them,
-and this draw is not expected to reach its bar through the bench. The arguments rest on
+table below, four of the five survivors change no output that the specification fixes
+under any legal sequence at the ports, so no test of the top testbench is expected to
+catch them. The arguments rest on
 the RTL and on the probe runs and the search named in each row. Each change, applied to a copy of the RTL at cfec920 (the ray map's in all
 four cores), leaves all twelve runs passing with the same printed lines as the RTL,
 figures included. A second copy with probes on the conditions that the arguments rest on
@@ -278,16 +283,14 @@ examined for each survivor as a new test, and why it cannot show the change.
        index. The memory model drops the reads in flight at ``rst_n``, as the interface
        requires of the NoC. In the stop run 61 core resets met the index inside a block,
        and every accepted start found it at 0.
-   * - Write-address skid ``spare_data`` bit 37 inverted
-     - The spare stage fills only when the output stage holds an address not yet taken
-       and the propagation unit offers the next one. The next address is offered after
-       the current burst's fourth beat is read, which needs its first three W beats
-       taken, and W beats pass only after that burst's AW handshake, which empties the
-       output stage. An ``awready`` stall delays both alike, and so does the gate that
-       closes the port in the first cycles of a core reset. The spare stage never filled
-       in the probe runs.
 
-No test was added, so the twelve runs and their run times are unchanged.
+The fifth survivor on cfec920, the write-address skid's ``spare_data`` bit 37 inverted,
+is now reached. Its spare stage stayed empty while W beats waited for their burst's AW
+handshake. Data beats now pass once their address is presented, so the next address
+enters the spare stage when a burst's data is taken ahead of its address and the next
+row is ready. That happens in the ``refresh`` run's 300-cycle ``awready`` stall and many
+times in the ``stop`` run's last phase, and a copy of the RTL with the bit inverted
+fails both runs with writes outside the shadow buffer.
 
 The fixed-latency testbench (``tests/latency/run.sh``) binds probes into the macro
 models of ``vre_top`` and checks both fixed latencies on RTL. Through

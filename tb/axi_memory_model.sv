@@ -41,6 +41,7 @@ module axi_memory_model (
 
   localparam logic [39:0] ECHO_BYTES = 40'h100_0000;
   localparam logic [39:0] SHADOW_BYTES = 40'h20_0000;
+  localparam int ADDRESS_STARVED_LIMIT = 1000;
 
   typedef struct {
     logic [39:0] address;
@@ -71,6 +72,7 @@ module axi_memory_model (
   bit hold_arready = 0;
   bit hold_awready = 0;
   bit hold_wready = 0;
+  bit awready_after_data = 0;
 
   // injected responses, keyed by beat or burst number
   logic [1:0] read_error_id0 [int];
@@ -100,6 +102,7 @@ module axi_memory_model (
   logic arready_q = 1'b1;
   logic awready_q = 1'b1;
   logic wready_q = 1'b1;
+  int address_starved = 0;
 
   int reset_low_edges = 0;
   int edges_since_release = 0;
@@ -366,25 +369,28 @@ module axi_memory_model (
   always @(posedge clk) begin
     write_response_t entry;
     logic [39:0] address;
+    bit data_ahead;
     if (!rst_n) begin
       response_queue.delete();
       beat_in_burst <= 0;
       bvalid <= 1'b0;
       awready_q <= 1'b1;
       wready_q <= 1'b1;
+      address_starved <= 0;
       while (write_data_log.size() > committed_beats)
         void'(write_data_log.pop_back());
       while (write_address_log.size() > committed_beats / 4)
         void'(write_address_log.pop_back());
     end else begin
+      if (judging && wvalid && beat_in_burst == 0
+          && (write_data_log.size() / 4 > write_address_log.size()
+              || (write_data_log.size() / 4 == write_address_log.size() && !awvalid)))
+        report("first wvalid of a burst ahead of its awvalid");
+
       if (awvalid && awready) begin
         check_write_request(awid, awaddr, awlen, awsize, awburst);
         write_address_log.push_back(awaddr);
       end
-      awready_q <= !hold_awready && chance(awready_percent);
-
-      if (judging && wvalid && beat_in_burst == 0 && write_address_log.size() * 4 <= write_data_log.size() && !awvalid)
-        report("first wvalid of a burst ahead of its awvalid");
 
       if (wvalid && wready) begin
         if (wstrb != '1)
@@ -395,6 +401,18 @@ module axi_memory_model (
         beat_in_burst <= (beat_in_burst + 1) % 4;
       end
       wready_q <= !hold_wready && chance(wready_percent);
+
+      // with awready_after_data, awready waits for a W beat beyond the bursts whose address was taken
+      data_ahead = write_data_log.size() + int'(wvalid && !wready) > 4 * write_address_log.size();
+      awready_q <= !hold_awready && chance(awready_percent) && (data_ahead || !awready_after_data);
+
+      // a manager that holds wvalid back for awready stalls a subordinate that waits for data
+      if (awvalid && !awready && !data_ahead)
+        address_starved <= address_starved + 1;
+      else
+        address_starved <= 0;
+      if (judging && address_starved == ADDRESS_STARVED_LIMIT)
+        report($sformatf("awvalid at %h waited %0d cycles without a W beat of its burst", awaddr, address_starved));
 
       // commit complete bursts whose address is known
       if (committed_beats + 4 <= write_data_log.size() && committed_beats / 4 < write_address_log.size()) begin

@@ -1030,6 +1030,7 @@ module vre_top_tb;
     memory_shape(8, 40, 10, 90, 20);
     clean_small_frame("after stop and core reset");
     stop_window();
+    data_first_memory();
   endtask
 
   task automatic test_lite();

@@ -484,3 +484,82 @@
     end
     $display("stop window: 160 trials idle after stop");
   endtask
+
+  // write bursts whose last data beat was taken before their address
+  int write_addresses_taken = 0;
+  int write_bursts_taken = 0;
+  int data_first_bursts = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      write_addresses_taken <= 0;
+      write_bursts_taken <= 0;
+      data_first_bursts <= 0;
+    end else begin
+      if (m_axi_awvalid && m_axi_awready) begin
+        if (write_bursts_taken > write_addresses_taken)
+          data_first_bursts <= data_first_bursts + 1;
+        write_addresses_taken <= write_addresses_taken + 1;
+      end
+      if (m_axi_wvalid && m_axi_wready && m_axi_wlast)
+        write_bursts_taken <= write_bursts_taken + 1;
+    end
+  end
+
+  // A memory that raises awready only after a W beat of a burst whose address it has not
+  // taken, and then seldom, so that the next address often waits in the write-address skid.
+  // A refresh of two slices must write every row, and a stop must then reach idle. Stops
+  // while a burst's data is ahead of its address must leave four beats for every address.
+  task automatic data_first_memory();
+    logic [31:0] status;
+    longint start;
+    int stops;
+    memory_shape(8, 40, 10, 90, 20);
+    memory.awready_percent = 3;
+    memory.awready_after_data = 1'b1;
+    load_case("render_refresh", 1'b0);
+    write_case_registers();
+    clear_sticky();
+    start = cycle;
+    reg_write(CTRL, START_REFRESH);
+    wait_status(REFRESH_DONE, 100000, "refresh with awready after data", status);
+    expect_status(STICKY | REFRESH_BUSY, REFRESH_DONE, "refresh with awready after data");
+    check_refresh_result();
+    if (data_first_bursts == 0)
+      fail("refresh with awready after data: no burst's data was taken ahead of its address");
+    $display("refresh with awready after data: %0d of %0d bursts with their data ahead of the address, %0d cycles",
+             data_first_bursts, memory.write_address_log.size(), cycle - start);
+    reg_write(CTRL, STOP);
+    wait_status(IDLE | STOP_DONE, 20000, "stop after a refresh with awready after data", status);
+    core_reset(16, 1'b1);
+    repeat (24) @(posedge clk);
+    memory.clear_record();
+    clear_sticky();
+
+    // stop 0 to 28 cycles after the data of the ninth burst or a later one passed its address
+    memory.awready_percent = 1;
+    stops = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      reg_write(CTRL, START_REFRESH);
+      start = cycle;
+      while ((write_bursts_taken < 9 || write_bursts_taken <= write_addresses_taken) && cycle - start < 20000)
+        @(posedge clk);
+      if (cycle - start >= 20000) begin
+        fail($sformatf("awready after data, stop trial %0d: no burst's data ahead of its address", trial));
+        break;
+      end
+      repeat (4 * trial) @(posedge clk);
+      reg_write(CTRL, STOP);
+      wait_status(IDLE | STOP_DONE, 20000, $sformatf("awready after data, stop trial %0d", trial), status);
+      if (memory.write_data_log.size() != 4 * memory.write_address_log.size())
+        fail($sformatf("awready after data, stop trial %0d: %0d write addresses and %0d data beats", trial,
+                       memory.write_address_log.size(), memory.write_data_log.size()));
+      core_reset(16, 1'b1);
+      repeat (24) @(posedge clk);
+      memory.clear_record();
+      clear_sticky();
+      stops++;
+    end
+    memory.awready_after_data = 1'b0;
+    $display("awready after data: idle after each of %0d stops during a refresh", stops);
+  endtask

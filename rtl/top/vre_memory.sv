@@ -77,7 +77,7 @@ module vre_memory (
   logic        r_last;
   logic        r_done;
   logic        b_valid;
-  logic [1:0]  bursts_addressed;
+  logic signed [2:0] address_lead;
   logic        write_allowed;
   logic [1:0]  b_resp;
 
@@ -128,8 +128,10 @@ module vre_memory (
   assign m_axi_awlen   = 8'd3;
   assign m_axi_awsize  = 3'd5;
   assign m_axi_awburst = 2'd1;
-  // data beats wait for the address handshake of their burst, so that no subordinate sees data first
-  assign write_allowed = bursts_addressed != 2'd0;
+  // a burst's data beats may pass from the cycle its address is presented, before awready.
+  // the lead of address handshakes over finished data bursts is -1 while the presented
+  // address already has its data and the next one waits in the skid's spare stage
+  assign write_allowed = (address_lead > 3'sd0) | ((address_lead == 3'sd0) & m_axi_awvalid);
   assign m_axi_wvalid  = prop_w_valid & write_allowed & port_open;
   assign m_axi_wdata   = prop_w_data;
   assign m_axi_wlast   = prop_w_last;
@@ -138,12 +140,15 @@ module vre_memory (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bursts_addressed <= 2'd0;
+      address_lead <= 3'sd0;
     end else begin
-      bursts_addressed <= bursts_addressed + {1'b0, m_axi_awvalid & m_axi_awready} -
-                          {1'b0, m_axi_wvalid & m_axi_wready & m_axi_wlast};
+      address_lead <= address_lead + $signed({2'b00, m_axi_awvalid & m_axi_awready}) -
+                      $signed({2'b00, m_axi_wvalid & m_axi_wready & m_axi_wlast});
     end
   end
+
+  address_order: assert property (@(posedge clk) disable iff (!rst_n)
+    address_lead >= -3'sd1 && address_lead <= 3'sd2);
 
   // read data input register
   assign m_axi_rready = port_open;
