@@ -107,8 +107,12 @@ Both sign-off testbenches are self-checking against the case files and print
        after a burst's data has passed its address. The memory model fails a run when
        ``awvalid`` waits 1,000 cycles without a W beat of its burst
    * - ``one_ray``
-     - Frames in which every pixel has the same ray, entering the volume exactly on a
-       step through a face with a step of 1/256 voxel (see Mutants below)
+     - The ``readout`` case first after both resets, in which rays read out early in the
+       super-tile take their last samples in the walk's last brick, against the model
+       with a read latency of 20 to 60 cycles. Then frames in which every pixel has the
+       same ray, entering the volume exactly on a step through a face with a step of
+       1/256 voxel (see Mutants below), which also show any ray state left by the
+       first frame
    * - ``lite``
      - Every register, strobes, unmapped addresses, a read and a write in one cycle
 

@@ -119,6 +119,19 @@ def brink_view():
     return shaded(frame, FAINT)
 
 
+def readout_view():
+    # ray 5 of core 0, pixel (10, 0), takes sample 0 in brick (0, 7, 9) and samples 1 to 19
+    # in (0, 6, 8), the last brick of the walk, so that its last write-back comes late
+    step = (32243, -4804, -3321)
+    return model.Frame(tiles=(1, 1), axis=0, steps=20, origin=(0, 93 * 4096, 126 * 4096),
+                       pixel_u=(0, 2048, 0), pixel_v=(0, 0, 2048), step=step,
+                       recip=tuple(model.reciprocal(s) for s in step),
+                       ratio_b=model.rounded_ratio(step[1] << 16, step[0]),
+                       ratio_c=model.rounded_ratio(step[2] << 16, step[0]),
+                       opacity=(0, 16), colour_lo=(0, 0, 0), colour_hi=(255, 255, 255),
+                       light=(64, 192), terminate=0, background=(0, 0, 0))
+
+
 # case properties
 
 def hits(frame, tile):
@@ -203,6 +216,14 @@ def check_rim(frame, tiles):
     paths = brick_paths(frame, tiles[0], 0)
     missed = ~hits(frame, tiles[1])[0]
     assert any(withheld in path[1:] and missed[ray] for ray, path in enumerate(paths))
+
+
+def check_readout(frame, tiles):
+    own = own_bricks(tiles[0], 0)
+    coordinates = [model.brick_coordinates(brick) for brick in brick_paths(frame, tiles[0], 0)[5]]
+    assert len(own) == 6 and model.brick_coordinates(own[-1]) == (0, 6, 8)
+    assert coordinates == [(0, 7, 9), (0, 6, 8)]
+    assert tiles[0].samples[0] == 256 * frame.steps
 
 
 def check_graze(frame, tiles):
@@ -357,6 +378,7 @@ def main():
     write_top_case('render_refresh', small_view(),
                    refresh=model.Refresh(axis=0, first=0, last=1, opacity=(0, 96),
                                          blur=(128, 24, 8)))
+    write_top_case('readout', readout_view(), check=check_readout)
 
     write_core_case('core_small', small_view())
     write_core_case('core_two', two_tile_view(), check=check_withheld)

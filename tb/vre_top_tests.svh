@@ -169,6 +169,12 @@
     int step [3];
     int mantissa [3];
     int exponent [3];
+
+    // the walk's last brick holds the last samples of rays that are read out first
+    memory_shape(20, 60, 0, 100, 20);
+    sink.ready_percent = 100;
+    render("readout", "");
+
     memory_shape(8, 40, 10, 90, 20);
     sink.ready_percent = 90;
 
