@@ -227,15 +227,16 @@ exponent of 8 or more. Its frames give every pixel the same ray, so all pixels m
 agree and ``PERF_SAMPLES`` is 1024 times the ray's span from the entry and exit rule,
 without the model.
 
-On commit cfec920 the check catches 25 of the 30, one short of its bar of 26, and the
-control draw passes. The run took 12 minutes on four cores. By the arguments in the
-table below, four of the five survivors change no output that the specification fixes
-under any legal sequence at the ports, so no test of the top testbench is expected to
-catch them. The arguments rest on
-the RTL and on the probe runs and the search named in each row. Each change, applied to a copy of the RTL at cfec920 (the ray map's in all
-four cores), leaves all twelve runs passing with the same printed lines as the RTL,
-figures included. A second copy with probes on the conditions that the arguments rest on
-was run through the same twelve runs. The table also names the sequence that was
+On commit 0d3a132 the check catches 26 of the 30, its bar, and 20 of 20 in control
+logic (``make ci`` on a clean clone, 34 minutes beside a partition route). By the
+arguments in the table below, the four survivors change no output that the
+specification fixes under any legal sequence at the ports, so no test of the top
+testbench is expected to catch them. The arguments rest on the RTL and on the probe
+runs and the search named in each row, made on commit cfec920, where the same four
+survived. Each change, applied to a copy of the RTL at cfec920 (the ray map's in all
+four cores), left all twelve runs passing with the same printed lines as the RTL,
+figures included. A second copy with probes on the conditions that the arguments rest
+on was run through the same twelve runs. The table also names the sequence that was
 examined for each survivor as a new test, and why it cannot show the change.
 
 .. list-table::
@@ -289,13 +290,10 @@ examined for each survivor as a new test, and why it cannot show the change.
        requires of the NoC. In the stop run 61 core resets met the index inside a block,
        and every accepted start found it at 0.
 
-The fifth survivor on cfec920, the write-address skid's ``spare_data`` bit 37 inverted,
-is now reached. Its spare stage stayed empty while W beats waited for their burst's AW
-handshake. Data beats now pass once their address is presented, so the next address
-enters the spare stage when a burst's data is taken ahead of its address and the next
-row is ready. That happens in the ``refresh`` run's 300-cycle ``awready`` stall and many
-times in the ``stop`` run's last phase, and a copy of the RTL with the bit inverted
-fails both runs with writes outside the shadow buffer.
+The write-address skid's spare stage is reached too. The next address enters it when a
+burst's data is taken ahead of its address and the next row is ready, which happens in
+the ``refresh`` run's 300-cycle ``awready`` stall and many times in the ``stop`` run's
+last phase.
 
 The fixed-latency testbench (``tests/latency/run.sh``) binds probes into the macro
 models of ``vre_top`` and checks both fixed latencies on RTL. Through
