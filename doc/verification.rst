@@ -305,9 +305,10 @@ cycles against 9.
 
 The refresh testbench (``tests/refresh/run.sh``, ``make refresh-rate``) builds
 ``vre_top`` at ``LANES`` = 2 and 4, which the sign-off testbench cannot set, and runs
-the registers of ``refresh_z`` over 16 slices from its first on the memory of the
-throughput runs. It checks every write address, the first four slices against
-``refresh_z``'s W beats, and the cycles from the write burst of the first slice's last
-row to that of the last slice's against 128 x 128 / ``LANES`` a slice. The two-lane
-run passes. The four-lane run fails at 4,824 cycles a slice, against the least that R
-beats on 85% of the cycles allow (:doc:`arithmetic`, Refresh time).
+the registers of ``refresh_z`` over 16 slices from its first. Two lanes run on the
+memory of the throughput runs, and four lanes on one that returns an R beat in every
+cycle, since four lanes need a beat a cycle (:doc:`arithmetic`, Refresh time). It
+checks every write address, the first four slices against ``refresh_z``'s W beats, and
+the cycles from the write burst of the first slice's last row to that of the last
+slice's against 128 x 128 / ``LANES`` a slice. The two-lane run passes at 8,192.0. The
+four-lane run fails at 4,105.0, since the slice boundary is chained only at two lanes.
