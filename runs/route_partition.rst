@@ -275,3 +275,67 @@ took 25 min 39 s beside the top's placement:
 
    figures: ... power_mw=68.688 period_ns=0.937 setup_slack_ns=0.002523 hold_slack_ns=0.000843 ...
    SIGNOFF PASS vre_raycore: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Rebuild of the read-out fix (RTL 5a9d4f1)
+-----------------------------------------
+
+The partition's pixel read-out now waits for the busy bit of the ray that it reads
+(5a9d4f1), which changed the netlist, so the partition was rebuilt with ``make
+raycore-views`` from an empty ``build/`` with the flow of 5d4307f, no partition script
+changed since. Synthesis gave 65,030 cells (12,621 um2 with macros). The run went on
+beside the top's synthesis, a clean-clone CI run and testbench simulations, and the
+machine was slower than in the earlier rebuilds, so each stage took longer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+     - Time
+   * - Placement and repair
+     - 55% utilization, 13,461 um2
+     - 15 min
+   * - Tree stage
+     - SS setup -25.2 ps, FF hold +5.2 ps after repair (-58.8 ps before), 72 clock
+       gates driving 5,503 flops
+     - 18 min 23 s
+   * - Global route
+     - 539.2 mm, SS setup -41.9 ps and FF hold +4.5 ps after the stage's repair
+     - 5 min 55 s
+   * - Detailed route
+     - 18,653, 2,186, 1,258, 41, 1, 1, 0 violations (iterations 0 to 6), 422.1 mm,
+       peak 23.3 GB
+     - 1 h 58 min on eight threads
+   * - Routed, on its own extraction
+     - SS setup -18.3 ps (9 endpoints), FF hold +3.5 ps, 13 slew violations
+       (at most 324.6 ps against 320 ps) on one net, ``u_fill/net13620``, a BUFx10
+       with 83 loads
+     - 31 min for fill and extraction
+
+The slew violations sent the ECO stage past its threshold swaps to the repair that
+moves cells, which had not run on a clean route before. It inserted 97 tie cells and a
+buffer on the slow net and resized or buffered cells on the 9 failing setup paths
+(RSZ-0062, not all repaired), 121 cells in all with 233 nets to route again. Swaps
+alone could not have served: in a probe on the routed database, ``u_fill/place13620``
+as its SLVT twin left 6 of the 13 pins over the limit, at up to 322.3 ps.
+
+The route of the repair did not keep the block's wires. Its detailed router assigned
+tracks to 316,995 vertical and 220,284 horizontal wires, as a first route does, and its
+passes took about 22 minutes each:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 448.
+   [INFO DRT-0199]   Number of violations = 242.
+   [ERROR DRT-1231] Pin u_pixel/_5036_/A does not have access point
+   [WARNING FLW-0755] Routing stopped at 1 pins without an access point; 141 nets around them are routed again.
+   [INFO DRT-0199]   Number of violations = 869.
+
+Another stop at DRT-1231 would have sent the stage to a third route with every signal
+wire removed, as long as a first route, and violations left at the end would have
+passed the routed design on unrepaired. The stage was stopped after 1 h 29 min, so no
+``final.odb``, GDS, views or sign-off run of this netlist exist. The top of the frozen
+RTL was therefore not placed. The repair should be kept to the one slow net and the
+setup paths' swaps, so that no cell moves beside a pin with a single access point, and
+the route of a repair has to keep the routed block's wires for this stage to finish
+in the time of a session.

@@ -653,3 +653,28 @@ The records beside this file give the cause and the fix.
      - -
      - -
      - -
+   * - :doc:`defects`
+     - top
+     - 0d3a132
+     - RTL simulation: read-out, refresh window and write-order tests, fail before and
+       pass after each fix; refresh 8,192.0 cycles a slice at two lanes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - :doc:`route_partition`
+     - partition
+     - 5a9d4f1
+     - rebuild from an empty build folder: routed clean, ECO stage repaired 121 cells; its route stopped at DRT-1231, and the
+       second attempt was stopped (869 violations after its first pass), no final
+       database
+     - -18.3 SS (routed, own extraction)
+     - -
+     - +3.5 ps FF
+     - 0 (global route, 539.2 mm)
+     - 0 router violations after 6 iterations, 422.1 mm
+     - 65,030 synthesized
+     - 13,461 um2, 55% after repair
