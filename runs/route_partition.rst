@@ -335,7 +335,9 @@ Another stop at DRT-1231 would have sent the stage to a third route with every s
 wire removed, as long as a first route, and violations left at the end would have
 passed the routed design on unrepaired. The stage was stopped after 1 h 29 min, so no
 ``final.odb``, GDS, views or sign-off run of this netlist exist. The top of the frozen
-RTL was therefore not placed. The repair should be kept to the one slow net and the
+RTL was therefore not placed. The routed database before the ECO stage is drawn in
+``doc/layout_partition_rebuild.png`` (``scripts/layout_boxes.tcl`` and
+``scripts/layout_picture.py`` on ``routed.odb``). The repair should be kept to the one slow net and the
 setup paths' swaps, so that no cell moves beside a pin with a single access point, and
 the route of a repair has to keep the routed block's wires for this stage to finish
 in the time of a session.
