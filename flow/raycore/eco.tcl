@@ -3,6 +3,7 @@ source flow/common/checks.tcl
 source flow/common/backend.tcl
 source flow/common/eco_route.tcl
 source flow/common/vt_swap.tcl
+source flow/common/def_wires.tcl
 set build $::env(RAYCORE_BUILD)
 
 set_thread_count 8
@@ -43,14 +44,20 @@ proc write_final {build} {
   report_vt_share
 }
 
-# threshold swaps first, which move no wire
-if {$setup < 0 && $hold >= 0 && $electrical == 0} {
+# threshold swaps first, which move no wire. RAYCORE_ECO_SWAPS_ONLY=1 stops there
+# whatever is left, writing the routed wires with the swaps alone.
+set swaps_only [expr {[info exists ::env(RAYCORE_ECO_SWAPS_ONLY)] && $::env(RAYCORE_ECO_SWAPS_ONLY)}]
+if {$setup < 0 && $hold >= 0 && ($electrical == 0 || $swaps_only)} {
   set swapped [swap_setup_paths 8]
   set setup [worst_corner_slack max]
   set hold [worst_corner_slack min]
   utl::info FLW 758 "[llength $swapped] cells swapped to their SLVT twin: setup $setup ps, hold $hold ps."
-  if {$setup >= 0 && $hold >= 0} {
-    utl::info FLW 761 "The threshold swaps repair the routed design, which is written with no wire changed."
+  if {$setup >= 0 && $hold >= 0 || $swaps_only} {
+    if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
+      utl::info FLW 761 "The threshold swaps repair the routed design, which is written with no wire changed."
+    } else {
+      utl::warn FLW 767 "Threshold swaps only (RAYCORE_ECO_SWAPS_ONLY): the design is written with no wire changed and $electrical slew, load or fanout violations left."
+    }
     write_final $build
     exit
   }
@@ -61,6 +68,181 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
   keep_routed $build
 }
 utl::info FLW 753 "Setup $setup ps, hold $hold ps, $electrical slew, load or fanout violations."
+
+# load pins over their slew limit, read from the checker's report as {pin slack}
+proc slew_violations {} {
+  sta::with_output_to_variable text { report_check_types -max_slew -violators }
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+) \(VIOLATED\)} $line -> pin slack]} {
+      lappend pins $pin $slack
+    }
+  }
+  return $pins
+}
+
+# A net whose loads miss the slew limit is split: the half of its loads farthest
+# from the driver move to a new buffer of the driver's own cell, placed at their
+# centre. Only that net and the new one are routed again. On the partition of
+# 5a9d4f1 the one such net ran 83 loads over 23 um from a BUFx10, and its wire
+# alone took the slew from 96 ps to 325 ps, so no threshold swap could meet it.
+proc split_slow_nets {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets {}
+  foreach {pin slack} [slew_violations] {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "slew violation at $pin, which is no instance pin of the block"
+    }
+    dict set nets [[$iterm getNet] getName] [$iterm getNet]
+  }
+  set inserted {}
+  dict for {name net} $nets {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] < 4} {
+      error "slew violations on net $name, which has no driver or too few loads to split"
+    }
+    set origin [[$driver getInst] getLocation]
+    set far {}
+    foreach iterm $loads {
+      set location [[$iterm getInst] getLocation]
+      lappend far [list [expr {abs([lindex $location 0] - [lindex $origin 0]) + abs([lindex $location 1] - [lindex $origin 1])}] $iterm]
+    }
+    set far [lrange [lsort -integer -decreasing -index 0 $far] 0 [expr {[llength $far] / 2 - 1}]]
+    set x 0
+    set y 0
+    set pins {}
+    foreach entry $far {
+      set iterm [lindex $entry 1]
+      set location [[$iterm getInst] getLocation]
+      incr x [lindex $location 0]
+      incr y [lindex $location 1]
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    set count [llength $far]
+    set index [llength $inserted]
+    set master [[[$driver getInst] getMaster] getName]
+    set before [cell_masters]
+    insert_buffer -buffer_cell $master -net $name -load_pins [get_pins $pins] \
+      -location [list [expr {double($x) / $count / $dbu}] [expr {double($y) / $count / $dbu}]] \
+      -buffer_name eco_split_$index -net_name eco_split_net_$index
+    # insert_buffer appends a number to the names that it is given
+    set added [changed_cells $before]
+    if {[llength $added] != 1} {
+      error "insert_buffer on net $name added [llength $added] cells"
+    }
+    lappend inserted {*}$added
+    utl::info FLW 762 "Net $name ([llength $loads] loads) split: $count loads moved to [[lindex $added 0] getName] ($master)."
+  }
+  return $inserted
+}
+
+# A routed design that meets hold gets the smallest repair: its slow nets split and
+# its setup paths swapped to SLVT twins, so that only the split nets are routed again.
+# The full repair below, with repair_design and repair_timing, moved 121 cells on
+# the partition of 5a9d4f1, and the route of that stopped at a pin without an
+# access point.
+if {$hold >= 0} {
+  remove_fillers
+  # the swaps come before the incremental global route, which would otherwise
+  # take each swapped cell's nets as changed and remove their wires (93 nets on
+  # the partition of 5a9d4f1)
+  set swapped [swap_setup_paths 8]
+  set before_nets [net_pins]
+  global_route -start_incremental
+  set inserted [split_slow_nets]
+  utl::info FLW 763 "[llength $inserted] nets split, [llength $swapped] cells swapped to their SLVT twin: setup [worst_corner_slack max] ps, hold [worst_corner_slack min] ps before routing."
+  foreach inst $inserted {
+    dpl::set_padding_inst $inst 1 1
+  }
+  place_changed_cells $inserted
+  set routed_before [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+      dict set routed_before [$net getName] 1
+    }
+  }
+  utl::info FLW 764 "[unroute_changed $inserted $before_nets] nets to route again."
+  global_route -end_incremental -congestion_report_file $build/logs/congestion_eco.rpt
+
+  # The nets to route: those that lost their wires, and the new ones with pins to join.
+  set route {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {[dict exists $routed_before [$net getName]] || [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend route [$net getName]
+    }
+  }
+  # The route itself runs in a session of its own with every other wire held
+  # (flow/common/held_route.tcl), and its wires are copied back here. A violation
+  # against a held wire cannot clear there, so that wire's net is routed too in
+  # the next attempt: on the partition of 5a9d4f1 the new buffer's net kept one M2
+  # short against a held net beside the buffer.
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    set fh [open $build/eco_nets.txt w]
+    puts $fh [join $route "\n"]
+    close $fh
+    write_def $build/eco_unrouted.def
+    file delete -force $build/logs/eco_held_drc.rpt
+    set failed [catch {
+      exec env HELD_DEF=$build/eco_unrouted.def HELD_NETS=$build/eco_nets.txt HELD_OUT=$build/eco_held.def \
+        HELD_DRC=$build/logs/eco_held_drc.rpt HELD_MACROS=[list fakeregfile_128x64 fakeregfile_64x64 fakeram_256x128] \
+        openroad -exit -no_init -threads 8 -log $build/logs/eco_held_route_$attempt.log flow/common/held_route.tcl >& /dev/null
+    } message]
+    if {!$failed} break
+    set held {}
+    if {[file exists $build/logs/eco_held_drc.rpt]} {
+      set fh [open $build/logs/eco_held_drc.rpt]
+      foreach {match name} [regexp -all -inline {net:(\S+)} [read $fh]] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+          dict set held [$net getName] $net
+        }
+      }
+      close $fh
+    }
+    if {$attempt >= 3 || [dict size $held] == 0} {
+      utl::warn FLW 765 "The held route of [llength $route] nets failed ($message, $build/logs/eco_held_route_$attempt.log), so the routed design is written unchanged."
+      keep_routed $build
+    }
+    dict for {name net} $held {
+      odb::dbWire_destroy [$net getWire]
+      lappend route $name
+    }
+    utl::warn FLW 768 "Held route attempt $attempt left violations against [dict size $held] held nets, which are routed as well in the next attempt."
+  }
+  set segments 0
+  dict for {name text} [def_net_routes $build/eco_held.def $route] {
+    incr segments [encode_def_route [[ord::get_db_block] findNet $name] $text]
+  }
+  utl::info FLW 766 "Wires of [llength $route] nets copied from the held route, $segments segments."
+  place_kit_fillers
+  check_placement -verbose
+  global_connect
+  check_supplies
+  write_final $build
+  # The split nets' new wires move the slack of the paths through them, so the
+  # swaps are run again on the extracted design, which needs no new wire.
+  if {[worst_corner_slack max] < 0 && [worst_corner_slack min] >= 0} {
+    set swapped [swap_setup_paths 8]
+    utl::info FLW 769 "[llength $swapped] more cells swapped to their SLVT twin after the route: setup [worst_corner_slack max] ps, hold [worst_corner_slack min] ps."
+    write_db $build/final.odb
+    write_def $build/final.def
+    report_corner_slack
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+  }
+  exit
+}
 
 # repair on the extracted design
 remove_fillers

@@ -90,11 +90,16 @@ $(RAYCORE_BUILD)/routed.odb: $(RAYCORE_BUILD)/detail_route.odb \
 	$(RAYCORE_TIME) $(RAYCORE_BUILD)/logs/final.time \
 	  env $(RAYCORE_OPENROAD) -log $(RAYCORE_BUILD)/logs/final.log $(RAYCORE_SCRIPTS)/final.tcl
 
-# the ECO writes final.odb, final.def and final.spef, unchanged when nothing fails
+# the ECO writes final.odb, final.def and final.spef, unchanged when nothing fails.
+# Nets split for slew are routed in a session of their own with every other wire
+# held (flow/common/held_route.tcl). RAYCORE_ECO_SWAPS_ONLY = 1 stops the ECO
+# after its threshold swaps, which move no wire.
+RAYCORE_ECO_SWAPS_ONLY ?= 0
 $(RAYCORE_BUILD)/final.odb: $(RAYCORE_BUILD)/routed.odb \
-  $(call content,$(RAYCORE_BACKEND) flow/common/eco_route.tcl flow/common/vt_swap.tcl $(RAYCORE_SCRIPTS)/eco.tcl)
+  $(call content,$(RAYCORE_BACKEND) flow/common/eco_route.tcl flow/common/vt_swap.tcl flow/common/held_route.tcl \
+  flow/common/def_wires.tcl $(RAYCORE_SCRIPTS)/eco.tcl)
 	$(RAYCORE_TIME) $(RAYCORE_BUILD)/logs/eco.time \
-	  env $(RAYCORE_OPENROAD_WIDE) -log $(RAYCORE_BUILD)/logs/eco.log $(RAYCORE_SCRIPTS)/eco.tcl
+	  env RAYCORE_ECO_SWAPS_ONLY=$(RAYCORE_ECO_SWAPS_ONLY) $(RAYCORE_OPENROAD_WIDE) -log $(RAYCORE_BUILD)/logs/eco.log $(RAYCORE_SCRIPTS)/eco.tcl
 
 # the technology file's LEF paths count from the folder of the DEF
 RAYCORE_LEFS = $(KIT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
