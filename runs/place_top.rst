@@ -208,3 +208,53 @@ to the footprint engine are the last misses. Both lie within 5% of the period
 (47 ps), the project's target for setup after placement, which the specification does
 not state.
 
+
+Placement of the frozen RTL (0d3a132)
+-------------------------------------
+
+The top of 0d3a132 (``build/top/synth.v``, 70,021 cells) was taken through
+``make build/top/global_route.odb`` with the top's flow of 8e26f2e on four threads,
+against views written from the routed partition of 5a9d4f1 before its ECO stage
+(``RAYCORE_VIEWS`` set to that folder; the LEF is byte-identical to the final views
+and each Liberty file differs only in its area line, the Partition routing run
+record).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 688b4e9 (``make top-repair``)
+     - 0d3a132
+   * - Floorplan
+     - 147,744 um2 die
+     - the same die; 121,085 um2 of instances, 86.5% effective utilization
+       (IFP-0104); 13,554 um2 of movable cells in 20,599 um2 of free core, 65.8%
+       (GPL-0019)
+   * - After placement repair (``reports/repair.rpt``)
+     - 64,900 cells, SLVT 19.7%, setup -19.8 ps, TNS -61.5 ps
+     - 72,435 cells, SLVT 24.7%, setup -222.9 ps, TNS -3,809.5 ps, 122,625 um2 with
+       macros, 88% utilization
+   * - After the tree stage (``reports/cts.rpt``)
+     - setup -58.1 ps, hold +5.4 ps (flow of 4bfb975)
+     - setup -268.6 ps, TNS -21,547.9 ps, hold +4.2 ps with 6,048 hold buffers;
+       ``clk`` registers 487.9 to 614.7 ps at SS (126.8 ps), ``clk_lite`` 556.5 to
+       592.5 ps
+
+The worst paths run from ``u_dispatch/band_high_far[*]`` and ``band_high_down[*]``
+to ``band_high[*]`` and ``band_high_far[*]``. On the worst, one gate of the
+dispatcher, ``u_dispatch/_26012_`` (AO31x2), stands at x = 402 um with the gates that
+drive its other inputs (OR3, OR5, OA31 and a NAND3 at x = 402 to 411 um, y = 150 to
+152 um, beside the hub), while the band registers and the other gates of the path
+stand at x = 97 to 142 um: the path crosses
+the die twice, with wire delays of 194 and 144 ps and 16 repeaters (``rebuffer*``,
+about 260 ps) on the way back. The dispatcher (25,887 cells) and the propagation
+unit (29,439 cells, with the 32-entry read window of 5a8acd9) share the west strip,
+80% of each within x = 20 to 107 um.
+
+One trial on the same placement removed the 161 ``rebuffer*`` cells after the
+repair and repaired setup again without buffering (a script in a scratch folder, not
+committed): -277.0 ps after the removal, -256.4 ps after the repair, so the repeaters
+are not the cause and the trial was dropped. The cause is the placement of the
+dispatcher's gates far from their registers in a fuller strip; the fix is left to the
+next placement run (a region for the dispatcher's band logic, or the read window's
+block means out of flip-flops).

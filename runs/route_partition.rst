@@ -341,3 +341,52 @@ RTL was therefore not placed. The routed database before the ECO stage is drawn 
 setup paths' swaps, so that no cell moves beside a pin with a single access point, and
 the route of a repair has to keep the routed block's wires for this stage to finish
 in the time of a session.
+
+ECO of the rebuild: the slow net routed with the block's wires held (fc58219)
+----------------------------------------------------------------------------
+
+The ECO stage was rewritten for a routed partition that meets hold. It swaps the
+failing setup paths' cells to their SLVT twins (no wire moves), splits each net whose
+loads miss the slew limit by moving the half of its loads farthest from the driver to
+a new buffer of the driver's cell at their centre, and routes only the nets that the
+split changed. Three ways of routing those nets were run on the routed database of
+5a9d4f1, each from ``routed.odb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route of the split net
+     - Result
+   * - The ECO's own ``detailed_route`` on the database, in the stage's session
+       (after the swaps, inside the incremental global route)
+     - 726 violations after its first pass (25 min) and 505 at 70% of its second,
+       spread over the block (M2 spacing and shorts); stopped.
+   * - None: threshold swaps alone (``RAYCORE_ECO_SWAPS_ONLY=1``), 26 cells
+     - setup +1.3 ps SS, hold +2.8 ps FF, the 13 slew violations left. A sign-off run
+       of that database (``signoff run`` of a copy of the configuration pointing at
+       it, not recorded) passed 27 checks and failed only ``electrical``: 13 pins over,
+       worst ``u_fill/_6619_/A`` 0.3246 ns against 0.32 ns.
+   * - A session of its own (``flow/common/held_route.tcl``): the block read from its
+       DEF, every other routed net made a special net with its shapes as special
+       wires, a global and a detailed route of the listed nets, their wires copied
+       back into the ECO's database from the written DEF (``flow/common/def_wires.tcl``)
+     - 2 nets: 37, 6, 6 and then 1 violation in each of five passes, an M2 short
+       between the new buffer's net and a held net beside it, which cannot clear
+       while that net is held. The ECO then routes that net too: 3 nets, 42, 1 and 0
+       violations, 161 um of wire. The stage took 14 min 15 s (``make raycore-views``).
+
+In a trial run of the held route with the swaps made inside the incremental global
+route, 95 nets had no wire when the route began, against 2 with the swaps made before
+it: the swapped cells' nets had lost their wires there. Those 96 nets routed clean
+too, but setup came out at -2.6 ps SS, so the stage now swaps first, and it swaps
+again on its final extraction if setup is still short (not needed in this run).
+
+With the last, ``build/raycore/final.odb`` of the frozen partition exists: on its own
+extraction setup +1.3 ps at SS, hold +2.8 ps at FF, no slew, capacitance or fanout
+violation (``logs/eco.log``), 26 cells swapped to SLVT and one BUFx10 added
+(``u_fill/eco_split_023821``, 41 of the 83 loads of ``u_fill/net13620``). Its views
+came from ``make raycore-views``. Against the views written from ``routed.odb``
+before the ECO, which the top of 0d3a132 was placed with, the LEF is byte-identical
+and each Liberty file differs only in its cell area (14,179.346 against 14,179.142
+um2). ``doc/layout_partition.png`` is drawn from this final database
+(``make picture-partition``).
