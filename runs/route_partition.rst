@@ -343,7 +343,7 @@ the route of a repair has to keep the routed block's wires for this stage to fin
 in the time of a session.
 
 ECO of the rebuild: the slow net routed with the block's wires held (fc58219)
-----------------------------------------------------------------------------
+-----------------------------------------------------------------------------
 
 The ECO stage was rewritten for a routed partition that meets hold. It swaps the
 failing setup paths' cells to their SLVT twins (no wire moves), splits each net whose
@@ -384,7 +384,43 @@ again on its final extraction if setup is still short (not needed in this run).
 With the last, ``build/raycore/final.odb`` of the frozen partition exists: on its own
 extraction setup +1.3 ps at SS, hold +2.8 ps at FF, no slew, capacitance or fanout
 violation (``logs/eco.log``), 26 cells swapped to SLVT and one BUFx10 added
-(``u_fill/eco_split_023821``, 41 of the 83 loads of ``u_fill/net13620``). Its views
+(``u_fill/eco_split_023821``, 41 of the 83 loads of ``u_fill/net13620``).
+
+``signoff run signoff/vre_raycore.toml --record -j 4`` on it (at fc58219, 51 min)
+gave SIGNOFF FAIL with 26 checks passed, among them slack (setup +1.3 ps, hold
++2.8 ps), electrical, LVS, equivalence, RTL match, gate-level simulation, IR drop,
+power (69.0 mW) and mutants. Routing and DRC fail on the held route's new wires:
+
+.. code-block:: text
+
+   fail rules/Corner_Spacing/M2: u_fill/_3682_ and u_fill/net13620 at 73.814 7.191 um
+   fail rules/Corner_Spacing/M3: net12850 and u_fill/eco_split_net_023821 at 81.639 6.816 um,
+     net12958 and u_shade/_2373_ at 128.475 6.239 um,
+     net13771 and u_fill/eco_split_net_023821 at 84.951 7.230 um
+   fail rule/M3.S.6: 2 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (81.64, 6.82), (84.95, 7.23)
+
+Each is between a wire that the held route drew and a held net or a pin beside it.
+The router in that session reported none, so it does not hold its new wires to the
+corner spacing of special-net shapes; the sign-off routing check, which reads every
+net as an ordinary one, does. Two fixes were tried and stopped:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Result
+   * - The routed signal nets on the cells within 3 um of each routed net's pin box
+       (1,724 nets) kept as ordinary nets with their wires in the held session
+     - 95, 62, 58 and 58 violations (EOL and end-of-line keep-out on M3 and M4, one M2
+       short), at 3 to 4 min a pass, where ordinary nets meet the special ones;
+       stopped, and not committed
+   * - On the final database, the guides of every net removed but those of the five
+       nets named above, and ``detailed_route`` run on the whole block
+     - The router took every net into its passes again (22 GB, one pass over 20 min);
+       its figures are in the next paragraph if the pass ended within the session
+
+The sign-off run's figures are in ``runs/signoff.csv``. Routing and DRC of the
+partition stand in ``signoff/pending``. Its views
 came from ``make raycore-views``. Against the views written from ``routed.odb``
 before the ECO, which the top of 0d3a132 was placed with, the LEF is byte-identical
 and each Liberty file differs only in its cell area (14,179.346 against 14,179.142

@@ -678,3 +678,28 @@ The records beside this file give the cause and the fix.
      - 0 router violations after 6 iterations, 422.1 mm
      - 65,030 synthesized
      - 13,461 um2, 55% after repair
+   * - :doc:`route_partition`
+     - partition
+     - 5a9d4f1
+     - ECO of fc58219: 26 SLVT swaps and one net split for slew, routed with every
+       other wire held; final database and views; ``signoff run --record``, SIGNOFF
+       FAIL (routing and DRC: 4 corner-spacing violations beside the new wires)
+     - +1.3 SS
+     - 0
+     - +2.8 ps FF
+     - -
+     - 4 corner-spacing (routing check), 2 M3.S.6 (deck); 422.3 mm
+     - 65,017 synthesized (sign-off count)
+     - 9,680 um2 cells
+   * - :doc:`place_top`
+     - top
+     - 0d3a132
+     - placement, repair and tree stage against the partition's views of 5a9d4f1;
+       global route in its overflow iterations
+     - -222.9 (placed), -268.6 (tree stage)
+     - -3.81 (placed), -21.55 (tree stage)
+     - +4.2 ps (tree stage, 6,048 hold buffers)
+     - -
+     - -
+     - 72,435 after repair
+     - 88% utilization with macros
