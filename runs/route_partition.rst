@@ -416,11 +416,23 @@ net as an ordinary one, does. Two fixes were tried and stopped:
        stopped, and not committed
    * - On the final database, the guides of every net removed but those of the five
        nets named above, and ``detailed_route`` run on the whole block
-     - The router took every net into its passes again (22 GB, one pass over 20 min);
-       its figures are in the next paragraph if the pass ended within the session
+     - The router took the whole block into its first pass again (22 GB); stopped
+       after 14 min with that pass unfinished
+   * - After each held route, the router's own checker (``drt::check_drc``) on the
+       ECO's database around the routed nets, and the nets of each marker that names
+       a routed net routed again in the next attempt (not committed)
+     - The checker found the same four markers as the sign-off run. With all seven
+       nets of the markers routed again in the held session (both nets of each
+       marker ordinary there), attempts 3 and 4 came out with the same four
+       markers at the same places, so the router in the held session draws these
+       corners whether or not their neighbours are held: its routing passes do not
+       apply the corner-spacing rule that the checker applies. Stopped after
+       attempt 4
 
-The sign-off run's figures are in ``runs/signoff.csv``. Routing and DRC of the
-partition stand in ``signoff/pending``. Its views
+So the held route serves while its new wires meet no corner-spacing rule; where they
+do, the corner must be cleared by another placement of the new buffer or by a route
+in which the checker's rule applies. The sign-off run's figures are in
+``runs/signoff.csv``. Routing and DRC of the partition stand in ``signoff/pending``. Its views
 came from ``make raycore-views``. Against the views written from ``routed.odb``
 before the ECO, which the top of 0d3a132 was placed with, the LEF is byte-identical
 and each Liberty file differs only in its cell area (14,179.346 against 14,179.142
