@@ -258,3 +258,8 @@ are not the cause and the trial was dropped. The cause is the placement of the
 dispatcher's gates far from their registers in a fuller strip; the fix is left to the
 next placement run (a region for the dispatcher's band logic, or the read window's
 block means out of flip-flops).
+
+The global route of this placement (``global_route.tcl``, up to 50 extra iterations
+against overflow) was in its 41st extra iteration, at about 5 minutes each against
+5 to 12 iterations for the placements of 688b4e9, when the session's work was landed;
+no detailed route of the frozen RTL's top was started.
