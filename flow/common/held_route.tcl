@@ -9,22 +9,23 @@
 # block is written as a DEF, from which the ECO copies the listed nets' wires into
 # its own database (flow/common/def_wires.tcl).
 #
+# The router does not apply the corner-spacing rule between its wires and special
+# wires: on the partition of 5a9d4f1 its checker found no marker in this
+# session's DEF where the same shapes, read as ordinary nets, gave four
+# (drt::check_drc over the same box). Nets named in HELD_KEEP therefore stay
+# ordinary nets with their wires, which the router sees in full and may route
+# again.
+#
 # Environment: HELD_DEF, the block's DEF with the listed nets unrouted;
-# HELD_NETS, a file with the names of the nets to route; HELD_OUT, the DEF
+# HELD_NETS, a file with the names of the nets to route; HELD_KEEP (optional), a
+# file with the names of routed nets to keep as ordinary nets; HELD_OUT, the DEF
 # written after the route; HELD_DRC, the router's violation report; HELD_MACROS,
 # the LEF names of the block's macros.
 
-source flow/common/kit.tcl
+source flow/common/def_block.tcl
 
 set_thread_count 8
-read_lef $kit_platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $kit_platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro $::env(HELD_MACROS) {
-  read_lef $kit_platform/lef/$macro.lef
-}
-read_def $::env(HELD_DEF)
+read_def_block $::env(HELD_DEF) $::env(HELD_MACROS)
 
 set block [ord::get_db_block]
 set fh [open $::env(HELD_NETS)]
@@ -40,12 +41,24 @@ foreach name $route {
   }
 }
 
+set keep {}
+if {[info exists ::env(HELD_KEEP)] && [file exists $::env(HELD_KEEP)]} {
+  set fh [open $::env(HELD_KEEP)]
+  set keep [split [string trim [read $fh]] "\n"]
+  close $fh
+}
+foreach name $keep {
+  if {[$block findNet $name] eq "NULL"} {
+    error "net $name to keep is not in the DEF"
+  }
+}
+
 # held nets: each wire shape becomes a special box on the same net
 set held 0
 set boxes 0
 foreach net [$block getNets] {
   set wire [$net getWire]
-  if {$wire eq "NULL" || [$net getName] in $route} continue
+  if {$wire eq "NULL" || [$net getName] in $route || [$net getName] in $keep} continue
   set swire [odb::dbSWire_create $net ROUTED]
   set itr [odb::dbWirePathItr]
   $itr begin $wire
@@ -72,7 +85,7 @@ foreach net [$block getNets] {
   $net setSpecial
   incr held
 }
-utl::info FLW 770 "$held nets held as $boxes special shapes, [llength $route] nets to route."
+utl::info FLW 770 "$held nets held as $boxes special shapes, [llength $keep] kept as ordinary nets, [llength $route] nets to route."
 
 set_routing_layers -signal M2-M6 -clock M4-M6
 global_route -verbose
@@ -86,4 +99,4 @@ if {$violations} {
 }
 
 write_def $::env(HELD_OUT)
-utl::info FLW 771 "[llength $route] nets routed with every other wire held, written to $::env(HELD_OUT)."
+utl::info FLW 771 "[llength $route] nets routed beside [llength $keep] ordinary nets with every other wire held, written to $::env(HELD_OUT)."

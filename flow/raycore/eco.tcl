@@ -81,6 +81,71 @@ proc slew_violations {} {
   return $pins
 }
 
+# Markers of the router's checker that name one of the given nets and another net,
+# over the box of the given nets' cells with 2 um around it. Each marker is
+# {type {nets} layer}. A marker of one net alone is left out: the routed
+# partition holds such markers where no other net is near (the recorded sign-off
+# run of fc58219 failed on none of them), and no other net's wires can clear them.
+proc route_markers {names report} {
+  set block [ord::get_db_block]
+  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  set box {}
+  foreach name $names {
+    foreach iterm [[$block findNet $name] getITerms] {
+      set cell [[$iterm getInst] getBBox]
+      set corners [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]
+      if {$box eq ""} {
+        set box $corners
+      } else {
+        lassign $box x1 y1 x2 y2
+        set box [list [expr {min($x1, [lindex $corners 0])}] [expr {min($y1, [lindex $corners 1])}] \
+          [expr {max($x2, [lindex $corners 2])}] [expr {max($y2, [lindex $corners 3])}]]
+      }
+    }
+  }
+  lassign $box x1 y1 x2 y2
+  # in a session of its own, from a DEF of the block (flow/common/route_check.tcl)
+  set def [file rootname $report].def
+  write_def $def
+  file delete -force $report
+  exec env CHECK_DEF=$def CHECK_OUT=$report \
+    CHECK_BOX=[list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]] \
+    CHECK_MACROS=[list fakeregfile_128x64 fakeregfile_64x64 fakeram_256x128] \
+    openroad -exit -no_init -threads 8 -log [file rootname $report].log flow/common/route_check.tcl >& /dev/null
+  file delete -force $def
+  if {![file exists $report]} {
+    error "the router's checker wrote no report $report"
+  }
+  set markers {}
+  set fh [open $report]
+  set text [read $fh]
+  close $fh
+  set entries [regexp -all -inline \
+    {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = [^\n]* on Layer (\S+)} $text]
+  # every marker of the report must have been read
+  if {[llength $entries] != 4 * [regexp -all {violation type:} $text]} {
+    error "markers of $report are not read"
+  }
+  foreach {match type srcs layer} $entries {
+    set nets {}
+    foreach {m name} [regexp -all -inline {net:(\S+)} $srcs] {
+      if {$name ni $nets} {
+        lappend nets $name
+      }
+    }
+    set ours 0
+    foreach name $nets {
+      if {$name in $names} {
+        set ours 1
+      }
+    }
+    if {$ours && [llength $nets] >= 2} {
+      lappend markers [list $type $nets $layer]
+    }
+  }
+  return $markers
+}
+
 # A net whose loads miss the slew limit is split: the half of its loads farthest
 # from the driver move to a new buffer of the driver's own cell, placed at their
 # centre. Only that net and the new one are routed again. On the partition of
@@ -186,46 +251,87 @@ if {$hold >= 0} {
   # (flow/common/held_route.tcl), and its wires are copied back here. A violation
   # against a held wire cannot clear there, so that wire's net is routed too in
   # the next attempt: on the partition of 5a9d4f1 the new buffer's net kept one M2
-  # short against a held net beside the buffer.
+  # short against a held net beside the buffer. The router there does not see
+  # corner spacing against held wires either, so after each copy the router's
+  # checker runs on the block's DEF, where every net is ordinary
+  # (flow/common/route_check.tcl), and the other net of each
+  # marker beside the copied wires stays an ordinary net with its wires in the
+  # next attempt, which routes the listed nets again from scratch.
   set block [ord::get_db_block]
+  set keep {}
   for {set attempt 1} {1} {incr attempt} {
-    set fh [open $build/eco_nets.txt w]
-    puts $fh [join $route "\n"]
-    close $fh
+    foreach {file names} [list $build/eco_nets.txt $route $build/eco_keep.txt $keep] {
+      set fh [open $file w]
+      puts $fh [join $names "\n"]
+      close $fh
+    }
     write_def $build/eco_unrouted.def
     file delete -force $build/logs/eco_held_drc.rpt
     set failed [catch {
-      exec env HELD_DEF=$build/eco_unrouted.def HELD_NETS=$build/eco_nets.txt HELD_OUT=$build/eco_held.def \
-        HELD_DRC=$build/logs/eco_held_drc.rpt HELD_MACROS=[list fakeregfile_128x64 fakeregfile_64x64 fakeram_256x128] \
+      exec env HELD_DEF=$build/eco_unrouted.def HELD_NETS=$build/eco_nets.txt HELD_KEEP=$build/eco_keep.txt \
+        HELD_OUT=$build/eco_held.def HELD_DRC=$build/logs/eco_held_drc.rpt \
+        HELD_MACROS=[list fakeregfile_128x64 fakeregfile_64x64 fakeram_256x128] \
         openroad -exit -no_init -threads 8 -log $build/logs/eco_held_route_$attempt.log flow/common/held_route.tcl >& /dev/null
     } message]
-    if {!$failed} break
-    set held {}
-    if {[file exists $build/logs/eco_held_drc.rpt]} {
-      set fh [open $build/logs/eco_held_drc.rpt]
-      foreach {match name} [regexp -all -inline {net:(\S+)} [read $fh]] {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-          dict set held [$net getName] $net
+    if {$failed} {
+      set held {}
+      if {[file exists $build/logs/eco_held_drc.rpt]} {
+        set fh [open $build/logs/eco_held_drc.rpt]
+        foreach {match name} [regexp -all -inline {net:(\S+)} [read $fh]] {
+          set net [$block findNet $name]
+          if {$net ne "NULL" && [$net getWire] ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+            dict set held [$net getName] $net
+          }
+        }
+        close $fh
+      }
+      if {$attempt >= 5 || [dict size $held] == 0} {
+        utl::warn FLW 765 "The held route of [llength $route] nets failed ($message, $build/logs/eco_held_route_$attempt.log), so the routed design is written unchanged."
+        keep_routed $build
+      }
+      dict for {name net} $held {
+        odb::dbWire_destroy [$net getWire]
+        lappend route $name
+        set keep [lsearch -all -inline -exact -not $keep $name]
+      }
+      utl::warn FLW 768 "Held route attempt $attempt left violations against [dict size $held] held nets, which are routed as well in the next attempt."
+      continue
+    }
+    foreach name $keep {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    set segments 0
+    set copied [concat $route $keep]
+    dict for {name text} [def_net_routes $build/eco_held.def $copied] {
+      incr segments [encode_def_route [$block findNet $name] $text]
+    }
+    utl::info FLW 766 "Wires of [llength $route] routed and [llength $keep] kept nets copied from held route attempt $attempt, $segments segments."
+    set markers [route_markers $copied $build/logs/eco_check_$attempt.rpt]
+    set others [dict create]
+    foreach marker $markers {
+      foreach name [lindex $marker 1] {
+        if {$name ni $copied && [$block findNet $name] ne "NULL"} {
+          dict set others $name 1
         }
       }
-      close $fh
     }
-    if {$attempt >= 3 || [dict size $held] == 0} {
-      utl::warn FLW 765 "The held route of [llength $route] nets failed ($message, $build/logs/eco_held_route_$attempt.log), so the routed design is written unchanged."
-      keep_routed $build
+    if {[llength $markers] == 0} {
+      utl::info FLW 772 "The checker finds no marker between the copied wires and other nets."
+      break
     }
-    dict for {name net} $held {
-      odb::dbWire_destroy [$net getWire]
-      lappend route $name
+    if {$attempt >= 5 || [dict size $others] == 0} {
+      utl::warn FLW 773 "[llength $markers] markers between the copied wires and other nets remain after attempt $attempt, listed in $build/logs/eco_check_$attempt.rpt."
+      break
     }
-    utl::warn FLW 768 "Held route attempt $attempt left violations against [dict size $held] held nets, which are routed as well in the next attempt."
+    foreach name $route {
+      odb::dbWire_destroy [[$block findNet $name] getWire]
+    }
+    lappend keep {*}[dict keys $others]
+    utl::warn FLW 774 "[llength $markers] markers between the copied wires and [dict size $others] other nets after attempt $attempt: those nets stay ordinary in the next attempt."
   }
-  set segments 0
-  dict for {name text} [def_net_routes $build/eco_held.def $route] {
-    incr segments [encode_def_route [[ord::get_db_block] findNet $name] $text]
-  }
-  utl::info FLW 766 "Wires of [llength $route] nets copied from the held route, $segments segments."
   place_kit_fillers
   check_placement -verbose
   global_connect
