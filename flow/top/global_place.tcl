@@ -63,7 +63,19 @@ set column_east [[$south_east getBBox] xMin]
 # spreads the logic at the west mouth of the horizontal channel, where the
 # brick bus and the frame settings enter the 12 um channel and global routing
 # overflowed.
-global_placement -density 0.6 -timing_driven -routability_driven -pad_left 1 -pad_right 1 -bin_grid_count 256
+#
+# The target density is 0.80. The read window of the refresh fix (5a8acd9) took
+# the movable cells to 65.8% of the free core, over the 0.6 that had served
+# before, and the placer then spread every cell evenly over all free rows
+# (GPL-0302, uniform 0.66): the dispatcher's band adders, pushed out of the full
+# west strip, went along the channel to the hub, and a path from the band
+# registers crossed the die twice (-222.9 ps after the placement repair of
+# 0d3a132). At 0.80 the strip holds its own logic, the same repair ends at
+# +7.4 ps, and the placer's own estimate of routing overflow falls from 1,652 to
+# 760 (GPL-0041, its last report); 0.72 gave 944.
+# TOP_PLACE_DENSITY, for trials in a build folder of their own, sets another target.
+set density [expr {[info exists ::env(TOP_PLACE_DENSITY)] ? $::env(TOP_PLACE_DENSITY) : 0.80}]
+global_placement -density $density -timing_driven -routability_driven -pad_left 1 -pad_right 1 -bin_grid_count 256
 
 # hub leg registers at their pins
 # Each partition's brick-bus input is driven by a hub leg register, through its

@@ -26,7 +26,10 @@
 # first pass of the detailed route against 37,949.
 
 # the flop whose scan input a net reaches, through buffers only, or the chain's
-# output buffer
+# output buffer. The placement repair buffers a long shift hop: with the placement
+# of 0.80 density, chain 8 ran from u_annotate/u_descriptors/write_ptr[0] beside
+# the hub (395, 154 um) to u_propagate/u_means/entry[2314] (100, 8 um) through
+# nine buffers, one more than the eight that this walk first followed.
 proc scan_next_flop {net out_buffer depth} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -39,7 +42,7 @@ proc scan_next_flop {net out_buffer depth} {
       return $inst
     }
   }
-  if {$depth >= 8} {
+  if {$depth >= 32} {
     return ""
   }
   foreach iterm [$net getITerms] {
