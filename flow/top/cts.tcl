@@ -663,7 +663,12 @@ estimate_parasitics -placement
 # A late gate may also move to a net that is earlier than it needs, since the
 # next round delays an early branch: with no net within 6 ps of its target,
 # u_annotate's beat gate (293 registers) stayed 86 ps late at the hub
-# (make top-cts at b99755a).
+# (make top-cts at b99755a). In the last round that moves gates no later round
+# delays a branch, so a move there must be expected nearer its target than the
+# gate stands: with the placement of 0.80 density, the gate of
+# u_propagate/u_means/g_entry[10], 55.8 ps late, went to clk_trunk_0 in that
+# round at 176.9 ps early expected and came out 320.9 ps early, and the setup
+# repair after the tree then started from -489.8 ps.
 set regions [dict create strip clk_strip hub clk_hub lite $lite_tree_net]
 set gate_region [dict create]
 set gate_heads [dict create]
@@ -745,7 +750,8 @@ for {set round 0} {$round < 6} {incr round} {
           set best_feed $feed
         }
       }
-      if {$best ne "" && $best ne [$head getNet] && ($offset > 0 || abs($wanted - $best_arrival) <= abs($offset) - 12.0)} {
+      set last [expr {$round == 4}]
+      if {$best ne "" && $best ne [$head getNet] && (($offset > 0 && !$last) || abs($wanted - $best_arrival) <= abs($offset) - 12.0)} {
         puts [format "gate %s %+.1f ps: from %s to %s, %+.1f ps expected" $name $offset [[$head getNet] getName] \
           [$best getName] [expr {$best_arrival - $wanted}]]
         if {$best_feed} {
