@@ -216,8 +216,9 @@ The top of 0d3a132 (``build/top/synth.v``, 70,021 cells) was taken through
 ``make build/top/global_route.odb`` with the top's flow of 8e26f2e on four threads,
 against views written from the routed partition of 5a9d4f1 before its ECO stage
 (``RAYCORE_VIEWS`` set to that folder; the LEF is byte-identical to the final views
-and each Liberty file differs only in its area line, the Partition routing run
-record).
+of fc58219, and each Liberty file differs in its area line and by at most 0.013 ps in
+its timing values, the Partition routing run record; an earlier version of this
+record said the area line alone differed).
 
 .. list-table::
    :header-rows: 1
@@ -263,3 +264,83 @@ The global route of this placement (``global_route.tcl``, up to 50 extra iterati
 against overflow) was in its 41st extra iteration, at about 5 minutes each against
 5 to 12 iterations for the placements of 688b4e9, when the session's work was landed;
 no detailed route of the frozen RTL's top was started.
+
+Placement of the frozen RTL at target density 0.80 (e8023cf)
+--------------------------------------------------------------
+
+The placement above ran with ``-density 0.6``, and the placer raised that to a
+uniform 0.66 (GPL-0302: the movable cells fill 65.8% of the free core), so it spread
+every cell evenly over all free rows. Read from the placed database
+(``build/top/repair.odb``, a scratch script): the registers and gates at the hub
+(x = 390 to 420 um) include the dispatcher's credit registers, which belong there,
+and low bits of its band sums (``band_high[0..5]``, ``band_high_far[0..3]``,
+``band_low[2..5]``, ``band_low_near[0..5]``), which feed only the scan chain and the
+carry into the bits that the limits keep (``band_high_limit`` takes
+``band_high >>> 12``); 149 of the dispatcher's cells stood at x = 400 to 440 um and
+556 more between 120 and 400 um, while 25,180 stood in the strip (x < 120 um). The cone of ``_26012_`` is the carry of ``band_high`` from
+those bits. The placer, asked for no more density than the average, pushed the
+loosely tied cells out of the full strip along the channel.
+
+Two placements of the same netlist and flow, each in a build folder of its own from a
+copy of ``pdn.odb`` (``TOP_PLACE_DENSITY``, four threads, against the same views as
+above):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target density
+     - 0.6 (uniform 0.66)
+     - 0.72
+     - 0.80
+   * - Routing overflow estimate of the placer (GPL-0041, its last report)
+     - 1,652.2
+     - 944.2
+     - 760.0
+   * - After placement repair (``reports/repair.rpt``)
+     - 72,435 cells, setup -222.9 ps, TNS -3,809.5 ps
+     - 71,620 cells, setup -35.4 ps, TNS -251.0 ps
+     - 71,407 cells, SLVT 24.3%, setup +7.4 ps, TNS 0; 122,472 um2 with macros, 87%
+
+The flow now places at 0.80 (e8023cf); the 0.80 folder became ``build/top``, and its
+later stages ran with ``make -o build/top/global_place.odb`` so that the placement
+made with ``TOP_PLACE_DENSITY=0.80`` stands for the script whose default is now the
+same value. Its worst path after the repair runs from ``u_control/frame_axis[0]``
+into ``u_dispatch/u_footprint``, inside the strip.
+
+The tree stage of this placement stopped twice:
+
+- The scan reorder's walk along chain 8 broke at ``u_annotate/u_descriptors/_000_``:
+  the placement repair had buffered the shift hop from
+  ``u_annotate/u_descriptors/write_ptr[0]`` beside the hub (395, 154 um) to
+  ``u_propagate/u_means/entry[2314]`` (100, 8 um) with nine buffers, and the walk
+  followed at most eight. It now follows 32 (e8023cf).
+- In the next run the gated-branch balance moved the late gate of
+  ``u_propagate/u_means/g_entry[10]`` (55.8 ps late) to ``clk_trunk_0`` in its last
+  moving round, expecting it 176.9 ps early; it came out 320.9 ps early (the strip's
+  ``clk`` registers 232.3 to 617.2 ps at SS), with no round left to delay it, and the
+  setup repair after the tree started from -489.8 ps, so the run was stopped. In that
+  round a gate now moves only to a net expected nearer its target than it stands
+  (60ea738).
+
+With both fixes (60ea738), ``make -o build/top/global_place.odb build/top/cts.odb``
+and then ``build/top/global_route.odb`` (against the same views) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - Tree stage (``reports/cts.rpt``, placement parasitics)
+     - gated branches -57.4 to +59.1 ps from the free flops of their region; ``clk``
+       registers 489.7 to 614.6 ps at SS (124.9 ps), slice memories 553.2 to 565.7
+       ps, partitions 549.6 to 551.9 ps, ``clk_lite`` 567.0 to 593.7 ps; clock pin slew
+       at most 104.5 ps; the setup repair after the tree started from -511.3 ps on a
+       shift path into ``u_pixel_merge/m_axis_tdata[120]`` and ended at -22.0 ps;
+       after the stage setup -19.1 ps (TNS -101.1 ps), hold +6.6 ps
+   * - Global route (``reports/global_route.rpt``)
+     - useful skew -22.2 to -6.1 ps on placement parasitics; 0 overflow after 8 extra
+       iterations (the route itself 1 min 54 s), 891.7 mm; on its parasitics setup
+       -86.7 ps (TNS -5,196.3 ps) and hold -13.2 ps (TNS -1,323.2 ps)
+
+The detailed route of this database was started next (``make -o
+build/top/global_place.odb build/top/route.odb``, twelve threads).

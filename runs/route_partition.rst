@@ -424,17 +424,84 @@ net as an ordinary one, does. Two fixes were tried and stopped:
      - The checker found the same four markers as the sign-off run. With all seven
        nets of the markers routed again in the held session (both nets of each
        marker ordinary there), attempts 3 and 4 came out with the same four
-       markers at the same places, so the router in the held session draws these
-       corners whether or not their neighbours are held: its routing passes do not
-       apply the corner-spacing rule that the checker applies. Stopped after
-       attempt 4
+       markers at the same places. This was read then as the router's passes not
+       applying the corner-spacing rule; the next section shows that the checker,
+       called again in the same session, reports its first call's markers, so
+       these attempts were not judged by what they drew. Stopped after attempt 4
 
 So the held route serves while its new wires meet no corner-spacing rule; where they
 do, the corner must be cleared by another placement of the new buffer or by a route
 in which the checker's rule applies. The sign-off run's figures are in
 ``runs/signoff.csv``. Routing and DRC of the partition stand in ``signoff/pending``. Its views
 came from ``make raycore-views``. Against the views written from ``routed.odb``
-before the ECO, which the top of 0d3a132 was placed with, the LEF is byte-identical
-and each Liberty file differs only in its cell area (14,179.346 against 14,179.142
-um2). ``doc/layout_partition.png`` is drawn from this final database
+before the ECO, which the top of 0d3a132 was placed with, the LEF is byte-identical;
+each Liberty file differs in its cell area (14,179.346 against 14,179.142 um2) and in
+1,161 to 1,167 lines of timing values, by at most 0.013 ps at SS, 0.009 ps at TT and
+0.007 ps at FF (a line-by-line comparison of the two folders' files, made in the next
+session; an earlier version of this record said the area alone differed). ``doc/layout_partition.png`` is drawn from this final database
 (``make picture-partition``).
+
+ECO of the rebuild with the checker in a session of its own (1dde892)
+---------------------------------------------------------------------
+
+Three checks on the DEFs of the ECO of fc58219, each with ``drt::check_drc`` over
+x = 70 to 132 um, y = 3 to 11 um in a session that read the block from a DEF (scratch
+scripts, not committed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block as read
+     - Markers in the box
+   * - ``final.def``, every net ordinary
+     - 44, among them the four corner-spacing markers of the sign-off run
+   * - ``final.def``, every routed net made special except the seven nets of those
+       markers (the held session's conversion)
+     - 4: the same four markers
+   * - ``final.def``, only those seven nets made special
+     - 41, none of the four
+   * - ``eco_held.def``, as the held session wrote it (the four held nets of the
+       markers special)
+     - 0
+
+So the checker does not see corner spacing between an ordinary wire and a special
+one, and in the held session a new wire meets that rule only against nets that are
+ordinary there. Then the ECO of this section (``make raycore-views`` in a scratch
+folder on a copy of ``routed.odb``, with the checker still called in the ECO's own
+session) kept the four held nets of the markers ordinary in its third attempt. Its
+checker still reported the four markers after that attempt, at the same places; read
+from that run's ``final.def`` in a session of its own, the block had none of them (40
+markers in the box, none naming a routed or kept net). The checker keeps its first
+call's view of the block, so a second call in one session does not see wires
+copied in between.
+
+The ECO now writes the block's DEF after each copy and runs the checker on it in a
+session of its own (``flow/common/route_check.tcl``). A marker that names a routed or
+kept net and another net sends that other net into the next attempt as an ordinary
+net with its wires (``HELD_KEEP`` of ``flow/common/held_route.tcl``); markers of one
+net alone are left out, since the routed partition holds them where no other net is
+near. ``make raycore-views`` at 1dde892 (two runs, the second after the LEF reading
+was moved into ``flow/common/def_block.tcl``; views identical but for the dates in
+the SPEF and GDS):
+
+.. code-block:: text
+
+   FLW-0763 1 nets split, 26 cells swapped to their SLVT twin: setup 1.32 ps, hold 2.83 ps before routing.
+   FLW-0764 2 nets to route again.
+   FLW-0768 Held route attempt 1 left violations against 1 held nets, which are routed as well in the next attempt.
+   FLW-0766 Wires of 3 routed and 0 kept nets copied from held route attempt 2, 787 segments.
+   FLW-0774 4 markers between the copied wires and 4 other nets after attempt 2: those nets stay ordinary in the next attempt.
+   FLW-0766 Wires of 3 routed and 4 kept nets copied from held route attempt 3, 1247 segments.
+   FLW-0772 The checker finds no marker between the copied wires and other nets.
+   corner SS  setup    1.3 ps  hold   21.5 ps
+   corner FF  setup  138.0 ps  hold    2.8 ps
+
+The stage took 747.6 s. No slew, capacitance or fanout violation is left on the
+final extraction. Against the views of fc58219 the LEF and netlist are identical and
+the Liberty timing differs, since the four kept nets were routed again.
+
+The flow's own parse of the checker's report stops when it cannot read every marker:
+given a copy of the ``final.def`` report with one ``bbox`` line removed, the parse
+raised "markers of ... are not read" (the parse lines run in ``tclsh``, not
+committed).
+

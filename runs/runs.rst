@@ -703,3 +703,29 @@ The records beside this file give the cause and the fix.
      - -
      - 72,435 after repair
      - 88% utilization with macros
+   * - :doc:`route_partition`
+     - partition
+     - 5a9d4f1
+     - ECO of 1dde892: the same swaps and split, the copied wires checked on the
+       block's DEF in a session of their own and the four marker neighbours kept
+       ordinary in a third held route; ``signoff run --record`` at 55dce3a, SIGNOFF
+       PASS (28 checks)
+     - +1.3 SS
+     - 0
+     - +2.8 ps FF
+     - -
+     - 0 (routing check and deck); 422.3 mm
+     - 65,017 synthesized (sign-off count)
+     - 9,680 um2 cells
+   * - :doc:`place_top`
+     - top
+     - 0d3a132
+     - placement at target density 0.80 (e8023cf), repair, tree stage (60ea738) and
+       global route, against the partition's views of 5a9d4f1 written before its ECO
+     - +7.4 (placed), -19.1 (tree stage), -86.7 (global route)
+     - 0 (placed), -0.10 (tree stage), -5.20 (global route)
+     - +6.6 ps (tree stage), -13.2 ps (global route)
+     - 0 after 8 extra iterations, 891.7 mm
+     - -
+     - 71,407 after repair
+     - 87% utilization with macros

@@ -11,7 +11,7 @@ vre_raycore,power_mw,68.9794
 vre_raycore,setup_slack_ns,0.001321
 vre_raycore,synth_cells,65017
 vre_raycore,timed_endpoints,36600
-vre_raycore,wire_length_um,422322
+vre_raycore,wire_length_um,422320
 vre_top,bench_brick_reads_deep,1.0186
 vre_top,bench_brick_reads_diag111,1
 vre_top,bench_brick_reads_edge,1
