@@ -343,4 +343,46 @@ and then ``build/top/global_route.odb`` (against the same views) gave:
        -86.7 ps (TNS -5,196.3 ps) and hold -13.2 ps (TNS -1,323.2 ps)
 
 The detailed route of this database was started next (``make -o
-build/top/global_place.odb build/top/route.odb``, twelve threads).
+build/top/global_place.odb build/top/route.odb``, twelve threads, at most 24
+iterations). Its violation reports (``reports/route_drc.rpt-N.rpt``, counted with
+grep) while the session's work was landed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations
+     - Where
+   * - 0 (28 min)
+     - 52,703
+     - (router's count)
+   * - 1 (about 30 min)
+     - 13,887
+     - west strip and hub corner; EOL keep-out 5,983, metal spacing 2,732, shorts
+       2,269
+   * - 2 (31 min)
+     - 11,967
+     - the same places, M2 4,573 and M3 3,827
+   * - 3 (24 min)
+     - 2,476
+     - not broken down
+   * - 4 (15 min)
+     - 1,617
+     - 1,309 at the hub corner (x = 250 to 310 um, y = 135 to 170 um), 297 in the
+       strip (x < 120 um), 11 elsewhere; shorts 436, EOL keep-out 610
+   * - 5 (12 min)
+     - 1,188
+     - 1,082 at the hub corner, 95 in the strip, 11 elsewhere
+   * - 6 (11 min)
+     - 934
+     - 883 at the hub corner, 51 in the strip
+
+The hub corner is where every bus of the horizontal channel turns into the
+vertical channel and where earlier routes of the top stalled (the Top routing run
+record). The route was still running, in its iteration 7, when the work was landed,
+and it ends with the session: ``make`` builds it again from the committed files (about
+three hours at twelve threads, by the figures above). No final database, ECO stage or
+sign-off run of this top exists yet. Each round of the top's ECO stage routes the
+whole top again (one to two hours), so setup (-86.7 ps on global-route parasitics)
+and hold (-13.2 ps) are better repaired with changes that keep the routed wires, as
+the partition's ECO stage does.

@@ -721,11 +721,12 @@ The records beside this file give the cause and the fix.
      - top
      - 0d3a132
      - placement at target density 0.80 (e8023cf), repair, tree stage (60ea738) and
-       global route, against the partition's views of 5a9d4f1 written before its ECO
+       global route, against the partition's views of 5a9d4f1 written before its ECO;
+       detailed route through iteration 6 of 24, unfinished
      - +7.4 (placed), -19.1 (tree stage), -86.7 (global route)
      - 0 (placed), -0.10 (tree stage), -5.20 (global route)
      - +6.6 ps (tree stage), -13.2 ps (global route)
      - 0 after 8 extra iterations, 891.7 mm
-     - -
+     - 934 router violations after iteration 6, 883 at the hub corner
      - 71,407 after repair
      - 87% utilization with macros
