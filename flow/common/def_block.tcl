@@ -1,5 +1,6 @@
 # A block read from its DEF in a session of its own, over the kit's LEFs: the
-# technology, the standard cells of every threshold and the named macros.
+# technology, the standard cells of every threshold and the macros, each named
+# by its LEF file or by its name in the kit.
 source flow/common/kit.tcl
 
 proc read_def_block {def macros} {
@@ -9,7 +10,11 @@ proc read_def_block {def macros} {
     read_lef $kit_platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
   }
   foreach macro $macros {
-    read_lef $kit_platform/lef/$macro.lef
+    if {[file exists $macro]} {
+      read_lef $macro
+    } else {
+      read_lef $kit_platform/lef/$macro.lef
+    }
   }
   read_def $def
 }

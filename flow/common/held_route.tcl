@@ -20,7 +20,8 @@
 # HELD_NETS, a file with the names of the nets to route; HELD_KEEP (optional), a
 # file with the names of routed nets to keep as ordinary nets; HELD_OUT, the DEF
 # written after the route; HELD_DRC, the router's violation report; HELD_MACROS,
-# the LEF names of the block's macros.
+# the block's macros (read_def_block); HELD_LAYERS (optional), the signal and
+# clock layer ranges.
 
 source flow/common/def_block.tcl
 
@@ -87,7 +88,11 @@ foreach net [$block getNets] {
 }
 utl::info FLW 770 "$held nets held as $boxes special shapes, [llength $keep] kept as ordinary nets, [llength $route] nets to route."
 
-set_routing_layers -signal M2-M6 -clock M4-M6
+set layers {M2-M6 M4-M6}
+if {[info exists ::env(HELD_LAYERS)] && $::env(HELD_LAYERS) ne ""} {
+  set layers $::env(HELD_LAYERS)
+}
+set_routing_layers -signal [lindex $layers 0] -clock [lindex $layers 1]
 global_route -verbose
 # a short against a held wire does not clear however long the router runs: on the
 # partition one M2 short stayed from the fifth pass to the tenth, 90 s a pass

@@ -6,8 +6,8 @@
 # as written after that copy, found none.
 #
 # Environment: CHECK_DEF, the block's DEF; CHECK_BOX, the box in database units
-# (x1 y1 x2 y2); CHECK_OUT, the marker report; CHECK_MACROS, the LEF names of the
-# block's macros.
+# (x1 y1 x2 y2); CHECK_OUT, the marker report; CHECK_MACROS, the block's macros
+# (read_def_block).
 
 source flow/common/def_block.tcl
 

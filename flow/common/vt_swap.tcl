@@ -18,12 +18,14 @@ proc master_shapes {master} {
   return [lsort $shapes]
 }
 
-# The kit's LVT and RVT cells have SLVT twins that differ from them only in the
-# threshold implant (the LEF names another implant layer and nothing else), so
-# a swap to the twin leaves every wire and access point where it was. The twin
-# is returned only if its size and routing-layer shapes are the same.
-proc slvt_twin {master} {
-  if {![regsub {_ASAP7_75t_[LR]$} [$master getName] _ASAP7_75t_SL twin_name]} {
+# The kit's cells of each threshold flavour (L, R, SL) have twins in the others
+# that differ from them only in the threshold implant (the LEF names another
+# implant layer and nothing else), so a swap to the twin leaves every wire and
+# access point where it was. The twin is returned only if its size and
+# routing-layer shapes are the same.
+proc threshold_twin {master flavour} {
+  if {![regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] _ASAP7_75t_$flavour twin_name] ||
+      $twin_name eq [$master getName]} {
     return ""
   }
   set twin [[ord::get_db] findMaster $twin_name]
@@ -54,10 +56,12 @@ proc path_instances {path} {
 # Setup misses on a routed design are first met by threshold swaps alone: each
 # LVT or RVT cell on a failing path takes its SLVT twin, round after round, and
 # the swaps on any path that then fails hold are taken back. Clock gates and the
-# cells of clock nets are left alone. Returns the swapped instances.
-proc swap_setup_paths {rounds} {
+# cells of clock nets are left alone. At most budget cells are swapped, when
+# one is given. Returns the swapped instances.
+proc swap_setup_paths {rounds {budget ""}} {
   set swapped [dict create]
   for {set round 0} {$round < $rounds} {incr round} {
+    if {$budget ne "" && [dict size $swapped] >= $budget} break
     set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
     set count 0
     foreach path $paths {
@@ -72,8 +76,8 @@ proc swap_setup_paths {rounds} {
           }
         }
         if {$clock} continue
-        set twin [slvt_twin $master]
-        if {$twin eq ""} continue
+        set twin [threshold_twin $master SL]
+        if {$twin eq "" || ($budget ne "" && [dict size $swapped] >= $budget)} continue
         dict set swapped [$inst getName] [$master getName]
         $inst swapMaster $twin
         incr count
@@ -94,4 +98,66 @@ proc swap_setup_paths {rounds} {
   }
   utl::info FLW 760 "[dict size $swapped] cells keep their SLVT twin, $restored swaps taken back on failing hold paths."
   return [lmap name [dict keys $swapped] { $block findInst $name }]
+}
+
+# SLVT share of the standard cells, taps and fill aside, in percent
+proc slvt_share {} {
+  set cells 0
+  set fast 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore] || [$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}} continue
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr fast
+    }
+  }
+  return [list [expr {100.0 * $fast / $cells}] $fast $cells]
+}
+
+# SLVT combinational cells whose worst setup slack is above margin (ps) go back
+# to their LVT twin, those with the most slack first and at most count of them,
+# to make room under the SLVT share for swaps on failing paths. The swaps on
+# any path that then fails setup are taken back. Returns the number kept.
+proc recover_slvt {margin count} {
+  set candidates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![string match *_ASAP7_75t_SL [$master getName]] || [regexp {^(DFF|SDF|DHL|DLL|ICG)} [$master getName]]} continue
+    set slack ""
+    set clock 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      if {[[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clock 1
+      }
+      set pin_slack [get_property [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+      if {$slack eq "" || $pin_slack < $slack} {
+        set slack $pin_slack
+      }
+    }
+    if {$clock || $slack eq "" || $slack <= $margin} continue
+    set twin [threshold_twin $master L]
+    if {$twin ne ""} {
+      lappend candidates [list $slack $inst $master $twin]
+    }
+  }
+  set recovered [dict create]
+  foreach entry [lrange [lsort -real -decreasing -index 0 $candidates] 0 [expr {$count - 1}]] {
+    lassign $entry slack inst master twin
+    dict set recovered [$inst getName] $master
+    $inst swapMaster $twin
+  }
+  set block [ord::get_db_block]
+  set restored 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    foreach inst [path_instances $path] {
+      if {$inst eq "NULL" || ![dict exists $recovered [$inst getName]]} continue
+      $inst swapMaster [dict get $recovered [$inst getName]]
+      dict unset recovered [$inst getName]
+      incr restored
+    }
+  }
+  utl::info FLW 776 "[llength $candidates] SLVT cells above $margin ps of setup slack, [dict size $recovered] back to LVT, $restored of those taken back on failing setup paths."
+  return [dict size $recovered]
 }

@@ -97,7 +97,8 @@ $(RAYCORE_BUILD)/routed.odb: $(RAYCORE_BUILD)/detail_route.odb \
 RAYCORE_ECO_SWAPS_ONLY ?= 0
 $(RAYCORE_BUILD)/final.odb: $(RAYCORE_BUILD)/routed.odb \
   $(call content,$(RAYCORE_BACKEND) flow/common/eco_route.tcl flow/common/vt_swap.tcl flow/common/held_route.tcl \
-  flow/common/route_check.tcl flow/common/def_block.tcl flow/common/def_wires.tcl $(RAYCORE_SCRIPTS)/eco.tcl)
+  flow/common/route_check.tcl flow/common/def_block.tcl flow/common/def_wires.tcl flow/common/held_eco.tcl \
+  $(RAYCORE_SCRIPTS)/eco.tcl)
 	$(RAYCORE_TIME) $(RAYCORE_BUILD)/logs/eco.time \
 	  env RAYCORE_ECO_SWAPS_ONLY=$(RAYCORE_ECO_SWAPS_ONLY) $(RAYCORE_OPENROAD_WIDE) -log $(RAYCORE_BUILD)/logs/eco.log $(RAYCORE_SCRIPTS)/eco.tcl
 

@@ -1,7 +1,7 @@
 source $::env(TOP_ROOT)/flow/top/load.tcl
 source $::env(TOP_ROOT)/flow/top/clock_leaves.tcl
 read_views
-read_db $::env(TOP_BUILD)/eco2.odb
+read_db $::env(TOP_BUILD)/eco.odb
 
 # Fillers only, since decaps added after routing can break spacing to wires.
 # Each threshold flavour needs its own, to continue the implant of its row.

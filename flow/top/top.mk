@@ -40,7 +40,7 @@ top-place: $(TOP_BUILD)/detail_place.odb
 top-repair: $(TOP_BUILD)/repair.odb
 top-cts: $(TOP_BUILD)/cts.odb
 top-route: $(TOP_BUILD)/route.odb
-top-eco: $(TOP_BUILD)/eco2.odb
+top-eco: $(TOP_BUILD)/eco.odb
 top-final: $(TOP_BUILD)/final.gds
 top-views: $(TOP_BUILD)/views/vre_top.v
 
@@ -118,46 +118,30 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/global_route.odb \
 # can judge the routed top before the ECO has repaired a large miss.
 TOP_SKIP_ECO ?= 0
 
-# The ECO stage in two halves, each in two rounds: repairs on the extracted
-# route, legalized (eco_place.odb), then a new route of the whole top (eco.odb)
-# at the route's thread count; round 2 repairs and routes that again
-# (eco2_place.odb, eco2.odb) with wider margins.
+# The ECO keeps the route's wires: threshold swaps, then hold, slew and load
+# repairs whose nets alone are routed again with every other wire held
+# (flow/common/held_eco.tcl), then swaps on its own extraction. The route is
+# extracted in a session of its own, since the extraction rewrites the wires
+# that it reads.
 TOP_ECO_SCRIPTS = $(TOP_TREE_COMMON) $(TOP_SCRIPTS)/clock_leaves.tcl flow/common/vt_swap.tcl
 
-$(TOP_BUILD)/eco_place.odb: $(TOP_BUILD)/route.odb $(call content,$(TOP_ECO_SCRIPTS) $(TOP_SCRIPTS)/eco.tcl)
-	ECO_ROUND=1 $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco.log $(TOP_SCRIPTS)/eco.tcl
+$(TOP_BUILD)/route.spef: $(TOP_BUILD)/route.odb $(call content,$(TOP_ECO_SCRIPTS) $(TOP_SCRIPTS)/eco_extract.tcl)
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco_extract.log $(TOP_SCRIPTS)/eco_extract.tcl
 
-$(TOP_BUILD)/eco2_place.odb: $(TOP_BUILD)/eco.odb $(call content,$(TOP_ECO_SCRIPTS) $(TOP_SCRIPTS)/eco.tcl)
-	ECO_ROUND=2 $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco2.log $(TOP_SCRIPTS)/eco.tcl
-
-$(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco2.odb: private TOP_THREADS = $(TOP_ROUTE_THREADS)
+$(TOP_BUILD)/eco.odb: private TOP_THREADS = $(TOP_ROUTE_THREADS)
 ifeq ($(TOP_SKIP_ECO),1)
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb
 	cp $(TOP_BUILD)/route.odb $@
-$(TOP_BUILD)/eco2.odb: $(TOP_BUILD)/eco.odb
-	cp $(TOP_BUILD)/eco.odb $@
 else
-# each round: a global route, then the detailed route with its extraction and
-# threshold swaps, then the swaps applied to the routed database
-TOP_ECO_ROUTE_SCRIPTS = $(TOP_ECO_SCRIPTS) $(TOP_SCRIPTS)/eco_route.tcl $(TOP_SCRIPTS)/eco_swaps.tcl
-TOP_ECO_GRT_SCRIPTS = $(TOP_TREE_COMMON) $(TOP_SCRIPTS)/eco_grt.tcl $(TOP_SCRIPTS)/eco_global_route.tcl
-
-$(TOP_BUILD)/eco_grt.odb: $(TOP_BUILD)/eco_place.odb $(call content,$(TOP_ECO_GRT_SCRIPTS))
-	ECO_ROUND=1 $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco_global_route.log $(TOP_SCRIPTS)/eco_global_route.tcl
-
-$(TOP_BUILD)/eco2_grt.odb: $(TOP_BUILD)/eco2_place.odb $(call content,$(TOP_ECO_GRT_SCRIPTS))
-	ECO_ROUND=2 $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco2_global_route.log $(TOP_SCRIPTS)/eco_global_route.tcl
-
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco_grt.odb $(call content,$(TOP_ECO_ROUTE_SCRIPTS))
-	ECO_ROUND=1 $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco_route.log $(TOP_SCRIPTS)/eco_route.tcl
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.spef \
+  $(call content,$(TOP_ECO_SCRIPTS) flow/common/backend.tcl flow/common/def_wires.tcl flow/common/held_eco.tcl \
+  flow/common/held_route.tcl flow/common/route_check.tcl flow/common/def_block.tcl \
+  $(TOP_SCRIPTS)/eco_held.tcl $(TOP_SCRIPTS)/eco_swaps.tcl)
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco.log $(TOP_SCRIPTS)/eco_held.tcl
 	ECO_ROUND=1 $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco_swaps.log $(TOP_SCRIPTS)/eco_swaps.tcl
-
-$(TOP_BUILD)/eco2.odb: $(TOP_BUILD)/eco2_grt.odb $(call content,$(TOP_ECO_ROUTE_SCRIPTS))
-	ECO_ROUND=2 $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco2_route.log $(TOP_SCRIPTS)/eco_route.tcl
-	ECO_ROUND=2 $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco2_swaps.log $(TOP_SCRIPTS)/eco_swaps.tcl
 endif
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco2.odb \
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb \
   $(call content,$(TOP_COMMON) $(TOP_SCRIPTS)/clock_leaves.tcl $(TOP_SCRIPTS)/final.tcl)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/final.log $(TOP_SCRIPTS)/final.tcl
 
