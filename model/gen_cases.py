@@ -375,6 +375,11 @@ def main():
                                                       blur=(128, 24, 8)))
     write_top_case('refresh_y', refresh=model.Refresh(axis=1, first=127, last=125,
                                                       opacity=(2, 64), blur=(64, 32, 16)))
+    # the other direction on each light axis, for the chained slice starts of tests/refresh/run.sh
+    write_top_case('refresh_z_down', refresh=model.Refresh(axis=0, first=66, last=63, opacity=(1, 12),
+                                                           blur=(96, 28, 12)))
+    write_top_case('refresh_y_up', refresh=model.Refresh(axis=1, first=80, last=83, opacity=(0, 24),
+                                                         blur=(160, 16, 8)))
     write_top_case('render_refresh', small_view(),
                    refresh=model.Refresh(axis=0, first=0, last=1, opacity=(0, 96),
                                          blur=(128, 24, 8)))

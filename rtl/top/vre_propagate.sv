@@ -49,9 +49,6 @@ module vre_propagate #(
   localparam int MEAN_DEPTH   = 1 << $clog2(180 * LANES / 16 + 3);
   localparam int COUNT_BITS   = $clog2(MEAN_DEPTH) + 1;
   localparam int VIEW_BITS    = 8 * (LANES + 2);
-  // At four lanes the first lower-row read of a chained slice would meet the last word write of the slice before
-  // in the odd macro, so there a slice starts only after the lanes have emptied.
-  localparam bit CHAIN_SLICES = GROUPS_WORD != 8;
 
   // job
   logic                    active;
@@ -147,6 +144,9 @@ module vre_propagate #(
   logic [1:0]              store_word;
   logic [6:0]              store_row;
   logic                    store_pair;
+  logic                    store_clash;
+  logic                    store_late;
+  logic [8*LANES-1:0]      store_held;
 
   // write-back
   logic [1:0]              drain_state;
@@ -284,7 +284,7 @@ module vre_propagate #(
 
   assign row_allowed = working & ~stop & (rows_open < 2'd2);
   // the next row starts in the last two groups of a row, so that rows follow without a gap
-  assign chain_row   = read_rest & last_word & ((row != 7'd127) | (CHAIN_SLICES & (slice_left != 8'd1))) &
+  assign chain_row   = read_rest & last_word & ((row != 7'd127) | (slice_left != 8'd1)) &
                        row_allowed & (mean_count >= COUNT_BITS'(3));
   assign slice_chain = chain_row & (row == 7'd127);
   assign slice_lead  = prelude_chained & (row == 7'd127);
@@ -525,9 +525,9 @@ module vre_propagate #(
   end
 
   always_ff @(posedge clk) begin
-    store_word <= tag_word[5];
-    store_row  <= tag_row[5];
-    store_pair <= tag_pair[5];
+    store_word <= store_clash ? store_word : tag_word[5];
+    store_row  <= store_clash ? store_row : tag_row[5];
+    store_pair <= store_clash ? store_pair : tag_pair[5];
   end
 
   // macro ports
@@ -543,7 +543,7 @@ module vre_propagate #(
       read_upper[m]  = in_previous[m] & read_above & (m[0] == row_above[0]);
       read_middle[m] = in_previous[m] & (last_word ? read_above : read_rest) & (m[0] == row[0]);
       read_lower[m]  = in_previous[m] & read_rest & (m[0] == row_below[0]);
-      write_one[m]   = store_valid & (m[1] == store_pair) & (m[0] == store_row[0]);
+      write_one[m]   = ((store_valid & ~store_clash) | store_late) & (m[1] == store_pair) & (m[0] == store_row[0]);
       macro_busy[m]  = read_start[m] | read_lead[m] | read_upper[m] | read_middle[m] | read_lower[m] |
                        write_one[m];
     end
@@ -573,7 +573,7 @@ module vre_propagate #(
     end
   end
 
-  assign ram_write_data = assembly;
+  assign ram_write_data = store_late ? {assembly[255:8*LANES], store_held} : assembly;
 
   // write-back of finished rows, one four-beat burst each
   assign drain_macro = {drain_pair, drain_row[0]};
@@ -682,6 +682,34 @@ module vre_propagate #(
         refresh_done <= 1'b1;
       end
     end
+  end
+
+  // A store that meets a read of its macro goes a cycle late and keeps its first group aside, since the next row's
+  // first group takes that place in the assembly. At four lanes the last word of each chained slice meets the next
+  // slice's first read of the row below.
+  if (GROUPS_WORD == 8) begin : g_late_store
+    logic [3:0] macro_read;
+
+    assign macro_read  = read_start | read_lead | read_upper | read_middle | read_lower;
+    assign store_clash = store_valid & macro_read[{store_pair, store_row[0]}];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        store_late <= 1'b0;
+      end else begin
+        store_late <= store_clash;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (store_clash) begin
+        store_held <= assembly[8*LANES-1:0];
+      end
+    end
+  end else begin : g_store
+    assign store_clash = 1'b0;
+    assign store_late  = 1'b0;
+    assign store_held  = '0;
   end
 
 endmodule

@@ -14,7 +14,7 @@ module refresh_tb #(
   localparam logic [31:0] RD_ERROR = 32'h400;
   localparam logic [31:0] WR_ERROR = 32'h800;
   localparam logic [31:0] CMD_DROPPED = 32'h1000;
-  localparam int CASE_BEATS = 2048;
+  localparam int CASE_BEATS = 4096;
 
   logic         clk = 1'b0;
   logic         clk_lite = 1'b0;
@@ -221,6 +221,32 @@ module refresh_tb #(
         slice_end.push_back(cycle);
     end
 
+  // the refresh's span, chained slice starts and macro port conflicts, from the propagation unit's own signals
+  longint refresh_start = 0;
+  longint refresh_end = 0;
+  int     chained = 0;
+  int     conflicts = 0;
+  logic [3:0] macro_read;
+
+  assign macro_read = dut.u_propagate.read_start | dut.u_propagate.read_lead | dut.u_propagate.read_upper |
+                      dut.u_propagate.read_middle | dut.u_propagate.read_lower;
+
+  always @(posedge clk)
+    if (rst_n) begin
+      if (dut.u_propagate.start_refresh)
+        refresh_start <= cycle;
+      if (dut.u_propagate.refresh_done)
+        refresh_end <= cycle;
+      if (dut.u_propagate.slice_chain)
+        chained++;
+      if (|(dut.u_propagate.write_one & macro_read)) begin
+        conflicts++;
+        if (conflicts <= 5)
+          $display("cycle %0d: a slice macro is written and read at once (write %b, read %b)", cycle,
+                   dut.u_propagate.write_one, macro_read);
+      end
+    end
+
   int          errors = 0;
   logic [31:0] meta [0:7];
   logic [39:0] registers [0:63];
@@ -242,42 +268,82 @@ module refresh_tb #(
     lite.read(address, data);
   endtask
 
+  // one refresh from a clean record, its span from start_refresh to refresh_done
+  task automatic run_refresh(input logic [31:0] refresh, input int slices, output longint span);
+    logic [31:0] value;
+    longint      limit;
+    memory.clear_record();
+    slice_end.delete();
+    bursts = 0;
+    chained = 0;
+    reg_write(STATUS, REFRESH_DONE | RD_ERROR | WR_ERROR | CMD_DROPPED);
+    reg_write(REFRESH, refresh);
+    reg_write(CTRL, START_REFRESH);
+    limit = cycle + longint'(slices) * 40000;
+    do begin
+      repeat (64) @(posedge clk);
+      reg_read(STATUS, value);
+    end while (!value[9] && cycle < limit);
+    if ((value & (REFRESH_BUSY | REFRESH_DONE | RD_ERROR | WR_ERROR | CMD_DROPPED)) != REFRESH_DONE)
+      report($sformatf("STATUS %h at the end of the refresh", value));
+    span = refresh_end - refresh_start;
+  endtask
+
   initial begin
+    string       name;
     int          seed;
     int          slices;
+    int          case_slices;
+    int          case_beats;
+    int          axis;
     int          first;
+    int          last;
+    int          direction;
+    int          slice;
     int          latency_min;
     int          latency_max;
     int          gap_percent;
+    int          write_latency;
+    bit          alone;
     longint      span;
-    longint      limit;
+    longint      alone_span;
+    longint      refresh_span;
     logic [31:0] value;
+    logic [31:0] refresh;
     logic [39:0] address;
 
+    name = "refresh_z";
     seed = 1;
-    slices = 16;
+    slices = 0;
     latency_min = 52;
     latency_max = 140;
     gap_percent = 15;
+    write_latency = 0;
+    void'($value$plusargs("case=%s", name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("slices=%d", slices));
     void'($value$plusargs("latency_min=%d", latency_min));
     void'($value$plusargs("latency_max=%d", latency_max));
     void'($value$plusargs("gap=%d", gap_percent));
+    void'($value$plusargs("write_latency=%d", write_latency));
+    alone = $test$plusargs("alone");
     void'($urandom(seed));
 
-    // refresh_z's registers and buffers, run over more slices from its first
-    $readmemh("tests/cases/refresh_z.meta.hex", meta);
-    $readmemh("tests/cases/refresh_z.regs.hex", registers);
-    $readmemh("tests/cases/refresh_z.shadow.hex", expected);
+    // the case's registers and buffers, run over +slices slices from its first if given
+    $readmemh({"tests/cases/", name, ".meta.hex"}, meta);
+    $readmemh({"tests/cases/", name, ".regs.hex"}, registers);
+    $readmemh({"tests/cases/", name, ".shadow.hex"}, expected);
+    case_beats = int'(meta[3]);
+    if (case_beats == 0 || case_beats > CASE_BEATS)
+      report($sformatf("%s holds %0d shadow beats, the testbench takes 1 to %0d", name, case_beats, CASE_BEATS));
     memory.echo_base = {meta[4][27:0], 12'd0};
     memory.shadow_rd_base = {meta[5][27:0], 12'd0};
     memory.shadow_wr_base = {meta[6][27:0], 12'd0};
     memory.read_latency_min = latency_min;
     memory.read_latency_max = latency_max;
     memory.rvalid_gap_percent = gap_percent;
-    memory.write_latency_min = 1;
-    memory.write_latency_max = 8;
+    memory.write_latency_min = write_latency > 0 ? write_latency : 1;
+    memory.write_latency_max = write_latency > 0 ? write_latency : 8;
 
     repeat (20) @(negedge clk);
     rst_n = 1'b1;
@@ -287,49 +353,79 @@ module refresh_tb #(
     reg_read(INFO, value);
     if (int'(value[3:0]) != LANES)
       report($sformatf("INFO gives %0d lanes, the testbench built %0d", value[3:0], LANES));
-    first = 0;
+    refresh = 32'h0;
     for (int i = 0; i < int'(meta[0]); i++) begin
-      value = registers[i][31:0];
-      if (registers[i][39:32] == REFRESH) begin
-        first = int'(value[14:8]);
-        value[22:16] = 7'(first + slices - 1);
-      end
-      reg_write(registers[i][39:32], value);
+      if (registers[i][39:32] == REFRESH)
+        refresh = registers[i][31:0];
+      else
+        reg_write(registers[i][39:32], registers[i][31:0]);
     end
-    reg_write(CTRL, START_REFRESH);
+    axis = int'(refresh[0]);
+    first = int'(refresh[14:8]);
+    last = int'(refresh[22:16]);
+    direction = last >= first ? 1 : -1;
+    case_slices = (last - first) * direction + 1;
+    if (case_slices * 512 != case_beats)
+      report($sformatf("%s: REFRESH %h gives %0d slices but the case holds %0d beats", name, refresh, case_slices,
+                       case_beats));
+    if (slices == 0)
+      slices = case_slices;
+    last = first + direction * (slices - 1);
+    if (slices < 1 || last < 0 || last > 127)
+      report($sformatf("%0d slices from slice %0d leave the volume", slices, first));
+    refresh[22:16] = 7'(last);
+    $display("%s: light axis %s, slices %0d to %0d, %0d chained slice starts possible", name, axis ? "y" : "z", first,
+             last, slices - 1);
 
-    limit = longint'(slices) * 40000;
-    do begin
-      repeat (64) @(posedge clk);
-      reg_read(STATUS, value);
-    end while (!value[9] && cycle < limit);
-    if ((value & (REFRESH_BUSY | REFRESH_DONE | RD_ERROR | WR_ERROR | CMD_DROPPED)) != REFRESH_DONE)
-      report($sformatf("STATUS %h at the end of the refresh", value));
+    // the first slice alone, so that the difference of the spans gives the slices after it
+    alone_span = 0;
+    if (alone && slices > 1) begin
+      value = refresh;
+      value[22:16] = 7'(first);
+      run_refresh(value, 1, alone_span);
+    end
+    run_refresh(refresh, slices, refresh_span);
 
-    // write bursts and the slices that refresh_z holds
+    // write bursts and the slices that the case holds
     if (memory.write_address_log.size() != 128 * slices || memory.write_data_log.size() != 512 * slices)
       report($sformatf("%0d write bursts and %0d W beats for %0d slices", memory.write_address_log.size(),
                        memory.write_data_log.size(), slices));
     for (int i = 0; i < memory.write_address_log.size() && i < 128 * slices; i++) begin
-      address = memory.shadow_wr_base + 40'(16384 * (first + i / 128) + 128 * (i % 128));
+      slice = first + direction * (i / 128);
+      address = axis ? memory.shadow_wr_base + 40'(16384 * (i % 128) + 128 * slice)
+                     : memory.shadow_wr_base + 40'(16384 * slice + 128 * (i % 128));
       if (memory.write_address_log[i] != address)
         report($sformatf("write burst %0d at %h, expected %h", i, memory.write_address_log[i], address));
     end
-    for (int i = 0; i < memory.write_data_log.size() && i < CASE_BEATS; i++)
+    for (int i = 0; i < memory.write_data_log.size() && i < case_beats; i++)
       if (memory.write_data_log[i] != expected[i])
-        report($sformatf("W beat %0d (slice %0d, row %0d) differs from refresh_z", i, first + i / 512, (i / 4) % 128));
+        report($sformatf("W beat %0d (slice %0d, row %0d, beat %0d) differs from %s", i, first + direction * (i / 512),
+                         (i / 4) % 128, i % 4, name));
     if (memory.error_count + lite.error_count != 0)
       report($sformatf("%0d memory and %0d control port errors", memory.error_count, lite.error_count));
+    if (conflicts != 0)
+      report($sformatf("%0d cycles with a slice macro written and read at once", conflicts));
+    $display("%0d of %0d slice starts chained, %0d of %0d W beats compared with %s", chained, slices - 1,
+             memory.write_data_log.size() < case_beats ? memory.write_data_log.size() : case_beats,
+             memory.write_data_log.size(), name);
+    if ($test$plusargs("chained") && chained != slices - 1)
+      report($sformatf("%0d of %0d slice starts chained", chained, slices - 1));
 
-    // slices after the first, from its last row's write burst to the last slice's
-    if (slice_end.size() == slices) begin
+    // slices after the first, from its last row's write burst to the last slice's, four lanes held to the bound
+    // exactly
+    if (slices > 1 && slice_end.size() == slices) begin
       span = slice_end[slices - 1] - slice_end[0];
       $display("LANES %0d, read latency %0d to %0d, rvalid gaps %0d%%: %0d slices in %0d cycles", LANES, latency_min,
                latency_max, gap_percent, slices - 1, span);
-      $display("cycles a slice: %0.1f, at most %0d", real'(span) / real'(slices - 1), 16384 / LANES);
-      if (span > longint'(slices - 1) * longint'(16384 / LANES))
-        report($sformatf("refresh at %0d lanes over %0d cycles a slice", LANES, 16384 / LANES));
+      $display("cycles a slice: %0.1f, %s %0d", real'(span) / real'(slices - 1), LANES == 4 ? "exactly" : "at most",
+               16384 / LANES);
+      if (LANES == 4 ? span != longint'(slices - 1) * 4096 : span > longint'(slices - 1) * longint'(16384 / LANES))
+        report($sformatf("refresh at %0d lanes %s %0d cycles a slice", LANES, LANES == 4 ? "not at" : "over",
+                         16384 / LANES));
     end
+    if (alone_span > 0)
+      $display("start_refresh to refresh_done: %0d cycles for slice %0d alone, %0d for %0d slices, %0.1f a slice",
+               alone_span, first, refresh_span, slices, real'(refresh_span - alone_span) / real'(slices - 1));
 
     if (errors == 0)
       $display("PASS");
