@@ -181,11 +181,11 @@ reads.
 Refresh time
 ~~~~~~~~~~~~
 
-At two lanes a slice takes 128 x 128 / ``LANES`` cycles, also on the memory of
-:doc:`specification` (Memory latency). At four lanes the first row of a slice starts
-only once the lanes have emptied, so a slice takes 4,105 cycles when the memory returns
-one R beat a cycle. Each texel needs eight echo bytes, so four lanes need 32 bytes a
-cycle of reads and 4 of writes. With R beats on 85% of the cycles a slice then takes at
-least 4,819 cycles, and an LPDDR5X-8533 x32 channel, which moves 32 bytes a cycle in
-all, bounds a refresh at four lanes to at least 589,824 cycles. Brick reads go first, so
-rendering during a refresh slows the refresh, not the frame.
+A slice takes 128 x 128 / ``LANES`` cycles at every ``LANES`` while the echo reads keep
+up. Two lanes keep up also on the memory of :doc:`specification` (Memory latency), and
+four lanes when the memory returns an R beat in every cycle. Each texel needs eight
+echo bytes, so four lanes need 32 bytes a cycle of reads and 4 of writes. With R beats
+on 85% of the cycles a slice then takes at least 4,819 cycles, and an LPDDR5X-8533 x32
+channel, which moves 32 bytes a cycle in all, bounds a refresh at four lanes to at
+least 589,824 cycles. Brick reads go first, so rendering during a refresh slows the
+refresh, not the frame.

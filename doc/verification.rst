@@ -304,11 +304,16 @@ and again on the final netlists of the rebuilt levels at 4646ef3 (the partition 
 cycles against 9.
 
 The refresh testbench (``tests/refresh/run.sh``, ``make refresh-rate``) builds
-``vre_top`` at ``LANES`` = 2 and 4, which the sign-off testbench cannot set, and runs
-the registers of ``refresh_z`` over 16 slices from its first. Two lanes run on the
-memory of the throughput runs, and four lanes on one that returns an R beat in every
-cycle, since four lanes need a beat a cycle (:doc:`arithmetic`, Refresh time). It
-checks every write address, the first four slices against ``refresh_z``'s W beats, and
-the cycles from the write burst of the first slice's last row to that of the last
-slice's against 128 x 128 / ``LANES`` a slice. The two-lane run passes at 8,192.0. The
-four-lane run fails at 4,105.0, since the slice boundary is chained only at two lanes.
+``vre_top`` at ``LANES`` = 2 and 4, which the sign-off testbench cannot set. Two lanes
+run on the memory of the throughput runs, and four lanes on one that returns an R beat
+in every cycle, since four lanes need a beat a cycle (:doc:`arithmetic`, Refresh time),
+with the first beat 8, 52 and 52 to 140 cycles after AR. The rate runs take the
+registers of ``refresh_z`` over 16 slices from its first and time the slices from the
+write burst of the first slice's last row to that of the last slice's. Two lanes must
+stay within 128 x 128 / ``LANES`` cycles a slice and four lanes take exactly that.
+Every run checks every write address and the W beats of the case's own slices against
+the model. ``refresh_z``, ``refresh_z_down``, ``refresh_y`` and ``refresh_y_up`` (both
+directions on both light axes) also run whole at each count of lanes, and there every
+slice start must be chained behind the slice before. A probe in the propagation unit
+fails any cycle in which a slice macro is both written and read. At c1b26b8 every run
+passes, at 8,192.0 cycles a slice at two lanes and 4,096.0 at four.

@@ -129,6 +129,17 @@ The records beside this file give the cause and the fix.
      - -
      - -
      - -
+   * - :doc:`refresh_four_lanes`
+     - top
+     - c1b26b8
+     - RTL simulation at four lanes (4,096 cycles a slice) and synthesis at two
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``u_propagate`` 6,711 synthesized (6,632 at 0d3a132)
+     - ``u_propagate`` 756.6 um2 (753.6)
    * - :doc:`budgets`
      - top
      - e7b6a39

@@ -120,6 +120,6 @@ $(LATENCY_BUILD)/sources.f: $(SIM_CELLS) $(SIM_RAYCORE).v $(SIM_TOP).v
 latency-netlist: $(LATENCY_BUILD)/sources.f
 	BUILD=$(LATENCY_BUILD) SOURCES=$< THREADS=$(SIM_THREADS) bash tests/latency/run.sh
 
-# refresh rate on RTL at two and four lanes, on the memory of the throughput runs
+# refresh rate and chained slice starts on RTL at two and four lanes
 refresh-rate:
 	BUILD=$(VERIFY_BUILD)/refresh THREADS=$(SIM_THREADS) bash tests/refresh/run.sh
