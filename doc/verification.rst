@@ -315,5 +315,5 @@ Every run checks every write address and the W beats of the case's own slices ag
 the model. ``refresh_z``, ``refresh_z_down``, ``refresh_y`` and ``refresh_y_up`` (both
 directions on both light axes) also run whole at each count of lanes, and there every
 slice start must be chained behind the slice before. A probe in the propagation unit
-fails any cycle in which a slice macro is both written and read. At c1b26b8 every run
+fails any cycle in which a slice macro is both written and read. At d4ade55 every run
 passes, at 8,192.0 cycles a slice at two lanes and 4,096.0 at four.

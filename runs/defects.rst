@@ -87,7 +87,7 @@ The top testbench's refresh run gave 20,043.7 cycles a slice and BENCH FAIL at
 5a9d4f1, 8,201.0 and BENCH FAIL at 5a8acd9, and 8,192.0 and BENCH PASS from a7623a1.
 Four lanes need an R beat every cycle, so on the specification's memory they cannot go
 below 4,096 / 0.85 = 4,819 cycles a slice, and the script holds them on a memory with
-no gaps, where 4,105.0 misses by the slice boundary's 9 cycles. c1b26b8 mends that
+no gaps, where 4,105.0 misses by the slice boundary's 9 cycles. d4ade55 mends that
 miss (:doc:`refresh_four_lanes`). The shadow beats matched ``refresh_z`` in
 every run, and ``tests/latency/run.sh`` still gives 8 cycles from a slice word's last
 read (bound 9).

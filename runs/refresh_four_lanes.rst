@@ -1,4 +1,4 @@
-Refresh at four lanes (c1b26b8)
+Refresh at four lanes (d4ade55)
 ===============================
 
 At ``LANES`` = 4 a refresh took 4,105 cycles a slice against 128 x 128 / 4 = 4,096 on a
@@ -22,7 +22,7 @@ the bound that the Arithmetic document gives (a probe added to a copy of
 
 .. code-block:: text
 
-   RTL of 0d3a132, tests/refresh/run.sh of c1b26b8 (LANES 4, 52 to 140 cycles, no gaps):
+   RTL of 0d3a132, tests/refresh/run.sh of d4ade55 (LANES 4, 52 to 140 cycles, no gaps):
    0 of 15 slice starts chained, 2048 of 8192 W beats compared with refresh_z
    ERROR cycle 70362: 0 of 15 slice starts chained
    cycles a slice: 4105.0, exactly 4096
@@ -34,7 +34,7 @@ the bound that the Arithmetic document gives (a probe added to a copy of
    ERROR cycle 16770: W beat 512 (slice 81, row 0, beat 0) differs from refresh_y_up
    ERROR cycle 16770: 3 cycles with a slice macro written and read at once
 
-   c1b26b8 (refresh_z, LANES 4, 52 to 140 cycles, no gaps):
+   d4ade55 (refresh_z, LANES 4, 52 to 140 cycles, no gaps):
    15 of 15 slice starts chained, 2048 of 8192 W beats compared with refresh_z
    cycles a slice: 4096.0, exactly 4096
    start_refresh to refresh_done: 4295 cycles for slice 40 alone, 65735 for 16 slices, 4096.0 a slice
@@ -45,7 +45,7 @@ the bound that the Arithmetic document gives (a probe added to a copy of
 
    * - Run
      - 0d3a132
-     - c1b26b8
+     - d4ade55
    * - 4 lanes, first beat 8 cycles after AR, 15 slices
      - 4,105.0
      - 4,096.0
@@ -83,13 +83,13 @@ Two lanes
 ---------
 
 The top of 0d3a132 is being laid out from its synthesized netlist, so the change must
-leave two lanes as they were. ``vre_propagate`` at ``LANES`` = 2 of c1b26b8 was proven
+leave two lanes as they were. ``vre_propagate`` at ``LANES`` = 2 of d4ade55 was proven
 equivalent to that of 0d3a132 by yosys (``equiv_make``, ``equiv_simple``,
 ``equiv_induct``: 11,804 cells proven). The same check with the late store built at two
 lanes left 34 cells unproven.
 
 The top's synthesis (``make top-synth`` into another ``TOP_BUILD``) repeated on 0d3a132
-gave a netlist byte for byte equal to the one being laid out, and on c1b26b8 a different
+gave a netlist byte for byte equal to the one being laid out, and on d4ade55 a different
 one. The 104 other modules are equal, and ``u_propagate`` has 6,711 cells against 6,632
 (756.6 against 753.6 um2), with its 256 assembly flip-flops named after ``assembly``
 instead of ``ram_write_data``. The frontend numbers a module's internal signals in the
@@ -103,8 +103,8 @@ the two-lane logic alone keeps those numbers, short of a factor that is always 1
 submodule instances, was compared as combinational logic by ABC (``iprove``): the
 miter of 2,601 inputs is unsatisfiable. One gate of the new netlist changed from
 NAND2 to AND2 made it satisfiable. The netlist being laid out therefore implements
-c1b26b8 at two lanes, but a new synthesis does not reproduce it. A top stage made from
-a tree at c1b26b8 synthesizes the top again, since ``rtl/top/vre_propagate.sv`` is one
+d4ade55 at two lanes, but a new synthesis does not reproduce it. A top stage made from
+a tree at d4ade55 synthesizes the top again, since ``rtl/top/vre_propagate.sv`` is one
 of its sources, and starts the layout over.
 
 Not checked

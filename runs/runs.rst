@@ -131,7 +131,7 @@ The records beside this file give the cause and the fix.
      - -
    * - :doc:`refresh_four_lanes`
      - top
-     - c1b26b8
+     - d4ade55
      - RTL simulation at four lanes (4,096 cycles a slice) and synthesis at two
      - -
      - -
