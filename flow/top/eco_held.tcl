@@ -3,6 +3,7 @@ source $::env(TOP_ROOT)/flow/common/backend.tcl
 source $::env(TOP_ROOT)/flow/common/vt_swap.tcl
 source $::env(TOP_ROOT)/flow/common/def_wires.tcl
 source $::env(TOP_ROOT)/flow/common/held_eco.tcl
+source $::env(TOP_ROOT)/flow/top/clock_leaves.tcl
 set build $::env(TOP_BUILD)
 load_tree_stage $build/eco_input.odb
 set_dont_use $::env(TOP_DONT_USE)
@@ -16,6 +17,8 @@ proc read_extracted {spef} {
 }
 read_extracted $build/route.spef
 report_corner_slack
+# the fanout count crashed (CheckFanouts::check) unless a check report came first
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 set summary [open $reports/eco.rpt w]
 puts $summary [format "extracted route: setup %.1f ps, hold %.1f ps, %d slew, load or fanout violations" \
   [worst_corner_slack max] [worst_corner_slack min] [electrical_violations]]
@@ -55,6 +58,30 @@ if {[electrical_violations]} {
 if {[worst_corner_slack min] < 4.0} {
   repair_hold 4 -skip_buffer_removal
 }
+
+# hold misses that the repair leaves
+# repair_timing leaves an endpoint where it expects a buffer to cost setup
+# (RSZ-0064). Each endpoint still under 0 ps of hold with over 40 ps of setup
+# slack gets a delay cell in front of its pin.
+set block [ord::get_db_block]
+set delayed 0
+foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+  set pin [get_property $path endpoint]
+  if {[$pin is_top_level_port] || [get_property $pin slack_max] < 40.0} continue
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  lassign [$inst getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_hold_$delayed -net_name eco_hold_net_$delayed
+  incr delayed
+}
+utl::info FLW 778 "$delayed delay cells at hold endpoints that the repair left."
+if {$delayed} {
+  puts $summary [format "%d delay cells at hold endpoints that the repair left: hold %.1f ps" $delayed [worst_corner_slack min]]
+}
 set changed [changed_cells $before_cells]
 puts $summary [format "repair: %d cells added or resized; setup %.1f ps, hold %.1f ps on estimates of the changed nets" \
   [llength $changed] [worst_corner_slack max] [worst_corner_slack min]]
@@ -77,9 +104,9 @@ foreach partition [$block getInsts] {
     set side [lsearch $offsets [tcl::mathfunc::min {*}$offsets]]
     lassign [$inst getLocation] new_x new_y
     switch $side {
-      0 { set new_x [expr {[$area xMin] - [$box dx] - $margin}] }
+      0 { set new_x [expr {[$area xMin] - [$box getDX] - $margin}] }
       1 { set new_x [expr {[$area xMax] + $margin}] }
-      2 { set new_y [expr {[$area yMin] - [$box dy] - $margin}] }
+      2 { set new_y [expr {[$area yMin] - [$box getDY] - $margin}] }
       3 { set new_y [expr {[$area yMax] + $margin}] }
     }
     $inst setLocation $new_x $new_y
