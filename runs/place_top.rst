@@ -342,10 +342,12 @@ and then ``build/top/global_route.odb`` (against the same views) gave:
        iterations (the route itself 1 min 54 s), 891.7 mm; on its parasitics setup
        -86.7 ps (TNS -5,196.3 ps) and hold -13.2 ps (TNS -1,323.2 ps)
 
-The detailed route of this database was started next (``make -o
-build/top/global_place.odb build/top/route.odb``, twelve threads, at most 24
-iterations). Its violation reports (``reports/route_drc.rpt-N.rpt``, counted with
-grep) while the session's work was landed:
+The detailed route of this database (``make -o build/top/global_place.odb
+build/top/route.odb``, twelve threads, at most 24 iterations) was started at 55dce3a
+and stopped with that session after iteration 6, then run again from the same
+database at 2360d58, where it gave the same counts through iteration 6. Its
+violation reports (``reports/route_drc.rpt-N.rpt``, counted with grep; times from
+the second run, beside other runs):
 
 .. list-table::
    :header-rows: 1
@@ -376,13 +378,91 @@ grep) while the session's work was landed:
    * - 6 (11 min)
      - 934
      - 883 at the hub corner, 51 in the strip
+   * - 7 (11 min)
+     - 883
+     - 873 at the hub corner; EOL keep-out 306, shorts 283, metal spacing 106; M4
+       346, M2 276, M3 148
+   * - 8 (9 min)
+     - 773
+     - 770 at the hub corner
+   * - 9 (10 min)
+     - 727
+     - 726 at the hub corner; EOL keep-out 279, shorts 226; M4 295, M2 219
+   * - 10 (11 min)
+     - 706
+     - 705 at the hub corner
+   * - 11 (16 min)
+     - 630
+     - 629 at the hub corner; EOL keep-out 241, shorts 206; M4 262, M2 174
 
 The hub corner is where every bus of the horizontal channel turns into the
 vertical channel and where earlier routes of the top stalled (the Top routing run
-record). The route was still running, in its iteration 7, when the work was landed,
-and it ends with the session: ``make`` builds it again from the committed files (about
-three hours at twelve threads, by the figures above). No final database, ECO stage or
-sign-off run of this top exists yet. Each round of the top's ECO stage routes the
-whole top again (one to two hours), so setup (-86.7 ps on global-route parasitics)
-and hold (-13.2 ps) are better repaired with changes that keep the routed wires, as
-the partition's ECO stage does.
+record). At iteration 7, 807 of the 883 violations lay in a 20 x 10 um window west
+of the vertical channel (x = 270 to 290 um, y = 145 to 155 um), and at iteration 11
+628 of 630. Read from the
+global-route database (a scratch script, 10 x 5 um bins), the channel's band at
+y = 150 to 155 um holds cells at 78% to 91% of its area from x = 250 to 330 um, with
+1,100 to 1,300 signal and supply pins a bin, and the band below it 28% to 45%; the
+partitions block M1 to M6 on either side, so the buses that turn there have only the
+channel's own M2 to M6 tracks. With 50 to 110 fewer violations an iteration and each
+iteration taking longer, the route could not clear the window within its cap of 24
+iterations or within the session, so it was stopped in iteration 12, after 3 h 50 min.
+The fix belongs to the hub corner's placement or to the floorplan (a wider channel),
+and it has to be judged by a detailed route, since the global route reports no
+overflow there.
+
+Layout of the frozen RTL of d4ade55
+-----------------------------------
+
+The change of d4ade55 acts only at four lanes, but a new synthesis of the top maps the
+propagation unit differently (run record Refresh at four lanes), so the top is laid out
+again from its netlist with the flow of 2360d58 (``make TOP_BUILD=build/top_d4ade55
+build/top_d4ade55/cts.odb``, four threads, against the partition's final views, which
+the flow rebuilt byte for byte first). After placement at target density 0.80 the
+placer's last overflow estimate was 608.0 (GPL-0041), and placement repair ended at
+71,274 cells, SLVT 24.3%, setup -15.1 ps and TNS -21.1 ps (``reports/repair.rpt``),
+the worst path from ``u_control/frame_axis[1]`` to the footprint engine's ``far_c``.
+The tree stage (``reports/cts.rpt``) gave ``clk`` registers 472.3 to 600.7 ps at SS
+(128.4 ps), the partitions' clock pins at 543.0 ps, 6,421 hold buffers, hold +6.2 ps
+and setup -56.2 ps (TNS -485.3 ps), against -19.1 ps for the netlist of 0d3a132. Its
+global route was started next and was not finished when the work was landed.
+
+The channel beside the hub is as full as in the layout of 0d3a132: 72% to 91% of the
+band at y = 150 to 155 um from x = 250 to 320 um (the same scratch script on
+``global_place.odb``), so its detailed route is expected to stall at the same window.
+
+Two placements with a partial placement blockage over the channel 40 um either side
+of the vertical channel (a scratch copy of ``global_place.tcl`` that sets the
+blockage's maximum density, not committed, in build folders of their own from the
+same ``pdn.odb``) were made to see whether the placer caps the channel's density
+there. It does not cap it evenly, and the idea was dropped:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Maximum density of the blockage
+     - none
+     - 80%
+     - 60%
+   * - Mean share of cell area in the 30 bins at x = 250 to 350 um, y = 145 to 160 um
+     - 0.32
+     - 0.27
+     - 0.20
+   * - Fullest 10 x 5 um bin there
+     - 0.91
+     - 0.82
+     - 0.77
+   * - Bins under 5% full there (the rows at y = 155 to 160 um are short)
+     - 6
+     - 5
+     - 11
+   * - Placer's last overflow estimate (GPL-0041)
+     - 608.0
+     - 689.6
+     - 732.0
+
+The placer moves part of the hub's logic out of the region but leaves bins 77% to 82%
+full beside nearly empty ones, and its overflow estimate rises, so a blockage of
+this kind would not clear the window and would lengthen the hub's paths. A wider
+channel at the hub, or a placement that keeps the channel's M2 free of pins where the
+buses turn, are left to the next layout run.

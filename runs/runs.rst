@@ -704,6 +704,18 @@ The records beside this file give the cause and the fix.
      - 9,680 um2 cells
    * - :doc:`place_top`
      - top
+     - d4ade55
+     - placement at target density 0.80 and tree stage with the flow of 2360d58,
+       against the partition's final views; global route unfinished
+     - -15.1 (placed), -56.2 (tree stage)
+     - -0.02 (placed), -0.49 (tree stage)
+     - +6.2 ps (tree stage)
+     - -
+     - -
+     - 71,274 after repair
+     - placer's overflow estimate 608.0
+   * - :doc:`place_top`
+     - top
      - 0d3a132
      - placement, repair and tree stage against the partition's views of 5a9d4f1;
        global route in its overflow iterations
@@ -733,11 +745,11 @@ The records beside this file give the cause and the fix.
      - 0d3a132
      - placement at target density 0.80 (e8023cf), repair, tree stage (60ea738) and
        global route, against the partition's views of 5a9d4f1 written before its ECO;
-       detailed route through iteration 6 of 24, unfinished
+       detailed route run again at 2360d58, stopped in iteration 12 of 24, not converging
      - +7.4 (placed), -19.1 (tree stage), -86.7 (global route)
      - 0 (placed), -0.10 (tree stage), -5.20 (global route)
      - +6.6 ps (tree stage), -13.2 ps (global route)
      - 0 after 8 extra iterations, 891.7 mm
-     - 934 router violations after iteration 6, 883 at the hub corner
+     - 630 router violations after iteration 11, 629 at the hub corner
      - 71,407 after repair
      - 87% utilization with macros
