@@ -417,15 +417,22 @@ Layout of the frozen RTL of d4ade55
 The change of d4ade55 acts only at four lanes, but a new synthesis of the top maps the
 propagation unit differently (run record Refresh at four lanes), so the top is laid out
 again from its netlist with the flow of 2360d58 (``make TOP_BUILD=build/top_d4ade55
-build/top_d4ade55/cts.odb``, four threads, against the partition's final views, which
-the flow rebuilt byte for byte first). After placement at target density 0.80 the
+build/top_d4ade55/cts.odb`` at e0a8ed7, four threads, against the partition's final
+views, written again after the flow had rebuilt the partition's final database byte
+for byte). After placement at target density 0.80 the
 placer's last overflow estimate was 608.0 (GPL-0041), and placement repair ended at
 71,274 cells, SLVT 24.3%, setup -15.1 ps and TNS -21.1 ps (``reports/repair.rpt``),
 the worst path from ``u_control/frame_axis[1]`` to the footprint engine's ``far_c``.
 The tree stage (``reports/cts.rpt``) gave ``clk`` registers 472.3 to 600.7 ps at SS
 (128.4 ps), the partitions' clock pins at 543.0 ps, 6,421 hold buffers, hold +6.2 ps
-and setup -56.2 ps (TNS -485.3 ps), against -19.1 ps for the netlist of 0d3a132. Its
-global route was started next and was not finished when the work was landed.
+and setup -56.2 ps (TNS -485.3 ps), against -19.1 ps for the netlist of 0d3a132. The
+global-route stage's useful skew took setup to -6.0 ps on placement parasitics, and
+its global route reached 0 overflow after 9 extra iterations, 881.5 mm; on its
+parasitics setup is -56.0 ps (TNS -1,951.8 ps), the worst path inside the
+propagation unit's block means (``u_means/read_ptr[2]`` to ``mean_held[0]``), and
+hold -16.0 ps (TNS -648.8 ps), against -86.7 ps and -13.2 ps for the netlist of
+0d3a132. No detailed route of it was started, since it would stall at the hub corner
+as the route above did.
 
 The channel beside the hub is as full as in the layout of 0d3a132: 72% to 91% of the
 band at y = 150 to 155 um from x = 250 to 320 um (the same scratch script on

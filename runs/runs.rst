@@ -705,12 +705,12 @@ The records beside this file give the cause and the fix.
    * - :doc:`place_top`
      - top
      - d4ade55
-     - placement at target density 0.80 and tree stage with the flow of 2360d58,
-       against the partition's final views; global route unfinished
-     - -15.1 (placed), -56.2 (tree stage)
-     - -0.02 (placed), -0.49 (tree stage)
-     - +6.2 ps (tree stage)
-     - -
+     - placement at target density 0.80, tree stage and global route with the flow
+       of 2360d58, against the partition's final views; no detailed route
+     - -15.1 (placed), -56.2 (tree stage), -56.0 (global route)
+     - -0.02 (placed), -0.49 (tree stage), -1.95 (global route)
+     - +6.2 ps (tree stage), -16.0 ps (global route)
+     - 0 after 9 extra iterations, 881.5 mm
      - -
      - 71,274 after repair
      - placer's overflow estimate 608.0
