@@ -473,3 +473,68 @@ full beside nearly empty ones, and its overflow estimate rises, so a blockage of
 this kind would not clear the window and would lengthen the hub's paths. A wider
 channel at the hub, or a placement that keeps the channel's M2 free of pins where the
 buses turn, are left to the next layout run.
+
+Rows beside the partitions
+--------------------------
+
+The hub corner's fill was read again on the global-route database of d4ade55 (a
+scratch script: cell area over the area of rows in 10 um windows of the horizontal
+channel, tap cells left out, and the nets whose route guides cross a line across the
+channel). The rows there are 80% to 95% full from x = 240 to 291 um, with 14 to 16
+signal pins to a square micron of rows, and 590 nets cross x = 280 um on M2 (182),
+M4 (205) and M6 (157). Of the cells in x = 260 to 291 um, 392 are the west legs'
+registers and 404 their inverters (160 um2 of the 204 um2 there); of the nets across
+x = 280 um, 257 are the annotation unit's brick data on its way to the east legs,
+64 the west partitions' pixel data on its way to the pixel merge, and the rest the
+annotation unit's and the hub's own logic, the dispatcher's descriptor writes and
+the clock. The tap cells' halo (2 um around every macro, ``floorplan.tcl``) leaves
+the 11.9 um channel 28 rows, 7.6 um, so two trials gave it more rows (edits of
+``floorplan.tcl`` and ``pdn.tcl`` in build folders of their own, made with
+``make TOP_BUILD=...`` from the netlist of d4ade55 at six threads, not committed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Halo of the rows (of the power grid around the partitions)
+     - 2 um (1 um), d4ade55 above
+     - 1.1 um (1 um)
+     - 0.6 um (0.5 um)
+   * - Rows in the channel beside the hub
+     - 28
+     - 35
+     - 37
+   * - Fill of the rows, x = 240 to 291 um, on the global-route database
+     - 0.80 to 0.95
+     - 0.72 to 0.81
+     - 0.71 to 0.81
+   * - Signal pins in x = 240 to 291 um
+     - 5,708
+     - 6,567
+     - 7,173
+   * - Placement repair: setup (ps)
+     - -15.1
+     - -31.0
+     - +2.1
+   * - Global route: overflow iterations, wire length
+     - 9, 881.5 mm
+     - 46 (three routes), 912.4 mm
+     - 36, 1,033.3 mm
+   * - Global route's parasitics: setup, hold (ps)
+     - -56.0, -16.0
+     - -2,763.9, -999.3
+     - -2,988.6, -143.0
+
+The placer filled the new rows with more logic rather than spreading what was there
+(the annotation unit's cells in x = 260 to 291 um went from 18 to 46 um2 at a 1.1 um
+halo), and the global route found the channel short of tracks: it reached no
+overflow only by detours, such as a west partition's pixel-data wire of 167 fF to the
+pixel merge (-2,763.9 ps) and a detoured clock net that reaches a hub register at
+1,691.8 ps (-999.3 ps of hold). With the power grid's halo at 0.5 um its M5 and M6
+straps came closer to the partitions and took more of the channel's tracks (M6 across
+x = 280 um fell from 157 to 85 nets). Neither database was routed in detail. A
+fence that kept all but the hub's cells out of the channel beside the hub while the
+placer ran (an exclusive region of ``u_hub``, same trial folders) stopped the placer
+twice with GPL-0307: it counted 4,417 um2 of fixed cells in the 1,352 um2 region and
+set a negative target density there. The trials show that the channel beside the hub
+is short of tracks, not only of room for cells: more rows let the placer draw in
+more logic, whose wires the channel then cannot carry.
