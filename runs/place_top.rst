@@ -502,7 +502,7 @@ the 11.9 um channel 28 rows, 7.6 um, so two trials gave it more rows (edits of
    * - Rows in the channel beside the hub
      - 28
      - 35
-     - 37
+     - 39
    * - Fill of the rows, x = 240 to 291 um, on the global-route database
      - 0.80 to 0.95
      - 0.72 to 0.81
@@ -517,7 +517,7 @@ the 11.9 um channel 28 rows, 7.6 um, so two trials gave it more rows (edits of
      - +2.1
    * - Global route: overflow iterations, wire length
      - 9, 881.5 mm
-     - 46 (three routes), 912.4 mm
+     - 46, 912.4 mm
      - 36, 1,033.3 mm
    * - Global route's parasitics: setup, hold (ps)
      - -56.0, -16.0
