@@ -1,5 +1,5 @@
-# ECO stage, last step of each round: the threshold swaps that eco_route.tcl
-# chose on the extracted route are applied to the routed database, as read from
+# ECO stage, last step: the threshold swaps that eco_held.tcl chose on the
+# extraction of its route are applied to the routed database, as read from
 # the router, and the result is written. No extraction runs in this session,
 # since extract_parasitics rewrites the wires that it reads.
 set round $::env(ECO_ROUND)
