@@ -538,3 +538,76 @@ twice with GPL-0307: it counted 4,417 um2 of fixed cells in the 1,352 um2 region
 set a negative target density there. The trials show that the channel beside the hub
 is short of tracks, not only of room for cells: more rows let the placer draw in
 more logic, whose wires the channel then cannot carry.
+
+A third trial mirrored the south-west partition about the x axis only (``MX`` in place
+of ``R180``), so that its pins face the channel's west mouth (x = 113 to 165 um)
+and the hub keeps three partitions' pins; the west channel's soft blockage then ran
+from 20 um east of those pins to 20 um west of the north-west partition's, and each
+partition's clock head was fed from the nearest trunk buffer (edits of
+``floorplan.tcl``, ``global_place.tcl`` and ``cts.tcl`` in a scratch worktree, stages
+run with openroad at three threads, not committed). Placement repair ended at -16.9
+ps; the rows beside the hub fell to 0.42 to 0.67 full from x = 240 to 291 um, but the
+mouth's rows rose to 0.83 to 0.89 (x = 113 to 150 um, 17 to 20 signal pins a square
+micron), and the global route ended with congestion after its 50 extra iterations
+(GRT-0116: 352 overflows, 1,005.7 mm), 82 congested boxes at the hub (x = 280 to 300
+um) and 31 at the mouth (x = 100 to 140 um). So the crowding moves with the pins
+rather than thinning out, and the channel beside the hub stays the layout's limit.
+
+Detailed route of the frozen RTL of d4ade55
+-------------------------------------------
+
+The detailed route of ``build/top_d4ade55/global_route.odb`` (``make
+TOP_BUILD=build/top_d4ade55 build/top_d4ade55/route.odb`` at cffc376, twelve threads,
+route stage capped at 10 iterations after the 0th, ``flow/top/detail_route.tcl``)
+took 2 h 22 min in the router (DRT-0267), peak memory 31.6 GB. Its violation reports
+(``reports/route_drc.rpt-N.rpt``, counted by a scratch script; finish times by the
+files' dates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations (router's count)
+     - At the hub corner (x = 250 to 310 um, y = 135 to 170 um)
+     - Finished
+   * - 0
+     - 53,758
+     - -
+     - -
+   * - 1
+     - 14,114
+     - 2,202 (west strip 11,202)
+     - 07:09
+   * - 2
+     - 11,154
+     - 1,808 (west strip 8,776)
+     - 07:35
+   * - 3
+     - 1,913
+     - 874 (west strip 907)
+     - 07:54
+   * - 4
+     - 874
+     - 695
+     - 08:04
+   * - 5
+     - 666
+     - 602
+     - 08:11
+   * - 6 to 9
+     - 595, 438, 418, 406
+     - -
+     - 08:18 to 08:31
+   * - 10
+     - 325
+     - 325 (225 in the window x = 270 to 290 um, y = 145 to 155 um)
+     - 08:34
+
+It fell faster than the route of 0d3a132's layout (706 after iteration 10, over three
+hours in) and ends with every violation at the hub corner: EOL keep-out 125, shorts
+108, metal spacing 27, end-of-line spacing 26, cut spacing 22; M4 160, M2 70, M3 57;
+198 nets named. On its extraction (``reports/route.rpt``, ``eco_extract.tcl``) setup
+is -119.3 ps at SS (TNS -16,989.6 ps), worst from ``u_propagate/prelude_chained`` to
+the block window's texel registers, launched at 601.0 ps of clock and captured at
+481.3 ps, with a BUFx2 of 199.9 ps on its fanout; hold is -39.8 ps at SS and -43.3 ps
+at FF, and 457 pins break the slew, load or fanout limits.
