@@ -611,3 +611,15 @@ is -119.3 ps at SS (TNS -16,989.6 ps), worst from ``u_propagate/prelude_chained`
 the block window's texel registers, launched at 601.0 ps of clock and captured at
 481.3 ps, with a BUFx2 of 199.9 ps on its fanout; hold is -39.8 ps at SS and -43.3 ps
 at FF, and 457 pins break the slew, load or fanout limits.
+
+Its ECO stage (``make TOP_BUILD=build/top_d4ade55 build/top_d4ade55/eco.odb`` at
+8fb5378, the first run of ``eco_held.tcl`` on a routed top) took back to SLVT 1,187
+cells in eight swap rounds (529 failing setup endpoints before them, 96 after),
+buffered 37 slew nets (38 buffers) and repaired hold at 778 endpoints, and sent 861
+nets to the held route: 667 of the repairs and 193 named by the route's violations.
+The held route's first attempt (``logs/eco_held_route_1.log``, eight threads, 1 h 19
+min) went from 7,371 to 1,932 violations in its 12 iterations and left violations
+against 450 held nets, which the second attempt routes as well; that attempt was
+stopped with the session, so no ECO database was written. A held route of this many
+nets through the crowded hub corner does not converge as the partition's few nets
+did; the hub corner's layout, not the ECO, is what remains to mend.
