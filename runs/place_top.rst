@@ -613,8 +613,8 @@ the block window's texel registers, launched at 601.0 ps of clock and captured a
 at FF, and 457 pins break the slew, load or fanout limits.
 
 Its ECO stage (``make TOP_BUILD=build/top_d4ade55 build/top_d4ade55/eco.odb`` at
-8fb5378, the first run of ``eco_held.tcl`` on a routed top) took back to SLVT 1,187
-cells in eight swap rounds (529 failing setup endpoints before them, 96 after),
+8fb5378, the first run of ``eco_held.tcl`` on a routed top) swapped 1,187
+cells to their SLVT twins in eight swap rounds (529 failing setup endpoints before them, 96 after),
 buffered 37 slew nets (38 buffers) and repaired hold at 778 endpoints, and sent 861
 nets to the held route: 667 of the repairs and 193 named by the route's violations.
 The held route's first attempt (``logs/eco_held_route_1.log``, eight threads, 1 h 19
