@@ -349,10 +349,12 @@ still presents the addresses that it holds then, at most two a channel. A write 
 whose address was issued is completed with its data beats. The memory manager then
 waits for every outstanding R beat and B response, and sets ``idle`` and
 ``stop_done``. Pixels that the cores still send are passed to ``m_axis_*``, and a frame
-whose last beat is taken after a stop still sets ``frame_done``. After ``stop`` the
-engine needs a core reset before the next start; a start in between is dropped. A core
-reset ends the stopped state and clears ``idle``. A stop while stopped has no effect
-and sets neither ``cmd_dropped`` nor ``stop_done``.
+whose last beat is taken after a stop still sets ``frame_done``. A refresh whose last
+write response arrives after the stop has reached the ``clk`` domain does not set
+``refresh_done``. After ``stop`` the engine needs a core reset before the next start;
+a start in between is dropped. A core reset ends the stopped state and clears
+``idle``. A stop while stopped has no effect and sets neither ``cmd_dropped`` nor
+``stop_done``.
 
 Interrupt
 ~~~~~~~~~
