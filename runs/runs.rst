@@ -753,3 +753,31 @@ The records beside this file give the cause and the fix.
      - 630 router violations after iteration 11, 629 at the hub corner
      - 71,407 after repair
      - 87% utilization with macros
+   * - :doc:`place_top`
+     - top
+     - d4ade55
+     - trials at the hub corner on the same netlist, each to its global route: row
+       halo 1.1 um (35 rows beside the hub), row halo 0.6 um with a 0.5 um grid
+       halo (39 rows), the south-west partition mirrored MX; none in the flow
+     - -2,763.9, -2,988.6 (global route); -16.9 (placed, MX)
+     - -
+     - -999.3 ps, -143.0 ps (global route)
+     - 0 after 46 and 36 extra iterations (912.4, 1,033.3 mm); MX: 352 after 50
+       (GRT-0116)
+     - -
+     - -
+     - rows beside the hub 0.71 to 0.81 full (0.80 to 0.95 before)
+   * - :doc:`place_top`
+     - top
+     - d4ade55
+     - detailed route (cffc376, 12 threads, capped at 10 iterations, 2 h 22 min),
+       extracted; ECO stage (8fb5378): 1,187 SLVT swaps, 38 slew buffers, hold at 778
+       endpoints, 861 nets to the held route, whose first attempt ended at 1,932
+       violations; the second attempt was stopped, no ECO database
+     - -119.3 SS (extracted route)
+     - -16.99
+     - -43.3 ps FF, -39.8 ps SS
+     - -
+     - 325 router violations after iteration 10, all at the hub corner
+     - 71,274 after repair
+     - 457 slew, load or fanout pins
