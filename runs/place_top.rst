@@ -623,3 +623,52 @@ against 450 held nets, which the second attempt routes as well; that attempt was
 stopped with the session, so no ECO database was written. A held route of this many
 nets through the crowded hub corner does not converge as the partition's few nets
 did; the hub corner's layout, not the ECO, is what remains to mend.
+
+West channel kept for the hub legs alone (stand-in trial)
+---------------------------------------------------------
+
+The rows beside the hub are full of the west legs and of other logic that the placer
+draws in beside them. A trial kept the whole west arm of the horizontal channel for
+the legs: the soft blockage over the west channel was extended from 20 um west of the
+west partitions' pins to the vertical channel (x = 291.0 um, FLW-0744), and every hub
+leg chain was moved to its pin after global placement, not only those beyond it
+(FLW-0746: 1,176 of 1,176). Both runs used the netlist of d4ade55 against a stand-in
+partition written from the partition's placed database (``make top-stand-in-place``,
+then the stages to the global route at four threads; the trial's two edits of
+``global_place.tcl`` in a scratch worktree, not committed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Flow of 8fb5378 (``flow/top`` unchanged since)
+     - Trial
+   * - Signal pins in the channel's rows from x = 254 to 290 um, after detailed
+       placement (``scripts/channel_pins.tcl``)
+     - 3,835; rows at y = 151 and 150 um 90% and 65% full
+     - 3,378; 58% and 57%
+   * - Tree stage: setup, total (placement estimates), hold buffers
+     - -128.2 ps, -4,227.0 ps, 7,304
+     - -156.5 ps, -10,283.8 ps, 6,741
+   * - Global route: extra iterations, wire length
+     - 4, 887.8 mm
+     - 34, 1,052.9 mm
+   * - Global route's parasitics: setup, hold
+     - -32.9 ps, -15.9 ps
+     - -5,984.2 ps, -583.6 ps
+
+With the west arm closed to it, the placer spread the annotation unit's logic along
+the channel's ends, and the global route reached no overflow only by detours: the
+worst path, from ``u_annotate/u_descriptors/count[2]`` to the dispatcher, runs
+through a wire buffer that drives 165.1 fF and a BUFx2 of 2,888 ps. The nets across
+x = 280 um fell only from 491 to 471 (route guides, counted by a scratch script), of
+which the annotation unit's brick-bus nets went from 269 to 274.
+Like the trials above, it thins the hub's rows only by lengthening the channel's
+wires, so it is not in the flow, and its run against the routed partition's views was
+stopped at its global placement.
+
+The stages of the committed flow, run again from an empty ``build/`` against the
+rebuilt partition (``make build/top/global_route.odb`` at fa8f2d6, 38 min from the
+floorplan), repeat the figures of 6c9a4f2 above: 6,421 hold buffers and a ``clk``
+spread of 128.4 ps at the tree stage, and a global route of 881.5 mm after 9 extra
+iterations with setup -56.0 ps (TNS -1,951.8 ps) and hold -16.0 ps on its parasitics.

@@ -505,3 +505,15 @@ given a copy of the ``final.def`` report with one ``bbox`` line removed, the par
 raised "markers of ... are not read" (the parse lines run in ``tclsh``, not
 committed).
 
+
+Rebuild from an empty build folder (fa8f2d6)
+--------------------------------------------
+
+``make raycore-views`` at fa8f2d6, from an empty ``build/`` on a new machine (the
+partition's RTL and flow unchanged since 5a9d4f1 and 1dde892), ran from 22:28 to 23:59
+beside the top's synthesis and placement: 65,030 cells synthesized, a detailed route
+of 0 violations and 422.3 mm (41 min 34 s on eight threads, peak 22.5 GB), and an ECO
+stage whose log lines repeat those of ``runs/signoff_partition_55dce3a.txt`` figure
+for figure (26 SLVT swaps, the split of ``u_fill/net13620``, three held-route attempts,
+no marker left; SS setup +1.3 ps, FF hold +2.8 ps). The views of this rebuild are those
+that the top is now built against. No sign-off run was made on it.
