@@ -668,7 +668,69 @@ wires, so it is not in the flow, and its run against the routed partition's view
 stopped at its global placement.
 
 The stages of the committed flow, run again from an empty ``build/`` against the
-rebuilt partition (``make build/top/global_route.odb`` at fa8f2d6, 38 min from the
+rebuilt partition (``make build/top/global_route.odb`` at b663776, 38 min from the
 floorplan), repeat the figures of 6c9a4f2 above: 6,421 hold buffers and a ``clk``
 spread of 128.4 ps at the tree stage, and a global route of 881.5 mm after 9 extra
 iterations with setup -56.0 ps (TNS -1,951.8 ps) and hold -16.0 ps on its parasitics.
+
+The detailed route of that global route (``make build/top/route.odb`` at b663776, the
+flow of cffc376, twelve threads, 1 h 48 min 42 s, peak 31.6 GB) came out close to the
+earlier one but not equal, since the router's result at twelve threads differs from
+run to run (markers of ``reports/route_drc.rpt-N.rpt`` counted by a scratch script):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+   * - Violations
+     - 53,604
+     - 13,584
+     - 11,344
+     - 1,975
+     - 1,013
+     - 731
+     - 556
+     - 557
+     - 524
+     - 498
+     - 398
+   * - At the hub corner (x 250 to 310 um, y 135 to 170 um)
+     - -
+     - 2,162
+     - 1,656
+     - 864
+     - 757
+     - 657
+     - 554
+     - 556
+     - 523
+     - 497
+     - 397
+   * - In the window x 270 to 290 um, y 145 to 155 um
+     - -
+     - 1,121
+     - 873
+     - 588
+     - 576
+     - 537
+     - 455
+     - 452
+     - 424
+     - 387
+     - 324
+
+The 398 left (EOL keep-out 168, shorts 101, end-of-line spacing 36, metal spacing 36,
+cut spacing 31; M4 159, M2 101, M3 84) name 180 nets, and all but one lie at the hub
+corner, as before (325 after iteration 10 in the route at cffc376). So the hub corner
+stalls the same way on every route of this placement.

@@ -506,10 +506,10 @@ raised "markers of ... are not read" (the parse lines run in ``tclsh``, not
 committed).
 
 
-Rebuild from an empty build folder (fa8f2d6)
+Rebuild from an empty build folder (1d2fd3b)
 --------------------------------------------
 
-``make raycore-views`` at fa8f2d6, from an empty ``build/`` on a new machine (the
+``make raycore-views`` at 1d2fd3b, from an empty ``build/`` on a new machine (the
 partition's RTL and flow unchanged since 5a9d4f1 and 1dde892), ran from 22:28 to 23:59
 beside the top's synthesis and placement: 65,030 cells synthesized, a detailed route
 of 0 violations and 422.3 mm (41 min 34 s on eight threads, peak 22.5 GB), and an ECO
