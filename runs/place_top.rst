@@ -734,3 +734,16 @@ The 398 left (EOL keep-out 168, shorts 101, end-of-line spacing 36, metal spacin
 cut spacing 31; M4 159, M2 101, M3 84) name 180 nets, and all but one lie at the hub
 corner, as before (325 after iteration 10 in the route at cffc376). So the hub corner
 stalls the same way on every route of this placement.
+
+The nets that the 398 markers name are the hub legs' own (read on the global-route
+database by a scratch script): 174 markers name a leg's output net to its partition
+pin (``bk_data``, ``bk_brick``, ``bk_row``), 150 a net inside ``u_hub`` (a leg
+register's output to its inverter), 59 the brick bus itself (``note_data``) and 228
+the repair buffers' nets, which are the brick bus split on its way into the legs: of
+the 49 such nets, 37 run from a BUFx2 to BUFx6f into the D pin of a leg register
+(SDFHx1), 8 carry the scan enable, 2 a hold delay cell into a scan input and 2 join
+two buffers. Each west
+leg brings a register with a scan input and enable, its output inverter and a
+repair buffer into the rows beside its pin, three short nets whose pins sit within
+a few um of each other at a pin pitch of 0.144 um along the partition's edge, and
+these short nets, not the channel's east-west wires, are where the route stalls.
