@@ -747,3 +747,9 @@ leg brings a register with a scan input and enable, its output inverter and a
 repair buffer into the rows beside its pin, three short nets whose pins sit within
 a few um of each other at a pin pitch of 0.144 um along the partition's edge, and
 these short nets, not the channel's east-west wires, are where the route stalls.
+
+Its extraction (``make build/top/route.spef``, ``eco_extract.tcl``, 2 min 6 s) gives
+setup -116.4 ps at SS (TNS -15,964.2 ps), again from ``u_propagate/prelude_chained``
+to the block window's texel registers, hold -39.3 ps at SS and -43.7 ps at FF, and 565
+pins over the slew, load or fanout limits (-119.3 ps, -39.8 ps, -43.3 ps and 457 on the
+route of cffc376). The ECO stage was not run on it.

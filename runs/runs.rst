@@ -781,3 +781,28 @@ The records beside this file give the cause and the fix.
      - 325 router violations after iteration 10, all at the hub corner
      - 71,274 after repair
      - 457 slew, load or fanout pins
+   * - :doc:`place_top`
+     - top
+     - d4ade55
+     - the same stages run again from an empty build folder against the rebuilt
+       partition (b663776): global route repeated to the figure; detailed route
+       (12 threads, capped at 10 iterations, 1 h 49 min), extracted; no ECO stage
+     - -56.0 (global route), -116.4 SS (extracted route)
+     - -1.95 (global route), -15.96 (extracted route)
+     - -16.0 ps (global route); -39.3 ps SS, -43.7 ps FF (extracted route)
+     - 0 after 9 extra iterations, 881.5 mm
+     - 398 router violations after iteration 10, 397 at the hub corner
+     - 71,274 after repair
+     - 565 slew, load or fanout pins
+   * - :doc:`route_partition`
+     - partition
+     - 5a9d4f1
+     - ``make raycore-views`` from an empty build folder on a new machine (1d2fd3b), 1 h
+       31 min: the ECO stage's log lines equal those of 1dde892; no sign-off run
+     - +1.3 SS
+     - 0
+     - +2.8 ps FF
+     - -
+     - 0 router violations, 422.3 mm
+     - 65,030 synthesized
+     - -
