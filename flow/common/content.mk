@@ -4,10 +4,12 @@
 CONTENT_DIR ?= build/content
 content = $(addprefix $(CONTENT_DIR)/,$(addsuffix .md5,$(1)))
 
+# The scratch file carries the shell's process id, so that two makes started
+# together in one checkout do not move each other's digest away.
 $(CONTENT_DIR)/%.md5: FORCE
 	@mkdir -p $(@D)
-	@md5sum < $* > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@md5sum < $* > $@.$$$$.new && \
+	  if cmp -s $@.$$$$.new $@; then rm -f $@.$$$$.new; else mv -f $@.$$$$.new $@; fi
 
 .PHONY: FORCE
 FORCE:
