@@ -734,6 +734,9 @@ The 398 left (EOL keep-out 168, shorts 101, end-of-line spacing 36, metal spacin
 cut spacing 31; M4 159, M2 101, M3 84) name 180 nets, and all but one lie at the hub
 corner, as before (325 after iteration 10 in the route at cffc376). So the hub corner
 stalls the same way on every route of this placement.
+``doc/layout_top_hub_routed.png`` draws the corner with the 398 markers (``make
+picture-hub``), and ``runs/route_top_d4ade55_b663776.txt`` holds the route's and the
+extraction's log lines.
 
 The nets that the 398 markers name are the hub legs' own (read on the global-route
 database by a scratch script): 174 markers name a leg's output net to its partition
