@@ -36,28 +36,52 @@ module vre_brick_hub (
 
   // one broadcast register a partition leg, each placed at its partition's pins. Each leg has processes of its
   // own that carry keep, because synthesis otherwise merges the copies or narrows them back to one flop.
+  // A leg register holds the inverse of its bit: the kit's scan flip-flops have only an inverted output, which
+  // then drives the partition pin with no inverter of its own, and the inversion stands once, ahead of the legs.
+  logic [3:0]         leg_valid_n;
+  logic [3:0][1:0]    leg_kind_n;
+  logic [3:0][3:0]    leg_mask_n;
+  logic [3:0][14:0]   leg_brick_n;
+  logic [3:0][7:0]    leg_row_n;
+  logic [3:0][4:0]    leg_shift_n;
+  logic [3:0]         leg_part_n;
+  logic [3:0]         leg_first_n;
+  logic [3:0]         leg_last_n;
+  logic [3:0][255:0]  leg_data_n;
+
   for (genvar leg = 0; leg < 4; leg++) begin : gen_leg
     (* keep *)
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        bk_valid[leg] <= 1'b0;
+        leg_valid_n[leg] <= 1'b1;
       end else begin
-        bk_valid[leg] <= in_valid;
+        leg_valid_n[leg] <= ~in_valid;
       end
     end
 
     (* keep *)
     always_ff @(posedge clk) begin
-      bk_kind[leg]  <= in_kind;
-      bk_mask[leg]  <= in_mask;
-      bk_brick[leg] <= in_brick;
-      bk_row[leg]   <= in_row;
-      bk_shift[leg] <= in_shift;
-      bk_part[leg]  <= in_part;
-      bk_first[leg] <= in_first;
-      bk_last[leg]  <= in_last;
-      bk_data[leg]  <= in_data;
+      leg_kind_n[leg]  <= ~in_kind;
+      leg_mask_n[leg]  <= ~in_mask;
+      leg_brick_n[leg] <= ~in_brick;
+      leg_row_n[leg]   <= ~in_row;
+      leg_shift_n[leg] <= ~in_shift;
+      leg_part_n[leg]  <= ~in_part;
+      leg_first_n[leg] <= ~in_first;
+      leg_last_n[leg]  <= ~in_last;
+      leg_data_n[leg]  <= ~in_data;
     end
+
+    assign bk_valid[leg] = ~leg_valid_n[leg];
+    assign bk_kind[leg]  = ~leg_kind_n[leg];
+    assign bk_mask[leg]  = ~leg_mask_n[leg];
+    assign bk_brick[leg] = ~leg_brick_n[leg];
+    assign bk_row[leg]   = ~leg_row_n[leg];
+    assign bk_shift[leg] = ~leg_shift_n[leg];
+    assign bk_part[leg]  = ~leg_part_n[leg];
+    assign bk_first[leg] = ~leg_first_n[leg];
+    assign bk_last[leg]  = ~leg_last_n[leg];
+    assign bk_data[leg]  = ~leg_data_n[leg];
   end
 
   // returns from the cores
