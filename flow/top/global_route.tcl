@@ -3,6 +3,44 @@ source $::env(TOP_ROOT)/flow/top/clock_leaves.tcl
 load_tree_stage $::env(TOP_BUILD)/cts.odb
 set_dont_use $::env(TOP_DONT_USE)
 
+# inverter pairs into the hub
+# The top is synthesized with its hierarchy kept, so the inverter that ends the
+# annotation unit's brick-bus output and the one that starts a hub leg input
+# (the leg registers hold the inverse of their bit) stand in series on each bit,
+# in the channel beside the hub. A hub inverter whose input is driven by an
+# inverter with no other load is taken out with that inverter, and its loads
+# join the first inverter's input net. This is done after the tree stage, so
+# that the placer does not fill the rows that the pairs leave with other logic,
+# and ahead of this stage's repairs, which see the new nets.
+proc remove_hub_inverter_pairs {} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match u_hub/* [$inst getName]] || ![string match INV* [[$inst getMaster] getName]]} continue
+    set middle [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {$middle eq "NULL" || $output eq "NULL"} continue
+    if {[llength [$middle getITerms]] != 2 || [llength [$middle getBTerms]] || [llength [$output getBTerms]]} continue
+    set driver [$middle getFirstOutput]
+    if {$driver eq "NULL" || ![string match INV* [[[$driver getInst] getMaster] getName]]} continue
+    set first [$driver getInst]
+    set source [[$first findITerm A] getNet]
+    if {$source eq "NULL"} continue
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      $iterm disconnect
+      $iterm connect $source
+    }
+    odb::dbInst_destroy $inst
+    odb::dbInst_destroy $first
+    odb::dbNet_destroy $middle
+    odb::dbNet_destroy $output
+    incr removed
+  }
+  utl::info FLW 779 "$removed inverter pairs into the hub removed."
+}
+remove_hub_inverter_pairs
+
 # Partitions hold M1 to M6 under their abstracts, so the top crosses them on
 # M7 only and keeps its lower layers for the strip, the channels and the hub.
 set_routing_layers -signal M2-M7 -clock M4-M7
