@@ -756,3 +756,118 @@ setup -116.4 ps at SS (TNS -15,964.2 ps), again from ``u_propagate/prelude_chain
 to the block window's texel registers, hold -39.3 ps at SS and -43.7 ps at FF, and 565
 pins over the slew, load or fanout limits (-119.3 ps, -39.8 ps, -43.3 ps and 457 on the
 route of cffc376). The ECO stage was not run on it.
+
+Leg registers without output inverters (ae955fa, c8ed26f)
+---------------------------------------------------------
+
+Of the 398 markers of the route above, 150 named a leg register's net to its output
+inverter and 174 the inverter's net to the partition pin. The kit's scan flip-flops
+have only an inverted output, so each of the 1,176 leg registers stood with an
+inverter beside its pin. At ae955fa each leg register holds the inverse of its bit
+(``rtl/top/vre_brick_hub.sv``): its inverted output drives the pin, and the inversion
+stands once a bit ahead of the four legs. The top's synthesis keeps the hierarchy, so
+that inverter and the annotation unit's own output inverter stood in series on each
+bit; the global-route stage takes out such a pair whenever the first inverter drives
+only the second (c8ed26f), after the tree stage, so that the placer does not fill
+the rows that they leave. The top testbench, coverage and mutants pass on the new RTL
+(``signoff run signoff/vre_top.toml --only lock,design,bench,coverage,mutants``: bench
+16 of 16, the same figures as before).
+
+The stages ran from an empty build folder against the partition's views rebuilt at
+this session's start (``make raycore-views``, the same ECO log lines as before: setup
++1.3 ps at SS, hold +2.8 ps at FF), with ``make build/top/repair.odb`` (four threads),
+the tree stage and ``make build/top/global_route.odb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - d4ade55 (b663776, above)
+     - ae955fa with c8ed26f
+   * - u_hub cells after synthesis
+     - 1,176 leg registers, each with an output inverter
+     - 1,511, of them 306 inverters (294 at the legs' input)
+   * - Placement repair (``reports/repair.rpt``)
+     - 71,274 cells, setup -15.1 ps
+     - 69,806 cells, SLVT 23.1%, setup -6.3 ps (TNS -11.9 ps); placer's overflow
+       estimate 770.2
+   * - Tree stage (``reports/cts.rpt``)
+     - ``clk`` 472.3 to 600.7 ps at SS, 6,421 hold buffers, setup -56.2 ps
+     - ``clk`` 488.4 to 622.4 ps at SS (134.0 ps), partitions 563.6 ps, 5,896 hold
+       buffers, setup -44.3 ps, hold +0.6 ps
+   * - Global-route stage
+     - 9 extra iterations, 881.5 mm, setup -56.0 ps, hold -16.0 ps
+     - 274 inverter pairs removed (FLW-0779); 4 extra iterations, 871.2 mm, setup
+       -46.7 ps (TNS -1,991.4 ps), hold -15.7 ps
+   * - Rows of the channel at x = 254 to 290 um (``scripts/channel_pins.tcl`` on
+       ``global_route.odb``)
+     - -
+     - 37% to 90% full, 2,963 signal pins in the eight 1 um rows at y = 148 to 155 um
+
+A trial in a build folder of its own balanced the partitions' registers 15 ps ahead
+of the top's (an offset on the partitions' branch in ``cts.tcl``, not committed), so
+that the legs, which now drive their pins with no inverter, would keep their hold
+time at the partitions' inputs without buffers. It gave 6,433 hold buffers, a ``clk``
+spread of 149.7 ps and setup -51.4 ps after the tree stage, against 5,896, 134.0 ps
+and -44.3 ps without the offset, so it was dropped: the partitions' views need no hold
+buffers at the legs' outputs: without the offset, the hold cells placed at
+x = 254 to 290 um in the channel drive 33 loads in all.
+
+The hub module of ae955fa was compared with that of d4ade55 in a scratch folder: yosys
+``read_slang`` of both, ``proc``, ``async2sync``, ``miter -equiv -flatten``, then
+``sat -verify -tempinduct -prove trigger 0 -seq 1``, which reads any start state and
+judges from the second step on: base case and induction step proven. A copy whose
+``bk_row`` output skips its inversion fails the base case.
+
+The detailed route of this global route (``make build/top/route.odb`` at c8ed26f, twelve
+threads, capped at 10 iterations) was running when this record was written; its
+violation reports (``reports/route_drc.rpt-N.rpt``, markers counted by a scratch
+script) against those of the route of d4ade55 at b663776:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations, ae955fa (d4ade55)
+     - At the hub corner (x 250 to 310 um, y 135 to 170 um)
+     - In the window x 270 to 290 um, y 145 to 155 um
+   * - 0
+     - 48,722 (53,604)
+     - -
+     - -
+   * - 1
+     - 11,258 (13,584)
+     - 517 (2,162)
+     - 182 (1,121)
+   * - 2
+     - 9,152 (11,344)
+     - 382 (1,656)
+     - 88 (873)
+   * - 3
+     - 747 (1,975)
+     - 40 (864)
+     - 6 (588)
+   * - 4
+     - 167 (1,013)
+     - 0 (757)
+     - 0 (576)
+   * - 5
+     - 76 (731)
+     - 0 (657)
+     - 0 (537)
+   * - 6
+     - 26 (556)
+     - 0 (554)
+     - 0 (455)
+   * - 7
+     - 24 (557)
+     - 0 (556)
+     - 0 (452)
+
+From iteration 4 on no marker lies at the hub corner. The 24 left after iteration 7
+lie in the west strip, 20 of them at x = 40 to 45 um, y = 197 to 213 um, beside the
+slice memories' pins (a clock net of a gate and memory read data among the nets named).
+The hub corner, where every earlier route of the top stalled, routes clean once the
+legs' output inverters and the inverter pairs are gone, with no change of floorplan
+or placement. The route's last three iterations, its extraction, the ECO stage and
+the sign-off had not run when this record was written.

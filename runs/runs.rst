@@ -794,6 +794,20 @@ The records beside this file give the cause and the fix.
      - 398 router violations after iteration 10, 397 at the hub corner
      - 71,274 after repair
      - 565 slew, load or fanout pins
+   * - :doc:`place_top`
+     - top
+     - ae955fa
+     - hub legs without output inverters and inverter pairs into the hub removed
+       (c8ed26f), from an empty build folder: placement, tree stage, global route;
+       detailed route (12 threads, capped at 10 iterations) running, figures after
+       iteration 7; a trial with the partitions clocked 15 ps ahead dropped
+     - -6.3 (placed), -44.3 (tree stage), -46.7 (global route)
+     - -0.01 (placed), -0.35 (tree stage), -1.99 (global route)
+     - +0.6 ps (tree stage), -15.7 ps (global route)
+     - 0 after 4 extra iterations, 871.2 mm
+     - 24 router violations after iteration 7, none at the hub corner
+     - 69,806 after repair
+     - 5,896 hold buffers at the tree stage
    * - :doc:`route_partition`
      - partition
      - 5a9d4f1
