@@ -820,8 +820,8 @@ judges from the second step on: base case and induction step proven. A copy whos
 ``bk_row`` output skips its inversion fails the base case.
 
 The detailed route of this global route (``make build/top/route.odb`` at c8ed26f, twelve
-threads, capped at 10 iterations) was running when this record was written; its
-violation reports (``reports/route_drc.rpt-N.rpt``, markers counted by a scratch
+threads, capped at 10 iterations) ended with 0 violations after iteration 8 (2 h 3 min,
+peak 32.2 GB, 728.9 mm); its violation reports (``reports/route_drc.rpt-N.rpt``, markers counted by a scratch
 script) against those of the route of d4ade55 at b663776:
 
 .. list-table::
@@ -863,11 +863,24 @@ script) against those of the route of d4ade55 at b663776:
      - 24 (557)
      - 0 (556)
      - 0 (452)
+   * - 8
+     - 0 (524)
+     - 0 (523)
+     - 0 (424)
 
 From iteration 4 on no marker lies at the hub corner. The 24 left after iteration 7
-lie in the west strip, 20 of them at x = 40 to 45 um, y = 197 to 213 um, beside the
-slice memories' pins (a clock net of a gate and memory read data among the nets named).
-The hub corner, where every earlier route of the top stalled, routes clean once the
-legs' output inverters and the inverter pairs are gone, with no change of floorplan
-or placement. The route's last three iterations, its extraction, the ECO stage and
-the sign-off had not run when this record was written.
+lay in the west strip, 20 of them at x = 40 to 45 um, y = 197 to 213 um, beside the
+slice memories' pins, and iteration 8 cleared them. The hub corner, where every
+earlier route of the top stalled, routes clean once the legs' output inverters and the
+inverter pairs are gone, with no change of floorplan or placement.
+``doc/layout_top_hub_routed.png`` now draws the corner of this route (``make
+picture-hub``: 0 markers).
+
+Its extraction (``make build/top/route.spef``) gives setup -84.5 ps at SS (TNS
+-17,425.6 ps), worst from ``u_propagate/row[0]`` to the block window's texel registers,
+hold -21.5 ps at SS and -29.9 ps at FF, and 373 pins over the slew, load or fanout
+limits (-116.4 ps, -43.7 ps and 565 for d4ade55 at b663776). The extraction's reading
+of the SPEF warns 24 times that the net ``clone_1_u_annotate/u_beat_gate/u_cell`` is not
+found (STA-1650), so that clock gate clone's net is timed without its parasitics there.
+``runs/route_top_ae955fa_c8ed26f.txt`` holds the log lines. The ECO stage was started
+on this route; its result is not in this record.

@@ -798,14 +798,17 @@ The records beside this file give the cause and the fix.
      - top
      - ae955fa
      - hub legs without output inverters and inverter pairs into the hub removed
-       (c8ed26f), from an empty build folder: placement, tree stage, global route;
-       detailed route (12 threads, capped at 10 iterations) running, figures after
-       iteration 7; a trial with the partitions clocked 15 ps ahead dropped
-     - -6.3 (placed), -44.3 (tree stage), -46.7 (global route)
-     - -0.01 (placed), -0.35 (tree stage), -1.99 (global route)
-     - +0.6 ps (tree stage), -15.7 ps (global route)
+       (c8ed26f), from an empty build folder: placement, tree stage, global route,
+       detailed route (12 threads, 8 iterations, 2 h 3 min), extracted; ECO stage
+       started; a trial with the partitions clocked 15 ps ahead dropped
+     - -6.3 (placed), -44.3 (tree stage), -46.7 (global route), -84.5 SS (extracted
+       route)
+     - -0.01 (placed), -0.35 (tree stage), -1.99 (global route), -17.43 (extracted
+       route)
+     - +0.6 ps (tree stage), -15.7 ps (global route); -21.5 ps SS, -29.9 ps FF
+       (extracted route)
      - 0 after 4 extra iterations, 871.2 mm
-     - 24 router violations after iteration 7, none at the hub corner
+     - 0 router violations after iteration 8, 728.9 mm; 373 slew, load or fanout pins
      - 69,806 after repair
      - 5,896 hold buffers at the tree stage
    * - :doc:`route_partition`
