@@ -154,6 +154,12 @@ after the release.
    * - ``s_axil_aresetn`` alone in mid-traffic: the same four
      - ``resets``: ``lite_reset_in_traffic``, each at 2 cycles during one frame and
        refresh, which must match the model afterwards
+   * - ``s_axil_aresetn`` returns every control register to its reset value
+     - ``resets``: each writable bit of the registers at 0x08 to 0x98 written to the
+       opposite of its reset value and read back, then a lite reset, then every
+       register read against its reset value. A register left out of the reset keeps
+       the written value there, where the test case's values, mostly equal to the
+       reset values, would hide it
    * - An access in the first cycle after each reset ends
      - ``resets``: ``lite_access_at_release`` after every lite reset (a write and a read
        at that edge), ``core_access_at_release`` (a start offered on the first

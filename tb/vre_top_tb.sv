@@ -864,6 +864,16 @@ module vre_top_tb;
     endcase
   endfunction
 
+  // every writable bit of the control registers set opposite its reset value, and read back
+  task automatic write_reset_complement(input string what);
+    for (int address = 'h08; address <= 'h98; address += 4)
+      if (writable_bits(8'(address)) != 0)
+        reg_write(8'(address), reset_value(8'(address)) ^ writable_bits(8'(address)));
+    for (int address = 'h08; address <= 'h98; address += 4)
+      if (writable_bits(8'(address)) != 0)
+        expect_register(8'(address), reset_value(8'(address)) ^ writable_bits(8'(address)), what);
+  endtask
+
   task automatic test_resets();
     logic [31:0] info;
     logic [31:0] value;
@@ -908,6 +918,12 @@ module vre_top_tb;
     join
     repeat (32) @(posedge clk);
     expect_status(CORE_RESET | FRAME_BUSY, 32'h0, "after a core reset");
+
+    // lite reset from the complement of the reset values
+    write_reset_complement("before a lite reset");
+    lite_reset(8);
+    expect_reset_values("after a lite reset from the complement");
+    write_case_registers();
 
     // lite reset alone, with a read in flight, and an access in its first cycle
     start_and_wait(300, 1200);
