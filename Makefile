@@ -65,10 +65,13 @@ picture-partition:
 	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(RAYCORE_BUILD)/boxes.txt doc/layout_partition.png
 
 # Both levels to GDS from whatever the build folder lacks, then the whole sign-off of
-# each level and the project's own checks. Every step runs, and any failure fails the target.
+# each level and the project's own checks. Every step runs, and any failure fails the
+# target: a level whose build fails still gets its sign-off run, which fails on what
+# is missing, and the partition is judged whatever becomes of the top.
 signoff:
-	$(MAKE) raycore-views top-final
 	status=0; \
+	$(MAKE) raycore-views || status=1; \
+	$(MAKE) top-final || status=1; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
 	done; \

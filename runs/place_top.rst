@@ -884,3 +884,38 @@ of the SPEF warns 24 times that the net ``clone_1_u_annotate/u_beat_gate/u_cell`
 found (STA-1650), so that clock gate clone's net is timed without its parasitics there.
 ``runs/route_top_ae955fa_c8ed26f.txt`` holds the log lines. The ECO stage was started
 on this route; its result is not in this record.
+
+ECO stage: the whole top routed again after the repairs
+-------------------------------------------------------
+
+The ECO stage of the flow of c8ed26f (``flow/top/eco_held.tcl``) ran on the route
+above. Its threshold swaps left 32 failing setup endpoints, and its hold, slew and
+load repairs sent 372 nets to the held route, a session in which every other net's
+wires become special wires that the router must leave alone. The held route's first
+attempt ended with 7 violations and its second with 0, but the router's checker,
+run on the block's DEF with every net ordinary, then found 1,397 markers between the
+copied wires and other nets (``logs/eco_check_2.rpt``):
+
+.. code-block:: text
+
+   EOL keep-out 806   corner spacing 257   metal spacing 177
+   end-of-line 116    minimum width 39     short 2
+
+The held session's router had reported none of them, so it does not apply these
+rules between its own wires and special wires; on the partition the same was found
+for corner spacing, and there the ECO's 2 nets came clean in three attempts. Each
+attempt on the top takes its markers' other nets out of the held set and routes the
+372 nets again, and the third was stopped with the working session, so no attempt
+on the top has ended clean. At 8339e2f a held route that fails ends the stage with an error
+(``eco_held.tcl``, line 146), and ``make signoff`` then built no final database and
+judged neither level, since its first step built both levels before any sign-off
+run.
+
+The stage now repairs on the extracted route as before (``eco_repair.tcl``), then
+clears every wire and routes the whole top again from a new global route with the
+route stages' settings (``eco_global_route.tcl``, ``eco_route.tcl``, capped at 16
+iterations), and applies the threshold swaps chosen on that route's extraction
+(``eco_swaps.tcl``). The rounds that finished the layout of 688b4e9 were made the
+same way, and their routes converged after 7 and 6 iterations. ``make signoff`` now
+runs each step, both levels' sign-off runs among them, even when one before it
+fails.

@@ -1,15 +1,12 @@
 source $::env(TOP_ROOT)/flow/top/corners.tcl
 source $::env(TOP_ROOT)/flow/common/backend.tcl
 source $::env(TOP_ROOT)/flow/common/vt_swap.tcl
-source $::env(TOP_ROOT)/flow/common/def_wires.tcl
-source $::env(TOP_ROOT)/flow/common/held_eco.tcl
 source $::env(TOP_ROOT)/flow/top/clock_leaves.tcl
 set build $::env(TOP_BUILD)
 load_tree_stage $build/eco_input.odb
 set_dont_use $::env(TOP_DONT_USE)
 set_routing_layers -signal M2-M7 -clock M4-M7
 set reports $build/reports
-set macros [list fakeram7_256x256 $::env(RAYCORE_LEF)]
 
 proc read_extracted {spef} {
   read_spef -corner slow $spef
@@ -24,10 +21,8 @@ puts $summary [format "extracted route: setup %.1f ps, hold %.1f ps, %d slew, lo
   [worst_corner_slack max] [worst_corner_slack min] [electrical_violations]]
 
 # threshold swaps
-# Swaps change no wire, so they come first, and ahead of the incremental global
-# route, which would take each swapped cell's nets as changed. The SLVT share
-# of the standard cells stays at most 25%: SLVT cells with ample slack go back
-# to LVT first, to make room for the swaps on failing paths.
+# The SLVT share of the standard cells stays at most 25%: SLVT cells with ample
+# slack go back to LVT first, to make room for the swaps on failing paths.
 set share_limit 25.0
 if {[worst_corner_slack max] < 0} {
   lassign [slvt_share] share fast cells
@@ -47,9 +42,6 @@ if {[worst_corner_slack max] < 0} {
 # The resizer needs an estimate of each net that it changes, so placement
 # estimates are made first and the extraction read over them.
 set before_cells [cell_masters]
-set before_nets [net_pins]
-set routed_before [routed_net_names]
-global_route -start_incremental
 estimate_parasitics -placement
 read_extracted $build/route.spef
 if {[electrical_violations]} {
@@ -113,69 +105,7 @@ foreach partition [$block getInsts] {
   }
 }
 
-# Each changed cell keeps a site clear on either side, so that it takes no
-# access point of a neighbour's pin.
-foreach inst $changed {
-  dpl::set_padding_inst $inst 1 1
-}
 place_changed_cells $changed
 check_placement -verbose
-set unrouted [unroute_changed $changed $before_nets]
-
-# The route stage stops after a fixed number of iterations, so any violation
-# that it leaves is routed again here with the repaired nets.
-set marked 0
-if {[file exists $reports/route_drc.rpt]} {
-  set fh [open $reports/route_drc.rpt]
-  foreach {match name} [regexp -all -inline {net:(\S+)} [read $fh]] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      odb::dbWire_destroy [$net getWire]
-      incr marked
-    }
-  }
-  close $fh
-}
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
-set route [nets_to_route $routed_before]
-puts $summary "[llength $route] nets to route again: $unrouted of the repair, $marked named by the route's violations"
-utl::info FLW 777 "[llength $route] nets to route again: $unrouted of the repair, $marked named by the route's violations."
-
-if {[llength $route] && ![route_held_nets $build $route $macros {M2-M7 M4-M7}]} {
-  error "the held route of the ECO failed"
-}
-global_connect
-check_supplies
-
-# instances named like their output nets, ahead of the extraction
-rename_net_named_instances
-write_db $build/eco_routed.odb
-
-# What the new wires leave on setup goes to threshold swaps once more, which
-# eco_swaps.tcl applies in a session without extraction, since the extraction
-# rewrites the wires that it reads.
-define_process_corner -ext_model_index 0 $kit_platform/rcx_patterns.rules
-extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
-write_spef $build/eco.spef
-read_extracted $build/eco.spef
-report_corner_slack
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-puts $summary [format "after the ECO's route: setup %.1f ps, hold %.1f ps, %d slew, load or fanout violations" \
-  [worst_corner_slack max] [worst_corner_slack min] [electrical_violations]]
-set swapped {}
-if {[worst_corner_slack max] < 0 && [worst_corner_slack min] >= 0} {
-  lassign [slvt_share] share fast cells
-  set swapped [swap_setup_paths 8 [expr {int($cells * $share_limit / 100.0) - $fast}]]
-  lassign [slvt_share] share fast cells
-  puts $summary [format "after %d threshold swaps: setup %.1f ps, hold %.1f ps, SLVT %.2f%%" [llength $swapped] \
-    [worst_corner_slack max] [worst_corner_slack min] $share]
-}
-set list [open $build/eco_swaps.txt w]
-foreach inst $swapped {
-  puts $list [list [$inst getName] [[$inst getMaster] getName]]
-}
-close $list
 close $summary
-report_tns >> $reports/eco.rpt
-report_checks -path_delay max -group_path_count 5 >> $reports/eco.rpt
-report_checks -path_delay min -group_path_count 5 >> $reports/eco.rpt
+write_db $build/eco_place.odb

@@ -1,4 +1,4 @@
-# ECO stage, last step: the threshold swaps that eco_held.tcl chose on the
+# ECO stage, last step: the threshold swaps that eco_route.tcl chose on the
 # extraction of its route are applied to the routed database, as read from
 # the router, and the result is written. No extraction runs in this session,
 # since extract_parasitics rewrites the wires that it reads.

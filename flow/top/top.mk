@@ -118,26 +118,32 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/global_route.odb \
 # can judge the routed top before the ECO has repaired a large miss.
 TOP_SKIP_ECO ?= 0
 
-# The ECO keeps the route's wires: threshold swaps, then hold, slew and load
-# repairs whose nets alone are routed again with every other wire held
-# (flow/common/held_eco.tcl), then swaps on its own extraction. The route is
-# extracted in a session of its own, since the extraction rewrites the wires
-# that it reads.
+# The ECO repairs on the extracted route: threshold swaps, then hold, slew and
+# load, with only the changed cells legalized. The whole top is then routed
+# again from a new global route, and threshold swaps chosen on the new route's
+# extraction are applied to its database. The route is extracted in a session
+# of its own, since the extraction rewrites the wires that it reads.
 TOP_ECO_SCRIPTS = $(TOP_TREE_COMMON) $(TOP_SCRIPTS)/clock_leaves.tcl flow/common/vt_swap.tcl
 
 $(TOP_BUILD)/route.spef: $(TOP_BUILD)/route.odb $(call content,$(TOP_ECO_SCRIPTS) $(TOP_SCRIPTS)/eco_extract.tcl)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco_extract.log $(TOP_SCRIPTS)/eco_extract.tcl
 
-$(TOP_BUILD)/eco.odb: private TOP_THREADS = $(TOP_ROUTE_THREADS)
+$(TOP_BUILD)/eco_place.odb $(TOP_BUILD)/eco_grt.odb $(TOP_BUILD)/eco.odb: private TOP_THREADS = $(TOP_ROUTE_THREADS)
+
+$(TOP_BUILD)/eco_place.odb: $(TOP_BUILD)/route.spef \
+  $(call content,$(TOP_ECO_SCRIPTS) flow/common/backend.tcl $(TOP_SCRIPTS)/eco_repair.tcl)
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco_repair.log $(TOP_SCRIPTS)/eco_repair.tcl
+
+$(TOP_BUILD)/eco_grt.odb: $(TOP_BUILD)/eco_place.odb $(call content,$(TOP_TREE_COMMON) $(TOP_SCRIPTS)/eco_global_route.tcl)
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco_global_route.log $(TOP_SCRIPTS)/eco_global_route.tcl
+
 ifeq ($(TOP_SKIP_ECO),1)
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb
 	cp $(TOP_BUILD)/route.odb $@
 else
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.spef \
-  $(call content,$(TOP_ECO_SCRIPTS) flow/common/backend.tcl flow/common/def_wires.tcl flow/common/held_eco.tcl \
-  flow/common/held_route.tcl flow/common/route_check.tcl flow/common/def_block.tcl \
-  $(TOP_SCRIPTS)/eco_held.tcl $(TOP_SCRIPTS)/eco_swaps.tcl)
-	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco.log $(TOP_SCRIPTS)/eco_held.tcl
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco_grt.odb \
+  $(call content,$(TOP_ECO_SCRIPTS) flow/common/backend.tcl $(TOP_SCRIPTS)/eco_route.tcl $(TOP_SCRIPTS)/eco_swaps.tcl)
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco_route.log $(TOP_SCRIPTS)/eco_route.tcl
 	ECO_ROUND=1 $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco_swaps.log $(TOP_SCRIPTS)/eco_swaps.tcl
 endif
 
