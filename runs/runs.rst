@@ -823,3 +823,17 @@ The records beside this file give the cause and the fix.
      - 0 router violations, 422.3 mm
      - 65,030 synthesized
      - -
+   * - :doc:`route_partition`
+     - partition
+     - 5a9d4f1
+     - ``make raycore-views`` from an empty build folder at 98c0b30, 3 h beside other
+       runs: the ECO stage's log lines equal those of 1dde892; ``signoff run
+       signoff/vre_raycore.toml -j 4`` without record, SIGNOFF PASS with 29 checks
+       passed, the record check among them, in 42 min 45 s
+     - +1.3 SS
+     - 0
+     - +2.8 ps FF
+     - -
+     - 0 router violations
+     - 65,030 synthesized
+     - -
