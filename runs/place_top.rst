@@ -919,3 +919,13 @@ iterations), and applies the threshold swaps chosen on that route's extraction
 same way, and their routes converged after 7 and 6 iterations. ``make signoff`` now
 runs each step, both levels' sign-off runs among them, even when one before it
 fails.
+
+The top was rebuilt at 98c0b30 from an empty build folder up to its detailed route.
+Placement repair (69,806 cells, SLVT 23.1%, setup -6.3 ps) and the tree stage (5,896
+hold buffers) gave the figures of c8ed26f. Its global route reached 0 overflow after
+4 extra iterations as before, but with 871,158 um, setup -47.0 ps (TNS -1,997.7 ps)
+and hold -15.7 ps, where c8ed26f gave 871,172 um and -46.7 ps (TNS -1,991.4 ps);
+what differs between the two runs was not traced. ``eco_global_route.tcl`` was run
+on a copy of that database in a scratch folder at three threads, as a test of the
+script and not of the stage: it gave the same 871,158 um and -47.0 ps. The ECO
+stage's repair and its detailed route of the whole top have not run yet.
