@@ -928,4 +928,7 @@ and hold -15.7 ps, where c8ed26f gave 871,172 um and -46.7 ps (TNS -1,991.4 ps);
 what differs between the two runs was not traced. ``eco_global_route.tcl`` was run
 on a copy of that database in a scratch folder at three threads, as a test of the
 script and not of the stage: it gave the same 871,158 um and -47.0 ps. The ECO
-stage's repair and its detailed route of the whole top have not run yet.
+stage's repair and its detailed route of the whole top have not run yet. The route
+stage's detailed route of this rebuild (twelve threads) left 48,611, 11,176 and 8,457
+violations after iterations 0 to 2 (48,722, 11,258 and 9,152 at c8ed26f), 2 h 10 min
+in, and was stopped there with the working session.
