@@ -932,3 +932,39 @@ stage's repair and its detailed route of the whole top have not run yet. The rou
 stage's detailed route of this rebuild (twelve threads) left 48,611, 11,176 and 8,457
 violations after iterations 0 to 2 (48,722, 11,258 and 9,152 at c8ed26f), 2 h 10 min
 in, and was stopped there with the working session.
+
+The route stage and the ECO stage's repair, from the rebuild's build folder
+----------------------------------------------------------------------------
+
+The same build folder (the rebuild at 98c0b30 from an empty folder up to the global
+route) was taken on at ccb6d9e, whose flow is that of 98c0b30.
+``make build/top/route.spef`` (twelve threads) ran the route stage's detailed route
+to its cap of 10 iterations in 4 h 39 min, at 39 h 40 min of processor time; the
+route of c8ed26f took 2 h 3 min and 18 h 30 min. Violations after iterations 0 to 10:
+
+.. code-block:: text
+
+   48,611  11,176  8,457  667  96  26  24  24  3  3  3     728,983 um
+   (c8ed26f: 48,722  11,258  9,152  747  167  76  26  24  0, 728.9 mm)
+
+The three left are metal spacing on M3 between signal wires and a VSS rail at x 43.0
+um, y 197.6 to 200.4 um (``u_propagate/_01018_``, ``net15303``), not at the hub corner.
+The stage passes them on, since the ECO stage routes every net again. On the
+extraction (``build/top/reports/eco.rpt``) setup is -101.0 ps at SS and hold -30.5 ps,
+and 358 pins break the slew, load or fanout limits (c8ed26f: -84.5 ps, -29.9 ps at
+FF, 373 pins).
+
+``make build/top/eco_grt.odb`` then ran the ECO stage's first two steps (17 min):
+
+.. code-block:: text
+
+   extracted route: setup -101.0 ps, hold -30.5 ps, 358 slew, load or fanout violations
+   after 1713 threshold swaps: setup -57.2 ps, hold -30.5 ps, SLVT 24.09%
+   repair: 187 cells added or resized; setup -57.2 ps, hold 4.0 ps on estimates of the changed nets
+   global route of the repaired top: setup -36.9 ps, hold -19.3 ps on its parasitics
+
+(74 buffers on 60 nets and 2 resizes by the slew and load repair, 111 hold buffers
+for 174 endpoints, no delay cell left to insert.) The new global route has 0 overflow
+after 4 extra iterations, 871,709 um. The ECO stage's detailed route of the whole top
+(``eco_route.tcl``) has not run: at the speed of the route stage above it takes about
+4 h 40 min, more than the working session had left.

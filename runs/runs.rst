@@ -837,3 +837,32 @@ The records beside this file give the cause and the fix.
      - 0 router violations
      - 65,030 synthesized
      - -
+   * - :doc:`place_top`
+     - top
+     - ae955fa
+     - the rebuild of 98c0b30 taken on at ccb6d9e: route stage's detailed route (12
+       threads, capped at 10 iterations, 4 h 39 min), extracted; the ECO stage's repair
+       and new global route (17 min); its detailed route not run
+     - -101.0 SS (extracted route); -57.2 after 1,713 threshold swaps; -36.9 (ECO's
+       global route)
+     - -
+     - -30.5 ps (extracted route); +4.0 ps on estimates after 111 hold buffers; -19.3
+       ps (ECO's global route)
+     - 0 after 4 extra iterations, 871.7 mm (ECO's global route)
+     - 3 router violations after iteration 10 (M3 spacing to VSS at x 43 um), 729.0 mm;
+       358 slew, load or fanout pins
+     - 187 added or resized by the ECO's repair
+     - -
+   * - :doc:`route_partition`
+     - partition
+     - 5a9d4f1
+     - ``signoff run signoff/vre_raycore.toml -j 3`` at ccb6d9e on the build of 98c0b30
+       (the partition's step of ``make signoff``, without record): SIGNOFF PASS with 29
+       checks passed, in 1 h 13 min beside the top's route
+     - +1.3 SS
+     - 0
+     - +2.8 ps FF
+     - -
+     - 0 router violations
+     - 65,030 synthesized
+     - -
