@@ -968,3 +968,35 @@ for 174 endpoints, no delay cell left to insert.) The new global route has 0 ove
 after 4 extra iterations, 871,709 um. The ECO stage's detailed route of the whole top
 (``eco_route.tcl``) has not run: at the speed of the route stage above it takes about
 4 h 40 min, more than the working session had left.
+
+The route stage's database judged without the ECO (ccb6d9e)
+-------------------------------------------------------------
+
+The route stage's database was finished without the ECO (``make
+TOP_BUILD=build/top_skip TOP_SKIP_ECO=1 build/top_skip/final.gds`` on links to the same
+stage databases) and judged by ``signoff run signoff/vre_top.toml -j 10`` (not
+recorded, 2 h 28 min beside the ECO's repair and a CI run). Its layout is drawn in
+``doc/layout_top_routed.png`` (``scripts/layout_boxes.tcl`` and
+``scripts/layout_picture.py`` on that database):
+
+.. code-block:: text
+
+   PASS  drc (304 of 1,519 windows), lvs, rtl, equiv, gatesim, power, ir, grid,
+         placement, macros, structure, crossings, sdc, constrained, exceptions,
+         corners, parasitics, bench, coverage, mutants, levels, size, design, lock
+   OPEN  slack       setup -101.0 ps at SS (659 of 29,229 endpoints, 17.02 ns in all),
+                     u_propagate/row[0] to u_window_below/texel[31][0]; hold -30.5 ps
+                     at FF (102 endpoints), -23.4 ps at SS, u_perf/cycles[19] to
+                     u_lite_regs/s_axil_rdata[19]
+   OPEN  clocks      port skew 60.6 ps SS, 56.4 ps TT, 54.5 ps FF against 46.9 ps
+                     (u_pixel_merge/m_axis_tdata[123], 172 of 755 port registers at SS)
+   OPEN  routing     3 M3 spacing markers to VSS at x 43.0 um (above)
+   OPEN  goals       volumes_per_s
+   FAIL  electrical  349 slew pins at SS (worst place9588/A 503 ps); capacitance
+                     u_propagate/_06413_/Y 23.91 fF against 23.04 fF, which has no
+                     pending row
+   FAIL  record      the figures differ from the last recorded run (35ae84f, RTL 688b4e9)
+   SIGNOFF FAIL vre_top (not signed off): 24 passed
+
+The RTL match, which failed at 35ae84f, passes on the frozen RTL. The misses are those
+that the ECO stage repairs; it has not run to its end.
