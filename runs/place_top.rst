@@ -975,7 +975,8 @@ The route stage's database judged without the ECO (ccb6d9e)
 The route stage's database was finished without the ECO (``make
 TOP_BUILD=build/top_skip TOP_SKIP_ECO=1 build/top_skip/final.gds`` on links to the same
 stage databases) and judged by ``signoff run signoff/vre_top.toml -j 10`` (not
-recorded, 1 h 25 min beside the ECO's repair and a CI run). Its layout is drawn in
+recorded, 1 h 25 min beside the ECO's repair and a CI run; log excerpts in
+``runs/route_top_ae955fa_ccb6d9e.txt``). Its layout is drawn in
 ``doc/layout_top_routed.png`` (``scripts/layout_boxes.tcl`` and
 ``scripts/layout_picture.py`` on that database):
 
