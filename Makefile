@@ -32,7 +32,7 @@ check-floorplan:
 # designs/; CI fails while one is missing rather than skip its checks.
 SIGNOFF_LEVELS = vre_raycore vre_top
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 12
 CI_SIGNOFF_JOBS ?= 5
 CI_JOBS ?= 4
 
@@ -64,18 +64,25 @@ picture-partition:
 	LAYOUT_DB=$(PICTURE_PARTITION_DB) LAYOUT_BOXES=$(RAYCORE_BUILD)/boxes.txt openroad -exit -no_init scripts/layout_boxes.tcl
 	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(RAYCORE_BUILD)/boxes.txt doc/layout_partition.png
 
-# Both levels to GDS from whatever the build folder lacks, then the whole sign-off of
-# each level and the project's own checks. Every step runs, and any failure fails the
-# target: a level whose build fails still gets its sign-off run, which fails on what
-# is missing, and the partition is judged whatever becomes of the top.
+# Both levels to GDS from whatever the build folder lacks, then the recorded sign-off
+# of each level, the project's own checks and the hand-off views. The partition is
+# judged beside the top's stages, which until the top's detailed route run on fewer
+# threads than the machine has; the top is judged after its layout. Every step runs,
+# and any failure fails the target: a level whose build fails still gets its
+# sign-off run, which fails on what is missing. The partition's sign-off prints to
+# build/signoff/vre_raycore.out, which is shown when it ends.
+RAYCORE_SIGNOFF_JOBS ?= 4
 signoff:
 	status=0; \
 	$(MAKE) raycore-views || status=1; \
+	mkdir -p build/signoff; \
+	signoff run signoff/vre_raycore.toml --record -j $(RAYCORE_SIGNOFF_JOBS) > build/signoff/vre_raycore.out 2>&1 & \
+	partition=$$!; \
 	$(MAKE) top-final || status=1; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
-	done; \
-	$(MAKE) -k flat-timing clock-latency check-targets scan-sim reset-sim latency-netlist refresh-rate || status=1; \
+	wait $$partition || status=1; \
+	cat build/signoff/vre_raycore.out; \
+	signoff run signoff/vre_top.toml --record -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k flat-timing clock-latency check-targets scan-sim reset-sim latency-netlist refresh-rate handoff || status=1; \
 	exit $$status
 
 # The top's bump points, written by its power grid stage, are committed beside the
