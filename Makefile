@@ -69,21 +69,38 @@ picture-partition:
 # judged beside the top's stages, which until the top's detailed route run on fewer
 # threads than the machine has; the top is judged after its layout. Every step runs,
 # and any failure fails the target: a level whose build fails still gets its
-# sign-off run, which fails on what is missing. The partition's sign-off prints to
-# build/signoff/vre_raycore.out, which is shown when it ends.
+# sign-off run, which fails on what is missing.
 RAYCORE_SIGNOFF_JOBS ?= 4
+SIGNOFF_OUT = build/signoff
 signoff:
 	status=0; \
 	$(MAKE) raycore-views || status=1; \
-	mkdir -p build/signoff; \
-	signoff run signoff/vre_raycore.toml --record -j $(RAYCORE_SIGNOFF_JOBS) > build/signoff/vre_raycore.out 2>&1 & \
-	partition=$$!; \
+	$(MAKE) $(SIGNOFF_OUT)/vre_raycore.status SIGNOFF_JOBS=$(RAYCORE_SIGNOFF_JOBS) & partition=$$!; \
 	$(MAKE) top-final || status=1; \
 	wait $$partition || status=1; \
-	cat build/signoff/vre_raycore.out; \
-	signoff run signoff/vre_top.toml --record -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) $(SIGNOFF_OUT)/vre_top.status || status=1; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  echo "$$level: exit $$(cat $(SIGNOFF_OUT)/$$level.status), $$(tail -n 1 $(SIGNOFF_OUT)/$$level.out)"; \
+	  test "$$(cat $(SIGNOFF_OUT)/$$level.status)" = 0 || status=1; \
+	done; \
 	$(MAKE) -k flat-timing clock-latency check-targets scan-sim reset-sim latency-netlist refresh-rate handoff || status=1; \
 	exit $$status
+
+# A level's sign-off run is a stage like the others: it runs again only when the
+# digest of what it reads changes (scripts/signoff_inputs.sh), so that a make
+# signoff that takes up a build folder again does not judge a level twice. The
+# run's output goes to build/signoff/LEVEL.out and its exit status to
+# build/signoff/LEVEL.status, which make signoff reads.
+.PRECIOUS: $(SIGNOFF_OUT)/%.inputs $(SIGNOFF_OUT)/%.status
+$(SIGNOFF_OUT)/%.inputs: FORCE
+	@mkdir -p $(@D)
+	@sh scripts/signoff_inputs.sh signoff/$*.toml > $@.$$$$.new && \
+	  if cmp -s $@.$$$$.new $@; then rm -f $@.$$$$.new; else mv -f $@.$$$$.new $@; fi
+
+$(SIGNOFF_OUT)/%.status: $(SIGNOFF_OUT)/%.inputs
+	rm -f $@
+	signoff run signoff/$*.toml --record -j $(SIGNOFF_JOBS) > $(SIGNOFF_OUT)/$*.out 2>&1; echo $$? > $@.new
+	mv -f $@.new $@
 
 # The top's bump points, written by its power grid stage, are committed beside the
 # sign-off configuration so that it reads without a build.
