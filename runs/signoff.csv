@@ -1,5 +1,17 @@
 name,figure,value
 vre_raycore,bench_samples_per_cycle,0.937
+vre_raycore,cell_area_um2,9680.11
+vre_raycore,core_area_um2,24400.9
+vre_raycore,die_area_um2,25098
+vre_raycore,excepted_endpoints,0
+vre_raycore,exceptions,2
+vre_raycore,hold_slack_ns,0.002825
+vre_raycore,period_ns,0.937
+vre_raycore,power_mw,68.9794
+vre_raycore,setup_slack_ns,0.001321
+vre_raycore,synth_cells,65017
+vre_raycore,timed_endpoints,36600
+vre_raycore,wire_length_um,422320
 vre_top,bench_brick_reads_deep,1.0186
 vre_top,bench_brick_reads_diag111,1
 vre_top,bench_brick_reads_edge,1
