@@ -866,3 +866,31 @@ The records beside this file give the cause and the fix.
      - 0 router violations
      - 65,030 synthesized
      - -
+   * - :doc:`route_partition`
+     - partition
+     - 5a9d4f1
+     - ``make signoff`` from an empty build folder (a4561b0, taken up at f2cc431 after a
+       restart in the detailed route): the partition rebuilt (detailed route 1 h 25
+       min at eight threads), its ECO log lines equal to those of 1dde892; ``signoff
+       run signoff/vre_raycore.toml --record -j 4`` beside the top's stages, SIGNOFF
+       PASS with 27 checks passed, 36 min 24 s (``runs/signoff_partition_f2cc431.txt``)
+     - +1.3 SS
+     - 0
+     - +2.8 ps FF
+     - -
+     - 0 router violations, 422.3 mm
+     - 65,017 synthesized (sign-off figure)
+     - 9,680.1 um2
+   * - :doc:`place_top`
+     - top
+     - ae955fa
+     - the same ``make signoff`` (f2cc431): synthesis, placement, tree stage and global
+       route (08:25 to 09:41), figures equal to those of c8ed26f; detailed route
+       started, stopped with the working session
+     - -6.3 (placed), -44.3 (tree stage), -46.7 (global route)
+     - -0.01 (placed), -0.35 (tree stage), -1.99 (global route)
+     - +0.6 ps (tree stage), -15.7 ps (global route)
+     - 0 after 4 extra iterations, 871.2 mm
+     - -
+     - 69,806 after repair
+     - 5,896 hold buffers at the tree stage
