@@ -55,10 +55,11 @@ picture:
 	LAYOUT_DB=$(PICTURE_DB) LAYOUT_BOXES=$(TOP_BUILD)/boxes.txt openroad -exit -no_init scripts/layout_boxes.tcl
 	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(TOP_BUILD)/boxes.txt doc/layout_top.png
 
-# the hub corner of the top's detailed route with the router's markers, committed as doc/layout_top_hub_routed.png
+# the hub corner of the ECO stage's detailed route of the top with the router's markers,
+# committed as doc/layout_top_hub_routed.png
 picture-hub:
-	LAYOUT_DB=$(TOP_BUILD)/route.odb LAYOUT_BOXES=$(TOP_BUILD)/boxes_route.txt openroad -exit -no_init scripts/layout_boxes.tcl
-	python3 scripts/hub_picture.py $(TOP_BUILD)/boxes_route.txt $(TOP_BUILD)/reports/route_drc.rpt doc/layout_top_hub_routed.png
+	LAYOUT_DB=$(TOP_BUILD)/eco_routed.odb LAYOUT_BOXES=$(TOP_BUILD)/boxes_route.txt openroad -exit -no_init scripts/layout_boxes.tcl
+	python3 scripts/hub_picture.py $(TOP_BUILD)/boxes_route.txt $(TOP_BUILD)/reports/eco_drc.rpt doc/layout_top_hub_routed.png
 
 picture-partition:
 	LAYOUT_DB=$(PICTURE_PARTITION_DB) LAYOUT_BOXES=$(RAYCORE_BUILD)/boxes.txt openroad -exit -no_init scripts/layout_boxes.tcl

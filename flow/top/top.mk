@@ -114,13 +114,14 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/global_route.odb \
   $(call content,$(TOP_TREE_COMMON) $(TOP_SCRIPTS)/detail_route.tcl)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/detail_route.log $(TOP_SCRIPTS)/detail_route.tcl
 
-# TOP_SKIP_ECO=1 passes the routed database on unrepaired, so that a sign-off run
-# can judge the routed top before the ECO has repaired a large miss.
+# TOP_SKIP_ECO=1 passes the route stage's database on unrepaired, so that a
+# sign-off run can judge the top before the ECO; that route is the router's first
+# pass only, with its violations.
 TOP_SKIP_ECO ?= 0
 
-# The ECO repairs on the extracted route: threshold swaps, then hold, slew and
-# load, with only the changed cells legalized. The whole top is then routed
-# again from a new global route, and threshold swaps chosen on the new route's
+# The ECO repairs on the extraction of the route stage's first pass: threshold
+# swaps, then hold, slew and load, with only the changed cells legalized. The
+# whole top is then routed to its end from a new global route, and threshold swaps chosen on the new route's
 # extraction are applied to its database. The route is extracted in a session
 # of its own, since the extraction rewrites the wires that it reads.
 TOP_ECO_SCRIPTS = $(TOP_TREE_COMMON) $(TOP_SCRIPTS)/clock_leaves.tcl flow/common/vt_swap.tcl
