@@ -894,3 +894,34 @@ The records beside this file give the cause and the fix.
      - -
      - 69,806 after repair
      - 5,896 hold buffers at the tree stage
+   * - :doc:`route_partition`
+     - partition
+     - 5a9d4f1
+     - ``make signoff`` from an empty build folder at fd523d2: the partition rebuilt
+       (detailed route 1 h 23 min at eight threads), its ECO log lines equal to those
+       of 1dde892; ``signoff run signoff/vre_raycore.toml --record -j 4`` beside the
+       top's stages, SIGNOFF PASS with 27 checks passed, 41 min
+       (``runs/signoff_partition_fd523d2.txt``)
+     - +1.3 SS
+     - 0
+     - +2.8 ps FF
+     - -
+     - 0 router violations, 422.3 mm
+     - 65,017 synthesized (sign-off figure)
+     - 9,680.1 um2
+   * - :doc:`place_top`
+     - top
+     - ae955fa
+     - the same ``make signoff`` (fd523d2): synthesis to global route (09:22 to 10:48),
+       figures equal to those of c8ed26f; the route stage's first pass (47 min 55 s,
+       48,225 violations, 730.5 mm) and its extraction; the ECO stage's repair (1,768 threshold swaps, 172 cells added or
+       resized) and new global route (0 overflow, 871.7 mm, setup -46.8 ps, hold -12.4 ps
+       on its parasitics); its detailed route started at 12:06, stopped with the working
+       session
+     - -85.6 (first pass's extraction)
+     - -16.53 (first pass's extraction)
+     - -31.1 ps FF (first pass's extraction)
+     - 0 after 4 extra iterations, 871.2 mm
+     - 48,225 router violations after the first pass
+     - 69,806 after repair
+     - 5,896 hold buffers at the tree stage
